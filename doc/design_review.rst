@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary traffic, limits, errors and mode changes, and the budgets. Each
+finding below was fixed in the plan, and each has the test or run that
+covers it. Runs named ``+test=NAME`` are testbench runs (``make bench``).
+A second review of the plan added the cases S1 to S5, and the
+model-checking findings are listed in :doc:`models`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 256-byte completions alternating between two keys need 17 AES blocks
+       each, 5 groups of 4 lanes (80 cycles), against 18 GHASH blocks (72
+       cycles), so 4.44 cycles a block
+     - serious
+     - Stated as lane-limited traffic with its formula. Same-key TLPs are
+       packed into one group, and the workload sends bulk traffic in runs on
+       one key. ``LANES`` = 5 is taken if the first synthesis puts it nearer
+       the planned size
+     - ``+test=altkey`` (``lane_limited_cycles_per_block``),
+       ``+test=workload``
+   * - R2
+     - A one-block TLP on an idle block: GHASH takes the data block long
+       before E(J0) is ready, so the verdict comes 13 or more cycles later
+     - serious
+     - Groups launch as soon as the lanes are free. GHASH takes a TLP's last
+       block only once the scheduler's credit says E(J0) is at most 9 cycles
+       away
+     - ``+test=latency`` (``verdict_latency_cycles``)
+   * - R3
+     - Back-to-back short TLPs on one key: loading H for every TLP in the one
+       free key-SRAM cycle of 16 limits GHASH to one block in 5 to 8 cycles
+     - serious
+     - H is loaded only when the key changes
+     - ``+test=short`` (``ghash_cycles_per_block``)
+   * - R4
+     - No S-box form fits 8,000 cells a lane: table S-boxes give 66,000 to
+       95,000 cells for the block, and a smallest-area S-box misses the
+       clock in LVT
+     - serious
+     - Low-depth composite-field S-box. One lane is synthesized alone first
+       to measure its cells and round delay before ``LANES`` and the outline
+       are set. The round gets the SLVT budget and placement priority
+     - runs/lane_synthesis.rst; placed timing of the block
+   * - R5
+     - Back-to-back 4096-byte TLPs: two need up to 516 of 512 buffer blocks
+       if space is reserved per TLP, so GHASH idles
+     - serious
+     - Buffer space is taken block by block as plaintext is written
+     - ``+test=bulk`` (``ghash_cycles_per_block``)
+   * - R6
+     - Core reset while firmware accesses core state: the AHB side waits for
+       an acknowledge that never comes and the bus stalls
+     - serious
+     - The core reset is synchronized into ``fab_clk``; accesses to core
+       state end at once with ERROR while it is asserted, and a sticky bit
+       tells firmware
+     - ``+test=resets`` (core reset at each fab cycle of an access)
+   * - R7
+     - Core reset falls while a beat is offered: a synchronous-reset
+       ``rx_ready`` is still high at the next edge and the beat is lost; a
+       cut ``pt_`` TLP is undefined
+     - serious
+     - ``rx_ready``, ``pt_valid``, ``err_valid`` fall as soon as the reset is
+       asserted. :doc:`interface` says what happens to cut TLPs
+     - ``+test=resets``
+   * - R8
+     - At power-up the GHASH clock gate is closed, so its synchronous-reset
+       control registers never see an edge during reset
+     - serious
+     - The synchronized reset is ORed into every clock-gate enable; the
+       minimum reset length covers the gate's latch
+     - Four-state simulation from X after reset (``make xcheck``); first TLP
+       after reset passes in ``+test=resets``
+   * - R9
+     - ``err_ready`` held low while an unknown stream sends TLPs: verdicts
+       wait for the record queue, release stops for all streams, and another
+       stream's MAC failure cannot clear its enables
+     - serious
+     - Enables are cleared and the stream locked in the verdict cycle;
+       verdicts never wait for ``err_ready``; a record that finds the queue
+       full is dropped and counted
+     - ``+test=errors`` (``err_ready`` low for 10,000 cycles)
+   * - R10
+     - A TLP whose length disagrees with ``rx_eop`` is known only at its
+       end, after it was hashed and buffered
+     - moderate
+     - Only beat-0 failures are early; a length mismatch is cut or
+       zero-filled to the header length and fails in its own turn
+     - ``+test=errors``, ``+test=random``
+   * - R11
+     - A 4DW header ends in DW0 of beat 1 and the payload starts at DW1, so
+       a classifier built to the plan's first text drops a header DW
+     - moderate
+     - Beat layouts per header size are tabulated in :doc:`interface`
+     - 4DW TLPs in ``+test=random`` and ``+test=workload``
+   * - R12
+     - With every AHB input registered before any logic, HREADYOUT cannot
+       go low in the first data-phase cycle, so a read of core state
+       returns stale data
+     - moderate
+     - The HREADYOUT register is fed from HSEL, HTRANS and HREADY
+     - AHB-Lite assertions and read-back in ``+test=regs``
+   * - R13
+     - After stitching, ``scan_out`` is driven by a flop in func mode; with a
+       budget only in shift mode it is an unconstrained endpoint
+     - moderate
+     - The scan ports have a func-mode budget (590 ps)
+     - Timing of both modes after stitching
+   * - S1
+     - A key reinstalled into the same slot, with no other key in between,
+       is checked with the old H, since the scheduler compares slot numbers
+     - serious
+     - An accepted install marks a held H of that slot stale, so the next
+       TLP loads the new H
+     - ``+test=regs`` (reinstall, then a TLP)
+   * - S2
+     - A TLP that passed the beat-0 lock check while an older TLP of its
+       stream was failing would be released after the failure
+     - serious
+     - A late failure also drops every TLP of the stream still waiting for
+       its verdict (second lock bit, checked at the verdict); an early
+       failure leaves older TLPs alone
+     - ``+test=errors``
+   * - S3
+     - A TLP with MAC-present = 0 has no defined outcome
+     - moderate
+     - Aggregation is not supported; M = 0 is a beat-0 failure (reason 4)
+     - ``+test=errors``
+   * - S4
+     - The AHB master, reset by ``fab_rst_n``, can start a transfer before
+       the slave's synchronized reset ends, and the write is lost with OKAY
+     - serious
+     - The synchronized fab reset leaves the block as ``ahb_hresetn``, and
+       the AHB master must be reset by it
+     - ``+test=resets`` (first AHB transfer after ``ahb_hresetn`` rises)
+   * - S5
+     - One-block TLPs rotating over three sub-streams of one key set use all
+       16 key-SRAM cycles of a group (15 reads and an H load), so an install
+       into that key set never gets a write cycle
+     - serious
+     - When an expansion write loses the free cycle to an H load, the next
+       group starts one cycle later and the write takes the cycle
+     - ``+test=regs`` (install under rotating one-block TLPs)

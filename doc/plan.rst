@@ -1,0 +1,344 @@
+Design plan
+===========
+
+emory_ide checks the TLPs that reach the accelerator over its PCIe link. It
+decrypts each IDE TLP with AES-256-GCM, checks its 96-bit MAC, holds the
+plaintext until the verdict, and releases passing TLPs toward the compute
+fabric in order. A failing TLP is dropped, the access enables of the
+functions bound to its stream are cleared and an error record is issued.
+The block is hardened flat in ASAP7 and closed at 850 MHz at SS, 0.63 V,
+100 C. The port-level behaviour is specified in :doc:`interface`. This page
+gives the structure behind it, its budgets, the floorplan and the clocking.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Module
+     - Job
+   * - Ingress classifier
+     - ``ide_ingress``
+     - Parses beat 0, maps the TLP to its counter slot, keeps the 30
+       invocation counters, realigns the payload into blocks and writes
+       every GHASH block into the 16-entry ciphertext FIFO
+   * - AES scheduler and lanes
+     - ``aes_sched``, ``aes_lane``, ``aes_sbox``
+     - Packs counter blocks of one key into groups and runs them on
+       ``LANES`` lanes in lockstep, with the round key broadcast from the
+       key SRAMs
+   * - Key expansion
+     - ``key_expand``
+     - Expands a 256-bit key into 15 round keys with four S-boxes and
+       computes H
+   * - GHASH unit
+     - ``ghash_unit``
+     - Hashes AAD, ciphertext and length block digit by digit and compares
+       the tag with the received MAC
+   * - Holding buffer
+     - ``hold_buffer``
+     - Decrypts into a 512-block circular buffer and releases passing TLPs
+       on ``pt_``
+   * - Gate and report
+     - ``gate_report``
+     - Locks streams, clears access enables, queues error records and keeps
+       the stream status words
+   * - Registers
+     - ``ahb_regs``, ``core_regs``
+     - AHB-Lite slave on ``fab_clk`` and the core side of its crossing
+   * - Wrappers
+     - ``sram_256x128``, ``sram_128x64``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - The only modules that instantiate library cells or macros
+
+A TLP passes through the block as follows. The classifier takes beat 0,
+reads the slot's counter and hands a descriptor (key, counter, payload
+blocks) to the scheduler at once, so the AES lanes can start before the
+payload arrives. The payload, realigned into 16-byte blocks, goes into the
+ciphertext FIFO together with the AAD blocks, the length block and the
+received MAC. The FIFO has two read ports. The GHASH unit takes every
+block, and the decrypt stage of the holding buffer takes the AAD and
+payload blocks and xors the payload with the keystream from the lanes. An
+entry leaves the FIFO when both have taken it. The GHASH verdict goes to
+gate and report, which decides release or drop, and the holding buffer
+then sends or frees the TLP.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_key_ram0``, ``u_key_ram1``
+     - fakeram_256x128
+     - Key set 0 and key set 1. Word ``16 * ssidx + r`` holds round key r
+       (0 to 14) of sub-stream index ``ssidx``, word ``16 * ssidx + 15``
+       holds H. 240 of 256 words are used
+   * - ``u_hold_ram0``, ``u_hold_ram1``
+     - fakeram_256x128
+     - Holding buffer, even and odd block addresses, 512 blocks (8 KB)
+   * - ``u_ctr_ram``
+     - fakeram7_128x64
+     - Words 0 to 29 the invocation counters (slot ``2 * ssidx + keyset``),
+       words 32 to 36 the status words of streams 0 to 4
+
+All five are single-port with one cycle of read latency. Their timing
+views are typical-only, so every figure that rests on them is an estimate,
+and sign-off derates them by 10%.
+
+Ingress classifier
+------------------
+
+The classifier takes one beat a cycle into a registered input stage. On
+beat 0 it checks the prefix, looks the stream ID up in the five-entry stream
+table and forms the counter slot. It reads the slot's counter in that
+cycle, and in the next cycle takes the read data, or the newest of the two
+in-flight updates of the same slot, which it forwards. Because the shortest
+TLP has two beats, a read comes at most every second cycle, and the
+write-back waits at most one cycle for the port. A beat-0 failure produces
+an early verdict and the rest of the TLP is dropped.
+
+Payload DWs are realigned into 16-byte blocks (a 4DW header shifts them by
+one DW), the last one zero-filled. A TLP whose ``rx_eop`` disagrees with its
+header is cut or zero-filled to the header's length, so that the number of
+blocks that the scheduler and the buffer expect never changes after beat 0.
+
+The counter pipeline and the order of verdicts, release and locks were
+model-checked before this RTL was written (:doc:`models`).
+
+AES lanes and scheduler
+-----------------------
+
+A group holds up to ``LANES`` counter blocks of one key and takes 16 cycles:
+step 0 loads the counter block xor round key 0, steps 1 to 14 run the
+rounds (14 without MixColumns), and in step 15 the keystream is handed on.
+The next group's step 0 follows directly. A TLP needs N + 1 blocks: its
+J0, whose result masks the tag, and one counter block for each payload
+block. The scheduler launches a group as soon as the lanes are free and a
+block is waiting, and fills it with the blocks classified at that moment,
+continuing into the next TLP when it uses the same key. A key change closes
+the group.
+
+Each lane has 16 S-boxes and one round of logic, and its round is the
+block's critical path. The S-box is a composite-field circuit over
+GF((2^4)^2), of low depth, because a table S-box would make each lane two
+to three times larger. All lanes take the same round key each step. It is
+read from the key SRAM two cycles ahead, held in one broadcast register
+next to the SRAMs and in one register at each lane. A group reads 15 words
+and so leaves one cycle in 16 free on its key SRAM. That cycle serves H
+loads first and key-expansion writes second. When a write loses it, the
+next group starts one cycle late and the write takes the cycle.
+
+The stored expanded-key scheme, with the key-expansion S-boxes shared
+across all keys, follows "Efficient Integrated Design of AES Crypto Engine
+Based on Unified Data-Path Architecture" (Jeong and Moon), section III.2
+(Key-Box and a single S-box): the round keys are expanded once per key and
+stored, so the lanes read them instead of expanding them on the fly.
+
+GHASH unit
+----------
+
+GHASH is digit-serial: each cycle it multiplies the 128-bit operand by one
+32-bit digit of H, reduces and accumulates, so one block takes 4 cycles,
+and the next block's operand (accumulator xor next block) is formed in the
+last of them, so blocks follow without a bubble. The unit holds two H
+registers, the active one and the next. The scheduler sends one token per
+TLP with the TLP's counter and, when the key differs from the held one, the
+new H read from word 15. An install into the slot that the held H came from
+marks it stale.
+
+After the length block, the accumulator xor E(J0), truncated to 96 bits,
+is compared with the received MAC. E(J0) of a short TLP can come later than
+its last block, so the unit takes a TLP's last AAD or payload block only
+after the scheduler's credit for that TLP, which comes when E(J0) is at
+most 9 cycles away. The verdict then comes at most 12 cycles after that
+block is taken.
+
+Holding buffer, gate and report
+-------------------------------
+
+Plaintext and headers go into a circular buffer of 512 blocks in two banks
+(even and odd block addresses). Space is taken block by block as blocks are
+written, so a maximum TLP of 258 blocks always fits and the next one
+streams in behind it. At most 16 TLPs are in the buffer. Verdicts for
+hashed TLPs come in arrival order, so the oldest TLP is released (pass) or
+freed (fail) as soon as its verdict is known. A write and a read on the
+same bank in one cycle: the write goes first.
+
+Gate and report keeps two lock bits for each stream. Any failure sets the
+first, which the classifier checks at beat 0. A late failure (MAC or
+length) also sets the second, which turns every later GHASH verdict of that
+stream into a drop, so TLPs that were already queued behind the failing one
+are never released. Access enables are cleared in the verdict cycle.
+Records go into a four-entry queue, and a record that finds it full is
+dropped and counted, so verdicts never wait for ``err_ready``.
+
+Registers and crossing
+----------------------
+
+The AHB-Lite slave runs on ``fab_clk``. ``ID`` and ``STATUS`` live there.
+Every other register is core state: the slave raises a request with the
+address, direction and write data held stable, the core side sees it
+through a two-stage synchronizer, makes the access, and answers with an
+acknowledge and held read data, which cross back the same way. The slave
+waits for the acknowledge to fall before its next request. The core reset
+is also synchronized into ``fab_clk``, so that accesses to core state end
+with ERROR while the core is in reset.
+
+Rate
+----
+
+The lanes give ``LANES`` blocks every 16 cycles and GHASH one block every 4
+cycles, so four lanes match GHASH exactly. A TLP needs N + 1 AES blocks and
+A + N + 1 GHASH blocks (A is 1 or 2). On runs of TLPs with one key, groups
+are packed across TLPs, and the lanes give 17 blocks of a 256-byte
+completion in 68 cycles against 72 cycles of GHASH, so GHASH sets the rate.
+Traffic that changes key on every TLP wastes the unused lanes of each
+closing group and is lane-limited at ``16 * ceil((N + 1) / LANES)`` cycles a
+TLP. For alternating 256-byte completions with four lanes that is 80 cycles
+for 18 GHASH blocks, 4.44 cycles a block.
+
+One block every 4 cycles at 850 MHz is 27.2 Gb/s into GHASH, header and
+length blocks included. The Gen4 x2 link delivers more than that, and its
+receive credits (``rx_ready``) pace it to the block's rate.
+
+Latency
+-------
+
+The verdict of a TLP comes at most 12 cycles after GHASH takes its last AAD
+or payload block, with no other TLP waiting. The budget is 4 cycles for
+that block, 4 for the length block, and the xor, compare and verdict
+register. For a short TLP, E(J0) sets the time: its group starts within 3
+cycles of the descriptor, and E(J0) is ready 16 to 18 cycles later, so GHASH
+waits for the credit before it takes the last block. :doc:`interface` gives
+the constants with which the testbench measures this at the ports.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit
+     - Planned cells
+     - Measured
+   * - AES lanes (4)
+     - 32,000
+     - see the runs table
+   * - GHASH
+     - 9,000
+     -
+   * - Key expansion
+     - 2,500
+     -
+   * - Ingress and FIFO
+     - 4,000
+     -
+   * - Holding-buffer control
+     - 2,000
+     -
+   * - Gate and report
+     - 1,500
+     -
+   * - Registers and crossing
+     - 1,000
+     -
+   * - Total
+     - 52,000
+     -
+
+``LANES`` is 4 to 5. Three lanes cannot reach the rate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.176 ns
+     - Everything but the AHB slave
+   * - ``fab_clk``
+     - 2.5 ns
+     - AHB slave and the fab side of the register crossing
+
+The two clocks are asynchronous. The only paths between them are the
+register crossing (request, acknowledge, held address and data) and the
+synchronized core reset, each bounded by a maximum delay in the
+constraints. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both.
+
+Each reset is asserted asynchronously and released by ``reset_sync``. All
+other registers take a synchronous reset from the synchronized reset, or
+none (datapath registers). ``rx_ready``, ``pt_valid`` and ``err_valid`` come
+from flops with an asynchronous clear so that they fall as soon as the reset
+is asserted. These and the synchronizers stay out of the scan chains. The
+synchronized reset is ORed into every clock-gate enable, so gated units see
+the reset. The minimum reset length is 10 ns (:doc:`interface`).
+
+Clock gating: each lane gates its registers when it holds no block of the
+current group, and the GHASH unit gates its datapath when it has no block.
+The gates are ICGs whose test enable is ``scan_en``.
+
+Test
+----
+
+Full scan: the flops are swapped for scan flops after the floorplan and
+stitched by location after global placement into eight chains, seven on
+``core_clk`` and one on ``fab_clk``. No chain mixes clocks or ends on a
+synchronizer's first stage. The scan flop has only an inverted output, so
+the chains invert. The scan ports are declared in the RTL, where
+``scan_out`` is tied low until stitching.
+
+Floorplan
+---------
+
+The outline is an L: a square bounding box whose northeast quarter is a
+notch that holds the link controller's receive buffer. The square's side
+comes from 52% utilization of the L's area, and is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Region
+     - Contents
+     - Reason
+   * - Inner corner and both inner edges
+     - ``rx_`` pins, classifier, ciphertext FIFO, ``u_ctr_ram``,
+       ``core_clk`` pin
+     - Data enters here, and the counter SRAM is on the classifier's loop
+   * - Southwest quarter, next to the inner corner
+     - ``u_key_ram0`` and ``u_key_ram1`` side by side, pins facing each
+       other across the broadcast register, key expansion
+     - Shortest broadcast to all lanes
+   * - Around the key SRAMs
+     - Lanes
+     - Each lane as near the broadcast register as its area allows
+   * - Southeast arm
+     - GHASH unit
+     - Fed from the FIFO, verdict toward gate and report
+   * - Northwest arm, west edge
+     - ``u_hold_ram0``, ``u_hold_ram1`` with pins facing east, decrypt,
+       output stage, ``pt_`` pins
+     - Plaintext leaves west
+   * - South edge
+     - Gate and report, registers, crossing, ``ae_``, ``err_``, ``ahb_``,
+       ``fab_clk``, scan pins
+     - Security manager and firmware side
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The power grid
+has M1 and M2 rails, straps through M5 and M6 over the SRAMs' M4 supply pins,
+and an M8 and M9 mesh fed over the block's M9 pins. The static drop limit
+is 3% per rail, with the SRAMs at 3 mW (256x128) and 1 mW (128x64).

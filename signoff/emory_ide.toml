@@ -1,0 +1,50 @@
+# emory_ide sign-off configuration
+
+include = "signoff/emory_ide.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/syn/emory_ide.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emory_ide_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emory_ide_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# both resets are outside pins, asserted asynchronously and released through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through two-stage synchronizers"
+
+# register crossing: request and acknowledge are synchronized, address and data are held stable
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.creq*", "u_core_regs.cack*", "u_core_rst_sync.rst_n_out*"]
+reason = "four-phase request and acknowledge, and the core reset seen from the fab side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.caddr*", "u_ahb_regs.cwrite*", "u_ahb_regs.cwdata*", "u_core_regs.crdata*", "u_core_regs.cerror*"]
+reason = "held stable from before the request rises until the acknowledge falls"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"
