@@ -1,0 +1,71 @@
+# emory_ide synthesis
+
+# Take the netlist, the SDC and the RTL files from the command line
+lassign $argv netlist sdc
+set sources [lrange $argv 2 end]
+set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform $::env(PLATFORM_DIR)
+} else {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+}
+set libs $platform/lib/NLDM
+
+# Take the file list from design.json
+if {![llength $sources]} {
+  if {![file exists design.json]} {
+    error "no RTL files given and no design.json"
+  }
+  set channel [open design.json]
+  set text [read $channel]
+  close $channel
+  if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> quoted]} {
+    error "design.json has no files list"
+  }
+  set sources [regexp -all -inline {[^",\s]+} $quoted]
+}
+puts "synth: [llength $sources] RTL files"
+
+# Read SS Liberty of both Vts, and the SRAM views last
+foreach vt {LVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $libs/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $libs/fakeram_256x128.lib
+read_liberty $libs/fakeram7_128x64.lib
+
+# Bar cells without a scan twin, and the kit's weak and placeholder cells
+# Flops map to DFFHQNx1 because the layout swaps exactly that cell for SDFHx1.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Keep registers as the RTL names them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the RTL
+read_rtl -top emory_ide {*}$sources
+
+# Read constraints
+read_sdc -read_dir /opt/signoff $sdc
+
+# Keep instantiated clock gates, also those that are always enabled
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+puts "synth: [llength $gates] clock gates kept"
+
+# Synthesize
+set_thread_count $threads
+synthesize
+report_results
+report_cell_usage > [file rootname $netlist].cells.rpt
+report_checks -path_count 20 > [file rootname $netlist].timing.rpt
+
+# Write the netlist
+write_netlist $netlist
+puts "synth: wrote $netlist"
