@@ -8,12 +8,17 @@
     "rtl/sram_128x64.sv",
     "rtl/aes_sbox.sv",
     "rtl/aes_lane.sv",
+    "rtl/aes_fifo.sv",
     "rtl/key_expand.sv",
     "rtl/aes_sched.sv",
     "rtl/ghash_digit_step.sv",
     "rtl/ghash_unit.sv",
+    "rtl/ingress_skid.sv",
+    "rtl/ingress_ctr.sv",
+    "rtl/ingress_fifo.sv",
     "rtl/ide_ingress.sv",
     "rtl/hold_buffer.sv",
+    "rtl/gate_status.sv",
     "rtl/gate_report.sv",
     "rtl/core_regs.sv",
     "rtl/ahb_regs.sv",
@@ -21,24 +26,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "emory_ide_tb",
-    "files": ["tb/emory_ide_tb.sv"],
+    "files": [
+      "tb/emory_ide_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ide.py",
-  "macros": ["fakeram_256x128", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/emory_ide_func.sdc", "constraints/emory_ide_shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Efficient Integrated Design of AES Crypto Engine Based on Unified Data-Path Architecture (Jeong and Moon)"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/emory_ide_func.sdc",
+      "constraints/emory_ide_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Efficient Integrated Design of AES Crypto Engine Based on Unified Data-Path Architecture (Jeong and Moon)"
+    ]
+  }
 }

@@ -1,0 +1,72 @@
+# emory_ide layout flow
+
+# Stand alone from the project root, or inside the top Makefile
+ifndef TOOLS_MK_INCLUDED
+include tools/tools.mk
+endif
+
+SYN_DIR ?= build/syn
+FLOW_DIR ?= build/flow
+FUNC_SDC := constraints/emory_ide_func.sdc
+SHIFT_SDC := constraints/emory_ide_shift.sdc
+
+# RTL list from design.json, else every file in rtl/
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+.PHONY: synth floorplan pdn place place-check place-image flow-clean FORCE
+
+synth: $(SYN_DIR)/emory_ide.v
+floorplan: $(FLOW_DIR)/2_pdn.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on changed content and not on a fresh timestamp.
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYN_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) FORCE
+	$(stamp)
+$(FLOW_DIR)/floorplan.stamp: flow/floorplan.tcl flow/scan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/1_synth.v FORCE
+	$(stamp)
+$(FLOW_DIR)/pdn.stamp: flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/2_floorplan.def FORCE
+	$(stamp)
+$(FLOW_DIR)/place.stamp: flow/place.tcl flow/scan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/2_pdn.odb FORCE
+	$(stamp)
+
+# Stages
+$(SYN_DIR)/emory_ide.v: $(SYN_DIR)/synth.stamp
+	$(call synth_recipe,$@,$(FUNC_SDC),$(RTL_FILES))
+
+$(FLOW_DIR)/1_synth.v: $(SYN_DIR)/emory_ide.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/floorplan.stamp
+	$(call pnr_recipe,flow/floorplan.tcl,2_floorplan)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.stamp
+	$(call pnr_recipe,flow/pdn.tcl,2_pdn)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
+	$(call pnr_recipe,flow/place.tcl,3_place)
+
+# Checks and pictures
+place-check: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	@CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_CHAINS=1 openroad -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOW_DIR)/logs/place_check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|SKIP|check_floorplan)' $(FLOW_DIR)/logs/place_check.log; exit $$status
+
+place-image: $(FLOW_DIR)/3_place.odb
+	IMAGE_DEF=$(FLOW_DIR)/3_place.def IMAGE_PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/logs/place_image.log 2>&1
+
+flow-clean:
+	rm -rf $(FLOW_DIR) $(SYN_DIR)
+
+FORCE:

@@ -1,0 +1,79 @@
+# emory_ide placement
+
+source flow/settings.tcl
+source flow/scan.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $flow_dir/2_pdn.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Thin out the cells in front of the macro pins
+# Half density leaves room for the hold buffers that fakeram inputs need. The
+# blockages serve global placement alone, since legalization takes them as hard.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bands {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set depth [expr {round(($macro_halo + $pin_band) * $dbu)}]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [$box xMax]
+    set x2 [expr {[$box xMax] + $depth}]
+  } else {
+    set x1 [expr {[$box xMin] - $depth}]
+    set x2 [$box xMin]
+  }
+  set band [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
+  $band setMaxDensity $pin_band_density
+  lappend bands $band
+}
+
+# Place globally
+global_placement -timing_driven -density $place_density
+foreach band $bands {
+  odb::dbBlockage_destroy $band
+}
+puts "place: global placement done"
+
+# Stitch the scan chains by the first placement
+scan_stitch $flow_dir/scan_chains.txt
+
+# Buffer ports and repair slew, load and fan-out
+# scan_en is held by case analysis, and would keep its thousands of loads without -case_ports.
+estimate_parasitics -placement
+buffer_ports
+set_max_fanout 24 [current_design]
+repair_design -case_ports
+puts "place: repair done"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner in functional mode
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 > $flow_dir/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $flow_dir/3_place_hold.rpt
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+# Report the scan enable tree
+set scan_en_loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_ports scan_en]]]]
+puts "place: scan_en port net has $scan_en_loads pins"
+
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+write_verilog $flow_dir/3_place.v
+puts "place: wrote $flow_dir/3_place.odb"
