@@ -78,6 +78,8 @@ module ghash_unit (
   logic [2:0]   mac_stream;
   logic [1:0]   mac_sub;
   logic         mac_keyset;
+  logic [95:0]  mask_value;
+  logic         mask_held;
 
   // Handshakes
   logic last_digit;
@@ -92,7 +94,7 @@ module ghash_unit (
   logic len_done;
 
   assign last_digit   = running && phase == 2'd3;
-  assign verdict_fire = tag_pending && mac_held && tm_valid;
+  assign verdict_fire = tag_pending && mac_held && mask_held;
 
   // Hold a finished LEN block while the previous tag still waits for its mask
   assign len_hold  = last_digit && block_is_len && tag_pending && !verdict_fire;
@@ -110,7 +112,8 @@ module ghash_unit (
   assign pop_mac    = gh_valid && mac_due && !mac_held;
   assign tok_ready  = !token_held || (pop_block && tlp_start);
   assign take_token = tok_valid && tok_ready;
-  assign tm_ready   = verdict_fire;
+  // Take the tag mask into a local register ahead of the compare, off the queue's read mux
+  assign tm_ready   = !mask_held || verdict_fire;
 
   // Gate the datapath clock while no block is in flight
   logic datapath_clk;
@@ -189,7 +192,13 @@ module ghash_unit (
   // Compare the tag and report
   logic mac_match;
 
-  assign mac_match = (tag_hash ^ tm_data[127:32]) == mac_value;
+  assign mac_match = (tag_hash ^ mask_value) == mac_value;
+
+  always_ff @(posedge clk) begin
+    if (tm_valid && tm_ready) begin
+      mask_value <= tm_data[127:32];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (verdict_fire) begin
@@ -228,6 +237,7 @@ module ghash_unit (
       token_held   <= 1'b0;
       tag_pending  <= 1'b0;
       credits      <= '0;
+      mask_held    <= 1'b0;
     end else begin
       if (pop_block) begin
         running      <= 1'b1;
@@ -246,6 +256,9 @@ module ghash_unit (
       end else if (verdict_fire) begin
         mac_held <= 1'b0;
       end
+
+      if (tm_valid && tm_ready) mask_held <= 1'b1;
+      else if (verdict_fire) mask_held <= 1'b0;
 
       if (take_token) token_held <= 1'b1;
       else if (pop_block && tlp_start) token_held <= 1'b0;
