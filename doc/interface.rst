@@ -511,7 +511,8 @@ An ERROR response takes two cycles, as AHB-Lite requires.
      - ``KEY0`` to ``KEY7``
      - WO
      - Key staging. ``KEY0`` holds key bits [255:224] (key bytes 0 to 3),
-       ``KEY7`` bits [31:0]. Reads return 0
+       ``KEY7`` bits [31:0]. Reads return 0. ERROR, with no effect, while
+       an install is in progress
    * - 0x030
      - ``KEY_INSTALL``
      - WO
