@@ -635,6 +635,10 @@ Where requests meet
        functions bound at the verdict cycle.
    * - ``AE_SET`` and a failure clearing the same enable in one cycle
      - The failure wins.
+   * - An unlock and a failure of the same stream in one cycle
+     - The failure wins and the stream stays locked.
+   * - A record dropped in the cycle that ``ERR_STATUS`` is cleared
+     - It is counted after the clear.
    * - Error record with the queue full
      - Dropped, counted, overflow bit set; the verdict is not delayed.
    * - AHB access to a core register while the core is in reset
