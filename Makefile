@@ -1,0 +1,50 @@
+# emory-ide build
+
+include tools/tools.mk
+include flow/flow.mk
+-include murphi/model.mk
+
+SIGNOFF_CONFIG := signoff/emory_ide.toml
+UNIT_TESTS := $(wildcard tests/unit/run_*.sh)
+
+.PHONY: test ci bench unit model-check cases-check signoff-ci early equiv xcheck signoff
+
+# Quick checks of the model, the units and the testbench
+test: model-check cases-check unit xcheck bench
+
+model-check:
+	python3 model/test_model.py
+
+# Check that the committed vectors are what the generators write
+cases-check:
+	python3 model/gen_cases.py --out build/cases
+	diff -r -x '*.py' -x ide_vectors.hex tests/cases build/cases
+
+unit:
+	@status=0; for script in $(UNIT_TESTS); do \
+	  echo "unit: $$script"; bash $$script || status=1; \
+	done; exit $$status
+
+bench:
+	bash tb/run.sh
+
+# Four-state run from unknown state: no control output unknown after reset
+xcheck:
+	@mkdir -p build/xcheck
+	@(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	  ls tb/models/*.sv; echo tests/xcheck/xcheck_tb.sv) > build/xcheck/files.f
+	tools/sim_unit.sh xcheck_tb build/xcheck/files.f --timescale 1ns/1ps > build/xcheck/xcheck.log 2>&1 \
+	  || (tail -5 build/xcheck/xcheck.log; exit 1)
+	@tail -2 build/xcheck/xcheck.log
+	@tail -1 build/xcheck/xcheck.log | grep -qx 'BENCH PASS'
+
+# Sign-off groups that need only the sources
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
+
+# What CI runs on every landing
+ci: test signoff-ci place place-check early equiv
