@@ -52,6 +52,16 @@ read_rtl -top emory_ide {*}$sources
 # Read constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Add setup margin on core_clk for synthesis only
+# Against the bare clock synthesis stops a few ps past its own estimate and
+# trades the rest for area, which placement and the 5% derate then overrun.
+# The margin must stay within reach of the paths outside the lanes. The
+# GHASH digit chain misses at 60 ps and the key expansion at 180 ps, and
+# synthesis then relaxes the whole clock (FLOW-042), lanes included.
+# Sign-off keeps the SDC's 35 ps.
+set core_margin [expr {[info exists ::env(SYNTH_CORE_MARGIN)] ? $::env(SYNTH_CORE_MARGIN) : 30}]
+set_clock_uncertainty -setup [expr {35 + $core_margin}] [get_clocks core_clk]
+
 # Keep instantiated clock gates, also those that are always enabled
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
@@ -61,7 +71,9 @@ puts "synth: [llength $gates] clock gates kept"
 
 # Synthesize
 set_thread_count $threads
-synthesize
+set stages [file rootname $netlist]_stages
+file delete -force $stages
+synthesize -stages $stages
 report_results
 report_cell_usage > [file rootname $netlist].cells.rpt
 report_checks -path_count 20 > [file rootname $netlist].timing.rpt

@@ -29,3 +29,56 @@ define pnr_recipe
 	  || (tail -30 $(FLOW_DIR)/logs/$(2).log; exit 1)
 	@grep -E '^[a-z]+: ' $(FLOW_DIR)/logs/$(2).log | grep -v '^read ' || true
 endef
+
+# Clock tree bounds in ps, passed to clock_tree_synthesis
+# Without -max_skew the tree spends skew on timing. Sign-off allows 60 ps of
+# clock slew at the typical corner, so the tree aims at that at the slow one.
+export CTS_ARGS ?= -max_skew 30 -max_slew 60
+
+# Prove a netlist equal to the RTL: $(1) netlist, $(2) stages of its
+# synthesis, $(3) work folder, $(4) RTL files
+# The checker refuses paths through symbolic links and inputs in its own
+# folder, so it runs in the real folder with its inputs in in/. Scan shift is
+# held off and the scan outputs, which the RTL ties, are taken off both sides.
+EQUIV_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_2*.lib*))
+EQUIV_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
+# A pass takes under a minute, but a netlist with one inverted output was
+# still searched after ten, so the budget ends such a run as no answer, which fails.
+EQUIV_WALL ?= 600
+EQUIV_THREADS ?= 8
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define equiv_recipe
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@echo "equiv: reference from the RTL"
+	$(SYNTH) ref --top emory_ide $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(3)/in/ref.findings -o $(3)/in/ref.v $(4) > $(3)/ref.log 2>&1 || (tail -20 $(3)/ref.log; exit 1)
+	@echo "equiv: netlist without scan_out"
+	perl -0pe 's/,\s*scan_out\);/);/; s/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/m' $(1) > $(3)/in/net.v
+	@grep -q '^ wire \[7:0\] scan_out;' $(3)/in/net.v || (echo "equiv: scan_out not found in $(1)"; exit 1)
+	cp -r $(2) $(3)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'emory_ide'" \
+	  "verilog_design2_top: 'emory_ide'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS) $(EQUIV_MACRO_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'fab_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "ignored_cells: ['TAPCELL_ASAP7_75t_L']" \
+	  "hints: ['in/stages']" \
+	  "threads: $(EQUIV_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL)" \
+	  "report_json: equiv.json" > $(3)/job.yaml
+	@echo "equiv: proving $(1) against the RTL, at most $(EQUIV_WALL) s"
+	@cd $$(realpath $(3)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -15 equiv.log; \
+	  if [ $$status -eq 0 ]; then echo "equiv: PASS"; else echo "equiv: FAIL (exit $$status)"; fi; exit $$status
+endef
