@@ -13,7 +13,7 @@ foreach lib $slow_libs {
 }
 read_verilog $flow_dir/1_synth.v
 link_design $top
-read_sdc $func_sdc
+read_sdc_checked $func_sdc
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -140,6 +140,7 @@ place_macro -macro_name $ctr -location [list $ctr_x $ctr_y] -orientation R0
 foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
+check_macros
 
 # Place taps and cut rows around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -13,7 +13,7 @@ SHIFT_SDC := constraints/emory_ide_shift.sdc
 # RTL list from design.json, else every file in rtl/
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-.PHONY: synth floorplan pdn place place-check place-image flow-clean FORCE
+.PHONY: synth floorplan pdn place place-check place-image equiv flow-clean FORCE
 
 synth: $(SYN_DIR)/emory_ide.v
 floorplan: $(FLOW_DIR)/2_pdn.odb
@@ -62,6 +62,10 @@ place-check: $(FLOW_DIR)/3_place.odb
 	  > $(FLOW_DIR)/logs/place_check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SKIP|check_floorplan)' $(FLOW_DIR)/logs/place_check.log; exit $$status
 
+# Prove the placed netlist, scan chains stitched, equal to the RTL
+equiv: $(FLOW_DIR)/3_place.odb
+	$(call equiv_recipe,$(FLOW_DIR)/3_place.v,$(SYN_DIR)/emory_ide_stages,$(FLOW_DIR)/equiv,$(RTL_FILES))
+
 place-image: $(FLOW_DIR)/3_place.odb
 	IMAGE_DEF=$(FLOW_DIR)/3_place.def IMAGE_PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/logs/place_image.log 2>&1
@@ -70,3 +74,42 @@ flow-clean:
 	rm -rf $(FLOW_DIR) $(SYN_DIR)
 
 FORCE:
+
+# Clock tree, routing and finishing
+.PHONY: cts route finish eco final-image
+
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/final.gds
+eco: $(FLOW_DIR)/6_eco.odb
+
+$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/3_place.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/gds.py flow/settings.tcl $(FLOW_DIR)/5_route.odb FORCE
+	$(stamp)
+$(FLOW_DIR)/eco.stamp: flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/5_route.odb FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call pnr_recipe,flow/cts.tcl,4_cts)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
+	$(call pnr_recipe,flow/route.tcl,5_route)
+
+$(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call pnr_recipe,flow/eco.tcl,6_eco)
+
+# Merge the cells' layouts into the routed DEF
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.stamp
+	$(call pnr_recipe,flow/finish.tcl,6_finish)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/gds.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1)
+	@grep '^gds: ' $(FLOW_DIR)/logs/6_gds.log
+
+final-image: $(FLOW_DIR)/final.def
+	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(FLOW_DIR)/logs/final_image.log 2>&1

@@ -44,6 +44,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen -failed_via_report $flow_dir/2_pdn_failed_vias.rpt
+check_supply 1
 
 # Count grid shapes that reached the notch
 set block [ord::get_db_block]

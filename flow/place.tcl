@@ -11,7 +11,9 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 read_db $flow_dir/2_pdn.odb
-read_sdc $func_sdc
+check_macros
+set_mode func
+read_sdc_checked $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -59,6 +61,8 @@ puts "place: repair done"
 # Legalize
 detailed_placement
 check_placement -verbose
+global_connect
+check_supply
 
 # Report timing at the slow corner in functional mode
 estimate_parasitics -placement
@@ -66,12 +70,44 @@ report_checks -path_delay max -group_path_count 5 > $flow_dir/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 > $flow_dir/3_place_hold.rpt
 report_wns
 report_tns
+report_worst_slack -max
 report_worst_slack -min
 report_design_area
+
+# Report the worst path of each pair of start and end modules
+proc module_of {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return "ports"
+  }
+  regsub {/[^/]*$} $name {} name
+  regsub {\.?[^.]*$} $name {} name
+  return [expr {$name eq "" ? "top" : $name}]
+}
+set groups {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+  set key "[module_of [get_property $path startpoint]] -> [module_of [get_property $path endpoint]]"
+  if {![dict exists $groups $key]} {
+    dict set groups $key [get_property $path slack]
+  }
+  if {[dict size $groups] == 10} break
+}
+dict for {key slack} $groups {
+  puts [format "paths: %7.1f ps  %s" $slack $key]
+}
 
 # Report the scan enable tree
 set scan_en_loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_ports scan_en]]]]
 puts "place: scan_en port net has $scan_en_loads pins"
+
+# Check that every endpoint is timed in both modes
+check_unconstrained func
+read_sdc_checked $shift_sdc -mode shift
+define_scene func -mode func -liberty $slow_libs
+define_scene shift -mode shift -liberty $slow_libs
+set_mode shift
+check_unconstrained shift
+set_mode func
 
 write_db $flow_dir/3_place.odb
 write_def $flow_dir/3_place.def

@@ -8,8 +8,138 @@ if {[info exists ::env(PLATFORM_DIR)]} {
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
 }
 set top emory_ide
-set func_sdc constraints/emory_ide_func.sdc
-set shift_sdc constraints/emory_ide_shift.sdc
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/emory_ide_func.sdc"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/emory_ide_shift.sdc"}]
+
+# Read an SDC and stop on any line that matched nothing
+# The timer only warns when a pattern finds no object, and the constraint
+# then silently does nothing, so its warnings are caught and counted.
+proc read_sdc_checked {sdc args} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc {*}$args $sdc} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "constraints: $sdc stopped: $message"
+  }
+  set empty [regexp -all -line {not found|does nothing} $text]
+  if {$empty} {
+    error "constraints: $sdc has $empty lines that match nothing"
+  }
+  puts "constraints: read $sdc, every object found"
+}
+
+# Stop on endpoints that no constraint times
+proc check_unconstrained {mode} {
+  sta::redirect_string_begin
+  set failed [catch {check_setup -verbose -unconstrained_endpoints} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "constraints: check_setup did not run in $mode mode: $message"
+  }
+  if {[string trim $text] ne ""} {
+    puts [join [lrange [split $text "\n"] 0 20] "\n"]
+    error "constraints: unconstrained endpoints in $mode mode"
+  }
+  puts "constraints: no unconstrained endpoints in $mode mode"
+}
+
+# Stop on a macro that is outside the core, overlaps another or is off grid
+# On grid means on the manufacturing grid with every signal pin centred on a
+# track of its layer, which is what lets the router reach the pins.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? $inst : ""}
+  }] ""]
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name origin ($x $y) is off the manufacturing grid"
+    }
+    set off 0
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          set tracks [$block findTrackGrid $layer]
+          if {$tracks eq "NULL"} continue
+          set pin [$iterm getBBox]
+          if {[$layer getDirection] eq "HORIZONTAL"} {
+            set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set lines [$tracks getGridY]
+          } else {
+            set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set lines [$tracks getGridX]
+          }
+          if {[lsearch -sorted -integer -exact $lines $centre] < 0} {
+            incr off
+          }
+          break
+        }
+        break
+      }
+    }
+    if {$off} {
+      lappend faults "$name has $off signal pins off the tracks"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set a [[lindex $macros $i] getBBox]
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "macros: $fault"
+  }
+  if {[llength $faults]} {
+    error "macros: [llength $faults] illegal macro placements"
+  }
+  puts "macros: [llength $macros] macros inside the core, apart and on grid"
+}
+
+# Stop on a supply pin without a net, then on a broken grid
+# Run after global_connect. Before placement the grid alone is checked.
+proc check_supply {{floorplan 0}} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    puts "supply: unconnected [lrange $loose 0 9]"
+    error "supply: [llength $loose] supply pins without a net"
+  }
+  set options [expr {$floorplan ? "-floorplanning" : ""}]
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$options} message]} {
+      error "supply: $net grid is not whole: $message"
+    }
+  }
+  puts "supply: every supply pin connected, VDD and VSS grids whole"
+}
 
 # Kit views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -86,3 +216,45 @@ set sync_first_stage_pattern {*.meta*}
 # Placement
 set place_density 0.60
 set place_threads 8
+
+# Fast corner views for hold
+set fast_libs {}
+foreach vt {LVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2\[12\]*.lib.gz]
+  }
+  lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_128x64.lib
+
+# Clock tree
+# The tree's bounds on skew and clock slew are options of the layout tool,
+# so they are set in tools/tools.mk.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_pin clk
+
+# Timing repair
+set setup_margin 10
+set hold_margin 5
+
+# Routing
+# M2 to M7 carry signals, with M1 left to the cells' pins. M8 and M9 hold the power mesh.
+set route_threads 8
+set route_adjustment 0.10
+# Rows of each Vt take fill cells of their own Vt.
+set decap_cells {}
+set filler_cells {}
+foreach vt {L R} {
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Stream out
+set cell_gds [list \
+  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
+set layer_tech $platform_dir/KLayout/asap7.lyt

@@ -1,0 +1,7 @@
+run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,cells
+place_first,2026-12-25,f8836f4,placement,-63.4,-1060.8,29.4,0.0996,,17070,68101
+synth_margin_180,2026-12-25,352dbab (working tree),synthesis,-249 (estimate),,,,,15352,67714
+synth_margin_60,2026-12-25,352dbab (working tree),synthesis,-187 (estimate),,,,,15368,68435
+place_margin_30,2026-12-25,352dbab (working tree),placement,10.3,0.0,24.1,0.0992,,17076,67804
+place_close,2026-12-25,352dbab (working tree),placement,2.3,0.0,23.9,0.0995,,16953,66873
+synth_lanes_5,2026-12-25,352dbab (working tree),synthesis,27 (estimate),,,,,16293,73904
