@@ -449,11 +449,18 @@ changes key on every TLP is limited by the lanes instead, at
 The verdict comes at most 12 cycles after GHASH takes the TLP's last AAD or
 payload block, when nothing else waits. At the ports, with the block idle
 and ``pt_ready`` and ``err_ready`` high, this is measured as follows. Let
-``t_last`` be the cycle that took the beat holding the TLP's last AAD or
-payload DW and ``t_0`` the cycle that took its beat 0. GHASH takes that block
-in cycle ``t_take = max(t_last + K_in, t_0 + K_j0)``. The verdict is
-``K_pass`` cycles before the TLP's ``pt_sop`` beat is first offered, or
-``K_fail`` cycles before its ``err_valid`` rises.
+``t_0`` be the cycle that took the TLP's beat 0, ``t_last`` the cycle that
+took the beat holding its last AAD or payload DW, and ``t_eop`` the cycle
+that took its ``rx_eop`` beat. GHASH takes the last block in cycle
+
+``t_take = max(t_last + K_in, t_0 + K_j0, t_eop + K_in - 4)``
+
+The last term holds because the length block, which the classifier writes
+when the ``rx_eop`` beat arrives, follows the last block 4 cycles later. The
+verdict is ``K_pass`` cycles before the TLP's first ``pt_`` beat is offered,
+or ``K_fail`` cycles before its ``err_valid`` rises. ``ae_enable`` changes in
+the cycle after the verdict, which is the cycle in which ``err_valid``
+rises.
 
 .. list-table::
    :header-rows: 1
@@ -467,13 +474,13 @@ in cycle ``t_take = max(t_last + K_in, t_0 + K_j0)``. The verdict is
      - Beat taken to block in the ciphertext FIFO
    * - ``K_j0``
      - 8
-     - Beat 0 taken to the cycle when GHASH may take the last block, which
-       waits until E(J0) will be ready in time
+     - Beat 0 taken to the first cycle in which GHASH may take the last
+       block, which waits until E(J0) will be ready in time
    * - ``K_pass``
      - 4
      - Verdict to the first ``pt_`` beat offered
    * - ``K_fail``
-     - 3
+     - 1
      - Verdict to ``err_valid``
 
 Registers

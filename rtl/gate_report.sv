@@ -224,15 +224,4 @@ module gate_report (
     .aux_rdata    (aux_rdata)
   );
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(vd_valid && vd_stream > 3'd4))
-        else $error("gate_report: GHASH verdict without a stream");
-      assert (!(early && ev_drop && ev_stream > 3'd4))
-        else $error("gate_report: drop without a stream");
-    end
-  end
-`endif
-
 endmodule

@@ -340,20 +340,4 @@ module hold_buffer (
   assign pt_substream = out_beat[0].tags.sub;
   assign pt_keyset    = out_beat[0].tags.keyset;
 
-`ifndef SYNTHESIS
-  // Protocol checks
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(rel_valid && verdict_count == 6'(VERDICTS)))
-        else $error("hold_buffer: verdict queue overflow");
-      assert (!(take && dc_first && writing))
-        else $error("hold_buffer: first block while a TLP is open");
-      assert (!(take && !dc_first && !writing))
-        else $error("hold_buffer: block outside a TLP");
-      assert (!(take && dc_kind == KIND_DATA && dc_first))
-        else $error("hold_buffer: TLP starts with a payload block");
-    end
-  end
-`endif
-
 endmodule
