@@ -52,15 +52,26 @@
   "bench": {
     "top": "emory_ide_tb",
     "files": [
+      "tb/ide_ref_pkg.sv",
       "tb/emory_ide_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/ide_vectors.hex"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bulk",
+      "+test=short",
+      "+test=altkey",
+      "+test=latency",
+      "+test=resets",
+      "+test=errors",
+      "+test=regs",
+      "+test=random",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/plan.rst",
