@@ -449,15 +449,14 @@ changes key on every TLP is limited by the lanes instead, at
 The verdict comes at most 12 cycles after GHASH takes the TLP's last AAD or
 payload block, when nothing else waits. At the ports, with the block idle
 and ``pt_ready`` and ``err_ready`` high, this is measured as follows. Let
-``t_0`` be the cycle that took the TLP's beat 0, ``t_last`` the cycle that
-took the beat holding its last AAD or payload DW, and ``t_eop`` the cycle
-that took its ``rx_eop`` beat. GHASH takes the last block in cycle
+``t_0`` be the cycle that took the TLP's beat 0 and ``t_eop`` the cycle that
+took its ``rx_eop`` beat. The classifier hands the TLP's last AAD or payload
+block to the FIFO together with the ``rx_eop`` beat, because the MAC and the
+length check come with that beat, and GHASH takes it in cycle
 
-``t_take = max(t_last + K_in, t_0 + K_j0, t_eop + K_in - 4)``
+``t_take = max(t_eop + K_in, t_0 + K_j0)``
 
-The last term holds because the length block, which the classifier writes
-when the ``rx_eop`` beat arrives, follows the last block 4 cycles later. The
-verdict is ``K_pass`` cycles before the TLP's first ``pt_`` beat is offered,
+The verdict is ``K_pass`` cycles before the TLP's first ``pt_`` beat is offered,
 or ``K_fail`` cycles before its ``err_valid`` rises. ``ae_enable`` changes in
 the cycle after the verdict, which is the cycle in which ``err_valid``
 rises.
@@ -473,9 +472,11 @@ rises.
      - 2
      - Beat taken to block in the ciphertext FIFO
    * - ``K_j0``
-     - 8
+     - 16
      - Beat 0 taken to the first cycle in which GHASH may take the last
-       block, which waits until E(J0) will be ready in time
+       block, which waits until E(J0) will be ready in time: 3 cycles to
+       the descriptor, 1 for an H load, 11 to the scheduler's credit and 1
+       to use it
    * - ``K_pass``
      - 4
      - Verdict to the first ``pt_`` beat offered
