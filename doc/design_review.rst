@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: ordinary traffic, limits, errors and mode changes, and the budgets. Each
 finding below was fixed in the plan, and each has the test or run that
 covers it. Runs named ``+test=NAME`` are testbench runs (``make bench``).
-A second review of the plan added the cases S1 to S5, and the
-model-checking findings are listed in :doc:`models`.
+A second review of the plan added the cases S1 to S5. The model-checking
+findings M1 to M3 are described in :doc:`models`.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,26 @@ model-checking findings are listed in :doc:`models`.
      - When an expansion write loses the free cycle to an H load, the next
        group starts one cycle later and the write takes the cycle
      - ``+test=regs`` (install under rotating one-block TLPs)
+   * - M1
+     - Counter pipeline: a firmware invalidate and preset of a slot landing
+       between a TLP's beat-0 key check and its write-back; the write-back
+       overwrites the preset
+     - moderate
+     - None in the key check: two AHB accesses are at least 10 core cycles
+       apart, and the window is 3 cycles. The classifier also drops an
+       in-flight update of a slot that firmware writes
+     - ``murphi/ctr_pipeline.m`` (with the t+1 check); ingress unit test
+       (preset racing a write-back)
+   * - M2
+     - Status counts sharing a word with a counter: the status
+       read-modify-write restores an old counter
+     - moderate
+     - Status words have their own addresses (32 to 36)
+     - ``murphi/ctr_pipeline.m``
+   * - M3
+     - Firmware unlocks a stream while TLPs queued behind its late failure
+       still await verdicts, and such a TLP is released
+     - serious
+     - An unlock waits until the stream has no TLP awaiting its verdict
+     - ``murphi/ide_messages.m``; gate-and-report unit test (unlock while
+       busy)

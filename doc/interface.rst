@@ -346,8 +346,10 @@ that stream that is still waiting for its verdict, that is every TLP of the
 stream that arrived after the failing one and before the lock. An early
 failure leaves older TLPs of its stream to their own verdicts. Dropped TLPs
 are counted in the stream's status word and get no record. Writing 1 to
-the stream's bit of ``LOCK`` unlocks it. TLPs whose verdicts come after the
-unlock are judged on their own again.
+the stream's bit of ``LOCK`` unlocks it once no TLP of the stream is waiting
+for its verdict; until then ``LOCK`` still reads 1, and new TLPs of the
+stream are still dropped at beat 0. So a TLP that was queued behind a late
+failure is dropped however early firmware unlocks the stream.
 
 Passing TLPs leave on ``pt_`` in verdict order, which for passing TLPs is
 their arrival order, so each sub-stream's TLPs leave in order.

@@ -57,7 +57,8 @@ module aes_sched #(
   input  logic [3:0]   kx_ssidx,
   output logic         kx_busy,
   output logic [1:0]   kx_result,
-  output logic [29:0]  key_valid
+  output logic [29:0]  key_valid,
+  output logic [4:0]   stream_busy
 );
 
   localparam int QueueDepth = 4;
@@ -632,6 +633,17 @@ module aes_sched #(
     end
 
     assign slot_busy[s] = (in_flight[s] != '0) || up;
+  end
+
+  // Streams with TLPs awaiting their verdicts, for gate and report's unlock
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_busy <= '0;
+    end else begin
+      for (int s = 0; s < 5; s++) begin
+        stream_busy[s] <= |slot_busy[6 * s +: 6];
+      end
+    end
   end
 
   // key install

@@ -88,6 +88,7 @@ module emory_ide #(
   logic [4:0]   unlock_mask;
   logic         err_clear;
   logic [4:0]   stream_locked;
+  logic [4:0]   stream_busy;
   logic         err_overflow;
   logic [15:0]  err_dropped;
 
@@ -309,7 +310,8 @@ module emory_ide #(
     .kx_ssidx      (kx_ssidx),
     .kx_busy       (kx_busy),
     .kx_result     (kx_result),
-    .key_valid     (key_valid)
+    .key_valid     (key_valid),
+    .stream_busy   (stream_busy)
   );
 
   // GHASH and MAC check
@@ -413,6 +415,7 @@ module emory_ide #(
     .ae_mask       (ae_mask),
     .unlock        (unlock),
     .unlock_mask   (unlock_mask),
+    .stream_busy   (stream_busy),
     .err_clear     (err_clear),
     .stream_locked (stream_locked),
     .err_overflow  (err_overflow),

@@ -32,6 +32,7 @@ module gate_report (
   input  logic [15:0]  ae_mask,
   input  logic         unlock,
   input  logic [4:0]   unlock_mask,
+  input  logic [4:0]   stream_busy,
   input  logic         err_clear,
   output logic [4:0]   stream_locked,
   output logic         err_overflow,
@@ -87,20 +88,27 @@ module gate_report (
     end
   end
 
-  // Locks, where a failure wins over an unlock in the same cycle
+  // Locks, where a failure wins over an unlock in the same cycle. An unlock
+  // waits until no TLP of the stream awaits its verdict, so that the TLPs
+  // queued behind a late failure are dropped however early firmware unlocks.
   logic [4:0] fail_hit;
   logic [4:0] unlocked;
+  logic [4:0] unlock_pending;
+  logic [4:0] unlock_apply;
 
-  assign fail_hit = fail ? stream_hit : 5'd0;
-  assign unlocked = unlock ? unlock_mask : 5'd0;
+  assign fail_hit     = fail ? stream_hit : 5'd0;
+  assign unlocked     = unlock ? unlock_mask : 5'd0;
+  assign unlock_apply = unlock_pending & ~stream_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stream_locked <= '0;
-      late_locked   <= '0;
+      stream_locked  <= '0;
+      late_locked    <= '0;
+      unlock_pending <= '0;
     end else begin
-      stream_locked <= (stream_locked & ~unlocked) | fail_hit;
-      late_locked   <= (late_locked & ~unlocked) | (late ? fail_hit : 5'd0);
+      stream_locked  <= (stream_locked & ~unlock_apply) | fail_hit;
+      late_locked    <= (late_locked & ~unlock_apply) | (late ? fail_hit : 5'd0);
+      unlock_pending <= (unlock_pending | unlocked) & ~unlock_apply & ~fail_hit;
     end
   end
 

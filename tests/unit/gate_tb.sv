@@ -43,6 +43,7 @@ module gate_tb;
   logic [15:0]  ae_mask = '0;
   logic         unlock = 1'b0;
   logic [4:0]   unlock_mask = '0;
+  logic [4:0]   stream_busy = '0;
   logic         err_clear = 1'b0;
   logic [4:0]   stream_locked;
   logic         err_overflow;
@@ -135,6 +136,9 @@ module gate_tb;
   // Reference model
   logic [4:0]  model_locked = '0;
   logic [4:0]  model_late = '0;
+  logic [4:0]  model_pending = '0;
+  logic [4:0]  want_stream_busy = '0;
+  logic [4:0]  unlock_apply;
   logic [15:0] model_ae = '0;
   logic [95:0] model_queue [$];
   logic        model_overflow = 1'b0;
@@ -212,10 +216,12 @@ module gate_tb;
       if (chance(1)) plan_err_clear = 1'b1;
       err_ready  = chance(ready_percent);
       port_busy  = chance(busy_percent);
+      stream_busy = chance(30) ? 5'(rand64()) : 5'd0;
       other_addr = 7'(below(30));
     end else begin
       err_ready = want_err_ready;
       port_busy = want_busy;
+      stream_busy = want_stream_busy;
     end
     bind_valid  = want_bind_valid;
     bind_stream = want_bind_stream;
@@ -370,13 +376,13 @@ module gate_tb;
       ev_taken = 1'b1;
     end
 
-    // Register block pulses
-    if (unlock) begin
-      model_locked = model_locked & ~unlock_mask;
-      model_late   = model_late & ~unlock_mask;
-    end
-    model_locked = model_locked | set_locked;
-    model_late   = model_late | set_late;
+    // Register block pulses; an unlock waits while its stream has TLPs in flight
+    unlock_apply  = model_pending & ~stream_busy;
+    model_locked  = model_locked & ~unlock_apply;
+    model_late    = model_late & ~unlock_apply;
+    model_pending = (model_pending | (unlock ? unlock_mask : 5'd0)) & ~unlock_apply & ~set_locked;
+    model_locked  = model_locked | set_locked;
+    model_late    = model_late | set_late;
     if (ae_set) model_ae = model_ae | ae_mask;
     if (ae_clear) model_ae = model_ae & ~ae_mask;
     model_ae = model_ae & ~clears;
@@ -487,6 +493,7 @@ module gate_tb;
     plan_unlock = 1'b1;
     plan_unlock_mask = 5'b11111;
     step();
+    step();
     plan_late(1'b0, 3'd0, 4'd9);
     step();
     plan_late(1'b1, 3'd0, 4'd0);
@@ -506,11 +513,29 @@ module gate_tb;
     plan_unlock = 1'b1;
     plan_unlock_mask = 5'b00001;
     step();
+    step();
     plan_late(1'b1, 3'd0, 4'd0);
     step();
     step();
     if (rel_valid !== 1'b1 || rel_pass !== 1'b1) fail_check("TLP after an unlock dropped");
     idle(4);
+
+    // An unlock waits while the stream still has TLPs awaiting verdicts
+    plan_late(1'b0, 3'd0, 4'd8);
+    step();
+    want_stream_busy = 5'b00001;
+    plan_unlock = 1'b1;
+    plan_unlock_mask = 5'b00001;
+    step();
+    plan_late(1'b1, 3'd0, 4'd0);
+    step();
+    step();
+    if (rel_valid !== 1'b1 || rel_pass !== 1'b0) fail_check("TLP awaiting its verdict released by an early unlock");
+    idle(4);
+    if (stream_locked[0] !== 1'b1) fail_check("unlock applied while the stream was busy");
+    want_stream_busy = 5'b00000;
+    idle(2);
+    if (stream_locked[0] !== 1'b0) fail_check("pending unlock not applied once the stream was idle");
     report_phase();
 
     // A failure clears the enables of its functions and wins over ae_set
@@ -611,6 +636,7 @@ module gate_tb;
     model_queue.delete();
     model_locked    = '0;
     model_late      = '0;
+    model_pending   = '0;
     model_ae        = '0;
     model_overflow  = 1'b0;
     model_dropped   = '0;

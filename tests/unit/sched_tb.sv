@@ -136,6 +136,7 @@ module sched_tb;
   logic         kx_busy;
   logic [1:0]   kx_result;
   logic [29:0]  key_valid;
+  logic [4:0]   stream_busy;
 
   aes_sched #(
     .LANES (LANES)
@@ -182,7 +183,8 @@ module sched_tb;
     .kx_ssidx      (kx_ssidx),
     .kx_busy       (kx_busy),
     .kx_result     (kx_result),
-    .key_valid     (key_valid)
+    .key_valid     (key_valid),
+    .stream_busy   (stream_busy)
   );
 
   sram_256x128 u_key_ram0 (
