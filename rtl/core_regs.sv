@@ -255,18 +255,27 @@ module core_regs (
       kx_invalidate <= 1'b0;
 
       if (start && cwrite) begin
-        if (caddr >= KeyFirst && caddr <= KeyLast && !kx_busy) begin
-          kx_key[255 - 32 * key_word -: 32] <= cwdata;
+        // Write fields by constant slices: a part-select at a variable
+        // offset is read wrongly by the open synthesis front end that
+        // sign-off's mutation run uses
+        for (int i = 0; i < 8; i++) begin
+          if (caddr >= KeyFirst && caddr <= KeyLast && !kx_busy && key_word == 3'(i)) begin
+            kx_key[255 - 32 * i -: 32] <= cwdata;
+          end
         end
 
-        if (caddr >= StreamFirst && caddr <= StreamLast) begin
-          stream_valid[stream_index]       <= cwdata[31];
-          stream_id[8 * stream_index +: 8] <= cwdata[7:0];
+        for (int i = 0; i < 5; i++) begin
+          if (caddr >= StreamFirst && caddr <= StreamLast && stream_index == 3'(i)) begin
+            stream_valid[i]       <= cwdata[31];
+            stream_id[8 * i +: 8] <= cwdata[7:0];
+          end
         end
 
-        if (caddr >= BindFirst && caddr <= BindLast) begin
-          bind_valid[function_index]           <= cwdata[31];
-          bind_stream[3 * function_index +: 3] <= cwdata[2:0];
+        for (int i = 0; i < 16; i++) begin
+          if (caddr >= BindFirst && caddr <= BindLast && function_index == 4'(i)) begin
+            bind_valid[i]           <= cwdata[31];
+            bind_stream[3 * i +: 3] <= cwdata[2:0];
+          end
         end
 
         case (caddr)
