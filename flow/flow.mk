@@ -87,7 +87,7 @@ $(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/3_
 	$(stamp)
 $(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb FORCE
 	$(stamp)
-$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/gds.py flow/settings.tcl $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/settings.tcl $(FLOW_DIR)/5_route.odb FORCE
 	$(stamp)
 $(FLOW_DIR)/eco.stamp: flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/5_route.odb FORCE
 	$(stamp)

@@ -5,3 +5,5 @@ synth_margin_60,2026-12-25,352dbab (working tree),synthesis,-187 (estimate),,,,,
 place_margin_30,2026-12-25,352dbab (working tree),placement,10.3,0.0,24.1,0.0992,,17076,67804
 place_close,2026-12-25,352dbab (working tree),placement,2.3,0.0,23.9,0.0995,,16953,66873
 synth_lanes_5,2026-12-25,352dbab (working tree),synthesis,27 (estimate),,,,,16293,73904
+route_place_first,2026-12-25,07e059f (working tree),final GDS,41.6,0.0,8.8,0,0,17235,76912
+route_place_close,2026-12-25,07e059f (working tree),final GDS,33.6,0.0,7.7,0,0,17062,74659

@@ -1,0 +1,195 @@
+# emory_ide clock tree
+
+source flow/settings.tcl
+
+# Read views at both corners
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+define_corners ss ff
+foreach lib $slow_libs {
+  read_liberty -corner ss $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner ff $lib
+}
+read_db $flow_dir/3_place.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Price clock wires on the layer that carries them
+# The platform's clock figure is close to M2, nearly three times M5's resistance.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Print setup at the slow corner and hold at both, in ps
+proc report_corners {stage} {
+  set ss [sta::find_scene ss]
+  set ff [sta::find_scene ff]
+  set setup [expr {1e12 * [sta::worst_slack_scene $ss max]}]
+  set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $ss max]}]
+  set hold_ss [expr {1e12 * [sta::worst_slack_scene $ss min]}]
+  set hold_ff [expr {1e12 * [sta::worst_slack_scene $ff min]}]
+  puts [format "%s: setup ss worst %.1f tns %.1f, hold ss %.1f ff %.1f ps" \
+    $stage $setup $tns $hold_ss $hold_ff]
+}
+
+# Follow a net down through buffers and inverters to the register clock pins
+# Returns the nets that drive register clock pins, each with its driver.
+proc clock_leaves {net} {
+  set leaves {}
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [$master getName]
+    if {[regexp {^(BUF|INV)} $name]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend leaves {*}[clock_leaves [$out getNet]]
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF|ASYNC)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [list $net [$iterm getInst]]
+      }
+    }
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put them on a macro tree of their own, clocked well
+# ahead of the registers that they talk to, which costs hundreds of hold buffers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm $sram_clock_pin]
+  set net [$pin getNet]
+  set port ""
+  foreach bterm [$net getBTerms] {
+    set port [$bterm getName]
+  }
+  if {$port ne "core_clk"} {
+    error "cts: [$inst getName] is clocked by [$net getName], not straight from core_clk"
+  }
+  $pin disconnect
+  lappend sram_clocks $inst
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off core_clk"
+
+# Build the trees of core_clk and fab_clk
+estimate_parasitics -placement
+set tree_bounds [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+puts "cts: tree options [expr {$tree_bounds eq "" ? "none" : $tree_bounds}]"
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_bounds
+report_cts -out_file $flow_dir/4_cts_tree.rpt
+
+# Report how far the root buffers stand from their clock pins
+foreach clock {core_clk fab_clk} {
+  set bterm [$block findBTerm $clock]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] root_x root_y
+    puts [format "cts: %s root %s, %.1f um from the pin" $clock [[$iterm getInst] getName] \
+      [expr {double(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / [$block getDbUnitsPerMicron]}]]
+  }
+}
+
+# Hang each SRAM on the register tree
+# Each SRAM gets a copy of the nearest leaf buffer, driven from the same
+# parent net. Its clock pin loads as much as a leaf of registers does, so the
+# copy keeps it in step with them, where sharing a leaf would make it late.
+set leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
+puts "cts: core_clk has [llength $leaves] leaf nets"
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $sram_clocks {
+  set pin [$inst findITerm $sram_clock_pin]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 1] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_driver [lindex $best 1]
+  set parent ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+  set name "clkbuf_sram_[string map {. _} [$inst getName]]"
+  set copy [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+
+  # Put the copy in front of the pin, clear of the macro and its halo
+  set box [$inst getBBox]
+  set reach [expr {round(($macro_halo + 1.0) * $dbu)}]
+  if {2 * $x < [$box xMin] + [$box xMax]} {
+    set copy_x [expr {[$box xMin] - $reach}]
+  } else {
+    set copy_x [expr {[$box xMax] + $reach}]
+  }
+  $copy setLocation $copy_x $y
+  $copy setPlacementStatus PLACED
+  puts [format "cts: %s on %s beside %s, %.1f um from the pin" [$inst getName] $name \
+    [$leaf_driver getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Time with the tree and the budgets that follow it
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_corners "cts: before repair"
+
+# Repair the tree's load on the leaves, then setup and hold
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+report_corners "cts: after repair"
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report at the slow corner, hold at both
+estimate_parasitics -placement
+report_checks -path_delay max -scenes ss -group_path_count 5 > $flow_dir/4_cts_setup.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 > $flow_dir/4_cts_hold_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 > $flow_dir/4_cts_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/4_cts_limits.rpt
+report_clock_latency
+report_clock_skew
+report_corners "cts: final"
+report_design_area
+
+write_db $flow_dir/4_cts.odb
+write_def $flow_dir/4_cts.def
+puts "cts: wrote $flow_dir/4_cts.odb"

@@ -1,0 +1,74 @@
+# emory_ide stream out
+
+import os
+import re
+import sys
+
+import klayout.db as db
+
+flow_dir = os.environ.get("FLOW_DIR", "build/flow")
+
+# Read the list that the finishing stage wrote
+paths = {"lef": [], "cells": []}
+with open(os.path.join(flow_dir, "final_stream.txt")) as listing:
+    for line in listing:
+        key, value = line.split(None, 1)
+        if key in paths:
+            paths[key].append(value.strip())
+        else:
+            paths[key] = value.strip()
+
+# Read the DEF with the kit's layer map
+# LEF paths are given in full, because the technology file counts its own
+# from the DEF's folder and a miss only warns, leaving the vias out.
+technology = db.Technology()
+technology.load(paths["tech"])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = paths["lef"]
+options.lefdef_config.read_lef_with_def = False
+layout = db.Layout()
+layout.read(paths["def"], options)
+top = layout.top_cell()
+print(f"gds: read {paths['def']}, top cell {top.name}, {layout.cells()} cells")
+
+# Collect the macro names of the LEF files
+macros = set()
+for lef in paths["lef"]:
+    with open(lef) as text:
+        macros.update(re.findall(r"^MACRO\s+(\S+)", text.read(), re.MULTILINE))
+
+# Load the kit's cell layouts
+library = {}
+sources = []
+for gds in paths["cells"]:
+    cells = db.Layout()
+    cells.read(gds)
+    sources.append(cells)
+    for cell in cells.each_cell():
+        library.setdefault(cell.name, cell)
+print(f"gds: {len(library)} cells in {len(paths['cells'])} libraries")
+
+# Replace each abstract by the cell's own layout
+# The SRAMs have no layout in the kit and stay as empty boxes.
+replaced = 0
+empty = []
+missing = []
+for cell in list(layout.each_cell()):
+    if cell.cell_index() == top.cell_index() or cell.name not in macros:
+        continue
+    cell.clear()
+    if cell.name in library:
+        cell.copy_tree(library[cell.name])
+        replaced += 1
+    elif re.match(r"fakeram", cell.name):
+        empty.append(cell.name)
+    else:
+        missing.append(cell.name)
+print(f"gds: {replaced} cells replaced, {len(empty)} left empty ({' '.join(sorted(empty))})")
+if missing:
+    print(f"gds: no layout for {' '.join(sorted(missing))}")
+    sys.exit(1)
+
+layout.cleanup()
+layout.write(paths["gds"])
+print(f"gds: wrote {paths['gds']}")
