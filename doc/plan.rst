@@ -223,39 +223,54 @@ the constants with which the testbench measures this at the ports.
 Size
 ----
 
+The plan estimated 52,000 cells. The units were synthesized alone at SS
+(estimates, before scan), and the whole block at its first synthesis.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 40
 
    * - Unit
      - Planned cells
-     - Measured
+     - Synthesized alone
    * - AES lanes (4)
      - 32,000
-     - see the runs table
-   * - GHASH
-     - 9,000
-     -
+     - 15,230 (about 3,800 each)
+   * - Scheduler queues and control
+     - (in lanes)
+     - 14,029 (keystream queue 4,795, tag masks 2,403, tokens 1,371)
    * - Key expansion
      - 2,500
-     -
+     - 2,133
+   * - GHASH
+     - 9,000
+     - 10,737
    * - Ingress and FIFO
      - 4,000
-     -
+     - 13,300 (FIFO 9,600)
    * - Holding-buffer control
      - 2,000
-     -
+     - 4,260
    * - Gate and report
      - 1,500
-     -
+     - 2,110
    * - Registers and crossing
      - 1,000
-     -
-   * - Total
+     - 2,334
+   * - Whole block, ``LANES`` = 4
      - 52,000
+     - 66,873
+   * - Whole block, ``LANES`` = 5
      -
+     - 73,904
 
-``LANES`` is 4 to 5. Three lanes cannot reach the rate.
+The lanes came out at half the planned size, because the composite-field
+S-box is 130 to 150 cells, and the queues and FIFOs in flops at far more,
+since each entry is 128 bits or wider with several read and write ports.
+``LANES`` is 4, the count nearer the plan, and three lanes cannot reach the
+rate. The planned size is corrected to about 67,000 cells, within the
+locked ceiling of 102,000. The runs table in ``runs/`` gives the figures of
+each synthesis.
 
 Clocks and resets
 -----------------
