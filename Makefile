@@ -3,11 +3,12 @@
 include tools/tools.mk
 include flow/flow.mk
 -include murphi/model.mk
+-include signoff/checks.mk
 
 SIGNOFF_CONFIG := signoff/emory_ide.toml
 UNIT_TESTS := $(wildcard tests/unit/run_*.sh)
 
-.PHONY: test ci bench unit model-check cases-check signoff-ci early equiv xcheck signoff
+.PHONY: test ci bench unit model-check cases-check signoff-ci early xcheck
 
 # Quick checks of the model, the units and the testbench
 test: model-check cases-check unit xcheck bench
@@ -17,8 +18,10 @@ model-check:
 
 # Check that the committed vectors are what the generators write
 cases-check:
-	python3 model/gen_cases.py --out build/cases
-	diff -r -x '*.py' -x ide_vectors.hex tests/cases build/cases
+	python3 model/gen_cases.py
+	python3 tests/cases/make_cases.py
+	git diff --exit-code --stat tests/cases
+	test -z "$$(git status --porcelain tests/cases)"
 
 unit:
 	@status=0; for script in $(UNIT_TESTS); do \
@@ -40,11 +43,11 @@ xcheck:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j 8
 
 # What CI runs on every landing
 ci: test signoff-ci place place-check early equiv
