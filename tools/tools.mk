@@ -82,3 +82,17 @@ define equiv_recipe
 	  tail -15 equiv.log; \
 	  if [ $$status -eq 0 ]; then echo "equiv: PASS"; else echo "equiv: FAIL (exit $$status)"; fi; exit $$status
 endef
+
+# Run an own check script in the layout tool: $(1) script, $(2) log, $(3) database
+# A check still running after CHECK_TIMEOUT seconds is ended, and fails.
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 600
+
+define layout_check_recipe
+	@mkdir -p $(dir $(2))
+	@echo "check: $(1) on $(3)"
+	@CHECK_DB=$(3) timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit $(1) > $(2) 2>&1; \
+	  status=$$?; grep -E '^[a-z_]+: ' $(2); \
+	  if [ $$status -ne 0 ]; then grep -E '^Error' $(2) | tail -3; echo "check: $(1) failed, exit $$status, log $(2)"; fi; \
+	  exit $$status
+endef
