@@ -1,0 +1,230 @@
+Sign-off
+========
+
+emory_ide is signed off by the sign-off command, run on
+``signoff/emory_ide.toml``, together with three short scripts of the project
+for what that command does not judge: the scan chains, the share of SLVT
+cells and the utilization of the L-shaped core. ``make signoff`` builds the
+layout and runs both. The hand-off views are built separately, from the same
+routed database.
+
+Running
+-------
+
+Run every target from the project root. The layout flow's targets are
+described in ``flow/flow.mk``, and the tool commands behind them are listed in
+``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - What it does
+   * - ``make signoff``
+     - Builds the layout through ``finish`` (and ``eco`` first, when
+       ``FINISH_FROM`` names its database), runs the sign-off command into
+       ``build/signoff/emory_ide`` with its log beside it, prints the verdict
+       line and then runs ``own-checks``. It fails if either part fails.
+   * - ``make own-checks``
+     - Runs the three own checks on the final layout. Every check runs even
+       when another fails, and the target fails if any of them does.
+   * - ``make scan-shift``, ``make check-vt``, ``make check-util``
+     - Run one own check. Logs go to ``build/own/``.
+   * - ``make handoff``
+     - Writes the hand-off views into ``build/handoff/`` and prints their sizes.
+
+The sign-off command exits with 0 on ``SIGNOFF OPEN`` as well as on
+``SIGNOFF PASS``, because every open failure is then on the pending list.
+Only ``SIGNOFF PASS`` is signed off, so read the verdict line that
+``make signoff`` prints, not only its exit status. A whole sign-off run
+takes a large share of the machine, so start only one at a time. While you
+work on one area, ``signoff run signoff/emory_ide.toml --only GROUP`` runs
+part of it (its verdict is then ``SIGNOFF PARTIAL``).
+
+Sign-off command
+----------------
+
+The command reads the final DEF, the merged GDS and the synthesized netlist
+named in the configuration, and runs its checks in groups. Run
+``signoff help checks`` for the full list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Group
+     - Checks
+   * - function
+     - ``design``, ``bench``, ``coverage``, ``mutants`` and ``gatesim``: the
+       testbench passes on the RTL and on both netlists, covers the RTL and
+       catches planted faults. The verdict-latency and GHASH-rate goals are
+       taken from the testbench's ``FIGURE`` lines.
+   * - logic
+     - ``size``, ``equiv``, ``rtl``, ``structure``, ``crossings`` and
+       ``frozen``: the final netlist equals the synthesized one and the RTL,
+       and each clock-domain crossing has its listed scheme.
+   * - layout
+     - ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``,
+       ``power`` and ``ir``.
+   * - decks
+     - ``drc`` and ``lvs`` on the merged GDS.
+   * - timing
+     - ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``,
+       ``sdc``, ``constrained`` and ``exceptions``, in both modes (``func``
+       and ``shift``) on freshly extracted parasitics.
+   * - project
+     - ``lock``, ``goals``, ``faults``, ``rebuilt``, ``levels`` and
+       ``record``.
+
+Own checks
+----------
+
+Each own check exits non-zero when it fails and also when it cannot run: a
+missing or unreadable file, a line it cannot parse, a crash of the tool
+underneath or a run past its time limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Check
+     - Script
+     - Passes when
+   * - Scan shift
+     - ``scripts/scan_shift``
+     - With ``scan_en`` high and both clocks at 100 MHz, a random pattern
+       driven into each ``scan_in[i]`` comes out of ``scan_out[i]`` after
+       exactly the chain's length, inverted when the chain has an odd number
+       of SDFH stages. The testbench is ``tests/scan/scan_shift_tb.sv``.
+   * - Vt share
+     - ``scripts/check_vt.tcl``
+     - At most 32% of the placed cells are SLVT. LVT is not restricted.
+   * - Utilization
+     - ``scripts/check_util.tcl``
+     - The L measured from the notch blockage agrees with the area that the
+       rows span, no row or instance lies in the notch, and the
+       utilization is a possible figure.
+
+The scan-shift script reads the chain order that the flow writes
+(``build/flow/scan_chains.txt``), looks up every listed flop in the final
+netlist and counts its inverting stages. It then simulates the final netlist
+in four states with the kit's cell models, renamed for the LVT cells, and
+the project's SRAM models. Every flop starts unknown, so a broken or
+misordered chain shows as a wrong or unknown bit at ``scan_out``. Each chain
+is checked for at least 64 cycles after its first bit arrives.
+
+The Vt check counts cells by the flavor in their names. Fill, decap and tap
+cells are left out, as the sign-off command leaves them out of its cell
+count. A cell whose Vt cannot be told fails the check.
+
+The utilization check divides cells, taps and macros by the core's L, where
+the sign-off command divides by the core's bounding box. Fill and decap
+cells are not counted. The 52% target applies to the outline L at the
+floorplan, where it sets the block's side, and utilization rises from there
+through clock-tree, repair and hold buffers. A bound on the final figure
+would therefore judge the flow's repairs rather than the floorplan, so the
+check prints the figure against the target but fails only when the L cannot
+be measured or is measured wrongly.
+
+Each check was seen to fail on a bad input. These inputs were made by hand
+from the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 45 37
+
+   * - Check
+     - Bad input
+     - Result
+   * - Scan shift
+     - Final netlist with one flop of chain 3 bypassed (the next flop's SI
+       moved to the bypassed flop's SI net)
+     - ``SCAN FAIL``, chain 3 gave 30 of 64 bits wrong, exit 1
+   * - Scan shift
+     - Missing chain list, a chain list with a stray line, and a time
+       limit of 2 s
+     - Exit 1 with the reason
+   * - Vt share
+     - Final database with two cells in five swapped to SLVT
+     - SLVT 40.0%, exit 1
+   * - Vt share
+     - Missing database
+     - Exit 1
+   * - Utilization
+     - Final database with the notch blockage moved to start at 120 um
+     - The rows span 27,913 um2 against an L of 31,930 um2, and the notch is
+       22.8 um off the die's centre, exit 1
+
+Results
+-------
+
+The figures below come from one run of ``make own-checks`` and
+``make handoff`` on the final layout of a 198.72 um block with 74,834 placed
+cells (11,060 of them in the scan chains).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Scan shift
+     - Pass. Chains 0 to 5 have 1,567 flops, chain 6 has 1,563 and chain 7
+       (``fab_clk``) has 95. All are odd, so all invert. The simulation took
+       4 s.
+   * - Vt share
+     - Pass. LVT 12,490 cells (16.7%), RVT 62,344 (83.3%), SLVT none.
+   * - Utilization
+     - 17,013 um2 of cells, taps and macros: 60.9% of the core L
+       (27,919 um2), 57.4% of the outline L (29,617 um2) and 45.0% of the
+       core's bounding box.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views listed in :doc:`integration` from the
+routed database (``build/flow/final.odb``). Each view comes from its own
+session of the layout tool running ``flow/handoff.tcl``. The GDS is a copy
+of the flow's merged GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - How it is written
+   * - Abstract LEF
+     - ``write_abstract_lef``. The floorplan's routing obstructions over the
+       notch are removed in that session first, so the abstract leaves the
+       notch free on every layer. Its size is still the square bounding box.
+   * - Liberty
+     - ``write_timing_model``, one session for each corner (SS, TT, FF) with
+       only that corner's libraries loaded, so that each view gets its own
+       clock-to-output. The functional SDC is read without its
+       ``set_driving_cell`` lines, because a driver on the clock port would be
+       added to every arc. The SRAMs have typical views only, which are used
+       at all three corners.
+   * - Netlist
+     - ``write_verilog``.
+   * - SPEF
+     - ``extract_parasitics`` with the platform's extraction rules. ASAP7 has
+       one rule set, so one SPEF serves every corner.
+   * - SDC
+     - ``write_sdc`` after reading each mode's constraints on the routed
+       database. The port budgets are then given against a register clock
+       pin, and the written file needs no helper script.
+
+Checks that do not apply
+------------------------
+
+Flat timing across a hierarchy is not run. The block is hardened flat,
+without hardened sub-blocks, so the sign-off command already times every
+path in one piece.
+
+No clock-path slew script is needed. The constraints in ``constraints/``
+set no transition limit on the clock paths (they contain no
+``set_max_transition``), so there is no SDC limit for such a script to
+check. The clock-pin slew bound of the kit (60 ps at the typical corner on
+ASAP7) is judged by the sign-off command's ``clocks`` check, and Liberty's
+slew limits by its ``electrical`` check.

@@ -1,0 +1,126 @@
+# emory_ide hand-off views
+
+source flow/settings.tcl
+
+set view $::env(HANDOFF_VIEW)
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set routed_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$flow_dir/final.odb"}]
+file mkdir $handoff_dir
+
+# Read the routed layout
+if {![file readable $routed_db]} {
+  error "handoff: cannot read $routed_db"
+}
+read_db $routed_db
+puts "handoff: $view from $routed_db"
+
+# Strip the port drivers from an SDC
+# A driving cell on the clock ports would be counted into every arc of the
+# timing view, so the views are written from a copy without those lines.
+proc undriven_sdc {sdc} {
+  set channel [open $sdc]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
+  set copy $::handoff_dir/work/[file rootname [file tail $sdc]]_undriven.sdc
+  file mkdir [file dirname $copy]
+  set channel [open $copy w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  puts "handoff: set_driving_cell lines left out of $sdc: [expr {[llength $lines] - [llength $kept]}]"
+  return $copy
+}
+
+switch -- $view {
+  lef {
+    # Free the notch in the abstract
+    # The floorplan's routing obstructions keep the block's own wires out of
+    # the notch. Written into the abstract they would block the notch for the
+    # top level too, so they are taken out of this session before writing.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set freed 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box xMin] >= $centre_x && [$box yMin] >= $centre_y} {
+        odb::dbObstruction_destroy $obstruction
+        incr freed
+      }
+    }
+    puts "handoff: $freed notch obstructions left out of the abstract"
+
+    # Write the abstract
+    write_abstract_lef $handoff_dir/emory_ide.lef
+    puts "handoff: wrote $handoff_dir/emory_ide.lef"
+  }
+  netlist {
+    # Write the netlist
+    write_verilog $handoff_dir/emory_ide.v
+    puts "handoff: wrote $handoff_dir/emory_ide.v"
+  }
+  spef {
+    # Extract the routed layout
+    # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $handoff_dir/emory_ide.spef
+    puts "handoff: wrote $handoff_dir/emory_ide.spef"
+  }
+  sdc {
+    # Write the constraints of one mode as the timer holds them
+    # Read after the tree, the port budgets refer to the mean clock arrival,
+    # which the written file then carries as plain numbers and pins.
+    set mode $::env(HANDOFF_MODE)
+    foreach lib $slow_libs {
+      read_liberty $lib
+    }
+    set ::clock_tree_built 1
+    read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
+    write_sdc $handoff_dir/emory_ide_$mode.sdc
+    puts "handoff: wrote $handoff_dir/emory_ide_$mode.sdc"
+  }
+  lib {
+    # Load one corner alone
+    # With several corners loaded, every view would get the slow corner's
+    # clock-to-output.
+    set corner $::env(HANDOFF_CORNER)
+    switch -- $corner {
+      ss { set libs $slow_libs }
+      ff { set libs $fast_libs }
+      tt {
+        set libs {}
+        foreach vt {LVT RVT} {
+          foreach group {AO INVBUF OA SIMPLE} {
+            lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
+          }
+          lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+        }
+        lappend libs $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_128x64.lib
+      }
+      default { error "handoff: no corner '$corner'" }
+    }
+    foreach lib $libs {
+      read_liberty $lib
+    }
+
+    # Time the routed layout in functional mode
+    set ::clock_tree_built 1
+    read_sdc [undriven_sdc $func_sdc]
+    set spef $handoff_dir/emory_ide.spef
+    if {![file readable $spef]} {
+      error "handoff: $spef is missing, write the spef view first"
+    }
+    read_spef $spef
+    set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+    set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+    puts [format "handoff: %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+
+    # Write the timing view
+    write_timing_model -library_name emory_ide_$corner $handoff_dir/emory_ide_$corner.lib
+    puts "handoff: wrote $handoff_dir/emory_ide_$corner.lib"
+  }
+  default {
+    error "handoff: no view '$view'"
+  }
+}

@@ -1,0 +1,89 @@
+# emory_ide sign-off, own checks and hand-off
+
+# Stand alone from the project root, or inside the top Makefile
+ifeq ($(filter flow/flow.mk,$(MAKEFILE_LIST)),)
+include flow/flow.mk
+endif
+
+SIGNOFF_CONFIG ?= signoff/emory_ide.toml
+SIGNOFF_OUT ?= build/signoff/emory_ide
+SIGNOFF_ARGS ?=
+OWN_DIR ?= build/own
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 4
+FINAL_DB := $(FLOW_DIR)/final.odb
+THIS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+# The ECO stage joins the build only where finishing starts from its database
+SIGNOFF_STAGES ?= $(if $(findstring 6_eco,$(FINISH_FROM)),eco) finish
+
+.PHONY: signoff own-checks scan-shift check-vt check-util handoff
+
+# Full sign-off
+# The sign-off command exits 0 on OPEN too, so its verdict line is printed:
+# only SIGNOFF PASS is signed off.
+signoff: $(SIGNOFF_STAGES)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@echo "signoff: $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT), log $(SIGNOFF_OUT).log"
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 || status=1; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
+	  echo "signoff: $${verdict:-no verdict line}"; \
+	  [ -n "$$verdict" ] || status=1; \
+	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) own-checks || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: FAIL"; fi; \
+	  exit $$status
+
+# Own checks on the final layout, each run even where another fails
+own-checks:
+	@status=0; \
+	  for check in scan-shift check-vt check-util; do \
+	    $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) $$check || { status=1; echo "own-checks: $$check FAIL"; }; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "own-checks: PASS"; fi; \
+	  exit $$status
+
+scan-shift: $(FLOW_DIR)/final.def
+	scripts/scan_shift --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.txt --work $(OWN_DIR)/scan
+
+check-vt: $(FLOW_DIR)/final.def
+	$(call layout_check_recipe,scripts/check_vt.tcl,$(OWN_DIR)/check_vt.log,$(FINAL_DB))
+
+check-util: $(FLOW_DIR)/final.def
+	$(call layout_check_recipe,scripts/check_util.tcl,$(OWN_DIR)/check_util.log,$(FINAL_DB))
+
+# Hand-off views
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/emory_ide, .gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+
+handoff: $(HANDOFF_FILES)
+	@echo "handoff: views in $(HANDOFF_DIR)"
+	@ls -l $(HANDOFF_FILES) | awk '{printf "handoff: %12d bytes  %s\n", $$5, $$9}'
+
+$(HANDOFF_DIR)/%: PNR_THREADS = $(HANDOFF_THREADS)
+
+$(HANDOFF_DIR)/emory_ide.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/emory_ide.lef: export HANDOFF_VIEW = lef
+$(HANDOFF_DIR)/emory_ide.lef: $(FLOW_DIR)/final.def flow/handoff.tcl
+	$(call pnr_recipe,flow/handoff.tcl,handoff_lef)
+
+$(HANDOFF_DIR)/emory_ide.v: export HANDOFF_VIEW = netlist
+$(HANDOFF_DIR)/emory_ide.v: $(FLOW_DIR)/final.def flow/handoff.tcl
+	$(call pnr_recipe,flow/handoff.tcl,handoff_netlist)
+
+$(HANDOFF_DIR)/emory_ide.spef: export HANDOFF_VIEW = spef
+$(HANDOFF_DIR)/emory_ide.spef: $(FLOW_DIR)/final.def flow/handoff.tcl
+	$(call pnr_recipe,flow/handoff.tcl,handoff_spef)
+
+# Each corner's timing view is written in a session of its own
+$(HANDOFF_DIR)/emory_ide_%.lib: export HANDOFF_VIEW = lib
+$(HANDOFF_DIR)/emory_ide_%.lib: export HANDOFF_CORNER = $*
+$(HANDOFF_DIR)/emory_ide_%.lib: $(HANDOFF_DIR)/emory_ide.spef $(FUNC_SDC) flow/handoff.tcl
+	$(call pnr_recipe,flow/handoff.tcl,handoff_lib_$*)
+
+$(HANDOFF_DIR)/emory_ide_%.sdc: export HANDOFF_VIEW = sdc
+$(HANDOFF_DIR)/emory_ide_%.sdc: export HANDOFF_MODE = $*
+$(HANDOFF_DIR)/emory_ide_%.sdc: $(FLOW_DIR)/final.def constraints/emory_ide_%.sdc flow/handoff.tcl
+	$(call pnr_recipe,flow/handoff.tcl,handoff_sdc_$*)
