@@ -4,10 +4,13 @@ include = "signoff/emory_ide.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/syn/emory_ide.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -48,3 +51,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# reserved record bits are zero by the record format
+[[allow]]
+what = "constant_output"
+names = ["err_record[64]", "err_record[65]", "err_record[66]", "err_record[67]", "err_record[68]", "err_record[69]", "err_record[70]", "err_record[71]", "err_record[72]", "err_record[73]", "err_record[74]", "err_record[75]", "err_record[76]", "err_record[77]", "err_record[78]", "err_record[79]", "err_record[80]", "err_record[81]", "err_record[82]", "err_record[83]", "err_record[84]", "err_record[85]"]
+reason = "bits [85:64] of an error record are reserved and zero"
+
+# the slave treats SEQ like NONSEQ
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only HTRANS[1] matters: every SEQ or NONSEQ transfer is single and decoded alike"
