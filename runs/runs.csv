@@ -7,3 +7,4 @@ place_close,2026-12-25,352dbab (working tree),placement,2.3,0.0,23.9,0.0995,,169
 synth_lanes_5,2026-12-25,352dbab (working tree),synthesis,27 (estimate),,,,,16293,73904
 route_place_first,2026-12-25,07e059f (working tree),final GDS,41.6,0.0,8.8,0,0,17235,76912
 route_place_close,2026-12-25,07e059f (working tree),final GDS,33.6,0.0,7.7,0,0,17062,74659
+signoff_first,2026-12-25,9d5661d,sign-off,42.1,0.0,10.0,0,664,17013,74834
