@@ -40,12 +40,20 @@ foreach inst [$block getInsts] {
 set big_height 84.0
 set exact_side [expr {sqrt(($cell_area + $macro_area) / (0.75 * $target_utilization))}]
 set fit_side [expr {2.0 * ($big_height + 2.0 * $macro_gap + $core_margin)}]
-set side [expr {ceil(max($exact_side, $fit_side) / $outline_step) * $outline_step}]
+set derived_side [expr {ceil(max($exact_side, $fit_side) / $outline_step) * $outline_step}]
+
+# Keep the outline frozen at RTL freeze, and say how far the netlist has moved from it
+if {[info exists frozen_side]} {
+  set side $frozen_side
+  puts [format "floorplan: outline frozen at %.2f um, the netlist alone would give %.2f um" $side $derived_side]
+} else {
+  set side $derived_side
+}
 set corner [expr {$side / 2.0}]
 set l_area [expr {0.75 * $side * $side}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, total %.1f um2" $cell_area $macro_area [expr {$cell_area + $macro_area}]]
 puts [format "floorplan: side = sqrt(%.1f / (0.75 * %.2f)) = %.2f um, macros need %.2f um, rounded up to %.2f um" \
-  [expr {$cell_area + $macro_area}] $target_utilization $exact_side $fit_side $side]
+  [expr {$cell_area + $macro_area}] $target_utilization $exact_side $fit_side $derived_side]
 puts [format "floorplan: L area %.1f um2, utilization %.1f%% of the L, %.1f%% of the square" \
   $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}]]

@@ -165,6 +165,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 set site asap7sc7p5t
 set target_utilization 0.52
 set outline_step 4.32
+
+# Outline frozen at RTL freeze: 198.72 um from 15,274 um2 of cells and
+# macros at 52% of the L, rounded up to the 4.32 um step
+set frozen_side 198.72
 set core_margin 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -199,10 +203,11 @@ set south_pins {ahb_* ae_* err_* fab_clk fab_rst_n scan_*}
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 2.16}
 set strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 10.32}
+set strap_m7 {width 0.544 spacing 2.056 pitch 21.6 offset 4.32}
 set mesh_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.32}
 set mesh_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.32}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
-set cut_pitch_m6_m9 0.16
+set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
 # Scan
