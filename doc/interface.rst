@@ -628,7 +628,11 @@ Where requests meet
    * - Counter SRAM: classifier, status updates, firmware
      - Classifier first, then status updates, then firmware. Firmware writes
        to a status word race with counts in progress, and either can be
-       lost; clear a status word only while its stream is idle.
+       lost; clear a status word only while its stream is idle. A
+       ``CTR_LO`` read or ``CTR_HI`` write waits for a cycle in which the
+       classifier does not use the SRAM, so a long burst of two-beat TLPs
+       holds the AHB transfer (``ahb_hreadyout`` low) until the burst
+       leaves a gap.
    * - Holding-buffer bank: decrypt write and output read
      - On different banks both go ahead. On the same bank the write goes
        first and the read waits a cycle. Order is not affected.
