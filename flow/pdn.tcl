@@ -15,11 +15,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
-# Rails on M1 and M2, straps on M5 and M6, a mesh on M8 and M9 with the block's pins on M9.
+# Rails on M1 and M2, straps on M5, M6 and M7, a mesh on M8 and M9 with the block's pins on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M8 $mesh_m8 M9 $mesh_m9] {
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7 M8 $mesh_m8 M9 $mesh_m9] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
     -offset [dict get $strap offset]
@@ -28,10 +28,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join M6 to the mesh with spaced cuts
-# M6 runs parallel to M8, so the stack lands on the upright M9 straps. The
-# kit's default via arrays above M6 break the cut spacing rules.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $cut_pitch_m6_m9
+# Join M6 to the mesh through narrow M7 straps with spaced cuts
+# A stack from M6 straight to the wide M9 straps leaves M7 pads wider than
+# the deck's 640 nm (M7.W.2), and the kit's default V6 arrays break the cut
+# spacing (V6.S.1-2-3), so M7 straps of 544 nm sit under the M9 straps.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Reach the SRAMs' M4 supply pins with M5 straps over each macro
