@@ -1,0 +1,163 @@
+Verification
+============
+
+The block is verified against the specification in :doc:`interface` by a
+self-checking top-level testbench, by unit tests of each unit, by a
+reference model, by two Murphi models of the ordering and replay rules, and
+by a four-state reset check. The sign-off command then repeats the
+testbench on the RTL and both netlists and plants mutants in the RTL
+(:doc:`signoff`).
+
+Top-level testbench
+-------------------
+
+``tb/emory_ide_tb.sv`` was written from the specification, not from the
+RTL. Its expected results come from a SystemVerilog AES-GCM model in
+``tb/ide_ref_pkg.sv``, which is checked at the start of every run against
+nine GCM cases and an 11-TLP traffic run written by the Python reference
+model (``tests/cases/ide_vectors.hex``, from ``tests/cases/make_cases.py``).
+``make bench`` builds it in Verilator and runs each test; ``tb/run.sh
+--four-state`` runs the same tests in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Run
+     - What it checks
+     - Figure (first sign-off)
+   * - workload
+     - 256-byte completions on one sub-stream, a 64-byte posted write on
+       another stream every eighth TLP, a key-set switch in the middle, the
+       link offered at the Gen4 x2 rate and paced by ``rx_ready``; gives
+       the activity for power
+     - ``ghash_cycles_per_block`` 4.000
+   * - bulk
+     - Back-to-back 4096-byte TLPs on one key (R5)
+     - 3.996
+   * - short
+     - Back-to-back header-only and 16-byte TLPs on one key (R3), counter
+       presets and reads under traffic
+     - 4.000
+   * - altkey
+     - 256-byte completions alternating between two keys (R1), against
+       ``16 * ceil((N + 1) / LANES)`` cycles a TLP
+     - ``lane_limited_cycles_per_block`` 4.444 (formula 4.444)
+   * - latency
+     - One-block and header-only TLPs on an idle block, and a long TLP
+       timed by a MAC failure (R2)
+     - ``verdict_latency_cycles`` 10
+   * - resets
+     - Each reset alone in mid-traffic, both together, at the minimum
+       length, from a random start, at every fab cycle of a register
+       access, an access in the first cycle after each reset, and the tail
+       of a cut TLP (R6, R7, R8, S4)
+     -
+   * - errors
+     - Each beat-0 failure, MAC and length failures (R10), locks and
+       unlocks, TLPs dropped behind a late failure (S2), ``err_ready`` low
+       for 10,000 cycles with a failure inside (R9), status words
+     -
+   * - regs
+     - Every register, AHB-Lite protocol assertions, read-back of core
+       state (R12), install refusals for all 30 slots, reinstall into the
+       same slot (S1), install under rotating one-block TLPs (S5)
+     -
+   * - random
+     - Random TLP streams, 3DW and 4DW headers, lengths 0 to 1024 DWs,
+       several streams, random back-pressure (R11)
+     -
+   * - backpressure
+     - ``pt_ready`` held low until the holding buffer fills, twice, with a
+       drop at the buffer's wrap
+     -
+
+All ten runs pass. Together they take about 4 s of simulation.
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Scope
+   * - ``make model-check``
+     - The Python model against FIPS-197 (S-box, AES-256 key expansion and
+       Appendix C.3) and "The Galois/Counter Mode of Operation (GCM)",
+       Appendix B, Test Cases 13 to 16
+   * - ``make unit``
+     - One self-checking testbench per unit (lane, GHASH, scheduler and key
+       expansion, ingress, holding buffer and gate and report, registers),
+       each in Verilator and in the four-state simulator
+   * - ``make xcheck``
+     - The whole block from unknown state through a minimum-length reset:
+       no control output may be unknown afterwards (R8)
+   * - ``make model``
+     - The Murphi models (:doc:`models`)
+   * - ``make cases-check``
+     - The committed vector files are what their generators write
+
+Each check was seen to fail on a bad input: the model on a flipped byte of
+a vector, every unit test on deliberately broken copies of its RTL, the
+reset check with the access enables left out of reset, the testbench on a
+flipped expected beat, a changed reason code, a corrupted vector file and
+on each mutant it catches.
+
+Mutants
+-------
+
+The first whole sign-off run caught 86.7% of the mutants drawn over all
+modules and 80.0% in control logic, above the bars of 26 in 30 and 14 in
+20. The testbench was then extended for the survivors. Two remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - 5
+     - ``rtl/ingress_ctr.sv``: the check that a firmware preset hits the
+       slot of an in-flight counter update, stuck at 0
+     - No case was found at the ports: the update is in flight for at most
+       3 cycles, and firmware reaches the counter SRAM only in cycles the
+       classifier leaves free. Not proved unobservable either
+   * - 14
+     - ``rtl/aes_lane.sv``: a lane's clock-gate enable stuck at 1
+     - Changes power only; no output differs
+
+Known weaknesses
+----------------
+
+These were found while the checks were written and run. None is hidden by
+a pending row.
+
+- The Python model's published vectors were typed in. They were compared
+  with an independent GCM implementation on 300 random vectors in a scratch
+  run, which is not part of the repository.
+- The testbench matches error records as a set, not in verdict order; it
+  does not judge outputs while ``pt_valid`` is low, and it does not test a
+  register write in progress when ``fab_rst_n`` falls.
+- The equivalence check of the placed netlist needs about a minute when the
+  netlists are equal, but on a wrong netlist it ran into its time budget
+  (exit 2, a failure that names no difference). It does not check the
+  clock-domain crossings. The sign-off command's ``equiv``, ``rtl`` and
+  ``crossings`` checks cover the final netlist.
+- The classifier keeps a second pending counter update, as the plan states,
+  but the pipeline model proves it is never occupied.
+- The GHASH unit counts unspent credits in 6 bits, and the scheduler counts
+  TLPs in flight per slot in 6 bits. Both bounds hold because the
+  ciphertext FIFO and the holding buffer limit the TLPs in flight, which
+  is argued, not proved.
+- Gate and report keeps status increments in small saturating counters
+  until it can write them; counts beyond the saturation, and counts not
+  yet written at a core reset, are lost.
+- A firmware counter access waits for a cycle without classifier traffic,
+  with no bound (:doc:`interface`).
+- The scan-shift check proves each chain's length and inversion, not the
+  order of its flops.
+- The Murphi drain check asks only that an idle path exists; starvation of
+  status and firmware accesses is argued in :doc:`models`, not checked.
