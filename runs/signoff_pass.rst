@@ -67,3 +67,13 @@ changed the slacks by a few ps. Hold at FF is the thinnest margin, at
 5.5 ps. The IR drop rose because the M6 straps now reach the M9 mesh
 through the narrower M7 straps. The ECO stage was not needed and did not
 run.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff SIGNOFF_ARGS="-j 10"`` in a fresh clone of commit
+``a361f84``, with an empty build folder, ran synthesis, every layout stage,
+the sign-off command and the own checks in about 33 minutes. It gave
+SIGNOFF PASS with 29 checks passed, including ``record`` (18 of 18 figures
+within 2% of ``runs/signoff.csv``; every figure came out equal), and
+``own-checks: PASS``.
