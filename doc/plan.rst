@@ -321,7 +321,10 @@ Floorplan
 
 The outline is an L: a square bounding box whose northeast quarter is a
 notch that holds the link controller's receive buffer. The square's side
-comes from 52% utilization of the L's area, and is fixed at RTL freeze.
+comes from 52% utilization of the L's area, and is fixed at RTL freeze: the
+frozen netlist's 15,274 um2 of cells and SRAMs at 52% of three quarters of
+the square give 197.90 um, rounded up to 198.72 um on the 4.32 um step. The
+notch is then 99.36 um square, and the L covers 29,617 um2.
 
 .. list-table::
    :header-rows: 1
