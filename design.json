@@ -71,7 +71,9 @@
       "+test=errors",
       "+test=regs",
       "+test=random",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=records",
+      "+test=transfer_resets"
     ]
   },
   "spec": "doc/plan.rst",
