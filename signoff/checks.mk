@@ -17,7 +17,7 @@ THIS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # The ECO stage joins the build only where finishing starts from its database
 SIGNOFF_STAGES ?= $(if $(findstring 6_eco,$(FINISH_FROM)),eco) finish
 
-.PHONY: signoff own-checks scan-shift check-vt check-util handoff
+.PHONY: signoff own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff
 
 # Full sign-off
 # The sign-off command exits 0 on OPEN too, so its verdict line is printed:
@@ -37,7 +37,7 @@ signoff: $(SIGNOFF_STAGES)
 # Own checks on the final layout, each run even where another fails
 own-checks:
 	@status=0; \
-	  for check in scan-shift check-vt check-util; do \
+	  for check in scan-shift check-vt check-util xcheck-netlist; do \
 	    $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) $$check || { status=1; echo "own-checks: $$check FAIL"; }; \
 	  done; \
 	  if [ $$status -eq 0 ]; then echo "own-checks: PASS"; fi; \
@@ -51,6 +51,26 @@ check-vt: $(FLOW_DIR)/final.def
 
 check-util: $(FLOW_DIR)/final.def
 	$(call layout_check_recipe,scripts/check_util.tcl,$(OWN_DIR)/check_util.log,$(FINAL_DB))
+
+# Control outputs known after reset, on the final netlist from X
+XCHECK_TIMEOUT ?= 300
+
+xcheck-netlist:
+	@mkdir -p $(OWN_DIR)/xcheck
+	@tests/xcheck/run_netlist.py --netlist $(FLOW_DIR)/final.v --work $(OWN_DIR)/xcheck \
+	  --timeout $(XCHECK_TIMEOUT) > $(OWN_DIR)/xcheck_netlist.log 2>&1; status=$$?; \
+	  cat $(OWN_DIR)/xcheck_netlist.log; exit $$status
+
+# Broken copies of the netlist, each of which the check must fail
+# The second takes only the asynchronous clear off rx_ready. Its synchronous
+# reset still clears it before the release, so only the sample taken before
+# the first clock edge catches it.
+xcheck-netlist-bad:
+	@mkdir -p $(OWN_DIR)/xcheck_bad
+	tests/xcheck/run_netlist.py --netlist $(FLOW_DIR)/final.v --work $(OWN_DIR)/xcheck_bad/tied \
+	  --timeout $(XCHECK_TIMEOUT) --tie-reset u_core_rst_sync. --expect-fail
+	tests/xcheck/run_netlist.py --netlist $(FLOW_DIR)/final.v --work $(OWN_DIR)/xcheck_bad/dropped \
+	  --timeout $(XCHECK_TIMEOUT) --drop-reset u_ingress.u_skid.rx_ready --expect-fail
 
 # Hand-off views
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/emory_ide, .gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
