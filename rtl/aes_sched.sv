@@ -633,6 +633,14 @@ module aes_sched #(
     end
 
     assign slot_busy[s] = (in_flight[s] != '0) || up;
+
+    // check the count against its width
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(up && !down && in_flight[s] == '1));
+        assert (!(down && !up && in_flight[s] == '0));
+      end
+    end
   end
 
   // Streams with TLPs awaiting their verdicts, for gate and report's unlock

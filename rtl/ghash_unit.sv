@@ -270,4 +270,12 @@ module ghash_unit (
     end
   end
 
+  // Check the credit count against its width
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(j0_credit && !(pop_block && gh_last) && credits == '1));
+      assert (!(pop_block && gh_last && !j0_credit && credits == '0));
+    end
+  end
+
 endmodule
