@@ -8,10 +8,10 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/emory_ide.toml
 UNIT_TESTS := $(wildcard tests/unit/run_*.sh)
 
-.PHONY: test ci bench unit model-check cases-check signoff-ci early xcheck
+.PHONY: test ci bench unit gate-mutants stress model-check cases-check signoff-ci early xcheck
 
 # Quick checks of the model, the units and the testbench
-test: model-check cases-check unit xcheck bench
+test: model-check cases-check unit gate-mutants stress xcheck bench
 
 model-check:
 	python3 model/test_model.py
@@ -30,6 +30,15 @@ unit:
 
 bench:
 	bash tb/run.sh
+
+# The gating checks must fail on a gate enable stuck at 1
+gate-mutants:
+	bash tests/unit/run_sched.sh --mutant-gate
+	bash tests/unit/run_ghash.sh --mutant-gate
+
+# Counters driven to their highest reachable values
+stress:
+	bash tests/stress/run.sh
 
 # Four-state run from unknown state: no control output unknown after reset
 xcheck:

@@ -453,7 +453,76 @@ module ghash_tb;
     repeat (30) @(posedge clk);
     $display("phase %s: %0d verdicts so far, %0d cycles, %0d credit-wait and %0d mask-wait cycles so far, %0d errors",
              name, verdicts_seen, cycle - start, credit_waits, mask_waits, errors);
+    $display("phase %s: datapath clock %0d edges for %0d blocks so far, %0d missing, %0d without a block",
+             name, gate_edges, gate_blocks, gate_misses, gate_extras);
   endtask
+
+  // Datapath clock against the blocks taken
+  // A block clocks the datapath in its pop cycle and in its four digit
+  // cycles, and the next pop may share the last of them. A LEN block may
+  // hold its last digit with the clock stopped until the previous tag has
+  // its mask, so that one edge may come late. Every other edge is a gate
+  // left open.
+  int  datapath_edges = 0;
+  int  edges_judged = 0;
+  int  gate_edges = 0;
+  int  gate_blocks = 0;
+  int  gate_misses = 0;
+  int  gate_extras = 0;
+  int  work_left = 0;
+  bit  len_running = 1'b0;
+  bit  len_owed = 1'b0;
+  bit  edge_in_reset = 1'b1;
+  bit  reset_before_edge = 1'b1;
+  bit  block_taken = 1'b0;
+  bit  len_taken = 1'b0;
+
+  always @(posedge dut.datapath_clk) datapath_edges++;
+
+  always @(posedge clk) begin
+    block_taken   = gh_valid && gh_ready && gh_kind != KIND_MAC;
+    len_taken     = gh_kind == KIND_LEN;
+  end
+
+  always @(negedge clk) begin
+    bit clocked;
+
+    // Take the reset from the falling edge, where it is settled in every
+    // simulator, and judge the rising edge with the value before it.
+    clocked = datapath_edges != edges_judged;
+    edges_judged = datapath_edges;
+    edge_in_reset = reset_before_edge;
+    reset_before_edge = rst;
+    if (edge_in_reset) begin
+      work_left   = 0;
+      len_running = 1'b0;
+      len_owed    = 1'b0;
+    end else begin
+      if (clocked) gate_edges++;
+      if (block_taken) begin
+        gate_blocks++;
+        len_owed    = 1'b0;
+        work_left   = len_taken ? 4 : 5;
+        len_running = len_taken;
+      end
+      if (work_left > 0) begin
+        if (!clocked) begin
+          gate_misses++;
+          if (gate_misses <= 5) $display("ERROR cycle %0d: datapath clock stopped with a block in flight", cycle);
+        end
+        work_left--;
+        if (work_left == 0 && len_running) begin
+          len_owed    = 1'b1;
+          len_running = 1'b0;
+        end
+      end else if (clocked && len_owed) begin
+        len_owed = 1'b0;
+      end else if (clocked) begin
+        gate_extras++;
+        if (gate_extras <= 5) $display("ERROR cycle %0d: datapath clock ran without a block", cycle);
+      end
+    end
+  end
 
   initial begin
     logic [127:0] aad[$];
@@ -550,6 +619,11 @@ module ghash_tb;
                mask_waits);
       errors++;
     end
+    if (gate_misses != 0 || gate_extras != 0) begin
+      $display("ERROR datapath clock: %0d cycles stopped with a block in flight, %0d edges without a block",
+               gate_misses, gate_extras);
+      errors++;
+    end
     if (verdicts_seen != tlps_queued || tokens_taken != tlps_queued || last_pops != tlps_queued) begin
       $display("ERROR %0d TLPs, %0d verdicts, %0d tokens, %0d last blocks", tlps_queued,
                verdicts_seen, tokens_taken, last_pops);
@@ -558,6 +632,8 @@ module ghash_tb;
 
     $display("%0d TLPs, %0d blocks timed, %0d credit-wait cycles, %0d mask-wait cycles",
              tlps_queued, block_pop_cycles.size(), credit_waits, mask_waits);
+    $display("datapath clock: %0d edges for %0d blocks, %0d missing, %0d without a block", gate_edges,
+             gate_blocks, gate_misses, gate_extras);
     $display("FIGURE ghash_cycles_per_block %0.2f", cycles_per_block);
     $display("FIGURE verdict_latency_cycles %0d", max_latency);
     if (errors == 0) begin

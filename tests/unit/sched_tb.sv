@@ -393,6 +393,84 @@ module sched_tb;
     end
   end
 
+  // gated clock edges of every lane
+
+  int lane_groups [LANES];
+  int input_edges [LANES];
+  int state_edges [LANES];
+  int mark_groups [LANES];
+  int mark_input  [LANES];
+  int mark_state  [LANES];
+
+  for (genvar i = 0; i < LANES; i++) begin : g_edge_count
+    int input_count = 0;
+    int state_count = 0;
+
+    always @(posedge u_dut.g_lane[i].u_lane.input_clk) begin
+      if (!rst) input_count++;
+    end
+
+    always @(posedge u_dut.g_lane[i].u_lane.state_clk) begin
+      if (!rst) state_count++;
+    end
+
+    assign input_edges[i] = input_count;
+    assign state_edges[i] = state_count;
+  end
+
+  // count the groups that hold each lane, hash groups included
+  always @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < LANES; i++) lane_groups[i] <= 0;
+    end else if (u_dut.lane_valid && u_dut.lane_step == 4'd0) begin
+      for (int i = 0; i < LANES; i++) lane_groups[i] <= lane_groups[i] + int'(u_dut.lane_mask[i]);
+    end
+  end
+
+  function automatic void mark_edges();
+    for (int i = 0; i < LANES; i++) begin
+      mark_groups[i] = lane_groups[i];
+      mark_input[i]  = input_edges[i];
+      mark_state[i]  = state_edges[i];
+    end
+  endfunction
+
+  // A lane in a group sees 16 input edges (steps 0 to 15) and 15 state
+  // edges, because step 15 holds the state with its clock stopped. Every
+  // other edge outside reset means a gate left open.
+  task automatic check_edges(string name);
+    string counts = "";
+    for (int i = 0; i < LANES; i++) begin
+      automatic int groups_in = lane_groups[i] - mark_groups[i];
+      automatic int input_in  = input_edges[i] - mark_input[i];
+      automatic int state_in  = state_edges[i] - mark_state[i];
+      counts = {counts, $sformatf(" lane %0d %0d/%0d/%0d", i, groups_in, input_in, state_in)};
+      if (input_in != 16 * groups_in) begin
+        fail($sformatf("%s: lane %0d input clock had %0d edges for %0d groups, expected %0d",
+                       name, i, input_in, groups_in, 16 * groups_in));
+      end
+      if (state_in != 15 * groups_in) begin
+        fail($sformatf("%s: lane %0d state clock had %0d edges for %0d groups, expected %0d",
+                       name, i, state_in, groups_in, 15 * groups_in));
+      end
+    end
+    $display("[%0d] clock edges %s, groups/input/state:%s", cycle, name, counts);
+    mark_edges();
+  endtask
+
+  // no lane holds a block, so no gated clock may tick
+  task automatic check_idle(string name, int cycles);
+    mark_edges();
+    repeat (cycles) @(negedge clk);
+    for (int i = 0; i < LANES; i++) begin
+      if (input_edges[i] != mark_input[i] || state_edges[i] != mark_state[i]) begin
+        fail($sformatf("%s: lane %0d had %0d input and %0d state edges in %0d idle cycles", name,
+                       i, input_edges[i] - mark_input[i], state_edges[i] - mark_state[i], cycles));
+      end
+    end
+    mark_edges();
+  endtask
+
   // sequences
 
   task automatic send(logic keyset, logic [3:0] ssidx, int blocks);
@@ -426,7 +504,8 @@ module sched_tb;
         return;
       end
     end
-    repeat (20) @(negedge clk);
+    check_edges(name);
+    check_idle(name, 20);
     if (groups != start_groups) begin
       int span = last_launch - first_launch + 16;
       $display("[%0d] %s: %0d groups, %0d blocks, %.2f cycles per group, lane fill %.0f%%, lane utilisation %.0f%%",
@@ -512,6 +591,33 @@ module sched_tb;
     wait_drained(name);
   endtask
 
+  // Send TLPs of one size with the key set alternating, so that every group
+  // holds one TLP on lanes 0 to blocks and leaves the others idle.
+  task automatic narrow_groups(int blocks, int count);
+    string name = $sformatf("alternating key sets, %0d blocks", blocks);
+    int start_input [LANES];
+    int start_state [LANES];
+    int lanes_used;
+
+    lanes_used = (blocks + 1 < LANES) ? blocks + 1 : LANES;
+    for (int i = 0; i < LANES; i++) begin
+      start_input[i] = input_edges[i];
+      start_state[i] = state_edges[i];
+    end
+    for (int i = 0; i < count; i++) send(1'(i % 2), 4'd0, blocks);
+    wait_drained(name);
+
+    for (int i = 0; i < LANES; i++) begin
+      automatic int expect_groups = (i < lanes_used) ? count : 0;
+      automatic int input_in = input_edges[i] - start_input[i];
+      automatic int state_in = state_edges[i] - start_state[i];
+      if (input_in != 16 * expect_groups || state_in != 15 * expect_groups) begin
+        fail($sformatf("%s: lane %0d had %0d input and %0d state edges, expected %0d and %0d",
+                       name, i, input_in, state_in, 16 * expect_groups, 15 * expect_groups));
+      end
+    end
+  endtask
+
   int install_cycles;
   int install_groups;
   logic [255:0] key;
@@ -537,6 +643,7 @@ module sched_tb;
     repeat (4) @(negedge clk);
     rst = 1'b0;
     repeat (2) @(negedge clk);
+    check_idle("after reset", 30);
 
     // refuse bad installs
     install(1'b0, 4'd15, random_key(), 2'd3, install_cycles);
@@ -568,6 +675,9 @@ module sched_tb;
     wait_drained("alternating key sets");
     for (int i = 0; i < 12; i++) send(1'b0, 4'(i % 2), 2);
     wait_drained("alternating sub-streams");
+
+    // groups narrower than the lanes
+    for (int blocks = 0; blocks < LANES - 1; blocks++) narrow_groups(blocks, 8);
 
     // mixed sizes with back-pressure and gaps
     ready_percent = 75;
