@@ -499,6 +499,18 @@ completes, and it ends with OKAY or, where given below, ERROR. While the
 core is in reset, such an access ends at once with ERROR and has no effect.
 An ERROR response takes two cycles, as AHB-Lite requires.
 
+A ``CTR_LO`` read or ``CTR_HI`` write also waits up to 10 core cycles for
+the counter SRAM. Around that wait the handshake takes one fab cycle to
+launch the request, up to five core cycles to synchronize it, request the
+port, return the data and raise the acknowledge (four for a write, which
+returns no data), and three fab cycles to bring the acknowledge back.
+``ahb_hreadyout`` is therefore low for at most 4 + floor((5 + 10) x
+T_core / T_fab) fab cycles for a ``CTR_LO`` read and 4 + floor((4 + 10) x
+T_core / T_fab) for a ``CTR_HI`` write, 11 and 10 fab cycles at
+T_core = 1.176 ns and T_fab = 2.5 ns. A transfer that directly follows
+another core-register transfer first waits one or two fab cycles more for
+the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 18 10 62
@@ -626,13 +638,15 @@ Where requests meet
      - The second TLP's counter is the first's plus one, even when the
        first's write-back has not reached the SRAM yet.
    * - Counter SRAM: classifier, status updates, firmware
-     - Classifier first, then status updates, then firmware. Firmware writes
-       to a status word race with counts in progress, and either can be
-       lost; clear a status word only while its stream is idle. A
-       ``CTR_LO`` read or ``CTR_HI`` write waits for a cycle in which the
-       classifier does not use the SRAM, so a long burst of two-beat TLPs
-       holds the AHB transfer (``ahb_hreadyout`` low) until the burst
-       leaves a gap.
+     - Classifier first, then status updates, then firmware, until a
+       ``CTR_LO`` read or ``CTR_HI`` write has waited 8 core cycles. From
+       then on the firmware access goes ahead of the status updates, and
+       the classifier holds back the next beat 0 until the write-back in
+       flight has drained and the access has had its cycle. A firmware
+       access is therefore granted within 10 core cycles under any traffic,
+       and costs the classifier at most 3 cycles. Firmware writes to a
+       status word race with counts in progress, and either can be lost;
+       clear a status word only while its stream is idle.
    * - Holding-buffer bank: decrypt write and output read
      - On different banks both go ahead. On the same bank the write goes
        first and the read waits a cycle. Order is not affected.

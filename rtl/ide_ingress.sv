@@ -268,14 +268,15 @@ module ide_ingress (
 
   assign kill = lookup_valid && lookup_exhausted;
 
-  // Start a TLP with room for every result. A passing beat 0 holds the state in ACTIVE or
-  // FILL for at least one cycle, so beat 0s are two cycles apart, which the counter
-  // forwarding relies on.
+  // Start a TLP with room for every result, unless firmware is owed the counter SRAM.
+  // A passing beat 0 holds the state in ACTIVE or FILL for at least one cycle, so beat 0s
+  // are two cycles apart, which the counter forwarding relies on.
   logic begin_go;
   logic begin_pass;
+  logic ctr_hold;
 
   assign begin_go = head_valid && head_sop && (state == IDLE || state == DROP)
-                    && !ev_valid && !desc_spare_valid && !fifo_full;
+                    && !ev_valid && !desc_spare_valid && !fifo_full && !ctr_hold;
   assign begin_pass = begin_go && check_pass;
 
   // Beat of the running TLP, or a zero beat once the TLP ended early
@@ -557,7 +558,8 @@ module ide_ingress (
     .fwx_addr         (fwx_addr),
     .fwx_wdata        (fwx_wdata),
     .fwx_gnt          (fwx_gnt),
-    .aux_rdata        (aux_rdata)
+    .aux_rdata        (aux_rdata),
+    .read_hold        (ctr_hold)
   );
 
   always_ff @(posedge clk) begin

@@ -30,7 +30,10 @@ module ingress_ctr (
   input  logic [6:0]  fwx_addr,
   input  logic [63:0] fwx_wdata,
   output logic        fwx_gnt,
-  output logic [63:0] aux_rdata
+  output logic [63:0] aux_rdata,
+
+  // holds beat 0 off while firmware takes its overdue cycle
+  output logic        read_hold
 );
 
   // In-flight updates, oldest in the write-back register. With beat 0s two cycles apart the
@@ -42,13 +45,29 @@ module ingress_ctr (
   logic [4:0]  pend_slot;
   logic [63:0] pend_count;
 
+  // Count the cycles that firmware has waited. After 8 the registered flag holds beat 0 and
+  // the status updates off the port, so firmware gets it once the write-back has drained.
+  logic [3:0] fw_waited;
+  logic       fw_first;
+
+  assign fw_first  = fw_waited[3];
+  assign read_hold = fw_first;
+
+  always_ff @(posedge clk) begin
+    if (rst || !fwx_req || fwx_gnt) begin
+      fw_waited <= '0;
+    end else if (!fw_first) begin
+      fw_waited <= fw_waited + 4'd1;
+    end
+  end
+
   // Arbitrate the port
   logic wb_write;
   logic preset;
 
   assign wb_write = wb_valid && !read_req;
-  assign stx_gnt  = stx_req && !read_req && !wb_valid;
-  assign fwx_gnt  = fwx_req && !read_req && !wb_valid && !stx_req;
+  assign stx_gnt  = stx_req && !read_req && !wb_valid && !fw_first;
+  assign fwx_gnt  = fwx_req && !read_req && !wb_valid && (!stx_req || fw_first);
   assign preset   = fwx_gnt && fwx_we;
 
   always_comb begin
@@ -62,7 +81,7 @@ module ingress_ctr (
       ctr_we    = 1'b1;
       ctr_addr  = {2'b00, wb_slot};
       ctr_wdata = wb_count;
-    end else if (stx_req) begin
+    end else if (stx_req && !fw_first) begin
       ctr_we    = stx_we;
       ctr_addr  = stx_addr;
       ctr_wdata = stx_wdata;

@@ -763,7 +763,8 @@ module ingress_tb;
 
       check(!(stx_gnt && !stx_req) && !(fwx_gnt && !fwx_req) && !(stx_gnt && fwx_gnt),
             "grant without a request, or two grants");
-      check(!(fwx_gnt && stx_req), "firmware granted over a status request");
+      check(!(fwx_gnt && stx_req && fwx_wait < 8), "firmware granted over a status request before waiting 8 cycles");
+      check(!(fwx_gnt && fwx_wait > 10), "firmware granted after more than 10 waiting cycles");
 
       if (stx_req && stx_gnt) begin
         check(ctr_ce && ctr_we == stx_we && ctr_addr == stx_addr && (!stx_we || ctr_wdata == stx_wdata),
