@@ -334,9 +334,14 @@ Verdicts, locks and access enables
 ----------------------------------
 
 Every TLP gets one verdict: pass, fail or drop. Beat-0 failures get their
-verdict within a few cycles of beat 0 (early verdicts). All other TLPs get
+verdict within a few cycles of the cycle in which the classifier takes beat 0
+(early verdicts). The classifier takes a beat 0 only when the ciphertext FIFO
+and the descriptor queue have room, so under load that cycle can come more
+than ten cycles after the beat is offered. All other TLPs get
 their verdicts in arrival order once they have been hashed, so an early
-verdict can overtake older TLPs.
+verdict can overtake older TLPs. The block makes at most one verdict a
+cycle. When an early and a late verdict are due in the same cycle, the late
+verdict is made first and the early one in the next cycle.
 
 A failure whose stream is known clears ``ae_enable[f]`` for every function
 ``f`` bound to that stream in the binding table, and locks the stream, in
@@ -386,7 +391,10 @@ Error records
 Each failure with a record puts one 96-bit record into a four-entry queue
 toward ``err_``, in verdict order. Verdicts never wait for ``err_ready``: a
 record that finds the queue full is dropped and counted in ``ERR_STATUS``,
-and its overflow bit is set.
+and its overflow bit is set. A record whose verdict comes in the cycle in
+which the oldest record is taken on ``err_`` is not dropped, because that
+entry is free in time. Records that are kept leave in verdict order with
+the dropped ones left out.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +465,9 @@ block to the FIFO together with the ``rx_eop`` beat, because the MAC and the
 length check come with that beat, and GHASH takes it in cycle
 
 ``t_take = max(t_eop + K_in, t_0 + K_j0)``
+
+Behind other TLPs, GHASH's 4 cycles a block come on top, so back-to-back
+short TLPs get their verdicts later than this.
 
 The verdict is ``K_pass`` cycles before the TLP's first ``pt_`` beat is offered,
 or ``K_fail`` cycles before its ``err_valid`` rises. ``ae_enable`` changes in
@@ -599,7 +610,8 @@ the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
    * - 0x0C0
      - ``ERR_STATUS``
      - RO, W1C
-     - [0] overflow, [31:16] records dropped. Writing 1 to bit 0 clears both
+     - [0] overflow, [31:16] records dropped, which stops at 0xFFFF.
+       Writing 1 to bit 0 clears both
 
 A stream status word holds the count of failed TLPs in bits [63:32] and of
 dropped TLPs in bits [31:0]. Both wrap.
