@@ -148,23 +148,35 @@ is asserted, not from the next clock edge. They stay low until two
    * - ``core_rst_n`` alone
      - Stream table, binding table, locks, ``ae_enable`` (all 0), key-valid
        bits, every TLP in flight or buffered, the error-record queue and its
-       overflow count. SRAM contents (round keys, counters, status words)
-       are kept, but every key slot is invalid until firmware installs its
-       key again.
-     - An AHB access to a core register ends at once with an ERROR response
-       and no effect. An access in progress when the reset arrives ends
-       with ERROR. ``STATUS.CORE_RESET_SEEN`` is set.
+       overflow count, the key staging, ``CTR_ADDR`` and the staged counter
+       half. SRAM contents (round keys, counters, status words) are kept,
+       but every key slot is invalid until firmware installs its key again.
+     - The fab side sees the reset within 3 ``fab_clk`` cycles of
+       ``core_rst_n`` falling. From then on an AHB access to a core register
+       ends at once with an ERROR response and no effect. An access still
+       waiting for its acknowledge then ends with ERROR, and may or may not
+       have taken effect. One that completes sooner ends with OKAY and has
+       taken effect. A counter word is written whole either way.
+       ``STATUS.CORE_RESET_SEEN`` is set, and ``ahb_hresetn`` stays high.
    * - ``fab_rst_n`` alone
      - The AHB slave's state and the fab side of the register crossing.
        ``ahb_hresetn`` falls with it.
      - Nothing in the core is cleared. A core-register write that was in
-       progress when ``fab_rst_n`` fell may or may not take effect, once.
+       progress when ``fab_rst_n`` fell takes effect whole, once, or not at
+       all: a ``KEYn`` word, ``LOCK`` or a counter word is never partly
+       written. A read in progress has no effect. ``ahb_hresetn`` rises on
+       the second ``fab_clk`` rising edge after ``fab_rst_n`` rises, and
+       the first access after that completes normally.
+       ``STATUS.CORE_RESET_SEEN`` is cleared.
    * - Both
      - Everything above.
-     -
+     - ``STATUS.CORE_RESET_SEEN`` reads 1 only if the fab side, once out of
+       its own reset, still sees the core in reset. That depends on which
+       synchronized reset leaves first, so firmware that restarts with
+       ``ahb_hresetn`` must install its keys without reading the bit.
 
-The minimum length of each reset, alone or together, is 10 ns: 9
-``core_clk`` cycles and 4 ``fab_clk`` cycles. That covers both synchronizers,
+The minimum length of each reset, alone or together, is 10 ns: at least 8
+``core_clk`` rising edges and 4 ``fab_clk`` cycles. That covers both synchronizers,
 the clock gates' latches, the core pipelines (which take a synchronous reset
 from the synchronized reset) and the register crossing, which has to see the
 request and the acknowledge fall.
