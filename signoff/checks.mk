@@ -107,3 +107,71 @@ $(HANDOFF_DIR)/emory_ide_%.sdc: export HANDOFF_VIEW = sdc
 $(HANDOFF_DIR)/emory_ide_%.sdc: export HANDOFF_MODE = $*
 $(HANDOFF_DIR)/emory_ide_%.sdc: $(FLOW_DIR)/final.def constraints/emory_ide_%.sdc flow/handoff.tcl
 	$(call pnr_recipe,flow/handoff.tcl,handoff_sdc_$*)
+
+# Checks of the hand-off views as the top level reads them
+# The views are not prerequisites, so that a check never rebuilds the layout:
+# the checks read whatever the hand-off folder holds.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
+HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+
+.PHONY: handoff-check handoff-check-lef handoff-check-lib handoff-check-sdc handoff-equiv
+
+handoff-check:
+	@status=0; \
+	  for check in handoff-check-lef handoff-check-lib handoff-check-sdc handoff-equiv; do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) $$check || { status=1; echo "handoff-check: $$check FAIL"; }; \
+	    echo "handoff-check: $$check took $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
+	  exit $$status
+
+handoff-check-lef:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@echo "check: abstract $(HANDOFF_DIR)/emory_ide.lef"
+	@python3 scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/emory_ide.lef --def $(FLOW_DIR)/final.def \
+	  > $(HANDOFF_CHECK_DIR)/lef.log 2>&1; status=$$?; \
+	  grep -E '^lef_check: (M[0-9]|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lef.log || tail -5 $(HANDOFF_CHECK_DIR)/lef.log; \
+	  exit $$status
+
+# The netlist is timed at each corner with the undriven constraints, which is
+# how the timing views were written, to compare the views with it.
+handoff-check-lib:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@echo "check: timing views $(HANDOFF_DIR)/emory_ide_{ss,tt,ff}.lib"
+	@grep -v '^set_driving_cell' $(HANDOFF_DIR)/emory_ide_func.sdc > $(HANDOFF_CHECK_DIR)/func_undriven.sdc
+	@printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I{} sh -c \
+	  'HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CORNER=$$1 CHECK_SDC=$(HANDOFF_CHECK_DIR)/func_undriven.sdc \
+	   timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/check_handoff_ports.tcl \
+	   > $(HANDOFF_CHECK_DIR)/ports_$$1.log 2>&1 || echo "ports: $$1 exit $$?"' _ {}
+	@python3 scripts/check_handoff_lib.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --ports $(HANDOFF_CHECK_DIR) \
+	  --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_CHECK_DIR)/lib.log 2>&1; status=$$?; \
+	  grep -E '^lib_check: ([A-Z][A-Z] \||corner|[0-9]+ port values|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lib.log || tail -5 $(HANDOFF_CHECK_DIR)/lib.log; \
+	  exit $$status
+
+# Each mode and corner is timed in a session of its own, two at a time
+handoff-check-sdc:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@echo "check: constraints $(HANDOFF_DIR)/emory_ide_{func,shift}.sdc in fresh timing sessions"
+	@printf '%s\n' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner))) | \
+	  xargs -P 2 -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
+	    HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(SIGNOFF_OUT)/report.json \
+	    CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) CHECK_LOG_DIR=$(HANDOFF_CHECK_DIR) \
+	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/check_handoff_sdc.tcl \
+	    > $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$${corner}.log 2>&1 || echo "sdc_check: $$mode $$corner exit $$?"' _ {} \
+	  > $(HANDOFF_CHECK_DIR)/sdc_exits.log
+	@status=0; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    log=$(HANDOFF_CHECK_DIR)/sdc_$${mode}_$${corner}.log; \
+	    grep -E '^sdc_check: .*(slack|matched)' $$log || { tail -3 $$log; status=1; }; \
+	    grep -q '^sdc_check: PASS' $$log || status=1; \
+	  done; done; \
+	  cat $(HANDOFF_CHECK_DIR)/sdc_exits.log; \
+	  exit $$status
+
+# Prove the hand-off netlist equal to the RTL, as the placed netlist is
+handoff-equiv:
+	@test -r $(HANDOFF_DIR)/emory_ide.v || (echo "equiv: $(HANDOFF_DIR)/emory_ide.v missing"; exit 1)
+	$(call equiv_recipe,$(HANDOFF_DIR)/emory_ide.v,$(SYN_DIR)/emory_ide_stages,$(HANDOFF_CHECK_DIR)/equiv,$(RTL_FILES))
