@@ -111,7 +111,6 @@ module ingress_harness (
 
   always_comb begin
     if (armed) begin
-      pending_empty: assert (!u_ingress.u_ctr.pend_valid);
       no_update_behind_write_back: assert (!(u_ingress.u_ctr.wb_keep && u_ingress.u_ctr.update));
       meet_reached: cover (meet && !u_ingress.lookup_exhausted);
     end
@@ -300,7 +299,6 @@ module firmware_harness (
 
   always_comb begin
     if (armed) begin
-      pending_empty: assert (!u_ingress.u_ctr.pend_valid);
       no_update_behind_write_back: assert (!(u_ingress.u_ctr.wb_keep && u_ingress.u_ctr.update));
       meet_never: assert (!meet);
       regs_state_known: assert (u_regs.state <= 3'd4);
@@ -372,7 +370,6 @@ module unpaced_harness (
 
   always_comb begin
     if (armed) begin
-      pending_empty: assert (!u_ctr.pend_valid);
       no_update_behind_write_back: assert (!(u_ctr.wb_keep && u_ctr.update));
     end
   end

@@ -8,8 +8,8 @@ mkdir -p "$build"
 
 # Each task with the status it must end in. The last three run on deliberately
 # weakened inputs and must fail on the named property, or the proofs show nothing.
-tasks=(pending:PASS meet:PASS firmware:PASS
-       unpaced_bad:FAIL:pending_empty install_bad:FAIL:meet_never noreset_bad:FAIL:request_held_in_counter)
+tasks=(write_back:PASS meet:PASS firmware:PASS
+       unpaced_bad:FAIL:no_update_behind_write_back install_bad:FAIL:meet_never noreset_bad:FAIL:request_held_in_counter)
 
 failed=0
 for entry in "${tasks[@]}"; do

@@ -36,14 +36,11 @@ module ingress_ctr (
   output logic        read_hold
 );
 
-  // In-flight updates, oldest in the write-back register. With beat 0s two cycles apart the
-  // write-back drains before the next update arrives, so the pending register normally stays empty.
+  // In-flight update. Beat 0s are at least two cycles apart, so the write-back
+  // has reached the SRAM before the next update arrives.
   logic        wb_valid;
   logic [4:0]  wb_slot;
   logic [63:0] wb_count;
-  logic        pend_valid;
-  logic [4:0]  pend_slot;
-  logic [63:0] pend_count;
 
   // Count the cycles that firmware has waited. After 8 the registered flag holds beat 0 and
   // the status updates off the port, so firmware gets it once the write-back has drained.
@@ -97,18 +94,13 @@ module ingress_ctr (
 
   assign aux_rdata = ctr_rdata;
 
-  // Forward the newest in-flight update of the slot over the SRAM data
-  logic hit_pend;
+  // Forward the in-flight update of the slot over the SRAM data
   logic hit_wb;
 
-  assign hit_pend = pend_valid && pend_slot == lookup_slot;
-  assign hit_wb   = wb_valid && wb_slot == lookup_slot;
+  assign hit_wb = wb_valid && wb_slot == lookup_slot;
 
   always_comb begin
-    if (hit_pend) begin
-      lookup_counter   = pend_count;
-      lookup_exhausted = &pend_count;
-    end else if (hit_wb) begin
+    if (hit_wb) begin
       lookup_counter   = wb_count;
       lookup_exhausted = &wb_count;
     end else begin
@@ -121,9 +113,7 @@ module ingress_ctr (
   logic [63:0] next_count;
 
   always_comb begin
-    if (hit_pend) begin
-      next_count = pend_count + 64'd1;
-    end else if (hit_wb) begin
+    if (hit_wb) begin
       next_count = wb_count + 64'd1;
     end else begin
       next_count = ctr_rdata + 64'd1;
@@ -131,42 +121,30 @@ module ingress_ctr (
   end
 
   // A firmware preset wins over an update of the same slot that has not reached the SRAM.
-  // This happens only when a TLP was classified just before its key was invalidated, and
-  // since the write-back goes ahead of firmware on the port, only in the lookup cycle.
+  // This happens only when an install makes the slot valid while a CTR_HI write to it waits
+  // for the port, and since the write-back goes ahead of firmware, only in the lookup cycle.
   logic update;
   logic wb_keep;
-  logic pend_keep;
 
-  assign update    = lookup_valid && !lookup_exhausted
-                     && !(preset && fwx_addr == {2'b00, lookup_slot});
-  assign wb_keep   = wb_valid && !wb_write && !(preset && fwx_addr == {2'b00, wb_slot});
-  assign pend_keep = pend_valid && !(preset && fwx_addr == {2'b00, pend_slot});
+  assign update  = lookup_valid && !lookup_exhausted
+                   && !(preset && fwx_addr == {2'b00, lookup_slot});
+  assign wb_keep = wb_valid && !wb_write && !(preset && fwx_addr == {2'b00, wb_slot});
 
-  // Shift the queue up behind the write-back register
+  // A kept write-back and a new update never meet, because a held write-back
+  // means a read in this cycle and so no lookup
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_valid   <= 1'b0;
-      pend_valid <= 1'b0;
+      wb_valid <= 1'b0;
     end else begin
-      wb_valid   <= wb_keep || pend_keep || update;
-      pend_valid <= wb_keep ? (pend_keep || update) : (pend_keep && update);
+      wb_valid <= wb_keep || update;
     end
   end
 
-  // Load data without waiting for the exhausted check, which only steers the valid bits
+  // Load data without waiting for the exhausted check, which only steers the valid bit
   always_ff @(posedge clk) begin
     if (!wb_keep) begin
-      if (pend_keep) begin
-        wb_slot  <= pend_slot;
-        wb_count <= pend_count;
-      end else begin
-        wb_slot  <= lookup_slot;
-        wb_count <= next_count;
-      end
-    end
-    if (wb_keep ? !pend_keep : pend_keep) begin
-      pend_slot  <= lookup_slot;
-      pend_count <= next_count;
+      wb_slot  <= lookup_slot;
+      wb_count <= next_count;
     end
   end
 

@@ -737,7 +737,6 @@ module ingress_tb;
   logic [63:0] read_expect;
   int       last_lookup = -10;
   int       race_hits = 0;
-  int       pending_used = 0;
   bit       race_armed = 1'b0;
   bit       race_fire = 1'b0;
   int       race_delay = 0;
@@ -804,9 +803,8 @@ module ingress_tb;
         last_lookup = cycle;
       end
 
-      // a preset in the lookup cycle of its own slot, and the second in-flight update
+      // a preset in the lookup cycle of its own slot
       if (fwx_gnt && fwx_we && u_dut.lookup_valid && fwx_addr == {2'b00, u_dut.lookup_slot}) race_hits++;
-      if (u_dut.u_ctr.pend_valid) pending_used++;
 
       // every write lands in the shadow of the SRAM
       if (ctr_ce && ctr_we) shadow[ctr_addr] = ctr_wdata;
@@ -1176,8 +1174,7 @@ module ingress_tb;
     drain("reset");
 
     check(race_hits >= 1, "no preset met its slot's lookup");
-    $display("ingress_tb: %0d presets in the lookup cycle of their slot, pending register held an update in %0d cycles",
-             race_hits, pending_used);
+    $display("ingress_tb: %0d presets in the lookup cycle of their slot", race_hits);
 
     // The SRAM ends with the model's counters
     for (int s = 0; s < 30; s++) begin
