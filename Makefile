@@ -8,10 +8,10 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/emory_ide.toml
 UNIT_TESTS := $(wildcard tests/unit/run_*.sh)
 
-.PHONY: test ci bench unit gate-mutants stress model-check cases-check signoff-ci early xcheck
+.PHONY: test ci bench unit gate-mutants stress formal model-check cases-check signoff-ci early xcheck
 
 # Quick checks of the model, the units and the testbench
-test: model-check cases-check unit gate-mutants stress xcheck bench
+test: model-check cases-check unit gate-mutants stress formal xcheck bench
 
 model-check:
 	python3 model/test_model.py
@@ -35,6 +35,10 @@ bench:
 gate-mutants:
 	bash tests/unit/run_sched.sh --mutant-gate
 	bash tests/unit/run_ghash.sh --mutant-gate
+
+# Proofs of the counter pipeline
+formal:
+	bash formal/run.sh
 
 # Counters driven to their highest reachable values
 stress:

@@ -618,7 +618,9 @@ the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
      - Read: bits [63:32] kept by the last ``CTR_LO`` read. Write: writes
        ``{wdata, staged bits}`` to the word at ``CTR_ADDR``. ERROR, with no
        effect, for a counter slot whose key is valid, and for addresses 30,
-       31 and above 36
+       31 and above 36. The slot is checked when the write starts. A write
+       that was accepted takes effect when it reaches the counter SRAM, even
+       if an install has made the slot valid in the meantime
    * - 0x0C0
      - ``ERR_STATUS``
      - RO, W1C
@@ -640,7 +642,9 @@ refused while any are in flight), then install. The usual way to change keys
 without a gap is to install into the other key set and let the link
 partner switch the K bit. Before a key set is used, firmware sets the
 slot's counter with ``CTR_ADDR``, ``CTR_LO`` and ``CTR_HI`` while the slot
-is invalid.
+is invalid. Write ``CTR_HI`` before ``KEY_INSTALL``: a ``CTR_HI`` write that
+starts while the install runs is accepted, and it can reach the SRAM after
+the first TLPs of the new key set.
 
 Where requests meet
 -------------------
@@ -661,6 +665,12 @@ Where requests meet
    * - Two TLPs on one counter slot back to back
      - The second TLP's counter is the first's plus one, even when the
        first's write-back has not reached the SRAM yet.
+   * - ``CTR_HI`` write accepted during an install, and TLPs of the slot
+       once it is valid
+     - A TLP whose counter was read before the write reaches the SRAM uses
+       the old value, and the written value replaces its update, so the
+       next TLP uses the written value. A TLP read after the write uses the
+       written value.
    * - Counter SRAM: classifier, status updates, firmware
      - Classifier first, then status updates, then firmware, until a
        ``CTR_LO`` read or ``CTR_HI`` write has waited 8 core cycles. From

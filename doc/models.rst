@@ -291,4 +291,10 @@ One further result is not a counterexample. The pending register is never
 occupied in the pipeline model (an invariant that it stays empty holds over
 all 128,248 states). A decision cycle never carries a classifier read, so a
 write-back leaves within two cycles, before the next update arrives, and
-forwarding from the write-back register alone is enough under these rules.
+forwarding from the write-back register alone is enough under these rules. The RTL's pending register was then proved empty by k-induction
+(``formal/run.sh``, with the classifier driven from its ports) and removed.
+The model lets an install complete only while no preset waits, so it leaves
+out the one way a preset can meet its slot's lookup: a ``CTR_HI`` write
+accepted while the slot was invalid that reaches the SRAM just after an
+install has made the slot valid. The testbench's ``regs`` run and the
+formal proof cover that case.
