@@ -6,7 +6,9 @@ it: ordinary traffic, limits, errors and mode changes, and the budgets. Each
 finding below was fixed in the plan, and each has the test or run that
 covers it. Runs named ``+test=NAME`` are testbench runs (``make bench``).
 A second review of the plan added the cases S1 to S5. The model-checking
-findings M1 to M3 are described in :doc:`models`.
+findings M1 to M3 are described in :doc:`models`. The cases V1 to V7 are
+rules of the specification that the first signed-off testbench left
+unchecked; each now has its own test, check or proof (:doc:`verification`).
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +176,56 @@ findings M1 to M3 are described in :doc:`models`.
      - An unlock waits until the stream has no TLP awaiting its verdict
      - ``murphi/ide_messages.m``; gate-and-report unit test (unlock while
        busy)
+   * - V1
+     - The testbench matched error records as a set, so a record queue that
+       reorders would pass
+     - moderate
+     - Records are checked in verdict order. The interface now states that
+       a late verdict goes first when both are due in one cycle, and that a
+       record arriving as the head leaves is kept
+     - ``+test=records``; early and late records in order in every run
+   * - V2
+     - ``fab_rst_n`` or ``core_rst_n`` during a register transfer between
+       the clocks: partial key or counter words, a hung handshake
+     - serious
+     - None needed in the RTL: no partial word, the handshake returns to
+       idle in every case. The interface now states each outcome, and that
+       ``CORE_RESET_SEEN`` after both resets depends on which synchronized
+       reset leaves first (it read 0 in 69 of 243 cases)
+     - ``+test=transfer_resets``
+   * - V3
+     - Nothing checked that idle lanes and an idle GHASH datapath are gated,
+       so a gate enable stuck at 1 went unseen
+     - minor
+     - Gated clock edges are counted against the rule in :doc:`plan`
+     - ``make gate-mutants``; scheduler and GHASH unit tests
+   * - V4
+     - A ``CTR_HI`` preset meeting an in-flight counter update of its slot
+       was thought unreachable, and the second pending update register was
+       never occupied
+     - moderate
+     - The meet is reachable: a ``CTR_HI`` write accepted while the slot is
+       invalid can reach the SRAM in the lookup cycle of the first TLP after
+       an install. The outcome is specified. The pending register was
+       proved never occupied and removed
+     - ``+test=regs`` (preset sweep); ``make formal``
+   * - V5
+     - The 6-bit counts of GHASH credits and of TLPs in flight per slot were
+       argued not to overflow
+     - minor
+     - Assertions in the RTL fail on overflow and underflow in every run
+     - Every bench run; ``make stress`` (peaks 7 and 3 of 63)
+   * - V6
+     - Beat-0 drops and failures are not paced by back-pressure, and their
+       status updates went ahead of firmware, so a ``CTR_LO`` read waited
+       228 core cycles in a 120-TLP burst and without bound in longer ones
+     - serious
+     - After 8 waiting cycles firmware goes ahead of status updates and the
+       next beat 0 is held off, so firmware is granted within 10 core cycles
+     - ``+test=backpressure``; ingress unit test
+   * - V7
+     - The four-state reset check ran on the RTL only, so a netlist with an
+       unreset control flop could pass sign-off
+     - moderate
+     - The check also runs on the final netlist in ``make signoff``
+     - ``make xcheck-netlist``, seen failing on two broken netlists

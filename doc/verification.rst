@@ -61,7 +61,8 @@ model (``tests/cases/ide_vectors.hex``, from ``tests/cases/make_cases.py``).
    * - regs
      - Every register, AHB-Lite protocol assertions, read-back of core
        state (R12), install refusals for all 30 slots, reinstall into the
-       same slot (S1), install under rotating one-block TLPs (S5)
+       same slot (S1), install under rotating one-block TLPs (S5), and a
+       ``CTR_HI`` preset swept across a TLP's lookup cycle (V4)
      -
    * - random
      - Random TLP streams, 3DW and 4DW headers, lengths 0 to 1024 DWs,
@@ -69,10 +70,26 @@ model (``tests/cases/ide_vectors.hex``, from ``tests/cases/make_cases.py``).
      -
    * - backpressure
      - ``pt_ready`` held low until the holding buffer fills, twice, with a
-       drop at the buffer's wrap
+       drop at the buffer's wrap; then the longest firmware counter access
+       under seven kinds of back-to-back two-beat traffic (V6)
+     - ``ctr_wait_fab_cycles`` 11 (bound 11)
+   * - records
+     - Error records in exact verdict order where verdicts overtake
+       arrivals, the overflow count and bit (V1)
+     -
+   * - transfer_resets
+     - ``fab_rst_n``, ``core_rst_n`` and both, at the minimum length, in
+       every fab cycle of eight register transfers at three fab phases
+       (729 cases, V2)
      -
 
-All ten runs pass. Together they take about 4 s of simulation.
+Every run checks early records (reasons 1 to 6) in order among
+themselves and late records (8 and 9) in order among themselves, because
+the bench's model does not know how the two interleave. The records run
+checks the whole sequence.
+
+All twelve runs pass. Together they take about 5 s of simulation in
+Verilator (``make bench``).
 
 Other checks
 ------------
@@ -94,6 +111,20 @@ Other checks
    * - ``make xcheck``
      - The whole block from unknown state through a minimum-length reset:
        no control output may be unknown afterwards (R8)
+   * - ``make xcheck-netlist``
+     - The same check on the final netlist with the kit's cell models and
+       the SRAM models, run by ``make signoff`` among the own checks (V7)
+   * - ``make gate-mutants``
+     - The scheduler and GHASH unit tests count gated clock edges of each
+       lane and of the GHASH datapath. Each must fail on a copy whose gate
+       enable is stuck at 1 (V3)
+   * - ``make stress``
+     - Header-only and one-block TLPs with ``pt_ready`` low, printing the
+       peaks of the 6-bit counts of TLPs in flight and GHASH credits (V5)
+   * - ``make formal``
+     - k-induction proofs of the counter pipeline with the classifier
+       driven from its ports, and three weakened variants that must fail
+       (V4)
    * - ``make model``
      - The Murphi models (:doc:`models`)
    * - ``make cases-check``
@@ -138,26 +169,40 @@ a pending row.
 - The Python model's published vectors were typed in. They were compared
   with an independent GCM implementation on 300 random vectors in a scratch
   run, which is not part of the repository.
-- The testbench matches error records as a set, not in verdict order; it
-  does not judge outputs while ``pt_valid`` is low, and it does not test a
-  register write in progress when ``fab_rst_n`` falls.
-- The equivalence check of the placed netlist needs about a minute when the
+- The testbench does not judge data outputs while their valid is low. After
+  reset, ``pt_sop``, ``pt_eop`` and the other ``pt_`` data outputs, 74 bits
+  of ``err_record`` and, on the netlist, seven ``scan_out`` bits are
+  unknown until first written; the reset checks accept that, since none of
+  them is a control output.
+- ``STATUS.CORE_RESET_SEEN`` after both resets together depends on which
+  synchronized reset leaves first, and is not checked there. Firmware that
+  restarts with ``ahb_hresetn`` must install its keys without reading it.
+- The preset sweep in the ``regs`` run reaches the lookup cycle only
+  because an install takes 37 cycles and the AHB crossing has its present
+  latency. If either changes, its coverage check fails instead of passing
+  quietly. The Murphi pipeline model lets an install complete only while no
+  preset waits, so it does not contain that case.
+- The stress run reached 7 of 63 TLPs in flight on one slot and 3 of 63
+  GHASH credits. These are the peaks of that traffic, not proved maxima;
+  the assertions guard the rest.
+- The lane clock-gating check runs in the unit tests, because the top-level
+  bench may not reach inside the design. Sign-off's mutant run therefore
+  still counts a lane's gate enable stuck at 1 as a survivor.
+- The firmware wait bound of 10 core cycles comes from the RTL. The bench's
+  traffic produced grants after at most 8 waiting cycles, so a bound one
+  cycle smaller would also pass today's runs.
+- The equivalence check of a netlist needs about half a minute when the
   netlists are equal, but on a wrong netlist it ran into its time budget
   (exit 2, a failure that names no difference). It does not check the
   clock-domain crossings. The sign-off command's ``equiv``, ``rtl`` and
   ``crossings`` checks cover the final netlist.
-- The classifier keeps a second pending counter update, as the plan states,
-  but the pipeline model proves it is never occupied.
-- The GHASH unit counts unspent credits in 6 bits, and the scheduler counts
-  TLPs in flight per slot in 6 bits. Both bounds hold because the
-  ciphertext FIFO and the holding buffer limit the TLPs in flight, which
-  is argued, not proved.
 - Gate and report keeps status increments in small saturating counters
   until it can write them; counts beyond the saturation, and counts not
-  yet written at a core reset, are lost.
-- A firmware counter access waits for a cycle without classifier traffic,
-  with no bound (:doc:`interface`).
+  yet written at a core reset, are lost. ``ERR_STATUS`` stops counting
+  dropped records at 0xFFFF.
 - The scan-shift check proves each chain's length and inversion, not the
   order of its flops.
-- The Murphi drain check asks only that an idle path exists; starvation of
-  status and firmware accesses is argued in :doc:`models`, not checked.
+- The four-state netlist check runs without delays, from one seed, with
+  both resets released together.
+- The GHASH unit test draws different traffic in the two simulators from
+  the same seed, so its two runs are not the same case.
