@@ -190,7 +190,7 @@ set key_channel 16.0
 set hold_channel 14.0
 set macro_halo 2.0
 set pin_band 8.0
-set pin_band_density 50
+set pin_band_density 40
 
 # Pin groups
 set inner_corner_pins {core_clk}
