@@ -28,8 +28,8 @@ reads them (see `Hand-off views as checked`_).
    * - ``emory_ide.gds``
      - Layout merged with the ASAP7 cells. The SRAMs are black boxes
    * - ``emory_ide.lef``
-     - Abstract: the square bounding box, pins, the block's own metal as
-       obstructions, supply pins on M9
+     - Abstract: the square bounding box, pins, obstructions that cover the
+       L on M1 to M7, the block's own M8 and M9 mesh, supply pins on M9
    * - ``emory_ide_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing views of functional mode, one corner each, written without
        a driving cell on the inputs
@@ -47,32 +47,46 @@ Placing the block and the receive buffer
 
 The block's bounding box is 198.72 um square. Its northeast quarter, 99.36 um
 square from (99.36, 99.36) to (198.72, 198.72) in block coordinates, is the
-notch. The block keeps out of it on every layer, except that its pin-access
-metal on M2 to M6 reaches up to 0.06 um past the notch edges. The remaining
-L covers 29,617 um2.
+notch. The remaining L covers 29,617 um2.
+
+The block's metal may reach at most 0.06 um past the notch edges, on M2 to
+M6 only. The floorplan's notch blockage starts 0.096 um inside the notch, so
+the router can use the first track past each edge. Pre-release, it ran M2
+wires up to 2.3 um long and one M3 wire 63 um long up the west notch edge on
+those tracks, 0.036 to 0.054 um into the notch, and wire ends and via
+enclosures near the notch pins reach up to 0.059 um. The abstract carries
+this metal as obstructions, and the check fails on anything else in the
+notch or on metal deeper than 0.06 um.
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot
 describe the L. Its ``SIZE`` is the full square, and a placer or checker that
 reads only the abstract takes the notch as part of the block. You therefore
-place the receive buffer and keep the top level out of the L yourself:
+place the receive buffer and keep your cells out of the L yourself:
 
 #. Place emory_ide and the receive buffer as fixed instances, the buffer
    inside the notch. The two bounding boxes overlap by design, so waive that
    overlap in the top level's placement check and check instead that the
    buffer lies wholly inside the notch.
-#. Keep a halo of at least 1 um between the buffer and both notch edges. It
-   clears the block's pin-access metal and leaves your ``rx_`` wires room
-   between the buffer and the edges.
+#. Keep a halo of 1 um between the buffer and both notch edges. It clears the
+   0.06 um overhang with the spacing rules to spare, and leaves your router
+   about 20 tracks on M4 and M5 to bring the ``rx_`` wires and ``core_clk``
+   to their pins.
 #. Add placement blockages over the L, as two rectangles, (0, 0) to
    (198.72, 99.36) and (0, 99.36) to (99.36, 198.72), so that no top-level
    cell is placed over the block where the tool does not already treat the
    instance as occupied.
-#. Add routing blockages on M1 to M7 over the same two rectangles, pulled
-   back 0.5 um from the edges that carry pins. The abstract's obstructions
-   are the block's own shapes and leave gaps, so without these blockages your
-   router can run wires through the block.
-#. Route no signals over the L on M8 and M9 either. Those layers carry the
-   block's power mesh, and your grid connects to its M9 stripes.
+#. Route nothing over the L on M8 and M9, and add routing blockages there
+   for your signals. Those layers hold only the block's power mesh, and the
+   abstract shows just its stripes, so a router would use the gaps between
+   them. A wire there would couple to the block's M7 wiring, which was signed
+   off with nothing above it but its own mesh. Your grid connects to the M9
+   stripes.
+
+The abstract's obstructions cover the whole L on M1 to M7 except 0.1 um
+around each signal pin on the pin's own layer, so your router reaches every
+pin from outside the L only and needs no blockages of yours on those layers.
+Inside each clearance the block's real wires at the pin stay in the
+obstructions.
 
 Signal pins
 -----------
@@ -119,7 +133,8 @@ Power
 
 The block's supplies are VDD and VSS. Each is nine 1.6 um stripes on M9, over
 the L only, fed to the block's M8 and M9 mesh. Connect your grid to every
-stripe.
+stripe. The abstract shows the M8 and M9 mesh exactly as drawn, so that your
+grid can strap to it.
 
 .. list-table::
    :header-rows: 1
@@ -350,16 +365,21 @@ What stays open
 
    * - Item
      - What you do until it is closed
-   * - The abstract's obstructions leave up to 53% of the L open on M1 to
-       M7
-     - Add the routing blockages given under `Placing the block and the
-       receive buffer`_
-   * - The hand-off SPEF is extracted without sign-off's via resistances and
-       is up to 16 ps pessimistic on setup at SS
-     - Expect the block's internal setup slack at SS to read lower than
-       sign-off's when you time it from the SPEF
-   * - The timing views leave the derates out of the clock-to-output arcs
-     - Derate the emory_ide instance as given under `Timing views`_
+   * - The hand-off SPEF comes from the router's extractor, whose result has
+       8.8% more capacitance and 1.8% less resistance than that of the
+       extractor sign-off runs. Internal setup slack reads up to 16.3 ps
+       lower than sign-off's at SS
+     - Expect the lower figures when you time the block from its netlist and
+       SPEF, or take sign-off's SPEF
+   * - The timing views carry the derates in their setup and hold checks
+       but not in their clock-to-output arcs
+     - Derate the cell delays of the emory_ide instance as given under
+       `Timing views`_
+   * - The timing views come from the router's timer, which times some
+       cells with state-dependent arcs up to 7.7 ps slower than the
+       sign-off timer. Input setups of ``err_ready``, ``rx_dw_en`` and the
+       ``ahb_`` inputs are up to 16 ps larger than that timer gives
+     - None. The views are pessimistic there
    * - The scan chain order is not among the hand-off views
      - Take it from ``scan_chains.txt`` of the layout
    * - The views describe the RTL of commit 0738503
@@ -369,44 +389,104 @@ Hand-off views as checked
 -------------------------
 
 The views first found in ``build/handoff/`` had been written from an earlier
-layout than the one signed off, and their netlist differs from the
-signed-off ``final.v``. Every check below was therefore run on views
-rewritten from the signed-off database with ``flow/handoff.tcl`` into a
-separate folder. All figures are pre-release.
+layout than the one signed off. Every check below was therefore run on views
+rewritten by ``flow/handoff.tcl`` from a copy of the signed-off database in a
+folder of their own, with a copy of the sign-off reports. All figures are
+pre-release and are replaced by those of the release run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 66
+   :widths: 22 12 10 56
 
    * - Check (``make`` target)
      - Result
+     - Time
      - What it saw
    * - Abstract (``handoff-check-lef``)
-     - FAIL
+     - PASS
+     - 6 s
      - ``SIZE`` equals the 198.72 um box, every pin is on its edge and
        layer, ``core_clk`` is 1.2 um from the inner corner, and VDD and VSS
-       are on M9 only. The obstructions cover only 47% (M7) to 89% (M2) of
-       the L on M1 to M7, and 71 obstruction shapes on M2 to M6 reach up to
-       0.059 um into the notch
+       are on M9 only. The obstructions cover all of the L on M1 to M7 but
+       the pin clearances. In the notch they hold 13 shapes on M2 to M6,
+       all block metal of the GDS, reaching at most 0.059 um past the edges,
+       and no block metal in the notch is left out. M8 and M9 equal the
+       block's metal exactly
    * - Timing views (``handoff-check-lib``)
-     - FAIL
+     - PASS
+     - 12 s
      - Every port of the checked groups has its arcs in all three corners
-       and meets its budget. Against the netlist timed at the pins under
-       the same conditions, the clock-to-output arcs are 7 to 30 ps too
-       narrow and some input setups up to 16 ps too large
+       and meets its budget. The 2,832 port values agree with the netlist
+       timed under the same conditions within 0.6 ps
    * - Constraints (``handoff-check-sdc``)
      - FAIL
+     - 225 s
      - Both SDCs read in a fresh timing session with no sign-off files, and
        every line but the 5 fF loads on VDD and VSS matches an object. Hold
-       agrees with sign-off within 3.5 ps everywhere, setup misses by up to
-       16.3 ps at SS
+       agrees with sign-off within 3.5 ps everywhere. Setup misses by
+       6.7 to 16.3 ps in four of six cases, because of the SPEF
    * - Netlist (``handoff-equiv``)
      - PASS on the RTL of 0738503
-     - Equal to the RTL of commit 0738503 with ``scan_en`` held at 0, in
-       26 s. The 92,843 fill, decap and tap cells are dropped, and 290
-       outputs and 630 SRAM pins are compared. Against the later RTL the
-       checker found no proof within its 600 s budget, which fails, as it
-       must for a netlist of the earlier RTL
+     - 28 s
+     - Equal to the RTL of commit 0738503 with ``scan_en`` held at 0. The
+       92,843 fill, decap and tap cells are dropped. Against the present
+       RTL the checker finds no proof (183 s), which fails, as it must for
+       a netlist of the earlier RTL
+
+Each check was also run on broken copies of its views, and each of them
+failed. For the abstract these were a gap of 0.018 by 0.036 um in the M1
+cover, a whole M3 cover rectangle left out, a 1 um square in the notch, a
+0.04 um sliver inside the allowed overhang where the block has no metal, a
+wire end pushed 0.1 um further into the notch, an overhanging wire end left
+out, and an M8 strap left out. For the timing views they were a setup table
+of ``err_ready`` raised by 10 ps and the arcs of ``rx_ready`` removed.
+
+Abstract
+~~~~~~~~
+
+The check computes the cover on the LEF's 1 nm grid, so any gap fails. It
+takes the block's metal from ``emory_ide.gds`` to tell real overhang from
+anything else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Layer
+     - Rectangles
+     - In the notch
+     - Deepest reach into the notch
+   * - M1
+     - 2
+     - 0
+     -
+   * - M2
+     - 5
+     - 3
+     - 0.059 um
+   * - M3
+     - 7
+     - 5
+     - 0.059 um
+   * - M4
+     - 249
+     - 1
+     - 0.024 um
+   * - M5
+     - 319
+     - 3
+     - 0.012 um
+   * - M6
+     - 3
+     - 1
+     - 0.011 um
+   * - M7
+     - 2
+     - 0
+     -
+
+M4 and M5 hold most rectangles because the cover is cut around 212 and 288
+pins.
 
 Constraints
 ~~~~~~~~~~~
@@ -453,86 +533,70 @@ Worst slack of each mode and corner in the fresh session, against sign-off.
      - 7.4 ps
      - 5.5 ps
 
-The setup misses come from the SPEF. Sign-off extracts with its own via
-resistances, and ``flow/handoff.tcl`` with those of the technology LEF. With
-sign-off's SPEF in place of the hand-off one, the same session matched
-sign-off within 2.5 ps on setup in all six cases, exactly at SS. The hand-off
-SPEF is thus pessimistic by up to 16 ps at SS. The hold figures differ by 2
-to 3.5 ps with either SPEF, which stays within the 5 ps that the check
-allows.
+The setup misses come from the SPEF. ``flow/handoff.tcl`` now sets the via
+resistances of the kit's ``setRC.tcl`` before extraction, as sign-off does,
+but the routed database already held them, and the SPEF came out byte for
+byte as before. What differs is the extractor. Summed over all nets, the
+hand-off SPEF has 8.8% more capacitance and 1.8% less resistance than
+sign-off's, and no extraction option of the router moved its capacitance.
+OpenROAD's extractor, which sign-off runs, gave sign-off's totals exactly when
+run on ``final.def`` with the same via resistances, and with that SPEF the
+fresh session matched sign-off's setup at SS in both modes within 0.1 ps.
 
 Timing views
 ~~~~~~~~~~~~
 
-The check times the hand-off netlist at each corner with the functional SDC
-less its driving cells and with every port delay set to zero at the clock
-pin, which is how a timing view states its arcs. The views' setup and hold
-of ``pt_ready``, ``err_ready`` and ``scan_in`` agree with that timing within
-0.5 ps. The clock-to-output arcs do not. Their late values are 5% below the
-netlist's and their early values 5% above, the size of the SDC's timing
-derates, so the views appear to leave the derates out of those arcs.
+The views are written by the router's timer with the functional SDC less its
+driving cells. That timer puts the SDC's derates (late 1.05 and early 0.95,
+1.10 and 0.90 on the SRAMs) into the views' setup and hold checks but leaves
+them out of the clock-to-output arcs. Writing a view with and without the
+derates gave equal clock-to-output tables and different check tables.
+
+The views are kept as written, so that your top level reproduces the block's
+sign-off with one setting. Derate the cell delays of the emory_ide instance
+by 1.05 late and 0.95 early, and do not derate its checks. A top level
+that derates every cell's delays by these factors already does this. A view
+written without any derates would instead need derated checks at the top
+level, and a derate on a setup or hold table does not reproduce how the
+block's data and clock paths were derated apart. This use was not tried at a
+top level.
+
+The check therefore times the hand-off netlist with the router's timer,
+with the SDC's derates for the input checks and without them for the
+outputs, and with every port delay set to zero at the clock pin, which is how
+a view states its arcs. It reads each output at 5 fF plus the pin
+capacitance that the view gives the output, as a timer does. The largest gap
+between view and netlist over all 2,832 values is 0.6 ps.
+
+Three differences above 5 ps that the earlier form of the check reported
+have these causes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 30 20 50
 
-   * - Clock-to-output (ps)
-     - SS late, view
-     - SS late, netlist
-     - SS early, view
-     - SS early, netlist
-     - FF early, view
-     - FF early, netlist
-   * - ``rx_ready``
-     - 381.7
-     - 401.1
-     - 343.0
-     - 326.3
-     - 183.4
-     - 174.5
-   * - ``pt_`` outputs
-     - 417.6
-     - 438.9
-     - 397.9
-     - 378.5
-     - 206.1
-     - 196.0
-   * - ``ae_enable``
-     - 460.3
-     - 486.7
-     - 416.8
-     - 396.8
-     - 217.6
-     - 207.1
-   * - ``err_`` outputs
-     - 406.2
-     - 427.0
-     - 379.5
-     - 361.0
-     - 200.4
-     - 190.6
-   * - ``ahb_`` outputs
-     - 331.4
-     - 348.6
-     - 312.5
-     - 297.6
-     - 155.6
-     - 148.1
-   * - ``scan_out``
-     - 484.0
-     - 514.0
-     - 448.9
-     - 427.3
-     - 243.8
-     - 232.1
-
-Until the views carry the derates, set the block's derates on the emory_ide
-instance at the top level (late 1.05, early 0.95), or time the block from its
-netlist and SPEF.
+   * - Difference
+     - Size
+     - Cause
+   * - Clock-to-output, view against the netlist timed with derates
+     - 7 to 30 ps
+     - The views leave the derates out of these arcs, as described above
+   * - Setup of ``err_ready``, ``rx_dw_en`` and the ``ahb_`` inputs
+     - Up to 16 ps
+     - The sign-off timer, which the check used, times cells with
+       state-dependent arcs faster than the router's timer. On the path of
+       ``err_ready`` at SS, ``OA33x2`` takes 98.8 ps against 91.1 ps and
+       ``AO332x1`` 48.4 ps against 41.2 ps. The router's timer gives the
+       view's figure exactly
+   * - Clock-to-output of ``scan_out``
+     - 5.5 ps
+     - The check read the view at 5 fF without the 2.1 fF pin capacitance
+       that the view gives ``scan_out[3]``
 
 Port slack that the views give against the budgets, worst port of each
 group, against sign-off's worst path through the same ports. The views are
-read at zero slew and 5 fF, with sign-off's mean clock arrival.
+read at zero slew and 5 fF, with sign-off's mean clock arrival, and the
+clock-to-output arcs are derated as given above.
 
 .. list-table::
    :header-rows: 1
@@ -553,11 +617,11 @@ read at zero slew and 5 fF, with sign-off's mean clock arrival.
      - 32.3
      - 18.4
    * - ``rx_ready``
-     - 550.5
+     - 530.7
      - 521.2
-     - 81.0
+     - 69.3
      - 96.6
-     - 55.0
+     - 46.1
      - 66.0
    * - ``pt_ready``
      - 188.5
@@ -567,18 +631,18 @@ read at zero slew and 5 fF, with sign-off's mean clock arrival.
      - 44.0
      - 28.2
    * - ``pt_`` outputs
-     - 464.6
+     - 442.9
      - 431.5
-     - 66.2
+     - 55.3
      - 85.3
-     - 45.5
+     - 37.3
      - 59.3
    * - ``ae_enable``
-     - 301.6
+     - 274.8
      - 265.9
-     - 103.4
+     - 90.9
      - 118.0
-     - 72.2
+     - 62.7
      - 82.4
    * - ``err_ready``
      - 98.0
@@ -588,11 +652,11 @@ read at zero slew and 5 fF, with sign-off's mean clock arrival.
      - 38.0
      - 23.1
    * - ``err_`` outputs
-     - 354.0
+     - 333.0
      - 321.6
-     - 67.7
+     - 56.7
      - 86.1
-     - 46.8
+     - 38.3
      - 59.6
    * - ``ahb_`` inputs
      - 599.6
@@ -602,11 +666,11 @@ read at zero slew and 5 fF, with sign-off's mean clock arrival.
      - 40.1
      - 28.4
    * - ``ahb_`` outputs
-     - 986.1
+     - 968.7
      - 938.4
-     - 79.6
+     - 72.5
      - 99.1
-     - 56.1
+     - 50.8
      - 69.0
    * - ``scan_in``
      - 365.7
@@ -616,23 +680,49 @@ read at zero slew and 5 fF, with sign-off's mean clock arrival.
      - 20.2
      - 5.5
    * - ``scan_out``
-     - 278.2
+     - 247.8
      - 239.8
-     - 136.8
+     - 122.4
      - 155.7
-     - 101.1
+     - 89.9
      - 115.3
 
-Every group meets its budget in every corner, and only 6 of the 66 figures
-agree with sign-off within 5 ps. Two causes add up. The views are written
-without a driving cell, while sign-off puts a ``BUFx4_ASAP7_75t_R`` on every
-input, clock pins included, whose delay on the clock pin is part of
-sign-off's mean arrival. ``fab_clk``, with twice the pin load of
-``core_clk``, shows the larger differences. The views also leave the derates
-out of the clock-to-output arcs, as shown above. Input hold is the figure
-that matters at the top level, and there the views give 12 to 31 ps more
-margin than sign-off, so plan with the sign-off figures. The full table for all corners is
-in ``lib.log`` of the check folder.
+Every group meets its budget in every corner. Of the 66 figures, 52 differ
+from sign-off by more than 5 ps. The check lists them, and their causes are
+known by their pattern, not separated figure by figure:
 
-The checks do not yet cover the GDS view, which only the top level's merged
-DRC and LVS will test.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figures
+     - View against sign-off
+     - Cause
+   * - Input hold, every group
+     - 12 to 31 ps more
+     - Sign-off drives the clock pins and the inputs with a
+       ``BUFx4_ASAP7_75t_R``, and the views are written with ideal edges.
+       The gap follows the driver's delay: largest at SS, smallest at FF
+   * - Output hold, every group
+     - 18 to 50 ps less
+     - Same cause. The driver's delay on the clock pin is part of sign-off's
+       clock-to-output but not of the view's, while both take sign-off's
+       mean arrival, which includes it
+   * - Output setup, every group
+     - 3 to 30 ps more
+     - Same cause, largest on ``ahb_`` outputs because ``fab_clk`` has twice
+       the pin load of ``core_clk``
+   * - Input setup, ``ahb_`` inputs
+     - 11 to 26 ps less
+     - Same cause on ``fab_clk``, with the timer difference on
+       state-dependent arcs described above
+   * - Input setup, ``rx_`` inputs and ``scan_in``
+     - 6 to 11 ps more
+     - Same cause, through the driver on the inputs
+
+Input hold is the figure that matters most at the top level, and there the
+views give more margin than sign-off, so plan with the sign-off figures. The
+full table for all corners is in ``lib.log`` of the check folder.
+
+The abstract check reads the GDS view only for the block's metal, so only the
+top level's merged DRC and LVS will test that view.

@@ -96,6 +96,7 @@ if {[llength $failures]} {
 
 # Time the extracted layout at both corners
 set spef $flow_dir/final.spef
+set_via_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef -corner ss $spef

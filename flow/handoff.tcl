@@ -8,11 +8,27 @@ set routed_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$fl
 file mkdir $handoff_dir
 
 # Read the routed layout
-if {![file readable $routed_db]} {
-  error "handoff: cannot read $routed_db"
+# The SPEF is extracted by OpenROAD from the DEF, as sign-off extracts it.
+# The layout tool's own extraction gave 8.8% more capacitance than
+# sign-off's, and OpenROAD cannot read the layout tool's database.
+if {$view eq "spef"} {
+  set routed_def [expr {[info exists ::env(HANDOFF_DEF)] ? $::env(HANDOFF_DEF) : "$flow_dir/final.def"}]
+  if {![file readable $routed_def]} {
+    error "handoff: cannot read $routed_def"
+  }
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $routed_def
+  puts "handoff: $view from $routed_def"
+} else {
+  if {![file readable $routed_db]} {
+    error "handoff: cannot read $routed_db"
+  }
+  read_db $routed_db
+  puts "handoff: $view from $routed_db"
 }
-read_db $routed_db
-puts "handoff: $view from $routed_db"
 
 # Strip the port drivers from an SDC
 # A driving cell on the clock ports would be counted into every arc of the
@@ -51,8 +67,20 @@ switch -- $view {
     }
     puts "handoff: $freed notch obstructions left out of the abstract"
 
-    # Write the abstract
-    write_abstract_lef $handoff_dir/emory_ide.lef
+    # Write the block's own shapes unbloated
+    set raw_lef $handoff_dir/work/emory_ide_shapes.lef
+    file mkdir [file dirname $raw_lef]
+    write_abstract_lef -bloat_factor 0 $raw_lef
+
+    # Cover the L on M1 to M7
+    # The abstract's SIZE is the full square, and the block's own shapes
+    # leave gaps a router would use. The cover leaves each signal pin open by
+    # the clearance on its own layer and keeps the real shapes that overhang
+    # into the notch. M8, M9 and the implants keep the block's own shapes.
+    set pin_clearance 0.1
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    puts [exec $python flow/handoff_lef.py --raw $raw_lef --out $handoff_dir/emory_ide.lef \
+      --clearance $pin_clearance 2>@1]
     puts "handoff: wrote $handoff_dir/emory_ide.lef"
   }
   netlist {
@@ -63,6 +91,7 @@ switch -- $view {
   spef {
     # Extract the routed layout
     # ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+    set_via_resistances
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $handoff_dir/emory_ide.spef
     puts "handoff: wrote $handoff_dir/emory_ide.spef"

@@ -258,6 +258,39 @@ foreach vt {L R} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
+# Extraction
+# The technology LEF gives no via resistance. The kit's setRC.tcl gives one
+# per cut layer in kilohms, the resistance unit of its Liberty views, so the
+# values are read from it at run time and set in ohms on the database's cut
+# layers. It has no V9 entry, and V9 takes V8's value as in sign-off.
+proc set_via_resistances {} {
+  set channel [open $::platform_dir/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set ohms {}
+  foreach {line via kilohms} [regexp -all -inline -line \
+      {^\s*set_layer_rc\s+-via\s+(V\d+)\s+-resistance\s+(\S+)} $text] {
+    dict set ohms $via [expr {1000.0 * $kilohms}]
+  }
+  foreach via {V1 V2 V3 V4 V5 V6 V7 V8} {
+    if {![dict exists $ohms $via]} {
+      error "extraction: $::platform_dir/setRC.tcl gives no resistance for $via"
+    }
+  }
+  if {![dict exists $ohms V9]} {
+    dict set ohms V9 [dict get $ohms V8]
+  }
+  set tech [ord::get_db_tech]
+  dict for {via value} $ohms {
+    set layer [$tech findLayer $via]
+    if {$layer eq "NULL"} {
+      error "extraction: no cut layer $via in the technology"
+    }
+    $layer setResistance $value
+  }
+  puts "extraction: via resistances in ohms: [dict map {via value} $ohms {format %.1f $value}]"
+}
+
 # Stream out
 set cell_gds [list \
   $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \

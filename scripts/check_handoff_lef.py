@@ -6,6 +6,7 @@ import fnmatch
 import re
 import sys
 
+import klayout.db as db
 import numpy as np
 
 EPS = 0.0005
@@ -20,6 +21,8 @@ PIN_GROUPS = [
 EDGE_LAYERS = {"south": "M5", "west": "M4", "notch west": "M4", "notch south": "M5"}
 CORNER_PIN = "core_clk"
 CORNER_REACH = 2.5
+GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+MESH_LAYERS = ["M8", "M9"]
 
 
 def parse_lef(path, macro):
@@ -125,33 +128,83 @@ def in_notch(box, corner, side):
 
 
 def uncovered(boxes, holes, side, corner):
-    """Area of the L that no box covers, holes excepted, and one spot of it"""
-    xs = {0.0, corner, side}
-    ys = {0.0, corner, side}
-    for x0, y0, x1, y1 in boxes + holes:
-        xs.update((min(max(x0, 0.0), side), min(max(x1, 0.0), side)))
-        ys.update((min(max(y0, 0.0), side), min(max(y1, 0.0), side)))
-    xs = np.array(sorted(xs))
-    ys = np.array(sorted(ys))
+    """Area of the L that no box covers, holes excepted, in um2, and one spot of it
+
+    Coordinates are taken on the LEF's 1 nm grid, so that the sum is exact and
+    any gap at all is found.
+    """
+    def grid(value):
+        return round(value * 1000)
+
+    side, corner = grid(side), grid(corner)
+    shapes = [tuple(min(max(grid(v), 0), side) for v in box) for box in boxes + holes]
+    xs = np.array(sorted({0, corner, side} | {v for box in shapes for v in (box[0], box[2])}), dtype=np.int64)
+    ys = np.array(sorted({0, corner, side} | {v for box in shapes for v in (box[1], box[3])}), dtype=np.int64)
     covered = np.zeros((len(xs) - 1, len(ys) - 1), dtype=bool)
-    for x0, y0, x1, y1 in boxes + holes:
-        i0, i1 = np.searchsorted(xs, [max(x0, 0.0), min(x1, side)])
-        j0, j1 = np.searchsorted(ys, [max(y0, 0.0), min(y1, side)])
+    for x0, y0, x1, y1 in shapes:
+        i0, i1 = np.searchsorted(xs, [x0, x1])
+        j0, j1 = np.searchsorted(ys, [y0, y1])
         covered[i0:i1, j0:j1] = True
     notch_i = np.searchsorted(xs, corner)
     notch_j = np.searchsorted(ys, corner)
     covered[notch_i:, notch_j:] = True
     dx = np.diff(xs)
     dy = np.diff(ys)
-    area = 0.0
+    area = 0
     for start in range(0, covered.shape[0], 512):
-        block = ~covered[start:start + 512]
-        area += float(dx[start:start + 512] @ (block @ dy))
+        block = (~covered[start:start + 512]).astype(np.int64)
+        area += int(dx[start:start + 512] @ (block @ dy))
     spot = None
     if area > 0:
         i, j = np.argwhere(~covered)[0]
-        spot = (xs[i], ys[j])
-    return area, spot
+        spot = (xs[i] / 1000, ys[j] / 1000)
+    return area / 1e6, spot
+
+
+def read_gds(path, corner, side):
+    """The block's metal in a region per layer, and the database units per um
+
+    M1 to M7 are read only around the notch, M8 and M9 whole.
+    """
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        sys.exit(f"lef_check: cannot read {path}: {error}")
+    scale = round(1 / layout.dbu)
+    near_notch = db.Box(*(round(v * scale) for v in (corner - 1, corner - 1, side + 1, side + 1)))
+    metal = {}
+    for layer, number in GDS_LAYERS.items():
+        index = layout.find_layer(number, 0)
+        if index is None:
+            sys.exit(f"lef_check: {path} has no layer {number}/0 for {layer}")
+        if layer in MESH_LAYERS:
+            shapes = layout.top_cell().begin_shapes_rec(index)
+        else:
+            shapes = layout.top_cell().begin_shapes_rec_touching(index, near_notch)
+        metal[layer] = db.Region(shapes).merged()
+    print(f"lef_check: {path}, top cell {layout.top_cell().name}, shapes read: " + ", ".join(
+        f"{layer} {len(region)}" for layer, region in metal.items()))
+    return metal, scale
+
+
+def to_region(boxes, scale):
+    return db.Region([db.Box(*(round(v * scale) for v in box)) for box in boxes]).merged()
+
+
+def not_metal(boxes, region, scale, corner, side):
+    """Area of the boxes' parts inside the notch that the block's metal does not hold, in um2"""
+    notch = db.Region(db.Box(*(round(v * scale) for v in (corner, corner, side, side))))
+    parts = to_region(boxes, scale) & notch
+    if region is None:
+        return parts.area() / scale ** 2
+    return (parts - region).area() / scale ** 2
+
+
+def compare_metal(boxes, region, scale):
+    """Area of the boxes beyond the metal, and of the metal outside the boxes, in um2"""
+    shapes = to_region(boxes, scale)
+    return (shapes - region).area() / scale ** 2, (region - shapes).area() / scale ** 2
 
 
 def main():
@@ -160,8 +213,11 @@ def main():
     parser.add_argument("--def", dest="design", help="DEF whose DIEAREA gives the bounding box")
     parser.add_argument("--side", type=float, help="bounding box side in um, if no DEF")
     parser.add_argument("--macro", default="emory_ide")
-    parser.add_argument("--pin-clearance", type=float, default=0.2,
+    parser.add_argument("--gds", required=True, help="layout of the block, whose metal the notch may hold")
+    parser.add_argument("--pin-clearance", type=float, default=0.1,
                         help="um around each pin that the obstructions may leave open")
+    parser.add_argument("--overhang", type=float, default=0.06,
+                        help="um that the block's metal may reach past the notch edges")
     args = parser.parse_args()
 
     faults = []
@@ -231,15 +287,45 @@ def main():
         if notch:
             faults.append(f"{name} has {len(notch)} shapes in the notch")
 
-    # Keep every layer's obstructions out of the notch
+    # Keep the notch to the block's own metal, near its edges
+    metal, scale = read_gds(args.gds, corner, side)
     for layer, boxes in sorted(obstructions.items()):
         notch = [box for box in boxes if in_notch(box, corner, side)]
-        if notch:
-            reach = [min(min(box[2], side), min(box[3], side)) - corner for box in notch]
-            depth = max(reach)
-            deepest = notch[reach.index(depth)]
-            faults.append(f"{len(notch)} {layer} obstructions reach into the notch, "
-                          f"up to {depth:.3f} um past its edge, e.g. {deepest}")
+        outside = [box for box in boxes if box[0] < -EPS or box[1] < -EPS or box[2] > side + EPS or box[3] > side + EPS]
+        if outside:
+            faults.append(f"{len(outside)} {layer} obstructions lie outside the bounding box, e.g. {outside[0]}")
+        if not notch:
+            continue
+        reach = [min(min(box[2], side), min(box[3], side)) - corner for box in notch]
+        depth = max(reach)
+        deepest = notch[reach.index(depth)]
+        unreal = not_metal(notch, metal.get(layer), scale, corner, side)
+        print(f"lef_check: {layer} {len(notch)} obstructions in the notch, up to {depth:.3f} um past its edges, "
+              f"{unreal:.4f} um2 of them not block metal")
+        if depth > args.overhang + EPS:
+            faults.append(f"{layer} obstruction reaches {depth:.3f} um into the notch, more than {args.overhang}, "
+                          f"at {deepest}")
+        if unreal > 0:
+            faults.append(f"{layer} obstructions put {unreal:.4f} um2 into the notch where the block has no metal")
+
+    # Keep every piece of the block's metal in the notch in the abstract
+    notch_box = db.Region(db.Box(*(round(v * scale) for v in (corner, corner, side, side))))
+    for layer in SIGNAL_LAYERS:
+        shapes = obstructions.get(layer, []) + [box for pin in pins.values()
+                                                 for shape_layer, box in pin["shapes"] if shape_layer == layer]
+        left_out = ((metal[layer] & notch_box) - to_region(shapes, scale)).area() / scale ** 2
+        if left_out > 0:
+            faults.append(f"{layer} metal of the block in the notch is left out of the abstract: {left_out:.4f} um2")
+
+    # Keep M8 and M9 to the block's own mesh
+    for layer in MESH_LAYERS:
+        shapes = obstructions.get(layer, []) + [box for pin in pins.values()
+                                                 for shape_layer, box in pin["shapes"] if shape_layer == layer]
+        extra, missing = compare_metal(shapes, metal[layer], scale)
+        print(f"lef_check: {layer} {len(shapes)} obstruction and pin shapes, {extra:.4f} um2 beyond the block's metal, "
+              f"{missing:.4f} um2 of its metal left out")
+        if extra > 0 or missing > 0:
+            faults.append(f"{layer} shapes differ from the block's metal: {extra:.4f} um2 extra, {missing:.4f} um2 missing")
 
     # Cover the L on M1 to M7, leaving the pins a clearance
     l_area = 0.75 * side * side
@@ -251,9 +337,9 @@ def main():
                  for shape_layer, b in pin["shapes"] if shape_layer == layer]
         area, spot = uncovered(boxes, holes, side, corner)
         print(f"lef_check: {layer} {len(boxes):5d} obstructions, {100.0 * (1 - area / l_area):6.2f}% of the L covered, "
-              f"{area:.2f} um2 open" + (f", first open at ({spot[0]:.3f}, {spot[1]:.3f})" if spot else ""))
-        if area > 0.01:
-            faults.append(f"{layer} obstructions leave {area:.2f} um2 of the L open")
+              f"{area:.6f} um2 open" + (f", first open at ({spot[0]:.3f}, {spot[1]:.3f})" if spot else ""))
+        if area > 0:
+            faults.append(f"{layer} obstructions leave {area:.6f} um2 of the L open")
 
     for fault in faults:
         print(f"lef_check: FAULT {fault}")

@@ -125,9 +125,10 @@ def lookup(table, point):
 
 
 def read_sdc(path):
-    """Clock periods, uncertainties, and each port's clock and max delay"""
+    """Clock periods, uncertainties, design derates, and each port's clock and max delay"""
     clocks = {}
     ports = {}
+    derates = {"early": 1.0, "late": 1.0}
     with open(path) as sdc:
         text = re.sub(r"\\\n", " ", sdc.read())
     for line in text.split("\n"):
@@ -137,12 +138,15 @@ def read_sdc(path):
         match = re.match(r"set_clock_uncertainty -(setup|hold) ([\d.]+) (\S+)", line)
         if match:
             clocks.setdefault(match.group(3), {})[match.group(1)] = float(match.group(2))
+        match = re.match(r"set_timing_derate -(early|late) ([\d.]+)\s*$", line)
+        if match:
+            derates[match.group(1)] = float(match.group(2))
         match = re.match(r"set_(input|output)_delay ([\d.]+) -clock \[get_clocks \{(\S+)\}\] -(max|min).*\[get_ports \{(\S+)\}\]\s*$", line)
         if match:
             kind, delay, clock, side, port = match.groups()
             ports.setdefault((kind, port), {})["clock"] = clock
             ports[(kind, port)][side] = float(delay)
-    return clocks, ports
+    return clocks, ports, derates
 
 
 def read_signoff(path):
@@ -175,7 +179,7 @@ def read_ports(path):
             fields = line.split()
             if fields[:2] == ["ports:", "done"]:
                 finished = True
-            if len(fields) != 6 or fields[0] != "ports:" or fields[5] == "none":
+            if len(fields) != 6 or fields[0] != "ports:" or fields[2] not in ("input", "output") or fields[5] == "none":
                 continue
             _, _, direction, port, side, value = fields
             found[(direction, port, side)] = float(value)
@@ -222,7 +226,9 @@ def main():
     parser.add_argument("--ports", required=True, help="folder with ports_<corner>.log of the netlist timing")
     args = parser.parse_args()
 
-    clocks, ports = read_sdc(f"{args.handoff}/emory_ide_func.sdc")
+    clocks, ports, derates = read_sdc(f"{args.handoff}/emory_ide_func.sdc")
+    print(f"lib_check: design derates of the SDC, early {derates['early']:g}, late {derates['late']:g}, "
+          "applied to the clock-to-output arcs for the slack at the top level")
     silent = allowed_silent(args.config)
     faults = []
     apart = []
@@ -259,8 +265,10 @@ def main():
                 # sign-off drives every input, clocks included, so the two differ by
                 # the driver's delay and slew.
                 at_pin = reference[clock]
+                # Read an output at the load plus the view's own pin capacitance, as a timer does
+                load = args.load + pins[name]["capacitance"]
                 ideal = arcs(pins[name], clock, {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                                                  "input_net_transition": 0.0, "total_output_net_capacitance": args.load})
+                                                  "input_net_transition": 0.0, "total_output_net_capacitance": load})
                 wanted = ("setup", "hold") if direction == "input" else ("late", "early")
                 if any(key not in ideal for key in wanted):
                     faults.append(f"{corner} {name}: {direction} arcs to {clock} missing, found {sorted(ideal)}")
@@ -285,9 +293,11 @@ def main():
                            "hold": at_pin + low - hold_margin - ideal["hold"]}
                     view = {"setup": ideal["setup"], "hold": ideal["hold"]}
                 else:
-                    top = {"setup": setup_margin - budget + at_pin - ideal["late"],
-                           "hold": ideal["early"] - at_pin + low - hold_margin}
-                    view = {"setup": ideal["late"], "hold": ideal["early"]}
+                    late = derates["late"] * ideal["late"]
+                    early = derates["early"] * ideal["early"]
+                    top = {"setup": setup_margin - budget + at_pin - late,
+                           "hold": early - at_pin + low - hold_margin}
+                    view = {"setup": late, "hold": early}
                 for side in ("setup", "hold"):
                     entry = worst.setdefault(side, {"top": None, "signoff": None})
                     if entry["top"] is None or top[side] < entry["top"]:

@@ -67,26 +67,36 @@ set periods {}
 foreach clock [all_clocks] {
   dict set periods [get_name $clock] [expr {1e12 * [$clock period]}]
 }
-dict for {name clock} $clock_of {
-  set port [get_ports $name]
-  set direction [get_property $port direction]
-  set keys [expr {$direction eq "input" ? {-from} : {-to}}]
-  foreach side {max min} {
-    set path [lindex [sta::find_timing_paths {*}$keys $port -path_delay $side -group_path_count 1 \
-      -endpoint_path_count 1 -sort_by_slack] 0]
-    if {$path eq ""} {
-      puts "ports: $corner $direction $name $side none"
-      continue
+foreach pass {input output} {
+  # Take the derates off before the outputs
+  # The timing view carries the SDC's derates in its setup and hold checks
+  # but not in its clock-to-output arcs, so the outputs are timed without.
+  if {$pass eq "output"} {
+    unset_timing_derate
+    puts "ports: derates off, outputs next"
+  }
+  dict for {name clock} $clock_of {
+    set port [get_ports $name]
+    set direction [get_property $port direction]
+    if {$direction ne $pass} continue
+    set keys [expr {$direction eq "input" ? {-from} : {-to}}]
+    foreach side {max min} {
+      set path [lindex [sta::find_timing_paths {*}$keys $port -path_delay $side -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack] 0]
+      if {$path eq ""} {
+        puts "ports: $corner $direction $name $side none"
+        continue
+      }
+      set slack [expr {1e12 * [$path slack]}]
+      set setup_margin [expr {[dict get $periods $clock] - [dict get $uncertainty $clock setup]}]
+      set hold_margin [dict get $uncertainty $clock hold]
+      if {$direction eq "input"} {
+        set value [expr {$side eq "max" ? $setup_margin - $slack : -$hold_margin - $slack}]
+      } else {
+        set value [expr {$side eq "max" ? $setup_margin - $slack : $slack + $hold_margin}]
+      }
+      puts [format "ports: %s %s %s %s %.2f" $corner $direction $name $side $value]
     }
-    set slack [expr {1e12 * [$path slack]}]
-    set setup_margin [expr {[dict get $periods $clock] - [dict get $uncertainty $clock setup]}]
-    set hold_margin [dict get $uncertainty $clock hold]
-    if {$direction eq "input"} {
-      set value [expr {$side eq "max" ? $setup_margin - $slack : -$hold_margin - $slack}]
-    } else {
-      set value [expr {$side eq "max" ? $setup_margin - $slack : $slack + $hold_margin}]
-    }
-    puts [format "ports: %s %s %s %s %.2f" $corner $direction $name $side $value]
   }
 }
 puts "ports: done"

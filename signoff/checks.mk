@@ -10,6 +10,7 @@ SIGNOFF_OUT ?= build/signoff/emory_ide
 SIGNOFF_ARGS ?=
 OWN_DIR ?= build/own
 HANDOFF_DIR ?= build/handoff
+export HANDOFF_DIR
 HANDOFF_THREADS ?= 4
 FINAL_DB := $(FLOW_DIR)/final.odb
 THIS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -86,16 +87,20 @@ $(HANDOFF_DIR)/emory_ide.gds: $(FLOW_DIR)/final.gds
 	cp $< $@
 
 $(HANDOFF_DIR)/emory_ide.lef: export HANDOFF_VIEW = lef
-$(HANDOFF_DIR)/emory_ide.lef: $(FLOW_DIR)/final.def flow/handoff.tcl
+$(HANDOFF_DIR)/emory_ide.lef: $(FLOW_DIR)/final.def flow/handoff.tcl flow/handoff_lef.py
 	$(call pnr_recipe,flow/handoff.tcl,handoff_lef)
 
 $(HANDOFF_DIR)/emory_ide.v: export HANDOFF_VIEW = netlist
 $(HANDOFF_DIR)/emory_ide.v: $(FLOW_DIR)/final.def flow/handoff.tcl
 	$(call pnr_recipe,flow/handoff.tcl,handoff_netlist)
 
+# The SPEF comes from OpenROAD's extraction of the DEF, as sign-off's does
 $(HANDOFF_DIR)/emory_ide.spef: export HANDOFF_VIEW = spef
-$(HANDOFF_DIR)/emory_ide.spef: $(FLOW_DIR)/final.def flow/handoff.tcl
-	$(call pnr_recipe,flow/handoff.tcl,handoff_spef)
+$(HANDOFF_DIR)/emory_ide.spef: $(FLOW_DIR)/final.def flow/handoff.tcl flow/settings.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	FLOW_DIR=$(FLOW_DIR) openroad -threads $(HANDOFF_THREADS) -no_splash -exit flow/handoff.tcl \
+	  > $(FLOW_DIR)/logs/handoff_spef.log 2>&1 || (tail -30 $(FLOW_DIR)/logs/handoff_spef.log; exit 1)
+	@grep -E '^(handoff|extraction): ' $(FLOW_DIR)/logs/handoff_spef.log || true
 
 # Each corner's timing view is written in a session of its own
 $(HANDOFF_DIR)/emory_ide_%.lib: export HANDOFF_VIEW = lib
@@ -113,6 +118,8 @@ $(HANDOFF_DIR)/emory_ide_%.sdc: $(FLOW_DIR)/final.def constraints/emory_ide_%.sd
 # the checks read whatever the hand-off folder holds.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_PIN_CLEARANCE ?= 0.1
+HANDOFF_OVERHANG ?= 0.06
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 
@@ -132,23 +139,28 @@ handoff-check-lef:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@echo "check: abstract $(HANDOFF_DIR)/emory_ide.lef"
 	@python3 scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/emory_ide.lef --def $(FLOW_DIR)/final.def \
+	  --gds $(HANDOFF_DIR)/emory_ide.gds --pin-clearance $(HANDOFF_PIN_CLEARANCE) --overhang $(HANDOFF_OVERHANG) \
 	  > $(HANDOFF_CHECK_DIR)/lef.log 2>&1; status=$$?; \
 	  grep -E '^lef_check: (M[0-9]|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lef.log || tail -5 $(HANDOFF_CHECK_DIR)/lef.log; \
 	  exit $$status
 
 # The netlist is timed at each corner with the undriven constraints, which is
-# how the timing views were written, to compare the views with it.
+# how the timing views were written, to compare the views with it. The router's
+# timer writes the views, so it also times the netlist here: the sign-off timer
+# takes other arcs of cells with state-dependent timing, and its differences
+# would hide the view's own faults.
 handoff-check-lib:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@echo "check: timing views $(HANDOFF_DIR)/emory_ide_{ss,tt,ff}.lib"
 	@grep -v '^set_driving_cell' $(HANDOFF_DIR)/emory_ide_func.sdc > $(HANDOFF_CHECK_DIR)/func_undriven.sdc
-	@printf '%s\n' $(HANDOFF_CORNERS) | xargs -P 3 -I{} sh -c \
-	  'HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CORNER=$$1 CHECK_SDC=$(HANDOFF_CHECK_DIR)/func_undriven.sdc \
-	   timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/check_handoff_ports.tcl \
-	   > $(HANDOFF_CHECK_DIR)/ports_$$1.log 2>&1 || echo "ports: $$1 exit $$?"' _ {}
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CORNER=$$corner CHECK_SDC=$(HANDOFF_CHECK_DIR)/func_undriven.sdc \
+	    timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_handoff_ports.tcl \
+	    > $(HANDOFF_CHECK_DIR)/ports_$$corner.log 2>&1 || echo "ports: $$corner exit $$?"; \
+	done
 	@python3 scripts/check_handoff_lib.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --ports $(HANDOFF_CHECK_DIR) \
 	  --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_CHECK_DIR)/lib.log 2>&1; status=$$?; \
-	  grep -E '^lib_check: ([A-Z][A-Z] \||corner|[0-9]+ port values|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lib.log || tail -5 $(HANDOFF_CHECK_DIR)/lib.log; \
+	  grep -E '^lib_check: ([A-Z][A-Z] \||corner|design derates|[0-9]+ port values|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lib.log || tail -5 $(HANDOFF_CHECK_DIR)/lib.log; \
 	  exit $$status
 
 # Each mode and corner is timed in a session of its own, two at a time
