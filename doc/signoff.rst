@@ -2,9 +2,10 @@ Sign-off
 ========
 
 emory_ide is signed off by the sign-off command, run on
-``signoff/emory_ide.toml``, together with three short scripts of the project
+``signoff/emory_ide.toml``, together with four checks of the project
 for what that command does not judge: the scan chains, the share of SLVT
-cells and the utilization of the L-shaped core. ``make signoff`` builds the
+cells, the utilization of the L-shaped core and unknown control outputs
+after reset on the final netlist. ``make signoff`` builds the
 layout and runs both. The hand-off views are built separately, from the same
 routed database.
 
@@ -27,12 +28,16 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
        ``build/signoff/emory_ide`` with its log beside it, prints the verdict
        line and then runs ``own-checks``. It fails if either part fails.
    * - ``make own-checks``
-     - Runs the three own checks on the final layout. Every check runs even
+     - Runs the four own checks on the final layout. Every check runs even
        when another fails, and the target fails if any of them does.
-   * - ``make scan-shift``, ``make check-vt``, ``make check-util``
+   * - ``make scan-shift``, ``make check-vt``, ``make check-util``,
+       ``make xcheck-netlist``
      - Run one own check. Logs go to ``build/own/``.
    * - ``make handoff``
      - Writes the hand-off views into ``build/handoff/`` and prints their sizes.
+   * - ``make handoff-check``
+     - Checks the hand-off views as the top level reads them
+       (:doc:`integration`). Logs go to ``build/handoff/check/``.
 
 The sign-off command exits with 0 on ``SIGNOFF OPEN`` as well as on
 ``SIGNOFF PASS``, because every open failure is then on the pending list.
@@ -105,6 +110,12 @@ underneath or a run past its time limit.
      - The L measured from the notch blockage agrees with the area that the
        rows span, no row or instance lies in the notch, and the
        utilization is a possible figure.
+   * - Reset on the netlist
+     - ``tests/xcheck/run_netlist.py``
+     - From unknown state, with scan held off, no control output of the
+       final netlist is unknown or floating after both resets at their
+       minimum length, and none is high before the first clock edge. The
+       same testbench serves ``make xcheck`` on the RTL.
 
 The scan-shift script reads the chain order that the flow writes
 (``build/flow/scan_chains.txt``), looks up every listed flop in the final
@@ -155,6 +166,11 @@ from the final layout.
      - Final database with the notch blockage moved to start at 120 um
      - The rows span 27,913 um2 against an L of 31,930 um2, and the notch is
        22.8 um off the die's centre, exit 1
+   * - Reset on the netlist
+     - Final netlist with the core reset synchronizer's reset tied off, and
+       with the asynchronous clear taken off the ``rx_ready`` flop
+       (``make xcheck-netlist-bad``)
+     - ``BENCH FAIL`` on both, with the control outputs unknown
 
 Results
 -------
@@ -195,9 +211,11 @@ of the flow's merged GDS.
    * - View
      - How it is written
    * - Abstract LEF
-     - ``write_abstract_lef``. The floorplan's routing obstructions over the
-       notch are removed in that session first, so the abstract leaves the
-       notch free on every layer. Its size is still the square bounding box.
+     - ``write_abstract_lef`` without bloating, after the floorplan's
+       routing obstructions over the notch are removed in that session.
+       ``flow/handoff_lef.py`` then covers the L on M1 to M7 less 0.1 um
+       around each pin and keeps the block's real shapes. Its size is still
+       the square bounding box.
    * - Liberty
      - ``write_timing_model``, one session for each corner (SS, TT, FF) with
        only that corner's libraries loaded, so that each view gets its own
@@ -208,8 +226,10 @@ of the flow's merged GDS.
    * - Netlist
      - ``write_verilog``.
    * - SPEF
-     - ``extract_parasitics`` with the platform's extraction rules. ASAP7 has
-       one rule set, so one SPEF serves every corner.
+     - ``extract_parasitics`` in OpenROAD on the final DEF with the
+       platform's extraction rules and the via resistances of its
+       ``setRC.tcl``, as the sign-off command extracts. ASAP7 has one rule
+       set, so one SPEF serves every corner.
    * - SDC
      - ``write_sdc`` after reading each mode's constraints on the routed
        database. The port budgets are then given against a register clock
