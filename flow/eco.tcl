@@ -69,7 +69,11 @@ foreach inst [$block getInsts] {
 
 # Repair on the routed layout
 global_route -start_incremental
-repair_design
+# The case analysis that holds scan_en at 0 also stops slews on its tree, yet
+# sign-off judges those slews at the ICGs' SE pins. Release it for the repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin 5
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -78,6 +78,11 @@ FORCE:
 # Clock tree, routing and finishing
 .PHONY: cts route finish eco final-image
 
+# Finishing starts from the ECO stage's database, which repairs what the
+# routed layout still breaks
+FINISH_FROM ?= $(FLOW_DIR)/6_eco.odb
+export FINISH_FROM
+
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.gds
@@ -87,7 +92,7 @@ $(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/3_
 	$(stamp)
 $(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb FORCE
 	$(stamp)
-$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/settings.tcl $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/settings.tcl $(FINISH_FROM) FORCE
 	$(stamp)
 $(FLOW_DIR)/eco.stamp: flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/5_route.odb FORCE
 	$(stamp)
