@@ -76,7 +76,7 @@ flow-clean:
 FORCE:
 
 # Clock tree, routing and finishing
-.PHONY: cts route finish eco final-image
+.PHONY: cts route finish eco final-image layout-picture
 
 # Finishing starts from the ECO stage's database, which repairs what the
 # routed layout still breaks
@@ -114,6 +114,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/gds.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1)
 	@grep '^gds: ' $(FLOW_DIR)/logs/6_gds.log
+
+# The README's picture, written into runs/ from the final GDS
+layout-picture: $(FLOW_DIR)/final.gds flow/picture.py
+	PICTURE_GDS=$(FLOW_DIR)/final.gds PICTURE_PNG=runs/layout.png $${PYTHON_EXE:-python3} flow/picture.py
 
 final-image: $(FLOW_DIR)/final.def
 	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \
