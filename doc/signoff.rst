@@ -175,9 +175,9 @@ from the final layout.
 Results
 -------
 
-The figures below come from one run of ``make own-checks`` and
-``make handoff`` on the final layout of a 198.72 um block with 74,834 placed
-cells (11,060 of them in the scan chains).
+The figures below come from the own checks in the release run
+(``runs/release.rst``), on the final layout of a 198.72 um block with 73,956
+placed cells (10,994 of them in the scan chains).
 
 .. list-table::
    :header-rows: 1
@@ -186,15 +186,16 @@ cells (11,060 of them in the scan chains).
    * - Check
      - Result
    * - Scan shift
-     - Pass. Chains 0 to 5 have 1,567 flops, chain 6 has 1,563 and chain 7
-       (``fab_clk``) has 95. All are odd, so all invert. The simulation took
-       4 s.
+     - Pass. Chains 0 to 6 have 1,557 flops each and chain 7 (``fab_clk``)
+       has 95. All are odd, so all invert.
    * - Vt share
-     - Pass. LVT 12,490 cells (16.7%), RVT 62,344 (83.3%), SLVT none.
+     - Pass. LVT 10,490 cells (14.2%), RVT 63,466 (85.8%), SLVT none.
    * - Utilization
-     - 17,013 um2 of cells, taps and macros: 60.9% of the core L
-       (27,919 um2), 57.4% of the outline L (29,617 um2) and 45.0% of the
+     - 16,939 um2 of cells, taps and macros: 60.7% of the core L
+       (27,919 um2), 57.2% of the outline L (29,617 um2) and 44.8% of the
        core's bounding box.
+   * - Reset on the netlist
+     - Pass. Every control output known in 294 samples after both resets.
 
 Hand-off views
 --------------

@@ -25,7 +25,7 @@ model (``tests/cases/ide_vectors.hex``, from ``tests/cases/make_cases.py``).
 
    * - Run
      - What it checks
-     - Figure (first sign-off)
+     - Figure (first sign-off and release run)
    * - workload
      - 256-byte completions on one sub-stream, a 64-byte posted write on
        another stream every eighth TLP, a key-set switch in the middle, the
@@ -72,7 +72,7 @@ model (``tests/cases/ide_vectors.hex``, from ``tests/cases/make_cases.py``).
      - ``pt_ready`` held low until the holding buffer fills, twice, with a
        drop at the buffer's wrap; then the longest firmware counter access
        under seven kinds of back-to-back two-beat traffic (V6)
-     - ``ctr_wait_fab_cycles`` 11 (bound 11)
+     - ``ctr_wait_fab_cycles`` 11 (bound 11), release run
    * - records
      - Error records in exact verdict order where verdicts overtake
        arrivals, the overflow count and bit (V1)
@@ -141,7 +141,10 @@ Mutants
 
 The first whole sign-off run caught 86.7% of the mutants drawn over all
 modules and 80.0% in control logic, above the bars of 26 in 30 and 14 in
-20. The testbench was then extended for the survivors. Two remain.
+20. The testbench was then extended for the survivors. In the release run
+(``runs/release.rst``) it caught 29 of 30 over all modules and 20 of 20 in
+control logic. Coverage in that run was 98.2% of lines and 97.5% of
+branches.
 
 .. list-table::
    :header-rows: 1
@@ -149,16 +152,20 @@ modules and 80.0% in control logic, above the bars of 26 in 30 and 14 in
 
    * - Mutant
      - Change
-     - Why it survives
+     - Outcome
    * - 5
      - ``rtl/ingress_ctr.sv``: the check that a firmware preset hits the
        slot of an in-flight counter update, stuck at 0
-     - No case was found at the ports: the update is in flight for at most
-       3 cycles, and firmware reaches the counter SRAM only in cycles the
-       classifier leaves free. Not proved unobservable either
+     - Caught by the ``regs`` run's preset sweep since the release run.
+       A ``CTR_HI`` write accepted while the slot is invalid reaches the
+       SRAM in the lookup cycle of the first TLP after an install; the
+       mutant then gives that TLP's successor the old counter plus one
    * - 14
-     - ``rtl/aes_lane.sv``: a lane's clock-gate enable stuck at 1
-     - Changes power only; no output differs
+     - ``rtl/aes_lane.sv``: lane 2's input clock-gate enable stuck at 1
+     - Survives sign-off: it changes power only, and sign-off's testbench
+       sees only the ports. The scheduler unit test's gating check fails
+       on it (``make gate-mutants``, 20 errors, all on lane 2's input
+       clock)
 
 Known weaknesses
 ----------------

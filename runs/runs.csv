@@ -11,3 +11,6 @@ signoff_first,2026-12-25,9d5661d,sign-off,42.1,0.0,10.0,0,664,17013,74834
 signoff_pass,2026-12-25,0738503,sign-off,52.2,0.0,5.5,0,0,17005,74735
 make_signoff_clean,2026-12-25,a361f84,sign-off,52.2,0.0,5.5,0,0,17005,74735
 trial_ctr_wait,2026-12-26,437bdd0,sign-off (layout and timing groups only),39.3,0.0,8.4,0,0,17051,75220
+route_overflow,2026-12-26,fd4632a,global route (stopped),,,,1 edge over the reserve,,,
+signoff_electrical,2026-12-26,10bd6f8,sign-off (stopped after electrical failed),63.7,0.0,8.0,0,,16932,
+release,2026-12-26,926828a,sign-off and hand-off views,63.7,0.0,11.3,0,0,16939,73956

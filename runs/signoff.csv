@@ -1,17 +1,19 @@
 name,figure,value
+emory_ide,bench_ctr_wait_core_cycles,24
+emory_ide,bench_ctr_wait_fab_cycles,11
 emory_ide,bench_ghash_cycles_per_block,4
 emory_ide,bench_lane_limited_cycles_per_block,4.444
 emory_ide,bench_verdict_latency_cycles,10
-emory_ide,cell_area_um2,10875
+emory_ide,cell_area_um2,10808.8
 emory_ide,core_area_um2,37791.4
 emory_ide,die_area_um2,39489.6
 emory_ide,excepted_endpoints,2192
 emory_ide,exceptions,18
-emory_ide,hold_slack_ns,0.005452
+emory_ide,hold_slack_ns,0.011251
 emory_ide,max_delays_ns,1
 emory_ide,period_ns,1.176
-emory_ide,power_mw,49.4288
-emory_ide,setup_slack_ns,0.052223
-emory_ide,synth_cells,66121
-emory_ide,timed_endpoints,45658
-emory_ide,wire_length_um,581172
+emory_ide,power_mw,49.4915
+emory_ide,setup_slack_ns,0.063656
+emory_ide,synth_cells,66042
+emory_ide,timed_endpoints,45394
+emory_ide,wire_length_um,598316
