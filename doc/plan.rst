@@ -99,11 +99,14 @@ Ingress classifier
 The classifier takes one beat a cycle into a registered input stage. On
 beat 0 it checks the prefix, looks the stream ID up in the five-entry stream
 table and forms the counter slot. It reads the slot's counter in that
-cycle, and in the next cycle takes the read data, or the newest of the two
-in-flight updates of the same slot, which it forwards. Because the shortest
-TLP has two beats, a read comes at most every second cycle, and the
-write-back waits at most one cycle for the port. A beat-0 failure produces
-an early verdict and the rest of the TLP is dropped.
+cycle, and in the next cycle takes the read data, or the in-flight update
+of the same slot, which it forwards. Because the shortest TLP has two beats,
+a read comes at most every second cycle, and the write-back waits at most
+one cycle for the port, so one write-back register is enough. Firmware
+accesses to the counter SRAM come after status updates, until one has
+waited 8 cycles: the classifier then holds the next beat 0 back for it. A
+beat-0 failure produces an early verdict and the rest of the TLP is
+dropped.
 
 Payload DWs are realigned into 16-byte blocks (a 4DW header shifts them by
 one DW), the last one zero-filled. A TLP whose ``rx_eop`` disagrees with its
