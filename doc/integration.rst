@@ -7,10 +7,9 @@ block's L-shaped outline. This page tells you how to place, connect, time and
 test it. The ports are specified in :doc:`interface`, the floorplan and
 clocking in :doc:`plan`.
 
-Figures marked (pre-release) come from the sign-off run on commit 0738503 and
-from views written from that run's layout. They are replaced by the figures of
-the release run. The RTL has changed since that commit (the counter SRAM's
-arbitration), so these views describe the RTL of commit 0738503 only.
+The figures on this page come from the release run of commit 926828a, that is
+``make signoff`` followed by ``make handoff handoff-check`` in a fresh clone on
+2026-12-26.
 
 Views
 -----
@@ -34,7 +33,7 @@ reads them (see `Hand-off views as checked`_).
      - Timing views of functional mode, one corner each, written without
        a driving cell on the inputs
    * - ``emory_ide.v``
-     - Final netlist with scan, fill and tap cells
+     - Final netlist with scan, fill, decap and tap cells
    * - ``emory_ide.spef``
      - Parasitics of the routed block, one file for every corner
    * - ``emory_ide_func.sdc``, ``emory_ide_shift.sdc``
@@ -49,14 +48,15 @@ The block's bounding box is 198.72 um square. Its northeast quarter, 99.36 um
 square from (99.36, 99.36) to (198.72, 198.72) in block coordinates, is the
 notch. The remaining L covers 29,617 um2.
 
-The block's metal may reach at most 0.06 um past the notch edges, on M2 to
-M6 only. The floorplan's notch blockage starts 0.096 um inside the notch, so
-the router can use the first track past each edge. Pre-release, it ran M2
-wires up to 2.3 um long and one M3 wire 63 um long up the west notch edge on
-those tracks, 0.036 to 0.054 um into the notch, and wire ends and via
-enclosures near the notch pins reach up to 0.059 um. The abstract carries
-this metal as obstructions, and the check fails on anything else in the
-notch or on metal deeper than 0.06 um.
+The block's metal may reach at most 0.06 um past the notch edges. The
+floorplan's notch blockage starts 0.096 um inside the notch, so the router
+can use the first track past each edge, and in the release layout it did so
+on M2 to M7. Two M4 wires run along the south notch edge 0.024 um into the
+notch, for 3.9 and 56.7 um. M2 wires up to 5.3 um long along the same edge
+and one M3 wire 0.94 um up the west edge reach 0.054 um into it, and wire
+ends and via enclosures near the inner corner reach up to 0.059 um. The
+abstract carries this metal as obstructions, and the check fails on anything
+else in the notch or on metal deeper than 0.06 um.
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot
 describe the L. Its ``SIZE`` is the full square, and a placer or checker that
@@ -117,16 +117,17 @@ are 0.024 um wide and 0.084 um deep, those on the notch edges 0.288 um deep.
    * - West (x = 0)
      - M4
      - 142
-     - ``pt_data`` from y = 107.62 to 149.47 um, the other ``pt_`` ports
-       from y = 173.47 to 176.64 um
+     - ``pt_data`` from y = 107.71 to 148.70 um, the other ``pt_`` ports
+       from y = 155.33 to 160.51 um
    * - South (y = 0)
      - M5
      - 220
-     - ``ae_``, ``err_``, ``ahb_``, ``fab_clk`` (x = 136.80 um),
+     - ``ae_``, ``err_``, ``ahb_``, ``fab_clk`` (x = 145.15 um),
        ``fab_rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
 
-``ahb_htrans[0]`` sits apart at x = 0.77 um, and the ``scan_in`` bits spread
-along the whole south edge.
+``ahb_htrans[0]`` sits apart at x = 0.77 um, next to ``scan_in[4:0]`` (up to
+x = 1.25 um). ``scan_in[7:5]`` sit at the other end of the south edge, from
+x = 197.57 to 197.76 um.
 
 Power
 -----
@@ -140,26 +141,26 @@ grid can strap to it.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (pre-release)
+   * - Figure
      - Block
      - Left to the top level
    * - Static drop on VDD, of the shared 3%
-     - 1.93% (13.5 mV)
-     - 1.07% (7.5 mV)
+     - 1.71% (11.9 mV)
+     - 1.29% (9.1 mV)
    * - Static drop on VSS, of the shared 3%
-     - 1.83% (12.8 mV)
-     - 1.17% (8.2 mV)
+     - 1.76% (12.3 mV)
+     - 1.24% (8.7 mV)
    * - Power at TT, functional mode, workload run
-     - 49.43 mW
+     - 49.49 mW
      -
    * - of which SRAMs
-     - 25.16 mW
+     - 25.15 mW
      -
    * - of which clock tree
-     - 4.30 mW
+     - 4.47 mW
      -
    * - of which leakage
-     - 0.67 mW
+     - 0.66 mW
      -
 
 The drop was computed with ideal supplies at the M9 stripes, so the top
@@ -177,25 +178,26 @@ Clocks and resets
    * - Clock
      - Functional
      - Scan shift
-     - Mean register arrival, SS / TT / FF, sign-off driver (pre-release)
-     - Same from an ideal edge at the pin (pre-release)
+     - Mean register arrival, SS / TT / FF, sign-off driver
+     - Earliest to latest register from an ideal edge at the pin, SS / TT / FF
    * - ``core_clk``
      - 1.176 ns (850 MHz)
      - 10 ns
-     - 211 / 152 / 120 ps
-     - 184 / 136 / 109 ps
+     - 212.5 / 153.5 / 121.5 ps
+     - 173 to 207 / 127 to 154 / 101 to 125 ps
    * - ``fab_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 102 / 73 / 57 ps
-     - 64 / 49 / 41 ps
+     - 92.9 / 65.5 / 50.4 ps
+     - 54 to 60 / 41 to 46 / 33 to 38 ps
 
 The clocks are asynchronous to each other. Drive each from a tree that ends
 at the block's pin. The block's own tree starts at the pin. Sign-off timed it
-with a ``BUFx4_ASAP7_75t_R`` driving the pin, and the right-hand column gives
-the arrival at the register nearest the mean in a session without that
-driver. The port registers of each clock lie within 6.6 ps of the mean
-(pre-release).
+with a ``BUFx4_ASAP7_75t_R`` driving the pin. The right-hand column is what
+the timing views give for the rising edge at zero slew in their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The port registers
+lie within 12.4 ps of the mean on ``core_clk`` and within 1.9 ps on
+``fab_clk`` in every corner.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain.
@@ -277,13 +279,10 @@ length, so each chain's output is its input inverted, one chain length later.
 
    * - Chains
      - Clock
-     - Length (pre-release)
-   * - 0 to 5
+     - Length
+   * - 0 to 6
      - ``core_clk``
-     - 1,567 flops each
-   * - 6
-     - ``core_clk``
-     - 1,563 flops
+     - 1,557 flops each
    * - 7
      - ``fab_clk``
      - 95 flops
@@ -301,37 +300,42 @@ Thinnest margins
    :header-rows: 1
    :widths: 30 14 56
 
-   * - Check (pre-release)
+   * - Check
      - Slack
      - Path
    * - Hold, FF, both modes
-     - 5.5 ps
-     - ``scan_in[4]`` to ``u_sched.round_key[76]``, scan input of a flop
+     - 11.3 ps
+     - ``u_ingress.u_skid.head_data[125]`` to
+       ``u_ingress.u_skid.skid_data[112]``, scan input of a flop
    * - Input hold, FF
-     - 18.4 ps
-     - ``rx_data[82]`` into the ingress skid buffer
+     - 11.8 ps
+     - ``rx_data[97]`` into the ingress skid buffer. ``scan_in[7]`` follows
+       at 11.9 ps
    * - Output hold, FF
-     - 59.3 ps
-     - ``u_hold.out_beat[0][124]`` to ``pt_data[124]``
+     - 56.3 ps
+     - ``u_hold.out_beat[0][47]`` to ``pt_data[47]``
    * - Setup, SS, functional mode
-     - 52.2 ps
-     - Within an AES lane round, no port involved
+     - 63.7 ps
+     - Within the key expansion, no port involved
    * - Output setup, SS
-     - 239.8 ps
-     - ``u_hold.verdicts[20]`` to ``scan_out[3]``
+     - 234.7 ps
+     - ``u_hold.records[13][8]`` to ``scan_out[2]``
 
-The thin holds are all on inputs at FF, so they rest on what you deliver at
-the pins:
+At FF the six thinnest holds lie within 0.6 ps of each other. Four are scan
+paths inside the block, and the other two are the inputs ``rx_data[97]`` and
+``scan_in[7]``. The input holds rest on what you deliver at the pins:
 
 * Clock the neighbours so that no input changes before the block's own mean
-  register arrival (at FF about 109 ps after an ideal edge at the
-  ``core_clk`` pin, pre-release).
-* Do not drive ``scan_in`` from a stronger or faster source than the sign-off
-  driver. With ideal edges on every input the hold on ``scan_in[4]`` fell to
-  0.3 ps at FF in a fresh timing session.
+  register arrival (at FF 121.5 ps on ``core_clk``, counted from the edge at
+  the input of the sign-off driver).
+* Do not drive ``rx_`` or ``scan_in`` from a stronger or faster source than
+  the sign-off driver. It adds 4.8 ps at ``rx_data[97]`` and 4.9 ps at
+  ``scan_in[7]`` at FF, and a sharper edge also speeds up the input buffer
+  behind the pin.
 * Keep the clock slew at the pins within what the sign-off driver gives
-  (about 27 ps at SS and 12 ps at FF into the pin), because the insertion
-  delay grows with it and takes hold margin from the inputs.
+  (about 40 ps at SS and 19 ps at FF on ``core_clk``, 60 and 27 ps on
+  ``fab_clk``), because the insertion delay grows with it and takes hold
+  margin from the inputs.
 
 Traffic rules
 -------------
@@ -365,34 +369,24 @@ What stays open
 
    * - Item
      - What you do until it is closed
-   * - The hand-off SPEF comes from the router's extractor, whose result has
-       8.8% more capacitance and 1.8% less resistance than that of the
-       extractor sign-off runs. Internal setup slack reads up to 16.3 ps
-       lower than sign-off's at SS
-     - Expect the lower figures when you time the block from its netlist and
-       SPEF, or take sign-off's SPEF
    * - The timing views carry the derates in their setup and hold checks
        but not in their clock-to-output arcs
      - Derate the cell delays of the emory_ide instance as given under
        `Timing views`_
    * - The timing views come from the router's timer, which times some
-       cells with state-dependent arcs up to 7.7 ps slower than the
-       sign-off timer. Input setups of ``err_ready``, ``rx_dw_en`` and the
-       ``ahb_`` inputs are up to 16 ps larger than that timer gives
+       cells with state-dependent arcs slower than the sign-off timer, so
+       the views' input setups of ``err_ready``, ``rx_dw_en`` and the
+       ``ahb_`` inputs are larger than that timer gives under the same
+       conditions
      - None. The views are pessimistic there
    * - The scan chain order is not among the hand-off views
      - Take it from ``scan_chains.txt`` of the layout
-   * - The views describe the RTL of commit 0738503
-     - Use the views of the release run once it is made
 
 Hand-off views as checked
 -------------------------
 
-The views first found in ``build/handoff/`` had been written from an earlier
-layout than the one signed off. Every check below was therefore run on views
-rewritten by ``flow/handoff.tcl`` from a copy of the signed-off database in a
-folder of their own, with a copy of the sign-off reports. All figures are
-pre-release and are replaced by those of the release run.
+``make handoff`` wrote the views from the signed-off database of the release
+clone, and ``make handoff-check`` checked them there. Every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -408,38 +402,37 @@ pre-release and are replaced by those of the release run.
      - ``SIZE`` equals the 198.72 um box, every pin is on its edge and
        layer, ``core_clk`` is 1.2 um from the inner corner, and VDD and VSS
        are on M9 only. The obstructions cover all of the L on M1 to M7 but
-       the pin clearances. In the notch they hold 13 shapes on M2 to M6,
+       the pin clearances. In the notch they hold 18 shapes on M2 to M7,
        all block metal of the GDS, reaching at most 0.059 um past the edges,
        and no block metal in the notch is left out. M8 and M9 equal the
        block's metal exactly
    * - Timing views (``handoff-check-lib``)
      - PASS
-     - 12 s
+     - 11 s
      - Every port of the checked groups has its arcs in all three corners
        and meets its budget. The 2,832 port values agree with the netlist
        timed under the same conditions within 0.6 ps
    * - Constraints (``handoff-check-sdc``)
-     - FAIL
-     - 225 s
+     - PASS
+     - 281 s
      - Both SDCs read in a fresh timing session with no sign-off files, and
-       every line but the 5 fF loads on VDD and VSS matches an object. Hold
-       agrees with sign-off within 3.5 ps everywhere. Setup misses by
-       6.7 to 16.3 ps in four of six cases, because of the SPEF
+       every line but the 5 fF loads on VDD and VSS matches an object.
+       Setup agrees with sign-off within 0.4 ps and hold within 0.3 ps in
+       all six cases
    * - Netlist (``handoff-equiv``)
-     - PASS on the RTL of 0738503
-     - 28 s
-     - Equal to the RTL of commit 0738503 with ``scan_en`` held at 0. The
-       92,843 fill, decap and tap cells are dropped. Against the present
-       RTL the checker finds no proof (183 s), which fails, as it must for
-       a netlist of the earlier RTL
+     - PASS
+     - 33 s
+     - Equal to the RTL of commit 926828a with ``scan_en`` held at 0. The
+       99,224 fill, decap and tap cells are dropped
 
-Each check was also run on broken copies of its views, and each of them
-failed. For the abstract these were a gap of 0.018 by 0.036 um in the M1
-cover, a whole M3 cover rectangle left out, a 1 um square in the notch, a
-0.04 um sliver inside the allowed overhang where the block has no metal, a
-wire end pushed 0.1 um further into the notch, an overhanging wire end left
-out, and an M8 strap left out. For the timing views they were a setup table
-of ``err_ready`` raised by 10 ps and the arcs of ``rx_ready`` removed.
+When the checks were written, each was also run on broken copies of views
+from an earlier layout, and each of them failed. For the abstract these were
+a gap of 0.018 by 0.036 um in the M1 cover, a whole M3 cover rectangle left
+out, a 1 um square in the notch, a 0.04 um sliver inside the allowed
+overhang where the block has no metal, a wire end pushed 0.1 um further into
+the notch, an overhanging wire end left out, and an M8 strap left out. For
+the timing views they were a setup table of ``err_ready`` raised by 10 ps and
+the arcs of ``rx_ready`` removed. The release run did not repeat them.
 
 Abstract
 ~~~~~~~~
@@ -461,29 +454,29 @@ anything else.
      - 0
      -
    * - M2
-     - 5
-     - 3
+     - 6
+     - 4
      - 0.059 um
    * - M3
-     - 7
-     - 5
+     - 10
+     - 8
      - 0.059 um
    * - M4
-     - 249
-     - 1
+     - 248
+     - 2
      - 0.024 um
    * - M5
-     - 319
-     - 3
+     - 286
+     - 2
      - 0.012 um
    * - M6
      - 3
      - 1
      - 0.011 um
    * - M7
-     - 2
-     - 0
-     -
+     - 3
+     - 1
+     - 0.011 um
 
 M4 and M5 hold most rectangles because the cover is cut around 212 and 288
 pins.
@@ -503,45 +496,39 @@ Worst slack of each mode and corner in the fresh session, against sign-off.
      - Hold, views
      - Hold, sign-off
    * - func, SS
-     - 40.1 ps
-     - 52.2 ps
-     - 26.9 ps
-     - 23.4 ps
+     - 63.7 ps
+     - 63.7 ps
+     - 31.3 ps
+     - 31.3 ps
    * - func, TT
-     - 231.7 ps
-     - 233.2 ps
-     - 16.6 ps
-     - 14.0 ps
+     - 253.5 ps
+     - 254.0 ps
+     - 18.9 ps
+     - 18.9 ps
    * - func, FF
-     - 304.7 ps
-     - 305.7 ps
-     - 7.4 ps
-     - 5.5 ps
+     - 322.9 ps
+     - 322.8 ps
+     - 11.3 ps
+     - 11.3 ps
    * - shift, SS
-     - 243.9 ps
-     - 260.2 ps
-     - 26.9 ps
-     - 23.4 ps
+     - 246.0 ps
+     - 246.0 ps
+     - 31.3 ps
+     - 31.3 ps
    * - shift, TT
-     - 493.3 ps
-     - 503.8 ps
-     - 16.6 ps
-     - 14.0 ps
+     - 498.7 ps
+     - 498.7 ps
+     - 19.2 ps
+     - 18.9 ps
    * - shift, FF
-     - 632.1 ps
-     - 638.8 ps
-     - 7.4 ps
-     - 5.5 ps
+     - 635.7 ps
+     - 635.7 ps
+     - 11.3 ps
+     - 11.3 ps
 
-The setup misses come from the SPEF. ``flow/handoff.tcl`` now sets the via
-resistances of the kit's ``setRC.tcl`` before extraction, as sign-off does,
-but the routed database already held them, and the SPEF came out byte for
-byte as before. What differs is the extractor. Summed over all nets, the
-hand-off SPEF has 8.8% more capacitance and 1.8% less resistance than
-sign-off's, and no extraction option of the router moved its capacitance.
-OpenROAD's extractor, which sign-off runs, gave sign-off's totals exactly when
-run on ``final.def`` with the same via resistances, and with that SPEF the
-fresh session matched sign-off's setup at SS in both modes within 0.1 ps.
+The hand-off SPEF is extracted by OpenROAD from ``final.def`` with the kit's
+via resistances and the extraction rules that sign-off uses, so the session
+reproduces sign-off's slacks.
 
 Timing views
 ~~~~~~~~~~~~
@@ -566,32 +553,10 @@ with the SDC's derates for the input checks and without them for the
 outputs, and with every port delay set to zero at the clock pin, which is how
 a view states its arcs. It reads each output at 5 fF plus the pin
 capacitance that the view gives the output, as a timer does. The largest gap
-between view and netlist over all 2,832 values is 0.6 ps.
-
-Three differences above 5 ps that the earlier form of the check reported
-have these causes:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Difference
-     - Size
-     - Cause
-   * - Clock-to-output, view against the netlist timed with derates
-     - 7 to 30 ps
-     - The views leave the derates out of these arcs, as described above
-   * - Setup of ``err_ready``, ``rx_dw_en`` and the ``ahb_`` inputs
-     - Up to 16 ps
-     - The sign-off timer, which the check used, times cells with
-       state-dependent arcs faster than the router's timer. On the path of
-       ``err_ready`` at SS, ``OA33x2`` takes 98.8 ps against 91.1 ps and
-       ``AO332x1`` 48.4 ps against 41.2 ps. The router's timer gives the
-       view's figure exactly
-   * - Clock-to-output of ``scan_out``
-     - 5.5 ps
-     - The check read the view at 5 fF without the 2.1 fF pin capacitance
-       that the view gives ``scan_out[3]``
+between view and netlist over all 2,832 values is 0.6 ps. An earlier form of
+the check timed the netlist with the sign-off timer, derated the outputs and
+left out the pin capacitance, and each of these three put differences above
+5 ps between view and netlist.
 
 Port slack that the views give against the budgets, worst port of each
 group, against sign-off's worst path through the same ports. The views are
@@ -610,84 +575,84 @@ clock-to-output arcs are derated as given above.
      - Hold FF, view
      - Hold FF, sign-off
    * - ``rx_`` inputs
-     - 190.8
-     - 181.9
-     - 49.0
-     - 30.1
-     - 32.3
-     - 18.4
+     - 172.3
+     - 160.8
+     - 36.0
+     - 22.2
+     - 22.3
+     - 11.8
    * - ``rx_ready``
-     - 530.7
-     - 521.2
-     - 69.3
-     - 96.6
-     - 46.1
-     - 66.0
-   * - ``pt_ready``
-     - 188.5
-     - 185.5
-     - 63.1
-     - 41.9
-     - 44.0
-     - 28.2
-   * - ``pt_`` outputs
-     - 442.9
-     - 431.5
-     - 55.3
-     - 85.3
-     - 37.3
-     - 59.3
-   * - ``ae_enable``
-     - 274.8
-     - 265.9
-     - 90.9
-     - 118.0
-     - 62.7
-     - 82.4
-   * - ``err_ready``
-     - 98.0
-     - 100.8
-     - 58.1
-     - 38.2
-     - 38.0
-     - 23.1
-   * - ``err_`` outputs
-     - 333.0
-     - 321.6
-     - 56.7
-     - 86.1
-     - 38.3
-     - 59.6
-   * - ``ahb_`` inputs
-     - 599.6
-     - 625.4
-     - 59.5
-     - 42.4
-     - 40.1
-     - 28.4
-   * - ``ahb_`` outputs
-     - 968.7
-     - 938.4
-     - 72.5
-     - 99.1
-     - 50.8
+     - 537.5
+     - 525.8
      - 69.0
+     - 95.8
+     - 48.2
+     - 67.6
+   * - ``pt_ready``
+     - 160.6
+     - 145.8
+     - 58.1
+     - 42.1
+     - 40.2
+     - 28.1
+   * - ``pt_`` outputs
+     - 424.0
+     - 412.2
+     - 55.6
+     - 82.3
+     - 36.9
+     - 56.3
+   * - ``ae_enable``
+     - 257.1
+     - 245.3
+     - 93.8
+     - 120.7
+     - 65.9
+     - 85.3
+   * - ``err_ready``
+     - 129.5
+     - 117.6
+     - 64.1
+     - 51.5
+     - 44.2
+     - 34.3
+   * - ``err_`` outputs
+     - 357.5
+     - 345.7
+     - 57.8
+     - 84.6
+     - 39.9
+     - 59.2
+   * - ``ahb_`` inputs
+     - 578.8
+     - 590.5
+     - 57.9
+     - 43.1
+     - 37.9
+     - 27.5
+   * - ``ahb_`` outputs
+     - 928.7
+     - 897.9
+     - 103.1
+     - 128.7
+     - 72.8
+     - 90.1
    * - ``scan_in``
-     - 365.7
-     - 355.0
-     - 33.9
-     - 14.0
-     - 20.2
-     - 5.5
+     - 320.9
+     - 305.3
+     - 35.1
+     - 19.5
+     - 22.2
+     - 11.9
    * - ``scan_out``
-     - 247.8
-     - 239.8
-     - 122.4
-     - 155.7
-     - 89.9
-     - 115.3
+     - 246.1
+     - 234.7
+     - 125.7
+     - 152.6
+     - 93.0
+     - 112.5
 
-Every group meets its budget in every corner. Of the 66 figures, 52 differ
+Every group meets its budget in every corner. Of the 66 figures, 58 differ
 from sign-off by more than 5 ps. The check lists them, and their causes are
 known by their pattern, not separated figure by figure:
 
@@ -699,26 +664,29 @@ known by their pattern, not separated figure by figure:
      - View against sign-off
      - Cause
    * - Input hold, every group
-     - 12 to 31 ps more
+     - 10 to 26 ps more
      - Sign-off drives the clock pins and the inputs with a
        ``BUFx4_ASAP7_75t_R``, and the views are written with ideal edges.
        The gap follows the driver's delay: largest at SS, smallest at FF
    * - Output hold, every group
-     - 18 to 50 ps less
+     - 17 to 42 ps less
      - Same cause. The driver's delay on the clock pin is part of sign-off's
        clock-to-output but not of the view's, while both take sign-off's
        mean arrival, which includes it
    * - Output setup, every group
-     - 3 to 30 ps more
-     - Same cause, largest on ``ahb_`` outputs because ``fab_clk`` has twice
-       the pin load of ``core_clk``
+     - 3 to 31 ps more
+     - Same cause, largest on ``ahb_`` outputs because ``fab_clk`` has the
+       larger pin load
    * - Input setup, ``ahb_`` inputs
-     - 11 to 26 ps less
+     - 4 to 12 ps less
      - Same cause on ``fab_clk``, with the timer difference on
-       state-dependent arcs described above
-   * - Input setup, ``rx_`` inputs and ``scan_in``
-     - 6 to 11 ps more
+       state-dependent arcs given under `What stays open`_
+   * - Input setup, ``rx_`` inputs, ``pt_ready`` and ``scan_in``
+     - 7 to 16 ps more
      - Same cause, through the driver on the inputs
+   * - Input setup, ``err_ready``
+     - 1 to 12 ps more
+     - Same cause, less the timer difference on state-dependent arcs
 
 Input hold is the figure that matters most at the top level, and there the
 views give more margin than sign-off, so plan with the sign-off figures. The

@@ -101,9 +101,10 @@ commit.
        notch but the block's own metal, at most 0.059 um deep, supply pins
        on M9
    * - ``emory_ide_{ss,tt,ff}.lib``
-     - Every port arc within 0.6 ps of the netlist timed the same way; the
-       58 differences from sign-off over 5 ps come from sign-off's input
-       drivers and its derates, each explained in :doc:`integration`
+     - Every port arc within 0.6 ps of the netlist timed the same way. Of
+       66 port figures, 58 differ from sign-off's by more than 5 ps, by
+       pattern because sign-off drives the clock and input pins through a
+       buffer that the views leave out (:doc:`integration`)
    * - ``emory_ide_{func,shift}.sdc``
      - Read in a fresh timing session with the netlist, the kit's Liberty
        and the SPEF: every worst setup and hold slack within 0.4 ps of
