@@ -338,7 +338,7 @@ notch is then 99.36 um square, and the L covers 29,617 um2.
      - Reason
    * - Inner corner and both inner edges
      - ``rx_`` pins, classifier, ciphertext FIFO, ``u_ctr_ram``,
-       ``core_clk`` pin
+       ``core_clk`` and ``core_rst_n`` pins
      - Data enters here, and the counter SRAM is on the classifier's loop
    * - Southwest quarter, next to the inner corner
      - ``u_key_ram0`` and ``u_key_ram1`` side by side, pins facing each
@@ -356,7 +356,7 @@ notch is then 99.36 um square, and the L covers 29,617 um2.
      - Plaintext leaves west
    * - South edge
      - Gate and report, registers, crossing, ``ae_``, ``err_``, ``ahb_``,
-       ``fab_clk``, scan pins
+       ``fab_clk``, ``fab_rst_n``, scan pins
      - Security manager and firmware side
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The power grid
