@@ -83,6 +83,15 @@ model (``tests/cases/ide_vectors.hex``, from ``tests/cases/make_cases.py``).
        (729 cases, V2)
      -
 
+The ``resets`` run asserts each reset in mid-traffic with no register
+transfer in progress, and ``core_rst_n`` alone at fab offsets 0 to 8 of a
+``STREAM1`` write and read at one phase. ``transfer_resets`` covers
+``fab_rst_n``, ``core_rst_n`` and both at every fab offset of eight key,
+``LOCK`` and counter transfers, at three phases each, and checks that the
+outcome is whole, that the handshake returns to idle and that the next
+access completes. After both resets together it does not require
+``CORE_RESET_SEEN``, which read 0 in 69 of 243 cases (:doc:`interface`).
+
 Every run checks early records (reasons 1 to 6) in order among
 themselves and late records (8 and 9) in order among themselves, because
 the bench's model does not know how the two interleave. The records run
