@@ -22,7 +22,10 @@ netlist) passed on the same layout. ``make handoff handoff-check`` then
 built every hand-off view and passed all four view checks. The run is
 recorded in ``runs/release.rst``, and sign-off's figures in
 ``runs/signoff.csv``. Later commits change only documents, records and the
-script that draws the README's picture.
+script that draws the README's picture. A fresh clone of ``fa90160``
+repeated the run with ``signoff run --release``: SIGNOFF PASS, 29 checks
+passed, every recorded figure matched, and the own and hand-off checks
+passed.
 
 Results
 -------

@@ -81,3 +81,24 @@ hand-off check compared each mode's SDC in a fresh timing session with
 sign-off's worst slacks at every corner, and all twelve agreed within
 0.4 ps. The one surviving mutant is a lane's input clock-gate enable stuck
 at 1 (``doc/verification.rst``).
+
+Repeat with the release bars
+----------------------------
+
+A second fresh clone, of ``fa90160`` (release notes added; the code as in
+``926828a`` apart from the script that draws the README's picture), ran
+``make signoff SIGNOFF_ARGS="--release -j 12"`` (1,941 s) and
+``make handoff handoff-check`` (524 s). Without ``--record``, the record
+check compared the run with ``runs/signoff.csv`` from the release run.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS emory_ide: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   own-checks: PASS
+   handoff-check: PASS
+
+``report.json`` marks the run as a release run. Every figure equalled the
+release run's except the bench's own simulation time (7.5 s against
+5.6 s), so the figures in ``README.rst`` are reproduced from a clean
+checkout.

@@ -14,3 +14,4 @@ trial_ctr_wait,2026-12-26,437bdd0,sign-off (layout and timing groups only),39.3,
 route_overflow,2026-12-26,fd4632a,global route (stopped),,,,1 edge over the reserve,,,
 signoff_electrical,2026-12-26,10bd6f8,sign-off (stopped after electrical failed),63.7,0.0,8.0,0,,16932,
 release,2026-12-26,926828a,sign-off and hand-off views,63.7,0.0,11.3,0,0,16939,73956
+release_repeat,2026-12-26,fa90160,sign-off (--release) and hand-off views,63.7,0.0,11.3,0,0,16939,73956
