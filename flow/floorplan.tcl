@@ -96,16 +96,10 @@ foreach row [$block getRows] {
   }
 }
 
-# Block the notch
-# Placement stays out of the notch and its margin, and no wire enters the notch.
-# The obstructions stand a little clear of the notch edge, where the rx pins end.
+# Keep cells out of the notch
+# Placement keeps the core margin from the notch, as from the die edges.
 set die_top [expr {round($side * $dbu)}]
-set notch_edge [expr {round(($corner + $notch_clearance) * $dbu)}]
 set blockage [odb::dbBlockage_create $block $notch_low $notch_low $die_top $die_top]
-foreach name $notch_layers {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-    $notch_edge $notch_edge $die_top $die_top
-}
 
 # Find the macros
 proc find_macro {pattern} {
@@ -181,6 +175,70 @@ foreach port $inner {
   incr index
 }
 puts "floorplan: [expr {[llength $inner] + 1}] pins on the notch edges, [format %.3f $step] um apart"
+
+# Block routing in the notch
+# The obstructions start on the notch edges, so that the router keeps each
+# layer's spacing to them and no block metal comes nearer the edge than that.
+# A pin that ends on the edge would touch them, and the router spaces its
+# wires from an obstruction as from wide metal (72 nm on M4 and M5). Each
+# pin therefore gets a cut-out in front of its end, that deep and that much
+# wider than the pin on each side, on the pin's layer alone.
+set notch_edge [expr {round($corner * $dbu)}]
+set depth [expr {round($notch_cut_depth * $dbu)}]
+set cuts {}
+foreach name [concat $inner_corner_pins $inner] {
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set reach [expr {round($notch_cut_width * $dbu)}]
+      if {[$box xMax] == $notch_edge} {
+        dict lappend cuts $layer [list x [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]]
+      } elseif {[$box yMax] == $notch_edge} {
+        dict lappend cuts $layer [list y [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+      } else {
+        error "floorplan: $name does not end on a notch edge"
+      }
+    }
+  }
+}
+foreach name $notch_layers {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {![dict exists $cuts $name]} {
+    odb::dbObstruction_create $block $layer $notch_edge $notch_edge $die_top $die_top
+    continue
+  }
+
+  # Leave a strip along the cut edge, and block it between the cut-outs
+  set spans [lsort -integer -index 1 [dict get $cuts $name]]
+  set axis [lindex $spans 0 0]
+  if {[llength [lsort -unique [lmap span $spans {lindex $span 0}]]] != 1} {
+    error "floorplan: $name has notch pins on both edges"
+  }
+  if {$axis eq "x"} {
+    odb::dbObstruction_create $block $layer [expr {$notch_edge + $depth}] $notch_edge $die_top $die_top
+  } else {
+    odb::dbObstruction_create $block $layer $notch_edge [expr {$notch_edge + $depth}] $die_top $die_top
+  }
+  set start $notch_edge
+  foreach span $spans {
+    lassign $span unused low high
+    if {$low > $start} {
+      if {$axis eq "x"} {
+        odb::dbObstruction_create $block $layer $notch_edge $start [expr {$notch_edge + $depth}] $low
+      } else {
+        odb::dbObstruction_create $block $layer $start $notch_edge $low [expr {$notch_edge + $depth}]
+      }
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$axis eq "x"} {
+    odb::dbObstruction_create $block $layer $notch_edge $start [expr {$notch_edge + $depth}] $die_top
+  } else {
+    odb::dbObstruction_create $block $layer $start $notch_edge $die_top [expr {$notch_edge + $depth}]
+  }
+  puts "floorplan: $name notch obstruction has [llength $spans] cut-outs in front of the pins"
+}
 
 # Place the other pins on the west and south edges
 set west {}

@@ -26,6 +26,12 @@ technology.load(paths["tech"])
 options = technology.load_layout_options
 options.lefdef_config.lef_files = paths["lef"]
 options.lefdef_config.read_lef_with_def = False
+
+# Leave out the DEF's blockages
+# They guide placement and routing only. Streamed, the notch blockage becomes
+# a shape on a layer of its own over the top level's part of the outline.
+options.lefdef_config.produce_placement_blockages = False
+options.lefdef_config.produce_blockages = False
 layout = db.Layout()
 layout.read(paths["def"], options)
 top = layout.top_cell()

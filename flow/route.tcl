@@ -72,6 +72,12 @@ proc route_globally {stage report args} {
 }
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Give M6 its whole capacity
+# M6 is the only horizontal layer over the SRAMs, whose M1 to M4 are blocked,
+# and it reaches no cell pin, so none of its tracks are held back. Lanes
+# placed on both sides of the key RAMs cross them on it.
+set_global_routing_layer_adjustment M6 0.0
 set congestion_report $flow_dir/5_congestion.rpt
 route_globally "after placement" $congestion_report -verbose
 

@@ -180,7 +180,8 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_length 0.288
 set notch_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
-set notch_clearance 0.096
+set notch_cut_depth 0.072
+set notch_cut_width 0.072
 
 # Macros
 # Gaps and channels between the SRAMs, in um. fakeram pins sit on the west

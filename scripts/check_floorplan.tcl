@@ -111,21 +111,31 @@ foreach net [$block getNets] {
   }
 }
 verdict notch_no_grid [expr {$grid_shapes == 0}] "$grid_shapes grid shapes in the notch"
-set blocked {}
+# The notch obstructions may leave only the cut-outs in front of the pins open
+set covered {}
+set outside 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMin] <= $corner_dbu + round($notch_clearance * $dbu) && [$box yMin] <= $corner_dbu + round($notch_clearance * $dbu) \
-      && [$box xMax] >= $die_top && [$box yMax] >= $die_top} {
-    lappend blocked [[$box getTechLayer] getName]
+  set layer [[$box getTechLayer] getName]
+  if {[$box xMin] < $corner_dbu || [$box yMin] < $corner_dbu} {
+    incr outside
+    continue
   }
+  set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / ($dbu * $dbu)}]
+  dict set covered $layer [expr {[dict exists $covered $layer] ? [dict get $covered $layer] + $area : $area}]
 }
+set notch_area [expr {pow(($die_top - $corner_dbu) / double($dbu), 2)}]
 set missing {}
+set widest 0.0
 foreach layer $notch_layers {
-  if {$layer ni $blocked} {
+  set open [expr {[dict exists $covered $layer] ? $notch_area - [dict get $covered $layer] : $notch_area}]
+  set widest [expr {max($widest, $open)}]
+  if {$open > 1.0} {
     lappend missing $layer
   }
 }
-verdict notch_blocked [expr {![llength $missing]}] "routing blocked on [llength $blocked] layers, missing: $missing"
+verdict notch_blocked [expr {![llength $missing] && !$outside}] \
+  "routing blocked on [expr {[llength $notch_layers] - [llength $missing]}] layers, at most [format %.3f $widest] um2 open, $outside obstructions reach into the L, missing: $missing"
 
 # Macros
 # The side a macro's pins face is read from its placed pin shapes.
