@@ -1,6 +1,7 @@
 # emory_ide finishing
 
 source flow/settings.tcl
+source flow/spares.tcl
 
 # Read views at both corners
 read_lef $tech_lef
@@ -77,6 +78,7 @@ write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
 puts "finish: wrote $flow_dir/final.def"
+write_spares $flow_dir/spares.csv
 
 # List what the stream-out merges
 set channel [open $flow_dir/final_stream.txt w]

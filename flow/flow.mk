@@ -35,7 +35,7 @@ $(FLOW_DIR)/floorplan.stamp: flow/floorplan.tcl flow/scan.tcl flow/settings.tcl 
 	$(stamp)
 $(FLOW_DIR)/pdn.stamp: flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/2_floorplan.def FORCE
 	$(stamp)
-$(FLOW_DIR)/place.stamp: flow/place.tcl flow/scan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/2_pdn.odb FORCE
+$(FLOW_DIR)/place.stamp: flow/place.tcl flow/scan.tcl flow/spares.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/2_pdn.odb FORCE
 	$(stamp)
 
 # Stages
@@ -92,7 +92,7 @@ $(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/3_
 	$(stamp)
 $(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb FORCE
 	$(stamp)
-$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/settings.tcl $(FINISH_FROM) FORCE
+$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/spares.tcl flow/settings.tcl $(FINISH_FROM) FORCE
 	$(stamp)
 $(FLOW_DIR)/eco.stamp: flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/5_route.odb FORCE
 	$(stamp)
@@ -116,8 +116,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	@grep '^gds: ' $(FLOW_DIR)/logs/6_gds.log
 
 # The README's picture, written into runs/ from the final GDS
+LAYOUT_PICTURE ?= runs/layout.png
+
 layout-picture: $(FLOW_DIR)/final.gds flow/picture.py
-	PICTURE_GDS=$(FLOW_DIR)/final.gds PICTURE_PNG=runs/layout.png $${PYTHON_EXE:-python3} flow/picture.py
+	PICTURE_GDS=$(FLOW_DIR)/final.gds PICTURE_PNG=$(LAYOUT_PICTURE) $${PYTHON_EXE:-python3} flow/picture.py
 
 final-image: $(FLOW_DIR)/final.def
 	IMAGE_DEF=$(FLOW_DIR)/final.def IMAGE_PNG=$(FLOW_DIR)/final.png QT_QPA_PLATFORM=offscreen \

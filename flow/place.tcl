@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -60,6 +61,9 @@ puts "place: repair done"
 
 # Legalize
 detailed_placement
+
+# Add the spare groups, outside the chains, in free sites near each unit
+place_spares
 check_placement -verbose
 global_connect
 check_supply

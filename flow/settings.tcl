@@ -223,6 +223,32 @@ set sync_first_stage_pattern {*.meta*}
 set place_density 0.60
 set place_threads 8
 
+# Spare cells
+# Groups of the gates that the control logic uses, for metal-only changes after
+# tape-out. AO22 with an inverter on its select makes a 2-to-1 mux, which the
+# kit lacks. Groups are shared among the units by area, so that the large
+# units get more of them, and together come to about 1% of the cell area.
+set spare_prefix spare
+set spare_mix {INVx1 4 NAND2x1 3 NOR2x1 3 AOI21x1 2 OAI21x1 2 XOR2x1 2 AO22x1 2 BUFx2 2 SDFHx1 2}
+set spare_vt R
+set spare_tie TIELOx1
+set spare_tie_fanout 18
+set spare_share 0.01
+set spare_bin 5.0
+set spare_units {
+  lane0 {u_sched.g_lane[0].}
+  lane1 {u_sched.g_lane[1].}
+  lane2 {u_sched.g_lane[2].}
+  lane3 {u_sched.g_lane[3].}
+  key_expand {u_sched.u_key_expand. u_sched.round_key}
+  scheduler {u_sched.}
+  ghash {u_ghash.}
+  ingress {u_ingress.}
+  holding {u_hold. u_gate.}
+  core_regs {u_core_regs. u_core_rst_sync.}
+  ahb_regs {u_ahb_regs. u_fab_rst_sync.}
+}
+
 # Fast corner views for hold
 set fast_libs {}
 foreach vt {LVT RVT} {

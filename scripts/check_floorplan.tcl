@@ -363,11 +363,16 @@ proc next_link {net} {
   return {}
 }
 
+# Leave the spare flops out, which are kept off the chains
 set scan_flops {}
+set spare_flops 0
 foreach inst $cells {
-  if {[string match "${scan_family}_*" [[$inst getMaster] getName]]} {
-    dict set scan_flops [$inst getName] 0
+  if {![string match "${scan_family}_*" [[$inst getMaster] getName]]} continue
+  if {[string match "${spare_prefix}_*" [$inst getName]]} {
+    incr spare_flops
+    continue
   }
+  dict set scan_flops [$inst getName] 0
 }
 set stitched 0
 dict for {name unused} $scan_flops {
@@ -418,7 +423,8 @@ set loose 0
 dict for {name count} $scan_flops {
   if {$count != 1} { incr loose }
 }
-verdict scan_flops_chained [expr {$loose == 0}] "$loose of [dict size $scan_flops] scan flops not in exactly one chain"
+verdict scan_flops_chained [expr {$loose == 0}] \
+  "$loose of [dict size $scan_flops] scan flops not in exactly one chain, $spare_flops spare flops left out"
 set plain 0
 foreach inst $cells {
   set name [$inst getName]

@@ -88,7 +88,12 @@ puts [format "util: core L %.1f um2, rows span %.1f um2 (%.2f%% apart), %d rows 
 
 # Sum cells and macros
 # Taps count as cells. Fill and decap cells only fill what is left, so they do not.
+# Spare cells, which the flow names with this prefix, are counted apart.
+set spare_prefix spare_
 set cell_area 0.0
+set cell_count 0
+set spare_area 0.0
+set spare_count 0
 set tap_area 0.0
 set macro_area 0.0
 set in_notch 0
@@ -101,21 +106,27 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {$type eq "CORE_WELLTAP"} {
     set tap_area [expr {$tap_area + $area}]
+  } elseif {[string match "${spare_prefix}*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
   } else {
     set cell_area [expr {$cell_area + $area}]
+    incr cell_count
   }
   set box [$inst getBBox]
   if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
     incr in_notch
   }
 }
-set used [expr {$cell_area + $tap_area + $macro_area}]
-puts [format "util: cells %.1f um2, taps %.1f um2, macros %.1f um2, total %.1f um2, %d instances in the notch" \
-  $cell_area $tap_area $macro_area $used $in_notch]
+set used [expr {$cell_area + $spare_area + $tap_area + $macro_area}]
+puts [format "util: function cells %d, %.1f um2, spares %d, %.1f um2 (%.2f%% of the function's), taps %.1f um2, macros %.1f um2" \
+  $cell_count $cell_area $spare_count $spare_area [expr {100.0 * $spare_area / max($cell_area, 1e-9)}] $tap_area $macro_area]
+puts [format "util: total %.1f um2, %d instances in the notch" $used $in_notch]
 
 # Print the figures
 set utilization [expr {100.0 * $used / $core_l_area}]
-puts [format "util: %.1f%% of the core L (%.1f um2)" $utilization $core_l_area]
+puts [format "util: %.1f%% of the core L (%.1f um2), %.1f%% without the spares" $utilization $core_l_area \
+  [expr {100.0 * ($used - $spare_area) / $core_l_area}]]
 puts [format "util: %.1f%% of the outline L (%.1f um2), on which the floorplan sized the block at %.0f%%" \
   [expr {100.0 * $used / $outline_l_area}] $outline_l_area $target_utilization]
 puts [format "util: %.1f%% of the core's bounding box (%.1f um2)" [expr {100.0 * $used / $core_box_area}] $core_box_area]
