@@ -107,7 +107,7 @@ proc place_spares {} {
     }
     set group_area [expr {$group_area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
         incr inputs $count
       }
     }
@@ -257,7 +257,7 @@ proc place_spares {} {
           set cell [odb::dbInst_create $block $master "${group}_[string tolower $kind]_$copy"]
           foreach iterm [$cell getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             $iterm connect [lindex $nets [expr {$pin / $::spare_tie_fanout}]]
             incr pin
           }
@@ -305,6 +305,7 @@ proc write_spares {path} {
   puts $channel "name,cell,x_um,y_um,orient,unit"
   set count 0
   set area 0.0
+  set loose {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match "${::spare_prefix}_*" $name]} continue
@@ -317,7 +318,16 @@ proc write_spares {path} {
       [$inst getOrient] $unit]
     incr count
     set area [expr {$area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose "$name/[$mterm getName]"
+      }
+    }
   }
   close $channel
+  if {[llength $loose]} {
+    error "spares: [llength $loose] spare inputs are not tied, e.g. [lrange $loose 0 2]"
+  }
   puts [format "spares: wrote %s, %d cells, %.1f um2" $path $count $area]
 }
