@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 
@@ -22,7 +23,14 @@ EDGE_LAYERS = {"south": "M5", "west": "M4", "notch west": "M4", "notch south": "
 CORNER_PIN = "core_clk"
 CORNER_REACH = 2.5
 GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+GDS_PIN_DATATYPE = 251
 MESH_LAYERS = ["M8", "M9"]
+NOTCH_EDGES = ["west", "south"]
+NEAR_NOTCH = 1.0
+
+# OpenROAD writes the square DIEAREA as one box on the die-boundary layer,
+# which therefore spans the notch. It is the only layer let into the notch.
+DIE_BOUNDARY = (235, 0)
 
 
 def parse_lef(path, macro):
@@ -161,44 +169,73 @@ def uncovered(boxes, holes, side, corner):
     return area / 1e6, spot
 
 
-def read_gds(path, corner, side):
-    """The block's metal in a region per layer, and the database units per um
+def min_spacing(path, layers):
+    """Smallest SPACING of each routing layer in the technology LEF, in um
 
-    M1 to M7 are read only around the notch, M8 and M9 whole.
+    Plain SPACING statements and the entries of a SPACINGTABLE count. Quoted
+    LEF58 properties and comments are skipped.
     """
+    try:
+        with open(path) as lef:
+            text = lef.read()
+    except OSError as error:
+        sys.exit(f"lef_check: cannot read {path}: {error}")
+
+    # Drop comments and quoted strings
+    kept = []
+    quoted = comment = False
+    for char in text:
+        if comment:
+            comment = char != "\n"
+            if not comment:
+                kept.append(char)
+        elif quoted:
+            quoted = char != '"'
+        elif char == '"':
+            quoted = True
+        elif char == "#":
+            comment = True
+        else:
+            kept.append(char)
+    text = "".join(kept)
+
+    spacing = {}
+    for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.MULTILINE | re.DOTALL):
+        layer, body = match.groups()
+        if layer not in layers:
+            continue
+        values = []
+        for statement in body.split(";"):
+            words = statement.split()
+            if len(words) == 2 and words[0] == "SPACING":
+                values.append(float(words[1]))
+            elif words[:2] == ["SPACINGTABLE", "PARALLELRUNLENGTH"]:
+                rows = " ".join(words).split(" WIDTH ")[1:]
+                if not rows:
+                    sys.exit(f"lef_check: SPACINGTABLE of {layer} in {path} has no WIDTH rows")
+                values.extend(float(v) for row in rows for v in row.split()[1:])
+        if values:
+            spacing[layer] = min(values)
+    missing = [layer for layer in layers if layer not in spacing]
+    if missing:
+        sys.exit(f"lef_check: no SPACING for {', '.join(missing)} in {path}")
+    return spacing
+
+
+def read_gds(path):
     layout = db.Layout()
     try:
         layout.read(path)
     except RuntimeError as error:
         sys.exit(f"lef_check: cannot read {path}: {error}")
-    scale = round(1 / layout.dbu)
-    near_notch = db.Box(*(round(v * scale) for v in (corner - 1, corner - 1, side + 1, side + 1)))
-    metal = {}
-    for layer, number in GDS_LAYERS.items():
-        index = layout.find_layer(number, 0)
-        if index is None:
-            sys.exit(f"lef_check: {path} has no layer {number}/0 for {layer}")
-        if layer in MESH_LAYERS:
-            shapes = layout.top_cell().begin_shapes_rec(index)
-        else:
-            shapes = layout.top_cell().begin_shapes_rec_touching(index, near_notch)
-        metal[layer] = db.Region(shapes).merged()
-    print(f"lef_check: {path}, top cell {layout.top_cell().name}, shapes read: " + ", ".join(
-        f"{layer} {len(region)}" for layer, region in metal.items()))
-    return metal, scale
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        sys.exit(f"lef_check: {path} has {len(tops)} top cells, not one")
+    return layout, tops[0], round(1 / layout.dbu)
 
 
 def to_region(boxes, scale):
     return db.Region([db.Box(*(round(v * scale) for v in box)) for box in boxes]).merged()
-
-
-def not_metal(boxes, region, scale, corner, side):
-    """Area of the boxes' parts inside the notch that the block's metal does not hold, in um2"""
-    notch = db.Region(db.Box(*(round(v * scale) for v in (corner, corner, side, side))))
-    parts = to_region(boxes, scale) & notch
-    if region is None:
-        return parts.area() / scale ** 2
-    return (parts - region).area() / scale ** 2
 
 
 def compare_metal(boxes, region, scale):
@@ -207,17 +244,91 @@ def compare_metal(boxes, region, scale):
     return (shapes - region).area() / scale ** 2, (region - shapes).area() / scale ** 2
 
 
+def shapes_in_notch(top, index, notch):
+    """Shapes of one layer with area, or a label, inside the notch
+
+    Returns the count, the deepest reach past the notch edges in database
+    units and one example box.
+    """
+    count = 0
+    depth = 0
+    example = None
+    notch_region = db.Region(notch)
+    shapes = top.begin_shapes_rec_touching(index, notch)
+    while not shapes.at_end():
+        shape = shapes.shape()
+        if shape.is_text():
+            point = shapes.trans() * db.Point(shape.text.x, shape.text.y)
+            if notch.left < point.x < notch.right and notch.bottom < point.y < notch.top:
+                count += 1
+                example = example or db.Box(point, point)
+        elif shape.is_polygon() or shape.is_box() or shape.is_path():
+            inside = db.Region(shape.polygon.transformed(shapes.trans())) & notch_region
+            if not inside.is_empty():
+                count += 1
+                bbox = inside.bbox()
+                reach = min(bbox.right, bbox.top) - notch.left
+                if reach > depth or example is None:
+                    depth = max(depth, reach)
+                    example = bbox
+        shapes.next()
+    return count, depth, example
+
+
+def edge_distance(box, notch):
+    """Distance of a box on the L side from the notch's west and south edges, in database units"""
+    corner, far = notch.left, notch.right
+    west_dx = max(corner - box.right, box.left - corner, 0)
+    west_dy = max(corner - box.top, box.bottom - far, 0)
+    south_dx = max(corner - box.right, box.left - far, 0)
+    south_dy = max(corner - box.top, box.bottom - corner, 0)
+    return math.hypot(west_dx, west_dy), math.hypot(south_dx, south_dy)
+
+
+def metal_near_notch(top, indexes, notch, reach, pins):
+    """Metal of one layer on the L side within reach of the notch
+
+    Returns the pieces as (west distance, south distance, box) and the count of
+    shapes left out because notch pins cover them whole.
+    """
+    window = notch.enlarged(reach, reach)
+    notch_region = db.Region(notch)
+    pins = db.Region(pins)
+    pieces = []
+    left_out = 0
+    for index in indexes:
+        shapes = top.begin_shapes_rec_touching(index, window)
+        while not shapes.at_end():
+            shape = shapes.shape()
+            transform = shapes.trans()
+            shapes.next()
+            if shape.is_text():
+                continue
+
+            # Cut away the metal under the notch pins
+            # A wire that runs into a pin is cut at the pin's rectangle rather
+            # than left out whole, so that the rest of it keeps the clearance.
+            rest = db.Region(shape.polygon.transformed(transform)) - pins
+            if rest.is_empty():
+                left_out += 1
+                continue
+            distances = [edge_distance(piece.bbox(), notch)
+                         for part in (rest - notch_region).each() for piece in part.decompose_trapezoids()]
+            if distances:
+                pieces.append((min(d[0] for d in distances), min(d[1] for d in distances), rest.bbox()))
+    return pieces, left_out
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="design", help="DEF whose DIEAREA gives the bounding box")
     parser.add_argument("--side", type=float, help="bounding box side in um, if no DEF")
     parser.add_argument("--macro", default="emory_ide")
-    parser.add_argument("--gds", required=True, help="layout of the block, whose metal the notch may hold")
+    parser.add_argument("--gds", required=True, help="layout of the block")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF with the metal spacing rules")
     parser.add_argument("--pin-clearance", type=float, default=0.1,
                         help="um around each pin that the obstructions may leave open")
-    parser.add_argument("--overhang", type=float, default=0.06,
-                        help="um that the block's metal may reach past the notch edges")
     args = parser.parse_args()
 
     faults = []
@@ -241,6 +352,7 @@ def main():
 
     # Check each signal pin's edge and layer
     placed = {}
+    notch_pins = {}
     for name, pin in sorted(pins.items()):
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -258,6 +370,11 @@ def main():
                 faults.append(f"{name} on the {edge} edge is on {layer}, not {EDGE_LAYERS[edge]}")
             if in_notch(box, corner, side):
                 faults.append(f"{name} reaches into the notch at {box}")
+            if group == "notch":
+                notch_pins.setdefault(layer, []).append(box)
+                depth = box[2] - box[0] if edge == "notch west" else box[3] - box[1]
+                if edge in wanted and depth < EPS:
+                    faults.append(f"{name} has no depth inside the L at {box}")
     for (group, edge, layer), names in sorted(placed.items()):
         print(f"lef_check: {len(names):4d} pin shapes of group {group} on edge {edge}, {layer}")
 
@@ -287,41 +404,70 @@ def main():
         if notch:
             faults.append(f"{name} has {len(notch)} shapes in the notch")
 
-    # Keep the notch to the block's own metal, near its edges
-    metal, scale = read_gds(args.gds, corner, side)
+    # Keep every obstruction out of the notch
     for layer, boxes in sorted(obstructions.items()):
         notch = [box for box in boxes if in_notch(box, corner, side)]
         outside = [box for box in boxes if box[0] < -EPS or box[1] < -EPS or box[2] > side + EPS or box[3] > side + EPS]
         if outside:
             faults.append(f"{len(outside)} {layer} obstructions lie outside the bounding box, e.g. {outside[0]}")
-        if not notch:
-            continue
-        reach = [min(min(box[2], side), min(box[3], side)) - corner for box in notch]
-        depth = max(reach)
-        deepest = notch[reach.index(depth)]
-        unreal = not_metal(notch, metal.get(layer), scale, corner, side)
-        print(f"lef_check: {layer} {len(notch)} obstructions in the notch, up to {depth:.3f} um past its edges, "
-              f"{unreal:.4f} um2 of them not block metal")
-        if depth > args.overhang + EPS:
-            faults.append(f"{layer} obstruction reaches {depth:.3f} um into the notch, more than {args.overhang}, "
-                          f"at {deepest}")
-        if unreal > 0:
-            faults.append(f"{layer} obstructions put {unreal:.4f} um2 into the notch where the block has no metal")
+        if notch:
+            reach = [min(min(box[2], side), min(box[3], side)) - corner for box in notch]
+            faults.append(f"{layer} has {len(notch)} obstructions in the notch, e.g. {notch[reach.index(max(reach))]}")
 
-    # Keep every piece of the block's metal in the notch in the abstract
-    notch_box = db.Region(db.Box(*(round(v * scale) for v in (corner, corner, side, side))))
-    for layer in SIGNAL_LAYERS:
-        shapes = obstructions.get(layer, []) + [box for pin in pins.values()
-                                                 for shape_layer, box in pin["shapes"] if shape_layer == layer]
-        left_out = ((metal[layer] & notch_box) - to_region(shapes, scale)).area() / scale ** 2
-        if left_out > 0:
-            faults.append(f"{layer} metal of the block in the notch is left out of the abstract: {left_out:.4f} um2")
+    # Keep every GDS layer out of the notch
+    layout, top, scale = read_gds(args.gds)
+    notch_box = db.Box(*(round(v * scale) for v in (corner, corner, side, side)))
+    print(f"lef_check: {args.gds}, top cell {top.name}, {len(layout.layer_indexes())} layers")
+    held = 0
+    for index in sorted(layout.layer_indexes(), key=lambda i: (layout.get_info(i).layer, layout.get_info(i).datatype)):
+        info = layout.get_info(index)
+        number = (info.layer, info.datatype)
+        count, depth, example = shapes_in_notch(top, index, notch_box)
+        if not count:
+            continue
+        depth_um = depth / scale
+        if number == DIE_BOUNDARY:
+            print(f"lef_check: GDS layer {info.layer}/{info.datatype} die boundary, {count} shapes over the notch, "
+                  f"allowed because OpenROAD writes the square DIEAREA there")
+            continue
+        held += 1
+        print(f"lef_check: GDS layer {info.layer}/{info.datatype} {count} shapes in the notch, "
+              f"up to {depth_um:.3f} um past its edges")
+        faults.append(f"GDS layer {info.layer}/{info.datatype} has {count} shapes in the notch, up to {depth_um:.3f} um "
+                      f"past its edges, e.g. {example.to_dtype(1 / scale)}")
+    print(f"lef_check: GDS {held} layers other than the die boundary hold shapes in the notch")
+
+    # Keep the block's metal half a spacing clear of the notch edges
+    spacing = min_spacing(args.tech_lef, list(GDS_LAYERS))
+    print("lef_check: half spacing from " + args.tech_lef + ": " +
+          ", ".join(f"{layer} {spacing[layer] / 2:.3f}" for layer in GDS_LAYERS))
+    for layer, number in GDS_LAYERS.items():
+        half = spacing[layer] / 2
+        indexes = [i for i in (layout.find_layer(number, 0), layout.find_layer(number, GDS_PIN_DATATYPE)) if i is not None]
+        if layout.find_layer(number, 0) is None:
+            faults.append(f"{layer} has no layer {number}/0 in {args.gds}")
+        pin_boxes = [db.Box(*(round(v * scale) for v in box)) for box in notch_pins.get(layer, [])]
+        pieces, left_out = metal_near_notch(top, indexes, notch_box, round(NEAR_NOTCH * scale), pin_boxes)
+        limit = round(half * scale)
+        close = [piece for piece in pieces if min(piece[0], piece[1]) < limit]
+        closest = []
+        for position, edge in enumerate(NOTCH_EDGES):
+            nearest = min((piece[position] for piece in pieces), default=None)
+            closest.append(f"{edge} edge " + (f"{nearest / scale:.3f} um" if nearest is not None else f"over {NEAR_NOTCH} um"))
+        print(f"lef_check: {layer} {len(close)} shapes within {half:.3f} um of the notch, closest to the "
+              + ", ".join(closest) + f", {left_out} notch pin shapes left out")
+        if close:
+            nearest = min(close, key=lambda piece: min(piece[0], piece[1]))
+            faults.append(f"{layer} has {len(close)} shapes within {half:.3f} um of the notch edges, closest "
+                          f"{min(nearest[0], nearest[1]) / scale:.3f} um at {nearest[2].to_dtype(1 / scale)}")
 
     # Keep M8 and M9 to the block's own mesh
     for layer in MESH_LAYERS:
+        index = layout.find_layer(GDS_LAYERS[layer], 0)
+        metal = db.Region(top.begin_shapes_rec(index)).merged() if index is not None else db.Region()
         shapes = obstructions.get(layer, []) + [box for pin in pins.values()
                                                  for shape_layer, box in pin["shapes"] if shape_layer == layer]
-        extra, missing = compare_metal(shapes, metal[layer], scale)
+        extra, missing = compare_metal(shapes, metal, scale)
         print(f"lef_check: {layer} {len(shapes)} obstruction and pin shapes, {extra:.4f} um2 beyond the block's metal, "
               f"{missing:.4f} um2 of its metal left out")
         if extra > 0 or missing > 0:
@@ -336,7 +482,9 @@ def main():
                  for pin in pins.values() if pin["use"] not in ("POWER", "GROUND")
                  for shape_layer, b in pin["shapes"] if shape_layer == layer]
         area, spot = uncovered(boxes, holes, side, corner)
-        print(f"lef_check: {layer} {len(boxes):5d} obstructions, {100.0 * (1 - area / l_area):6.2f}% of the L covered, "
+        notch = sum(1 for box in boxes if in_notch(box, corner, side))
+        print(f"lef_check: {layer} {len(boxes):5d} obstructions, {notch} in the notch, "
+              f"{100.0 * (1 - area / l_area):6.2f}% of the L covered, "
               f"{area:.6f} um2 open" + (f", first open at ({spot[0]:.3f}, {spot[1]:.3f})" if spot else ""))
         if area > 0:
             faults.append(f"{layer} obstructions leave {area:.6f} um2 of the L open")

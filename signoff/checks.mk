@@ -119,11 +119,13 @@ $(HANDOFF_DIR)/emory_ide_%.sdc: $(FLOW_DIR)/final.def constraints/emory_ide_%.sd
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 HANDOFF_TOLERANCE_PS ?= 5
 HANDOFF_PIN_CLEARANCE ?= 0.1
-HANDOFF_OVERHANG ?= 0.06
+HANDOFF_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_CHECK_LEF ?= $(HANDOFF_DIR)/emory_ide.lef
+HANDOFF_CHECK_GDS ?= $(HANDOFF_DIR)/emory_ide.gds
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 
-.PHONY: handoff-check handoff-check-lef handoff-check-lib handoff-check-sdc handoff-equiv
+.PHONY: handoff-check handoff-check-lef handoff-check-lef-bad handoff-check-lib handoff-check-sdc handoff-equiv
 
 handoff-check:
 	@status=0; \
@@ -135,13 +137,49 @@ handoff-check:
 	  if [ $$status -eq 0 ]; then echo "handoff-check: PASS"; else echo "handoff-check: FAIL"; fi; \
 	  exit $$status
 
+# Check an abstract against a layout, writing the log given
+lef_check = python3 scripts/check_handoff_lef.py --lef $(1) --gds $(2) --def $(FLOW_DIR)/final.def \
+  --tech-lef $(HANDOFF_TECH_LEF) --pin-clearance $(HANDOFF_PIN_CLEARANCE) > $(3) 2>&1
+
 handoff-check-lef:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@echo "check: abstract $(HANDOFF_DIR)/emory_ide.lef"
-	@python3 scripts/check_handoff_lef.py --lef $(HANDOFF_DIR)/emory_ide.lef --def $(FLOW_DIR)/final.def \
-	  --gds $(HANDOFF_DIR)/emory_ide.gds --pin-clearance $(HANDOFF_PIN_CLEARANCE) --overhang $(HANDOFF_OVERHANG) \
-	  > $(HANDOFF_CHECK_DIR)/lef.log 2>&1; status=$$?; \
-	  grep -E '^lef_check: (M[0-9]|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lef.log || tail -5 $(HANDOFF_CHECK_DIR)/lef.log; \
+	@echo "check: abstract $(HANDOFF_CHECK_LEF) against $(HANDOFF_CHECK_GDS)"
+	@$(call lef_check,$(HANDOFF_CHECK_LEF),$(HANDOFF_CHECK_GDS),$(HANDOFF_CHECK_DIR)/lef.log); status=$$?; \
+	  grep -E '^lef_check: (M[0-9]|GDS|half|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lef.log || tail -5 $(HANDOFF_CHECK_DIR)/lef.log; \
+	  exit $$status
+
+# Broken copies of the layout and the abstract, each of which the check must fail
+# A case counts as caught only by a fault of its own kind that the unbroken
+# views do not show, because views that already fail would fail every case.
+HANDOFF_BAD_DIR = $(HANDOFF_CHECK_DIR)/bad
+
+lef_check_bad = $(call lef_check,$(2),$(3),$(HANDOFF_BAD_DIR)/$(1).log); code=$$?; \
+  new=$$(grep -E '^lef_check: FAULT $(4)' $(HANDOFF_BAD_DIR)/$(1).log | grep -vxF -f $(HANDOFF_BAD_DIR)/base.faults); \
+  if [ $$code -ne 0 ] && grep -q '^lef_check: FAIL' $(HANDOFF_BAD_DIR)/$(1).log && [ -n "$$new" ]; then \
+    echo "$$new"; echo "lef_check_bad: $(1) caught"; \
+  else \
+    tail -3 $(HANDOFF_BAD_DIR)/$(1).log; echo "lef_check_bad: $(1) NOT caught"; status=1; \
+  fi;
+
+handoff-check-lef-bad:
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	python3 scripts/make_bad_gds.py --gds $(HANDOFF_CHECK_GDS) --def $(FLOW_DIR)/final.def --reach 0.02 \
+	  --out $(HANDOFF_BAD_DIR)/past_edge.gds
+	python3 scripts/make_bad_gds.py --gds $(HANDOFF_CHECK_GDS) --def $(FLOW_DIR)/final.def --reach -0.005 \
+	  --out $(HANDOFF_BAD_DIR)/near_edge.gds
+	@echo "lef_check_bad: M3 obstruction added at three quarters of SIZE in $(HANDOFF_BAD_DIR)/notch_obs.lef"
+	@awk '/^ *SIZE / { side = $$2 } { print } /^ *OBS *$$/ && !done { at = side * 0.75; \
+	  printf "    LAYER M3 ;\n      RECT %.3f %.3f %.3f %.3f ;\n", at, at, at + 1, at + 1; done = 1 }' \
+	  $(HANDOFF_CHECK_LEF) > $(HANDOFF_BAD_DIR)/notch_obs.lef
+	@echo "lef_check_bad: unbroken views"
+	@$(call lef_check,$(HANDOFF_CHECK_LEF),$(HANDOFF_CHECK_GDS),$(HANDOFF_BAD_DIR)/base.log); \
+	  grep -E '^lef_check: (FAULT|PASS|FAIL)' $(HANDOFF_BAD_DIR)/base.log > $(HANDOFF_BAD_DIR)/base.faults || true; \
+	  grep -E '^lef_check: (PASS|FAIL)' $(HANDOFF_BAD_DIR)/base.log || { tail -5 $(HANDOFF_BAD_DIR)/base.log; exit 1; }
+	@status=0; \
+	  $(call lef_check_bad,past_edge,$(HANDOFF_CHECK_LEF),$(HANDOFF_BAD_DIR)/past_edge.gds,GDS layer [0-9]+/0 has [0-9]+ shapes in the notch) \
+	  $(call lef_check_bad,near_edge,$(HANDOFF_CHECK_LEF),$(HANDOFF_BAD_DIR)/near_edge.gds,M[0-9] has [0-9]+ shapes within) \
+	  $(call lef_check_bad,notch_obs,$(HANDOFF_BAD_DIR)/notch_obs.lef,$(HANDOFF_CHECK_GDS),M3 has [0-9]+ obstructions in the notch) \
+	  if [ $$status -eq 0 ]; then echo "lef_check_bad: PASS, every broken copy failed"; else echo "lef_check_bad: FAIL"; fi; \
 	  exit $$status
 
 # The netlist is timed at each corner with the undriven constraints, which is
