@@ -319,6 +319,68 @@ synchronizer's first stage. The scan flop has only an inverted output, so
 the chains invert. The scan ports are declared in the RTL, where
 ``scan_out`` is tied low until stitching.
 
+Spare cells
+-----------
+
+Spare gates let a functional change after tape-out be made in the metal
+layers alone. The block carries 39 groups of 22 gates, each with its own
+tie cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell (RVT)
+     - Per group
+     - Use in a change
+   * - ``INVx1``
+     - 4
+     - Inversion, and the select of a mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+     - Gating an enable or a valid
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - Set and clear terms of a control flop
+   * - ``XOR2x1``
+     - 2
+     - A compare or a counter bit
+   * - ``AO22x1``
+     - 2
+     - A 2-to-1 mux with an inverter on its select, since the kit has no mux
+   * - ``BUFx2``
+     - 2
+     - Driving a longer patch wire
+   * - ``SDFHx1``
+     - 2
+     - A new state bit, in the block's only flop type
+   * - ``TIELOx1``
+     - 3
+     - Hold every input low, at most 18 a tie
+
+These are the functions that the control logic of the netlist is built of.
+A group takes 2.78 um2, and the 39 groups take 108.6 um2 in 975 cells, 1.0%
+of the function's 10,854 um2 of cells, which adds 0.4 points to the
+utilization of the core L.
+
+The groups are shared among the units by area, one at least, and each
+unit's share is placed over its own cells: lanes 0 to 3 two each, key
+expansion one, the scheduler's queues nine, GHASH six, classifier and
+counter pipeline nine, holding buffer with gate and report three, core
+registers two, and the AHB registers on the ``fab_clk`` side one.
+Synthesis does not keep module names on gates, so a unit's area is taken as
+the cells in the 5 um bins where its registers are the majority. Within a
+unit the groups go to the centres of a weighted k-means split of those
+bins, so that no gate of the unit is far from one.
+
+The spares are placed after the function is legalized, into free sites
+near each centre with every other cell held, so that they move nothing.
+Every input is tied low, outputs are open, and the cells and tie nets are
+marked dont-touch so that no repair removes or resizes them. The spare
+flops join no scan chain and their clock is tied, so they are in no clock
+tree. Finishing lists every spare with its cell, location and unit in
+``build/flow/spares.csv``, for the change that uses them.
+
 Floorplan
 ---------
 
@@ -358,6 +420,15 @@ notch is then 99.36 um square, and the L covers 29,617 um2.
      - Gate and report, registers, crossing, ``ae_``, ``err_``, ``ahb_``,
        ``fab_clk``, ``fab_rst_n``, scan pins
      - Security manager and firmware side
+
+No shape of the block lies past the notch edges. The notch is blocked for
+routing on every layer from its edges, and the router spaces its wires from
+an obstruction as from wide metal, so block metal stays at least 72 nm from
+the edges on M4 and M5 and at least a minimum spacing on the other layers.
+The ``rx_``, ``core_clk`` and ``core_rst_n`` pins are the exception: they
+are 0.288 um deep and end on the edges, where the top level connects to
+them. Each has a cut-out of 72 nm in front of its end, on its own layer, so
+that the obstruction keeps the same spacing from the pin.
 
 Signals route on M1 to M7, and M8 and M9 carry only power. The power grid
 has M1 and M2 rails, straps through M5 and M6 over the SRAMs' M4 supply pins,
