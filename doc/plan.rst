@@ -359,9 +359,9 @@ tie cells:
      - Hold every input low, at most 18 a tie
 
 These are the functions that the control logic of the netlist is built of.
-A group takes 2.78 um2, and the 39 groups take 108.6 um2 in 975 cells, 1.0%
-of the function's 10,854 um2 of cells, which adds 0.4 points to the
-utilization of the core L.
+A group takes 2.78 um2, and the 39 groups take 108.6 um2 in 975 cells. In
+the release 1.1 layout that is 1.0% of the function's 10,883 um2 of cells,
+and it adds 0.4 points to the utilization of the core L.
 
 The groups are shared among the units by area, one at least, and each
 unit's share is placed over its own cells: lanes 0 to 3 two each, key

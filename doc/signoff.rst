@@ -156,6 +156,13 @@ from the final layout.
      - Missing chain list, a chain list with a stray line, and a time
        limit of 2 s
      - Exit 1 with the reason
+   * - Scan shift
+     - Chain list with the last flop of chain 7 left out and the count
+       lowered, so that one scan flop that is not a spare is in no chain
+     - ``FAIL, 1 scan flops are in no chain``, exit 1
+   * - Spare ties (finishing)
+     - The first layout with spares, whose flops' clock pins were open
+     - ``78 spare inputs are not tied``, the stage stops
    * - Vt share
      - Final database with two cells in five swapped to SLVT
      - SLVT 40.0%, exit 1
@@ -172,12 +179,60 @@ from the final layout.
        (``make xcheck-netlist-bad``)
      - ``BENCH FAIL`` on both, with the control outputs unknown
 
+Spare cells in the checks
+-------------------------
+
+The 975 spare cells (:doc:`plan`) are in the final netlist, DEF and GDS as
+they are, and no check is told about them. They are named ``spare_`` and
+listed in ``build/flow/spares.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - How the spares are treated
+   * - Sign-off ``structure``
+     - Every spare input, the flops' clock pins included, is driven by a
+       tie cell, and open outputs are not faults, so nothing is listed for
+       them. A layout with the spare flops' clock pins left open failed it
+       (78 undriven pins)
+   * - Sign-off ``constrained``
+     - A register whose clock pin is tied low is constant, not unclocked.
+       The same layout with open clock pins failed it (78 register clock
+       pins without a clock in each mode); tied, both checks passed
+   * - Sign-off ``equiv``, ``rtl``, ``gatesim``
+     - The spares reach no output, so they drop out of the proofs and do
+       not change a simulated port
+   * - Sign-off ``placement``, ``routing``, ``drc``, ``lvs``, ``power``,
+       ``ir``
+     - Counted as cells like any other. ``size`` judges the synthesized
+       netlist, which has no spares
+   * - Equivalence (``make equiv``, ``make handoff-equiv``)
+     - Dropped with the fill, decap and tap cells as instances without a
+       path to an output
+   * - Scan shift
+     - Shifts the chains of the chain list, and fails if any scan flop
+       outside them is not a spare (78 spare flops are)
+   * - Floorplan check (``make place-check``)
+     - Leaves the spare flops out of the chain and ``scan_en`` checks and
+       reports their number
+   * - Reset on the netlist
+     - The spare flops stay unknown, and none drives a port
+   * - Utilization
+     - Reports the function's cells and the spares apart, and counts both
+       in the utilization
+   * - Finishing (``flow/finish.tcl``)
+     - Stops if a spare input has no net. It stopped on the layout with the
+       open clock pins (78 pins)
+
 Results
 -------
 
-The figures below come from the own checks in the release run
-(``runs/release.rst``), on the final layout of a 198.72 um block with 73,956
-placed cells (10,994 of them in the scan chains).
+The figures below come from the own checks in the release 1.1 run
+(``runs/release_1_1.rst``), on the final layout of a 198.72 um block with
+76,267 placed cells, 975 of them spares (10,994 flops in the scan chains,
+78 spare flops outside them).
 
 .. list-table::
    :header-rows: 1
@@ -187,13 +242,14 @@ placed cells (10,994 of them in the scan chains).
      - Result
    * - Scan shift
      - Pass. Chains 0 to 6 have 1,557 flops each and chain 7 (``fab_clk``)
-       has 95. All are odd, so all invert.
+       has 95. All are odd, so all invert. The only scan flops outside the
+       chains are the 78 spare flops.
    * - Vt share
-     - Pass. LVT 10,490 cells (14.2%), RVT 63,466 (85.8%), SLVT none.
+     - Pass. LVT 13,417 cells (17.6%), RVT 62,850 (82.4%), SLVT none.
    * - Utilization
-     - 16,939 um2 of cells, taps and macros: 60.7% of the core L
-       (27,919 um2), 57.2% of the outline L (29,617 um2) and 44.8% of the
-       core's bounding box.
+     - 17,122 um2 of cells, spares, taps and macros: 61.3% of the core L
+       (27,919 um2), 60.9% without the spares' 108.6 um2, 57.8% of the
+       outline L (29,617 um2) and 45.3% of the core's bounding box.
    * - Reset on the netlist
      - Pass. Every control output known in 294 samples after both resets.
 
@@ -215,8 +271,9 @@ of the flow's merged GDS.
      - ``write_abstract_lef`` without bloating, after the floorplan's
        routing obstructions over the notch are removed in that session.
        ``flow/handoff_lef.py`` then covers the L on M1 to M7 less 0.1 um
-       around each pin and keeps the block's real shapes. Its size is still
-       the square bounding box.
+       around each pin and keeps the block's real shapes at the pins. No
+       block metal lies in the notch, so the abstract has nothing there.
+       Its size is still the square bounding box.
    * - Liberty
      - ``write_timing_model``, one session for each corner (SS, TT, FF) with
        only that corner's libraries loaded, so that each view gets its own

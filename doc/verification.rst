@@ -222,3 +222,8 @@ a pending row.
   both resets released together.
 - The GHASH unit test draws different traffic in the two simulators from
   the same seed, so its two runs are not the same case.
+- The spare cells are idle in every simulation of the netlist: no test
+  drives them, and the spare flops hold an unknown value because their
+  clock is tied. That a spare group can carry a change is shown only by
+  their cells and places in ``build/flow/spares.csv``, not by a trial
+  change.

@@ -15,3 +15,9 @@ route_overflow,2026-12-26,fd4632a,global route (stopped),,,,1 edge over the rese
 signoff_electrical,2026-12-26,10bd6f8,sign-off (stopped after electrical failed),63.7,0.0,8.0,0,,16932,
 release,2026-12-26,926828a,sign-off and hand-off views,63.7,0.0,11.3,0,0,16939,73956
 release_repeat,2026-12-26,fa90160,sign-off (--release) and hand-off views,63.7,0.0,11.3,0,0,16939,73956
+notch_edge_first,2026-12-26,1c56dae (working tree),detailed route,35.0 (global route),0.0,9.1 (global route),"1 edge over the reserve on M6, none with M6 at full capacity",276,,
+notch_cut_48,2026-12-26,1c56dae (working tree),detailed route,22.8 (global route),0.0,11.3 (global route),0,414,,
+notch_cut_72,2026-12-26,7696752,final GDS,33.4,0.0,10.8,0,0,17093,76086
+signoff_spares_first,2026-12-26,7696752,sign-off (failed: structure and constrained),44.9,0.0,10.1,0,0,17093,76086
+spares_check,2026-12-26,347f7d1,sign-off (structure and constrained only),,,,,,,
+release_1_1,2026-12-26,409ea69,sign-off (--release) and hand-off views,65.4,0.0,9.9,0,0,17122,76267
