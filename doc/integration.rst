@@ -7,9 +7,9 @@ block's L-shaped outline. This page tells you how to place, connect, time and
 test it. The ports are specified in :doc:`interface`, the floorplan and
 clocking in :doc:`plan`.
 
-The figures on this page come from the release run of commit 926828a, that is
-``make signoff`` followed by ``make handoff handoff-check`` in a fresh clone on
-2026-12-26.
+The figures on this page come from the release 1.1 run of commit 409ea69,
+that is ``make signoff`` followed by ``make handoff handoff-check`` in a fresh
+clone on 2026-12-26.
 
 Views
 -----
@@ -33,13 +33,19 @@ reads them (see `Hand-off views as checked`_).
      - Timing views of functional mode, one corner each, written without
        a driving cell on the inputs
    * - ``emory_ide.v``
-     - Final netlist with scan, fill, decap and tap cells
+     - Final netlist with scan, spare, fill, decap and tap cells
    * - ``emory_ide.spef``
      - Parasitics of the routed block, one file for every corner
    * - ``emory_ide_func.sdc``, ``emory_ide_shift.sdc``
      - The block's constraints by mode, as the timer held them after the
        clock tree. They refer to register clock pins inside the block, so
        they serve only with the netlist
+
+The netlist and the layout also hold 975 spare cells in 39 groups for
+metal-only changes, named ``spare_*``. Their inputs are tied low and their
+858 outputs are open, without a net, so the SPEF has nothing for them and a
+timer reports them as unannotated drivers. ``build/flow/spares.csv`` lists
+each spare with its cell and place.
 
 Placing the block and the receive buffer
 ----------------------------------------
@@ -48,15 +54,14 @@ The block's bounding box is 198.72 um square. Its northeast quarter, 99.36 um
 square from (99.36, 99.36) to (198.72, 198.72) in block coordinates, is the
 notch. The remaining L covers 29,617 um2.
 
-The block's metal may reach at most 0.06 um past the notch edges. The
-floorplan's notch blockage starts 0.096 um inside the notch, so the router
-can use the first track past each edge, and in the release layout it did so
-on M2 to M7. Two M4 wires run along the south notch edge 0.024 um into the
-notch, for 3.9 and 56.7 um. M2 wires up to 5.3 um long along the same edge
-and one M3 wire 0.94 um up the west edge reach 0.054 um into it, and wire
-ends and via enclosures near the inner corner reach up to 0.059 um. The
-abstract carries this metal as obstructions, and the check fails on anything
-else in the notch or on metal deeper than 0.06 um.
+No shape of the block lies past the notch edges, on any layer. The block's
+metal keeps at least 0.031 um from the edges on M2 and M3, 0.072 um on M4
+and M5 and 0.083 um on M6 and M7, and M1, M8 and M9 keep at least 1 um.
+The ``rx_``, ``core_clk`` and ``core_rst_n`` pins are the exception: they end
+on the edges with their full 0.288 um depth inside the L, and nothing of the
+block lies within 0.072 um of a pin's end. A top-level wire may therefore
+run along either edge at its layer's spacing rules and land on a pin from
+the notch.
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot
 describe the L. Its ``SIZE`` is the full square, and a placer or checker that
@@ -67,10 +72,9 @@ place the receive buffer and keep your cells out of the L yourself:
    inside the notch. The two bounding boxes overlap by design, so waive that
    overlap in the top level's placement check and check instead that the
    buffer lies wholly inside the notch.
-#. Keep a halo of 1 um between the buffer and both notch edges. It clears the
-   0.06 um overhang with the spacing rules to spare, and leaves your router
-   about 20 tracks on M4 and M5 to bring the ``rx_`` wires and ``core_clk``
-   to their pins.
+#. Keep between the buffer and the notch edges the room that your own
+   routing to the ``rx_``, ``core_clk`` and ``core_rst_n`` pins needs. The
+   block needs none, since its metal stays inside the L.
 #. Add placement blockages over the L, as two rectangles, (0, 0) to
    (198.72, 99.36) and (0, 99.36) to (99.36, 198.72), so that no top-level
    cell is placed over the block where the tool does not already treat the
@@ -86,7 +90,7 @@ The abstract's obstructions cover the whole L on M1 to M7 except 0.1 um
 around each signal pin on the pin's own layer, so your router reaches every
 pin from outside the L only and needs no blockages of yours on those layers.
 Inside each clearance the block's real wires at the pin stay in the
-obstructions.
+obstructions. The abstract has no obstruction in the notch.
 
 Signal pins
 -----------
@@ -94,6 +98,8 @@ Signal pins
 Every signal pin is on one of four edges. A pin on a horizontal edge is on M5,
 a pin on a vertical edge is on M4. The pins on the south and west die edges
 are 0.024 um wide and 0.084 um deep, those on the notch edges 0.288 um deep.
+A position below is that of the pin's lower or left edge, so the pin's
+centre lies 0.012 um above it or to its right.
 
 .. list-table::
    :header-rows: 1
@@ -148,19 +154,19 @@ grid can strap to it.
      - 1.71% (11.9 mV)
      - 1.29% (9.1 mV)
    * - Static drop on VSS, of the shared 3%
-     - 1.76% (12.3 mV)
-     - 1.24% (8.7 mV)
+     - 1.65% (11.5 mV)
+     - 1.35% (9.5 mV)
    * - Power at TT, functional mode, workload run
-     - 49.49 mW
+     - 49.63 mW
      -
    * - of which SRAMs
      - 25.15 mW
      -
    * - of which clock tree
-     - 4.47 mW
+     - 4.43 mW
      -
    * - of which leakage
-     - 0.66 mW
+     - 0.67 mW
      -
 
 The drop was computed with ideal supplies at the M9 stripes, so the top
@@ -183,20 +189,20 @@ Clocks and resets
    * - ``core_clk``
      - 1.176 ns (850 MHz)
      - 10 ns
-     - 212.5 / 153.5 / 121.5 ps
-     - 173 to 207 / 127 to 154 / 101 to 125 ps
+     - 213.2 / 154.4 / 122.4 ps
+     - 174 to 210 / 129 to 158 / 104 to 131 ps
    * - ``fab_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
-     - 92.9 / 65.5 / 50.4 ps
-     - 54 to 60 / 41 to 46 / 33 to 38 ps
+     - 106.1 / 75.0 / 58.1 ps
+     - 64 to 70 / 49 to 54 / 41 to 45 ps
 
 The clocks are asynchronous to each other. Drive each from a tree that ends
 at the block's pin. The block's own tree starts at the pin. Sign-off timed it
 with a ``BUFx4_ASAP7_75t_R`` driving the pin. The right-hand column is what
 the timing views give for the rising edge at zero slew in their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The port registers
-lie within 12.4 ps of the mean on ``core_clk`` and within 1.9 ps on
+lie within 16.1 ps of the mean on ``core_clk`` and within 0.9 ps on
 ``fab_clk`` in every corner.
 
 Both resets are asserted asynchronously and released through a two-stage
@@ -289,9 +295,9 @@ length, so each chain's output is its input inverted, one chain length later.
 
 The chain order is written by the layout into ``build/flow/scan_chains.txt``
 and is not among the hand-off views, so take it from there for pattern
-generation. The timing views hold functional mode only (``scan_en`` has no
-arcs), so you time shift mode with the netlist, the SPEF and
-``emory_ide_shift.sdc``.
+generation. The 78 spare scan flops are in no chain. The timing views hold
+functional mode only (``scan_en`` has no arcs), so you time shift mode with
+the netlist, the SPEF and ``emory_ide_shift.sdc``.
 
 Thinnest margins
 ----------------
@@ -304,36 +310,39 @@ Thinnest margins
      - Slack
      - Path
    * - Hold, FF, both modes
-     - 11.3 ps
-     - ``u_ingress.u_skid.head_data[125]`` to
-       ``u_ingress.u_skid.skid_data[112]``, scan input of a flop
+     - 9.9 ps
+     - ``u_sched.g_lane[3].u_lane.state[21]`` to
+       ``u_sched.g_lane[3].u_lane.state[12]``, scan input of a flop
    * - Input hold, FF
-     - 11.8 ps
-     - ``rx_data[97]`` into the ingress skid buffer. ``scan_in[7]`` follows
-       at 11.9 ps
+     - 10.7 ps
+     - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hrdata[7]``.
+       ``rx_data[47]`` into the ingress skid buffer follows at 11.5 ps
    * - Output hold, FF
-     - 56.3 ps
-     - ``u_hold.out_beat[0][47]`` to ``pt_data[47]``
+     - 58.0 ps
+     - ``u_hold.out_beat[0][116]`` to ``pt_data[116]``
    * - Setup, SS, functional mode
-     - 63.7 ps
-     - Within the key expansion, no port involved
+     - 65.4 ps
+     - ``u_sched.g_lane[3].u_lane.state[76]`` to
+       ``u_sched.g_lane[3].u_lane.state[2]``, within one round of a
+       scheduler lane, no port involved
    * - Output setup, SS
-     - 234.7 ps
-     - ``u_hold.records[13][8]`` to ``scan_out[2]``
+     - 246.2 ps
+     - ``u_ghash.mask_value[40]`` to ``scan_out[4]``
 
-At FF the six thinnest holds lie within 0.6 ps of each other. Four are scan
-paths inside the block, and the other two are the inputs ``rx_data[97]`` and
-``scan_in[7]``. The input holds rest on what you deliver at the pins:
+At FF the eight thinnest holds lie within 0.9 ps of each other, from 9.9 to
+10.7 ps. Seven are scan paths inside the block, and the eighth is the input
+``scan_in[7]``. The thinnest ``rx_`` input, ``rx_data[47]``, follows at
+11.5 ps. The input holds rest on what you deliver at the pins:
 
 * Clock the neighbours so that no input changes before the block's own mean
-  register arrival (at FF 121.5 ps on ``core_clk``, counted from the edge at
-  the input of the sign-off driver).
+  register arrival (at FF 122.4 ps on ``core_clk`` and 58.1 ps on
+  ``fab_clk``, counted from the edge at the input of the sign-off driver).
 * Do not drive ``rx_`` or ``scan_in`` from a stronger or faster source than
-  the sign-off driver. It adds 4.8 ps at ``rx_data[97]`` and 4.9 ps at
+  the sign-off driver. It adds 4.7 ps at ``rx_data[47]`` and 4.8 ps at
   ``scan_in[7]`` at FF, and a sharper edge also speeds up the input buffer
   behind the pin.
 * Keep the clock slew at the pins within what the sign-off driver gives
-  (about 40 ps at SS and 19 ps at FF on ``core_clk``, 60 and 27 ps on
+  (about 39 ps at SS and 18 ps at FF on ``core_clk``, 69 and 31 ps on
   ``fab_clk``), because the insertion delay grows with it and takes hold
   margin from the inputs.
 
@@ -386,7 +395,8 @@ Hand-off views as checked
 -------------------------
 
 ``make handoff`` wrote the views from the signed-off database of the release
-clone, and ``make handoff-check`` checked them there. Every check passed.
+clone, and ``make handoff-check`` checked them there. The two took 464 s
+together, and every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -402,82 +412,124 @@ clone, and ``make handoff-check`` checked them there. Every check passed.
      - ``SIZE`` equals the 198.72 um box, every pin is on its edge and
        layer, ``core_clk`` is 1.2 um from the inner corner, and VDD and VSS
        are on M9 only. The obstructions cover all of the L on M1 to M7 but
-       the pin clearances. In the notch they hold 18 shapes on M2 to M7,
-       all block metal of the GDS, reaching at most 0.059 um past the edges,
-       and no block metal in the notch is left out. M8 and M9 equal the
-       block's metal exactly
+       the pin clearances, and none lies in the notch. In the GDS nothing
+       but the die-boundary marker lies in the notch, and no block metal but
+       the notch pins comes within half a minimum spacing of the edges. M8
+       and M9 equal the block's metal exactly
    * - Timing views (``handoff-check-lib``)
      - PASS
-     - 11 s
+     - 12 s
      - Every port of the checked groups has its arcs in all three corners
        and meets its budget. The 2,832 port values agree with the netlist
-       timed under the same conditions within 0.6 ps
+       timed under the same conditions within 0.7 ps
    * - Constraints (``handoff-check-sdc``)
      - PASS
-     - 281 s
+     - 270 s
      - Both SDCs read in a fresh timing session with no sign-off files, and
        every line but the 5 fF loads on VDD and VSS matches an object.
-       Setup agrees with sign-off within 0.4 ps and hold within 0.3 ps in
-       all six cases
+       Setup agrees with sign-off within 1.2 ps and hold within 3.2 ps in
+       all six cases, inside the check's 5 ps
    * - Netlist (``handoff-equiv``)
      - PASS
-     - 33 s
-     - Equal to the RTL of commit 926828a with ``scan_en`` held at 0. The
-       99,224 fill, decap and tap cells are dropped
+     - 30 s
+     - Equal to the RTL of commit 409ea69 with ``scan_en`` held at 0. The
+       93,632 fill, decap and tap cells are dropped, and the spare cells
+       stay in
 
-When the checks were written, each was also run on broken copies of views
-from an earlier layout, and each of them failed. For the abstract these were
-a gap of 0.018 by 0.036 um in the M1 cover, a whole M3 cover rectangle left
-out, a 1 um square in the notch, a 0.04 um sliver inside the allowed
-overhang where the block has no metal, a wire end pushed 0.1 um further into
-the notch, an overhanging wire end left out, and an M8 strap left out. For
-the timing views they were a setup table of ``err_ready`` raised by 10 ps and
-the arcs of ``rx_ready`` removed. The release run did not repeat them.
+Run on the release 1.0 views, the abstract check fails with 21 faults, among
+them metal up to 0.059 um past the notch edges. ``make handoff-check-lef-bad``
+runs it on the release views first, which pass, and then on three broken
+copies, each of which failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Copy
+     - What was broken
+     - What the check reported
+   * - ``past_edge``
+     - In the GDS, an M2 wire that ends 0.054 um inside the west notch edge
+       moved 0.074 um east, so that it reaches 0.02 um into the notch
+     - One M2 shape (GDS layer 20/0) in the notch, 0.020 um past the edge
+   * - ``near_edge``
+     - The same wire moved 0.049 um, so that it ends 0.005 um inside the
+       edge
+     - One M2 shape within 0.009 um of the edge, at 0.005 um
+   * - ``notch_obs``
+     - In the LEF, a 1 um square M3 obstruction added at three quarters of
+       ``SIZE``, from (149.04, 149.04)
+     - One M3 obstruction in the notch
+
+For the timing views the broken copies were a setup table of ``err_ready``
+raised by 10 ps and the arcs of ``rx_ready`` removed. They were run when the
+check was written, and the release run did not repeat them.
 
 Abstract
 ~~~~~~~~
 
 The check computes the cover on the LEF's 1 nm grid, so any gap fails. It
-takes the block's metal from ``emory_ide.gds`` to tell real overhang from
-anything else.
+takes the block's shapes from ``emory_ide.gds`` and fails on any of them in
+the notch, and on any block metal but the notch pins within half a minimum
+spacing of the edges (0.009 um on M1 to M3, 0.012 um on M4 and M5, 0.016 um
+on M6 and M7 and 0.020 um on M8 and M9).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 16 52
+   :widths: 12 20 14 27 27
 
    * - Layer
-     - Rectangles
+     - Obstruction rectangles
      - In the notch
-     - Deepest reach into the notch
+     - Nearest block metal to the west notch edge
+     - Nearest block metal to the south notch edge
    * - M1
      - 2
      - 0
-     -
+     - over 1 um
+     - over 1 um
    * - M2
-     - 6
-     - 4
-     - 0.059 um
+     - 2
+     - 0
+     - 0.036 um
+     - 0.036 um
    * - M3
-     - 10
-     - 8
-     - 0.059 um
+     - 2
+     - 0
+     - 0.054 um
+     - 0.031 um
    * - M4
-     - 248
-     - 2
-     - 0.024 um
+     - 246
+     - 0
+     - 0.072 um
+     - 0.072 um
    * - M5
-     - 286
-     - 2
-     - 0.012 um
+     - 288
+     - 0
+     - 0.072 um
+     - 0.072 um
    * - M6
-     - 3
-     - 1
-     - 0.011 um
+     - 2
+     - 0
+     - 0.083 um
+     - 0.083 um
    * - M7
-     - 3
-     - 1
-     - 0.011 um
+     - 2
+     - 0
+     - 0.083 um
+     - 0.083 um
+   * - M8
+     - 18, the block's mesh
+     - 0
+     - over 1 um
+     - over 1 um
+   * - M9
+     - 18, and the 18 supply pin stripes
+     - 0
+     - 14.355 um
+     - 1.000 um
 
+The distances on M4 and M5 leave out the notch pins, which end on the edges.
 M4 and M5 hold most rectangles because the cover is cut around 212 and 288
 pins.
 
@@ -496,39 +548,40 @@ Worst slack of each mode and corner in the fresh session, against sign-off.
      - Hold, views
      - Hold, sign-off
    * - func, SS
-     - 63.7 ps
-     - 63.7 ps
-     - 31.3 ps
-     - 31.3 ps
+     - 65.4 ps
+     - 65.4 ps
+     - 26.4 ps
+     - 26.4 ps
    * - func, TT
-     - 253.5 ps
-     - 254.0 ps
-     - 18.9 ps
-     - 18.9 ps
+     - 230.6 ps
+     - 229.5 ps
+     - 17.5 ps
+     - 17.5 ps
    * - func, FF
-     - 322.9 ps
-     - 322.8 ps
-     - 11.3 ps
-     - 11.3 ps
+     - 308.9 ps
+     - 307.7 ps
+     - 9.9 ps
+     - 9.9 ps
    * - shift, SS
-     - 246.0 ps
-     - 246.0 ps
-     - 31.3 ps
-     - 31.3 ps
+     - 238.2 ps
+     - 238.2 ps
+     - 29.6 ps
+     - 26.4 ps
    * - shift, TT
-     - 498.7 ps
-     - 498.7 ps
-     - 19.2 ps
-     - 18.9 ps
+     - 490.7 ps
+     - 490.7 ps
+     - 18.1 ps
+     - 17.5 ps
    * - shift, FF
-     - 635.7 ps
-     - 635.7 ps
-     - 11.3 ps
-     - 11.3 ps
+     - 630.1 ps
+     - 630.1 ps
+     - 10.2 ps
+     - 9.9 ps
 
 The hand-off SPEF is extracted by OpenROAD from ``final.def`` with the kit's
 via resistances and the extraction rules that sign-off uses, so the session
-reproduces sign-off's slacks.
+reproduces sign-off's slacks within 1.2 ps, but for the hold in shift mode
+at SS, where it finds 3.2 ps more.
 
 Timing views
 ~~~~~~~~~~~~
@@ -553,7 +606,7 @@ with the SDC's derates for the input checks and without them for the
 outputs, and with every port delay set to zero at the clock pin, which is how
 a view states its arcs. It reads each output at 5 fF plus the pin
 capacitance that the view gives the output, as a timer does. The largest gap
-between view and netlist over all 2,832 values is 0.6 ps. An earlier form of
+between view and netlist over all 2,832 values is 0.7 ps. An earlier form of
 the check timed the netlist with the sign-off timer, derated the outputs and
 left out the pin capacitance, and each of these three put differences above
 5 ps between view and netlist.
@@ -575,84 +628,84 @@ clock-to-output arcs are derated as given above.
      - Hold FF, view
      - Hold FF, sign-off
    * - ``rx_`` inputs
-     - 172.3
-     - 160.8
-     - 36.0
-     - 22.2
-     - 22.3
-     - 11.8
+     - 185.1
+     - 165.4
+     - 37.4
+     - 21.8
+     - 23.1
+     - 11.5
    * - ``rx_ready``
-     - 537.5
-     - 525.8
-     - 69.0
-     - 95.8
-     - 48.2
-     - 67.6
-   * - ``pt_ready``
-     - 160.6
-     - 145.8
-     - 58.1
-     - 42.1
-     - 40.2
-     - 28.1
-   * - ``pt_`` outputs
-     - 424.0
-     - 412.2
-     - 55.6
-     - 82.3
-     - 36.9
-     - 56.3
-   * - ``ae_enable``
-     - 257.1
-     - 245.3
-     - 93.8
-     - 120.7
+     - 482.3
+     - 471.2
+     - 96.4
+     - 122.8
      - 65.9
-     - 85.3
-   * - ``err_ready``
-     - 129.5
-     - 117.6
-     - 64.1
-     - 51.5
-     - 44.2
-     - 34.3
-   * - ``err_`` outputs
-     - 357.5
-     - 345.7
-     - 57.8
-     - 84.6
-     - 39.9
-     - 59.2
-   * - ``ahb_`` inputs
-     - 578.8
-     - 590.5
-     - 57.9
-     - 43.1
-     - 37.9
+     - 84.8
+   * - ``pt_ready``
+     - 192.2
+     - 178.7
+     - 57.6
+     - 41.3
+     - 39.5
      - 27.5
+   * - ``pt_`` outputs
+     - 430.7
+     - 419.5
+     - 58.5
+     - 84.9
+     - 39.1
+     - 58.0
+   * - ``ae_enable``
+     - 269.1
+     - 258.0
+     - 113.0
+     - 139.4
+     - 78.6
+     - 97.5
+   * - ``err_ready``
+     - 100.1
+     - 87.6
+     - 61.1
+     - 44.1
+     - 41.1
+     - 28.7
+   * - ``err_`` outputs
+     - 358.6
+     - 347.5
+     - 57.5
+     - 83.9
+     - 39.3
+     - 58.2
+   * - ``ahb_`` inputs
+     - 584.1
+     - 592.1
+     - 58.1
+     - 41.5
+     - 37.7
+     - 26.3
    * - ``ahb_`` outputs
-     - 928.7
-     - 897.9
-     - 103.1
-     - 128.7
-     - 72.8
-     - 90.1
+     - 972.8
+     - 939.2
+     - 73.4
+     - 100.4
+     - 51.9
+     - 70.3
    * - ``scan_in``
-     - 320.9
-     - 305.3
-     - 35.1
-     - 19.5
-     - 22.2
-     - 11.9
+     - 302.3
+     - 287.7
+     - 38.2
+     - 21.1
+     - 22.3
+     - 10.7
    * - ``scan_out``
-     - 246.1
-     - 234.7
-     - 125.7
-     - 152.6
-     - 93.0
-     - 112.5
+     - 257.2
+     - 246.2
+     - 135.2
+     - 161.6
+     - 98.0
+     - 117.1
 
-Every group meets its budget in every corner. Of the 66 figures, 58 differ
+Every group meets its budget in every corner. Of the 66 figures, 56 differ
 from sign-off by more than 5 ps. The check lists them, and their causes are
 known by their pattern, not separated figure by figure:
 
@@ -664,33 +717,33 @@ known by their pattern, not separated figure by figure:
      - View against sign-off
      - Cause
    * - Input hold, every group
-     - 10 to 26 ps more
+     - 11.3 to 30.1 ps more
      - Sign-off drives the clock pins and the inputs with a
        ``BUFx4_ASAP7_75t_R``, and the views are written with ideal edges.
        The gap follows the driver's delay: largest at SS, smallest at FF
    * - Output hold, every group
-     - 17 to 42 ps less
+     - 18.5 to 44.7 ps less
      - Same cause. The driver's delay on the clock pin is part of sign-off's
        clock-to-output but not of the view's, while both take sign-off's
        mean arrival, which includes it
    * - Output setup, every group
-     - 3 to 31 ps more
+     - 2.4 to 33.6 ps more
      - Same cause, largest on ``ahb_`` outputs because ``fab_clk`` has the
        larger pin load
    * - Input setup, ``ahb_`` inputs
-     - 4 to 12 ps less
+     - 0.8 to 8.0 ps less
      - Same cause on ``fab_clk``, with the timer difference on
        state-dependent arcs given under `What stays open`_
    * - Input setup, ``rx_`` inputs, ``pt_ready`` and ``scan_in``
-     - 7 to 16 ps more
+     - 8.3 to 19.7 ps more
      - Same cause, through the driver on the inputs
    * - Input setup, ``err_ready``
-     - 1 to 12 ps more
+     - 6.5 to 12.5 ps more
      - Same cause, less the timer difference on state-dependent arcs
 
 Input hold is the figure that matters most at the top level, and there the
 views give more margin than sign-off, so plan with the sign-off figures. The
 full table for all corners is in ``lib.log`` of the check folder.
 
-The abstract check reads the GDS view only for the block's metal, so only the
-top level's merged DRC and LVS will test that view.
+The abstract check reads the GDS view only for the block's shapes, so only
+the top level's merged DRC and LVS will test that view.

@@ -1,3 +1,121 @@
+Release 1.1
+===========
+
+emory_ide 1.1 is a layout release: the RTL, the testbench and the
+constraints are those of 1.0. It changes two things. No shape of the block
+lies past the notch edges any more, so the top level needs no obstructions
+or halo for the block's metal. And the block carries 975 spare cells in 39
+groups, so that a functional change after tape-out can be made in the
+metal layers alone.
+
+Release commit and sign-off run
+-------------------------------
+
+The release commit is ``409ea69``. In a fresh clone of it with an empty
+build folder, ``make signoff SIGNOFF_ARGS="--release -j 10"`` rebuilt
+synthesis and every layout stage and ran the sign-off command under the
+release bars, which gave SIGNOFF PASS with 29 checks passed, among them
+``record``: every figure of ``runs/signoff.csv``, recorded in the 1.0 run,
+lay within its 2%. The own checks passed on the same layout, and
+``make handoff handoff-check`` built every hand-off view and passed all four
+view checks. The run is recorded in ``runs/release_1_1.rst``. Later commits
+change only documents and records.
+
+Changes
+-------
+
+- The notch's routing obstructions start on the notch edges, with a 72 nm
+  cut-out in front of each notch pin on its own layer (``d65d577``). In 1.0
+  they started 0.096 um inside the notch, and the router used the first
+  track past the edges: 18 shapes on M2 to M7 lay up to 0.059 um past
+  them. The routing of the edges took three runs (``runs/notch_routing.rst``).
+- M6 keeps its whole capacity in global routing (``d65d577``). It is the only
+  horizontal layer over the SRAMs, and the new placement crossed key RAM 1
+  with one net more than the reduced capacity.
+- The stream-out leaves the DEF's blockages out of the GDS (``d65d577``); 1.0
+  carried the notch's placement blockage as a square on layer 31.
+- 39 groups of spare gates are placed after legalization, in free sites
+  over each unit's cells (``7696752``, ``347f7d1``). The plan gives the mix
+  and the reasons (:doc:`plan`), and :doc:`signoff` how each check treats
+  them. ``build/flow/spares.csv`` lists them with their cells and places.
+- The abstract check allows no shape past the notch edges on any layer and
+  no metal but the notch pins within half a minimum spacing of them, and
+  ``make handoff-check-lef-bad`` shows it failing on three broken copies
+  (``7ea3edb``). It fails on the 1.0 views with 21 faults.
+- The layout picture outlines the L and the five SRAMs (``e91a54a``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (``926828a``)
+     - Release 1.1 (``409ea69``)
+   * - Shapes past the notch edges
+     - 18 on M2 to M7, up to 0.059 um, and the blockage on layer 31
+     - None
+   * - Nearest block metal to the notch edges, pins aside
+     - Past the edges
+     - 0.031 um (M3), 0.036 um (M2), 0.072 um (M4, M5), 0.083 um (M6, M7)
+   * - Setup at SS, func and shift
+     - +63.7 ps, +246.0 ps
+     - +65.4 ps, +238.2 ps
+   * - Hold at SS and FF
+     - +31.3 ps, +11.3 ps
+     - +26.4 ps, +9.9 ps
+   * - Static IR drop
+     - 1.76% (12.3 mV)
+     - 1.71% (11.9 mV)
+   * - Power, workload at TT
+     - 49.5 mW
+     - 49.6 mW
+   * - Placed cells
+     - 73,956
+     - 76,267, of which 975 spares
+   * - Cell area, sign-off
+     - 10,809 um2
+     - 10,992 um2, of which 109 um2 spares
+   * - Utilization of the core L
+     - 60.7%
+     - 61.3% (60.9% without the spares)
+   * - Wire length
+     - 598,316 um
+     - 605,271 um
+   * - DRC, LVS
+     - 0 markers, passed
+     - 0 markers, passed
+
+Synthesis (66,042 cells), the die area (39,489.6 um2), the GHASH rate (4.0
+cycles a block), the verdict latency (10 cycles), the firmware counter wait
+(11 fab cycles), coverage (98.2% of lines, 97.5% of branches) and the
+mutants (29 of 30, 20 of 20) are those of 1.0, since the RTL did not change.
+
+The hold margin at FF fell from +11.3 to +9.9 ps. The new obstructions
+changed the placement, so the paths differ; the thinnest is still a scan
+path inside the block (:doc:`integration`).
+
+Building either release
+-----------------------
+
+Check out the release commit, ``926828a`` for 1.0 or ``409ea69`` for 1.1,
+into a folder beside the locked limits, make ``build/`` empty, and run
+``make signoff`` and then ``make handoff handoff-check``. Each commit builds
+its own layout: 1.0 with the block metal past the notch edges and its own,
+more lenient abstract check, 1.1 with the spares and the clean notch. The
+tools are those of ``tools/README.rst`` for both.
+
+Known weaknesses
+----------------
+
+Those of 1.0 stand, less the metal past the notch edges, with the FF hold
+margin now +9.9 ps. The spare flops hold an unknown value, since their clock
+is tied; a change that uses one must also give it a clock and, if it needs
+one, a reset. The spares are not checked by simulation beyond the netlist
+runs of sign-off, in which they are idle.
+
 Release 1.0
 ===========
 
