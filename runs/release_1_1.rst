@@ -175,5 +175,10 @@ worst setup paths are whole AES rounds, 22 to 23 gates deep and 1.03 to
 second pipeline stage in the round (after the S-box) gains far more than
 any work on the tree or the wiring.
 
-Not run here: a trial metal-only change with the spares, and a CI run of
-this commit (the CI dry run is recorded with the commit that lands).
+A dry run of ``.ci/run`` (``make ci``) in a fresh clone of ``409ea69``, with
+an empty home folder, passed in 1,260 s: the tests, the sign-off groups that
+need only the sources, the flow through placement with the spares, the
+floorplan and scan check, early sign-off and the equivalence of the placed
+netlist.
+
+Not run: a trial metal-only change with the spares.
