@@ -4,6 +4,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include murphi/model.mk
 -include signoff/checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/emory_ide.toml
 UNIT_TESTS := $(wildcard tests/unit/run_*.sh)

@@ -18,12 +18,25 @@ THIS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # The ECO stage joins the build only where finishing starts from its database
 SIGNOFF_STAGES ?= $(if $(findstring 6_eco,$(FINISH_FROM)),eco) finish
 
-.PHONY: signoff own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff
+.PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff
 
-# Full sign-off
-# The sign-off command exits 0 on OPEN too, so its verdict line is printed:
+# Full sign-off: release 1.1, then the ECO on its layout
+# The sign-off command exits 0 on OPEN too, so each verdict line is printed:
 # only SIGNOFF PASS is signed off.
-signoff: $(SIGNOFF_STAGES)
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-one || status=1; \
+	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-eco1 || status=1; \
+	  for log in $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; do \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log 2>/dev/null | tail -1); \
+	    echo "signoff: $$(basename $$log .log): $${verdict:-no verdict line}"; \
+	  done; \
+	  if [ $$status -eq 0 ]; then echo "signoff: PASS, both configurations and every own check"; \
+	  else echo "signoff: FAIL"; fi; \
+	  exit $$status
+
+# One configuration and the own checks on its layout
+signoff-one: $(SIGNOFF_STAGES)
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@echo "signoff: $(SIGNOFF_CONFIG) into $(SIGNOFF_OUT), log $(SIGNOFF_OUT).log"
 	@status=0; \

@@ -1,0 +1,98 @@
+# emory_ide ECO 1 sign-off configuration
+# Release 1.1's layout with CORE_RESET_SEEN set by every fab reset, wired
+# into one spare gate in metal only.
+
+include = "signoff/emory_ide.limits.toml"
+name = "emory_ide-eco1"
+design = "build/eco1/design.json"
+patience = 3
+
+[vars]
+flow = "build/eco1/flow"
+
+[files]
+synth = "build/eco1/syn/emory_ide.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# The ECO changes wiring on M1 to M3 alone
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change on release 1.1: one spare NAND2 is wired in on M1 to M3, every cell and every other wire stays"
+
+# The ECO's own targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The register's data input, the two nets that gain the spare's inputs
+# (rst_n and the inverted next state) and the tie net that gives them up
+[[goal]]
+figure = "nets_rerouted"
+max = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emory_ide_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emory_ide_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# both resets are outside pins, asserted asynchronously and released through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through two-stage synchronizers"
+
+# register crossing: request and acknowledge are synchronized, address and data are held stable
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.creq*", "u_core_regs.cack*", "u_core_rst_sync.rst_n_out*"]
+reason = "four-phase request and acknowledge, and the core reset seen from the fab side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.caddr*", "u_ahb_regs.cwrite*", "u_ahb_regs.cwdata*", "u_core_regs.crdata*", "u_core_regs.cerror*"]
+reason = "held stable from before the request rises until the acknowledge falls"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"
+
+# reserved record bits are zero by the record format
+[[allow]]
+what = "constant_output"
+names = ["err_record[64]", "err_record[65]", "err_record[66]", "err_record[67]", "err_record[68]", "err_record[69]", "err_record[70]", "err_record[71]", "err_record[72]", "err_record[73]", "err_record[74]", "err_record[75]", "err_record[76]", "err_record[77]", "err_record[78]", "err_record[79]", "err_record[80]", "err_record[81]", "err_record[82]", "err_record[83]", "err_record[84]", "err_record[85]"]
+reason = "bits [85:64] of an error record are reserved and zero"
+
+# the slave treats SEQ like NONSEQ
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only HTRANS[1] matters: every SEQ or NONSEQ transfer is single and decoded alike"
