@@ -76,7 +76,7 @@ eco1: $(ECO_FLOW_DIR)/6_eco1.odb $(ECO_SYN_DIR)/emory_ide.v
 
 eco-finish: $(FLOW_DIR)/final.gds
 	cp $(ECO_BASE_DIR)/scan_chains.txt $(FLOW_DIR)/scan_chains.txt
-	@$(MAKE) --no-print-directory -f $(THIS_MAKEFILE) eco-spares eco-compare
+	@$(MAKE) --no-print-directory -f $(THIS_MAKEFILE) eco-spares eco-compare eco-cone
 
 # Spare list with the state of each spare
 eco-spares:
@@ -101,3 +101,33 @@ signoff-eco1: eco1
 	  $(ECO_MAKE) SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" signoff-one || status=1; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) eco-equiv || { status=1; echo "eco-equiv: FAIL"; }; \
 	  exit $$status
+
+# The register's cone against the patched netlist's, on both layouts
+# The 1.1 layout must differ, or the comparison would prove nothing.
+ECO_REGISTER := u_ahb_regs.reset_seen$$_DFF_P_
+.PHONY: eco-cone
+
+eco-cone:
+	@python3 eco/cone.py --register '$(ECO_REGISTER)' --reference $(ECO_SYN_DIR)/emory_ide.v \
+	  --layout $(ECO_BASE_DIR)/final.v --report $(ECO_FLOW_DIR)/cone_1_1.txt > $(ECO_FLOW_DIR)/cone_1_1.log; \
+	  status=$$?; tail -1 $(ECO_FLOW_DIR)/cone_1_1.log; \
+	  if [ $$status -ne 1 ]; then echo "eco-cone: the 1.1 cone did not differ as it must (exit $$status)"; exit 1; fi
+	python3 eco/cone.py --register '$(ECO_REGISTER)' --reference $(ECO_SYN_DIR)/emory_ide.v \
+	  --layout $(ECO_FLOW_DIR)/final.v --report $(ECO_FLOW_DIR)/cone.txt
+
+# Hand-off views of a release: 1.2, the ECO's layout, unless RELEASE = 1.1
+RELEASE ?= 1.2
+.PHONY: handoff handoff-check
+
+ifeq ($(RELEASE),1.1)
+handoff: handoff-views
+handoff-check: handoff-check-views
+else ifeq ($(RELEASE),1.2)
+handoff: eco1
+	@$(ECO_MAKE) HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=$(ECO_SYN_DIR)/emory_ide_stages handoff-views
+
+handoff-check:
+	@$(ECO_MAKE) HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=$(ECO_SYN_DIR)/emory_ide_stages handoff-check-views
+else
+$(error RELEASE is 1.1 or 1.2, not $(RELEASE))
+endif

@@ -18,7 +18,7 @@ THIS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # The ECO stage joins the build only where finishing starts from its database
 SIGNOFF_STAGES ?= $(if $(findstring 6_eco,$(FINISH_FROM)),eco) finish
 
-.PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff
+.PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff-views
 
 # Full sign-off: release 1.1, then the ECO on its layout
 # The sign-off command exits 0 on OPEN too, so each verdict line is printed:
@@ -89,7 +89,7 @@ xcheck-netlist-bad:
 # Hand-off views
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/emory_ide, .gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
-handoff: $(HANDOFF_FILES)
+handoff-views: $(HANDOFF_FILES)
 	@echo "handoff: views in $(HANDOFF_DIR)"
 	@ls -l $(HANDOFF_FILES) | awk '{printf "handoff: %12d bytes  %s\n", $$5, $$9}'
 
@@ -138,9 +138,9 @@ HANDOFF_CHECK_GDS ?= $(HANDOFF_DIR)/emory_ide.gds
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 
-.PHONY: handoff-check handoff-check-lef handoff-check-lef-bad handoff-check-lib handoff-check-sdc handoff-equiv
+.PHONY: handoff-check-views handoff-check-lef handoff-check-lef-bad handoff-check-lib handoff-check-sdc handoff-equiv
 
-handoff-check:
+handoff-check-views:
 	@status=0; \
 	  for check in handoff-check-lef handoff-check-lib handoff-check-sdc handoff-equiv; do \
 	    start=$$(date +%s); \
@@ -235,6 +235,9 @@ handoff-check-sdc:
 	  exit $$status
 
 # Prove the hand-off netlist equal to the RTL, as the placed netlist is
+HANDOFF_RTL_FILES ?= $(RTL_FILES)
+HANDOFF_STAGES ?= $(SYN_DIR)/emory_ide_stages
+
 handoff-equiv:
 	@test -r $(HANDOFF_DIR)/emory_ide.v || (echo "equiv: $(HANDOFF_DIR)/emory_ide.v missing"; exit 1)
-	$(call equiv_recipe,$(HANDOFF_DIR)/emory_ide.v,$(SYN_DIR)/emory_ide_stages,$(HANDOFF_CHECK_DIR)/equiv,$(RTL_FILES))
+	$(call equiv_recipe,$(HANDOFF_DIR)/emory_ide.v,$(HANDOFF_STAGES),$(HANDOFF_CHECK_DIR)/equiv,$(HANDOFF_RTL_FILES))
