@@ -21,6 +21,30 @@ foreach {pattern what} {{/opt/signoff} {a path into the sign-off installation} {
   }
 }
 
+# Mend the clock gates in the kit's SEQ views
+# The gate's falling CLK to GCLK arc carries when "(ENA) + (!ENA * SE)". With
+# scan_en held at 1 the timer finds it true and disables the unconditional arc
+# beside it, the only one with a rising edge, so every register behind a gate
+# loses its clock in shift. Sign-off times with copies that drop the condition.
+proc mended_view {lib} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  set count [regsub -all $pattern $text {\1} text]
+  if {$count == 0} {
+    puts "sdc_check: [file tail $lib] has no clock gate arc to mend"
+    return $lib
+  }
+  set copy $::env(CHECK_LOG_DIR)/liberty_${::mode}_${::corner}/[file tail $lib]
+  file mkdir [file dirname $copy]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "sdc_check: [file tail $lib] read with $count clock gate arcs mended"
+  return $copy
+}
+
 # Read the kit's cells of this corner and the SRAM views
 # FF keeps to the 2021 and 2022 releases, as the layout does, because the
 # kit ships a second FF view of one group.
@@ -34,7 +58,7 @@ foreach vt {LVT RVT} {
     }
     lappend libs {*}$found
   }
-  lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib
+  lappend libs [mended_view $lib_dir/asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib]
 }
 lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_128x64.lib
 foreach lib $libs {

@@ -131,6 +131,7 @@ $(HANDOFF_DIR)/emory_ide_%.sdc: $(FLOW_DIR)/final.def constraints/emory_ide_%.sd
 # the checks read whatever the hand-off folder holds.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 HANDOFF_TOLERANCE_PS ?= 5
+HANDOFF_SDC_TOLERANCE_PS ?= 2
 HANDOFF_PIN_CLEARANCE ?= 0.1
 HANDOFF_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_CHECK_LEF ?= $(HANDOFF_DIR)/emory_ide.lef
@@ -221,7 +222,7 @@ handoff-check-sdc:
 	@printf '%s\n' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner))) | \
 	  xargs -P 2 -I{} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
 	    HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_REPORT=$(SIGNOFF_OUT)/report.json \
-	    CHECK_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) CHECK_LOG_DIR=$(HANDOFF_CHECK_DIR) \
+	    CHECK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) CHECK_LOG_DIR=$(HANDOFF_CHECK_DIR) \
 	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/check_handoff_sdc.tcl \
 	    > $(HANDOFF_CHECK_DIR)/sdc_$${mode}_$${corner}.log 2>&1 || echo "sdc_check: $$mode $$corner exit $$?"' _ {} \
 	  > $(HANDOFF_CHECK_DIR)/sdc_exits.log
