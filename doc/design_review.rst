@@ -9,6 +9,8 @@ A second review of the plan added the cases S1 to S5. The model-checking
 findings M1 to M3 are described in :doc:`models`. The cases V1 to V7 are
 rules of the specification that the first signed-off testbench left
 unchecked; each now has its own test, check or proof (:doc:`verification`).
+V8 was found by one of those tests and fixed in release 1.2 by a metal-only
+change (:doc:`release`).
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,16 @@ unchecked; each now has its own test, check or proof (:doc:`verification`).
      - moderate
      - The check also runs on the final netlist in ``make signoff``
      - ``make xcheck-netlist``, seen failing on two broken netlists
+   * - V8
+     - Both resets together: ``STATUS.CORE_RESET_SEEN`` read 0 in 69 of 243
+       cases of ``+test=transfer_resets``, where the synchronized fab reset
+       left after the core's. Firmware that trusts the 0 takes its keys for
+       installed when the core reset has cleared them, and every TLP then
+       fails until it reinstalls them
+     - serious
+     - Every fab reset sets the bit, as every core reset does (release 1.2,
+       wired into one spare gate on M1 to M3). After a fab reset alone,
+       firmware reads ``KEY_VALID`` and clears the bit
+     - ``+test=transfer_resets`` (243 of 243 read 1), ``+test=resets``,
+       register unit test; gate-level testbench on the ECO's netlist;
+       patched testbench seen failing on the 1.1 RTL (``make eco-bench-1.1``)

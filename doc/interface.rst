@@ -167,19 +167,22 @@ is asserted, not from the next clock edge. They stay low until two
        written. A read in progress has no effect. ``ahb_hresetn`` rises on
        the second ``fab_clk`` rising edge after ``fab_rst_n`` rises, and
        the first access after that completes normally.
-       ``STATUS.CORE_RESET_SEEN`` is cleared.
+       ``STATUS.CORE_RESET_SEEN`` is set, because the fab side cannot tell
+       whether the core was reset while it was in reset itself.
    * - Both
      - Everything above.
-     - ``STATUS.CORE_RESET_SEEN`` reads 1 only if the fab side, once out of
-       its own reset, still sees the core in reset. That depends on which
-       synchronized reset leaves first, so firmware that restarts with
-       ``ahb_hresetn`` must install its keys without reading the bit.
+     - ``STATUS.CORE_RESET_SEEN`` is set, in either order of release.
 
 The minimum length of each reset, alone or together, is 10 ns: at least 8
 ``core_clk`` rising edges and 4 ``fab_clk`` cycles. That covers both synchronizers,
 the clock gates' latches, the core pipelines (which take a synchronous reset
 from the synchronized reset) and the register crossing, which has to see the
 request and the acknowledge fall.
+
+``STATUS.CORE_RESET_SEEN`` set means that the keys may have been cleared.
+After a core reset they were. After a fab reset alone they were not, and
+firmware reads ``KEY_VALID`` to see which slots still hold a key. Either way
+firmware clears the bit by writing 1 to it once the keys are in place.
 
 After a core reset, the classifier drops beats until the next beat with
 ``rx_sop``. A TLP that was leaving on ``pt_`` when the core reset arrived
@@ -550,8 +553,8 @@ the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
      - ``STATUS``
      - RO, W1C
      - [0] ``CORE_IN_RESET``, the core is in reset (RO). [1]
-       ``CORE_RESET_SEEN``, set when a core reset is seen; firmware must
-       reinstall keys (W1C)
+       ``CORE_RESET_SEEN``, set by every core reset and every fab reset
+       (W1C)
    * - 0x010 to 0x02C
      - ``KEY0`` to ``KEY7``
      - WO

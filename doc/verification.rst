@@ -89,8 +89,25 @@ transfer in progress, and ``core_rst_n`` alone at fab offsets 0 to 8 of a
 ``fab_rst_n``, ``core_rst_n`` and both at every fab offset of eight key,
 ``LOCK`` and counter transfers, at three phases each, and checks that the
 outcome is whole, that the handshake returns to idle and that the next
-access completes. After both resets together it does not require
-``CORE_RESET_SEEN``, which read 0 in 69 of 243 cases (:doc:`interface`).
+access completes.
+
+Release 1.2 changes the testbench by the ECO's patch
+(``eco/core_reset_seen.patch``), which ``make eco-src`` applies to a copy
+of the sources in ``build/eco1/src``, and ``tb/`` keeps the 1.1 testbench.
+The patched testbench checks ``STATUS.CORE_RESET_SEEN`` wherever a reset is
+tested. Every test reads it first after both resets at its start. The
+``resets`` run reads it after a core reset alone, after a fab reset alone
+(where ``KEY_VALID`` must still show the keys) and in a fab reset whose
+first access is the ``STATUS`` read, and checks that a write of 1 clears
+it. ``transfer_resets`` reads, clears and reads back the bit in every case,
+and requires it set in 243 of 243 cases of each reset kind. The register
+unit test requires the bit in every poll after a reset, releases the two
+resets in both orders and together, and clears the bit after each step of
+its fab reset sweep. ``make eco-bench`` runs both on the patched RTL, and
+``make eco-bench-1.1`` runs the patched testbench on the 1.1 RTL, where it
+must fail. It does: ``resets`` fails on the fab reset alone, and
+``transfer_resets`` reads the bit in 0 of 243 fab-reset cases and in 173 of
+243 cases of both resets.
 
 Every run checks early records (reasons 1 to 6) in order among
 themselves and late records (8 and 9) in order among themselves, because
@@ -190,9 +207,6 @@ a pending row.
   of ``err_record`` and, on the netlist, seven ``scan_out`` bits are
   unknown until first written; the reset checks accept that, since none of
   them is a control output.
-- ``STATUS.CORE_RESET_SEEN`` after both resets together depends on which
-  synchronized reset leaves first, and is not checked there. Firmware that
-  restarts with ``ahb_hresetn`` must install its keys without reading it.
 - The preset sweep in the ``regs`` run reaches the lookup cycle only
   because an install takes 37 cycles and the AHB crossing has its present
   latency. If either changes, its coverage check fails instead of passing
@@ -222,8 +236,20 @@ a pending row.
   both resets released together.
 - The GHASH unit test draws different traffic in the two simulators from
   the same seed, so its two runs are not the same case.
-- The spare cells are idle in every simulation of the netlist: no test
-  drives them, and the spare flops hold an unknown value because their
-  clock is tied. That a spare group can carry a change is shown only by
-  their cells and places in ``build/flow/spares.csv``, not by a trial
-  change.
+- The free spare cells are idle in every simulation of the netlist: no
+  test drives them, and the spare flops hold an unknown value because their
+  clock is tied. The one spare that release 1.2 uses
+  (``spare_lane0_1_nand2x1_2``, the data input of ``CORE_RESET_SEEN``) is
+  exercised by sign-off's gate-level run of the patched testbench on the
+  ECO's netlist and by the four-state netlist check.
+- In a fab reset alone, the first access after the reset is a core
+  register access in ``transfer_resets``, the unit test's fab sweep and the
+  mid-traffic case of ``resets``, because those tests time the handshake on
+  it. Only one case of ``resets`` reads ``STATUS`` first.
+- The top-level testbench releases both resets together. The order of
+  release varies only in the register unit test, with one fixed gap.
+- ``tb/run.sh --four-state resets`` fails on 62 messages of the in-flight
+  count assertions in ``aes_sched`` at 2.94 ns, before the first reset is
+  released, in release 1.1 as in 1.2. The bench itself ends in BENCH PASS,
+  and the Verilator runs, which sign-off uses, are clean. The cause was not
+  looked into.
