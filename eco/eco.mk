@@ -69,7 +69,7 @@ $(ECO_FLOW_DIR)/6_eco1.odb: $(ECO_FLOW_DIR)/eco1.stamp
 # Finishing and stream-out as for release 1.1, in the ECO's own folder
 ECO_MAKE = $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) FLOW_DIR=$(ECO_FLOW_DIR) \
   FINISH_FROM=$(ECO_FLOW_DIR)/6_eco1.odb SIGNOFF_STAGES=eco1 OWN_DIR=$(ECO_OWN_DIR) \
-  SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
+  SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HANDOFF_DIR=$(ECO_HANDOFF_DIR) GDS_BOUNDARY=outline
 
 eco1: $(ECO_FLOW_DIR)/6_eco1.odb $(ECO_SYN_DIR)/emory_ide.v
 	@$(ECO_MAKE) eco-finish

@@ -37,6 +37,26 @@ layout.read(paths["def"], options)
 top = layout.top_cell()
 print(f"gds: read {paths['def']}, top cell {top.name}, {layout.cells()} cells")
 
+# Draw the die boundary as the L if asked
+# The database keeps the square DIEAREA, so the notch is cut here as the
+# northeast quarter from the square's centre, where the floorplan puts it.
+boundary = os.environ.get("GDS_BOUNDARY", "box")
+if boundary not in ("box", "outline"):
+    print(f"gds: GDS_BOUNDARY is {boundary}, not box or outline")
+    sys.exit(1)
+if boundary == "outline":
+    die_layer = layout.find_layer(235, 0)
+    if die_layer is None or top.shapes(die_layer).size() != 1:
+        print("gds: no single DIEAREA shape on 235/0")
+        sys.exit(1)
+    die = db.Region(top.shapes(die_layer))
+    if die.is_box():
+        square = die.bbox()
+        die -= db.Region(db.Box(square.center(), square.p2))
+        top.shapes(die_layer).clear()
+        top.shapes(die_layer).insert(die)
+    print(f"gds: die boundary on 235/0 is the L, {die.area() * layout.dbu ** 2:.1f} um2")
+
 # Collect the macro names of the LEF files
 macros = set()
 for lef in paths["lef"]:
