@@ -64,4 +64,6 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j 8
 
 # What CI runs on every landing
-ci: test signoff-ci place place-check early equiv
+# The testbench runs once, in sign-off's bench check, in place of make bench.
+# The ECO's patch is applied and its testbench runs on the patched RTL.
+ci: model-check cases-check unit gate-mutants stress formal xcheck signoff-ci eco-bench place place-check early equiv
