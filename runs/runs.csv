@@ -21,3 +21,7 @@ notch_cut_72,2026-12-26,7696752,final GDS,33.4,0.0,10.8,0,0,17093,76086
 signoff_spares_first,2026-12-26,7696752,sign-off (failed: structure and constrained),44.9,0.0,10.1,0,0,17093,76086
 spares_check,2026-12-26,347f7d1,sign-off (structure and constrained only),,,,,,,
 release_1_1,2026-12-26,409ea69,sign-off (--release) and hand-off views,65.4,0.0,9.9,0,0,17122,76267
+eco1_top_layer,2026-12-26,13da20f (working tree),ECO detailed route (failed: 237456 violations),,,,,237456,17122,76267
+eco1,2026-12-26,13da20f,ECO routed and finished,57.5,0.0,10.4,0,0,17122,76267
+eco1_signoff_trial,2026-12-26,c49668e,sign-off of the ECO (failed: record only),65.4,0.0,9.9,0,0,17122,76267
+eco1_record,2026-12-26,aa967e9 (working tree: record),sign-off of the ECO (--record) and own checks,65.4,0.0,9.9,0,0,17122,76267

@@ -17,3 +17,21 @@ emory_ide,setup_slack_ns,0.063656
 emory_ide,synth_cells,66042
 emory_ide,timed_endpoints,45394
 emory_ide,wire_length_um,598316
+emory_ide-eco1,bench_ctr_wait_core_cycles,24
+emory_ide-eco1,bench_ctr_wait_fab_cycles,11
+emory_ide-eco1,bench_ghash_cycles_per_block,4
+emory_ide-eco1,bench_lane_limited_cycles_per_block,4.444
+emory_ide-eco1,bench_verdict_latency_cycles,10
+emory_ide-eco1,cell_area_um2,10991.7
+emory_ide-eco1,core_area_um2,37791.4
+emory_ide-eco1,die_area_um2,39489.6
+emory_ide-eco1,excepted_endpoints,2192
+emory_ide-eco1,exceptions,18
+emory_ide-eco1,hold_slack_ns,0.009905
+emory_ide-eco1,max_delays_ns,1
+emory_ide-eco1,period_ns,1.176
+emory_ide-eco1,power_mw,49.6256
+emory_ide-eco1,setup_slack_ns,0.065436
+emory_ide-eco1,synth_cells,65753
+emory_ide-eco1,timed_endpoints,45394
+emory_ide-eco1,wire_length_um,605309
