@@ -23,10 +23,19 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
    * - Target
      - What it does
    * - ``make signoff``
-     - Builds the layout through ``finish`` (and ``eco`` first, when
+     - Runs ``signoff-one`` for release 1.1 and then ``signoff-eco1``, and
+       prints both verdict lines. It fails if either part fails.
+   * - ``make signoff-one``
+     - Builds the 1.1 layout through ``finish`` (and ``eco`` first, when
        ``FINISH_FROM`` names its database), runs the sign-off command into
        ``build/signoff/emory_ide`` with its log beside it, prints the verdict
        line and then runs ``own-checks``. It fails if either part fails.
+   * - ``make signoff-eco1``
+     - Builds the ECO on the 1.1 layout (``make eco1``), signs it off with
+       ``signoff/emory_ide_eco1.toml`` into ``build/signoff/emory_ide-eco1``,
+       runs the own checks on its layout and ``make eco-equiv``.
+       ``ECO_SIGNOFF_ARGS`` (by default ``SIGNOFF_ARGS``) goes to its
+       sign-off run.
    * - ``make own-checks``
      - Runs the four own checks on the final layout. Every check runs even
        when another fails, and the target fails if any of them does.
@@ -34,10 +43,12 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
        ``make xcheck-netlist``
      - Run one own check. Logs go to ``build/own/``.
    * - ``make handoff``
-     - Writes the hand-off views into ``build/handoff/`` and prints their sizes.
+     - Writes the hand-off views of release 1.2 into ``build/eco1/handoff/``
+       and prints their sizes. With ``RELEASE=1.1`` it writes those of 1.1
+       into ``build/handoff/``.
    * - ``make handoff-check``
-     - Checks the hand-off views as the top level reads them
-       (:doc:`integration`). Logs go to ``build/handoff/check/``.
+     - Checks the hand-off views of the release as the top level reads them
+       (:doc:`integration`). Logs go to the views' ``check/`` folder.
 
 The sign-off command exits with 0 on ``SIGNOFF OPEN`` as well as on
 ``SIGNOFF PASS``, because every open failure is then on the pending list.
@@ -225,6 +236,56 @@ listed in ``build/flow/spares.csv``.
    * - Finishing (``flow/finish.tcl``)
      - Stops if a spare input has no net. It stopped on the layout with the
        open clock pins (78 pins)
+
+The ECO's configuration
+-----------------------
+
+Release 1.2 is a metal-only change on the 1.1 database, with its own
+configuration, ``signoff/emory_ide_eco1.toml`` (``emory_ide-eco1``). It
+includes the locked limits unchanged and names the patched design
+(``build/eco1/design.json``, written by ``eco/patched_design.py``), the
+patched netlist of synthesis and the ECO's final layout. Its ``[frozen]``
+table starts from the 1.1 final DEF and keeps the ports, pins, pin order,
+outline, placement, base layers and clock tree, and V3 and M4 to M9 with
+the vias between them. Its own goals allow no cell to be added, removed,
+moved or resized, and at most 4 rerouted nets: the register's data input,
+the two nets that gain the spare's inputs and the tie net that gives them
+up. Every other entry is that of ``signoff/emory_ide.toml``.
+
+``make signoff`` signs off 1.1 and then the ECO, into
+``build/signoff/emory_ide`` and ``build/signoff/emory_ide-eco1``, runs the
+own checks on each layout (``build/own``, ``build/eco1/own``), proves the
+ECO's final netlist equal to the patched RTL (``make eco-equiv``) and
+prints both verdicts. The ECO's build (``make eco1``) also runs three
+scripts of its own on the result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Script
+     - What it does
+     - Seen failing on
+   * - ``eco/cone.py`` (``make eco-cone``)
+     - Compares the register's cone in a layout netlist with the patched
+       netlist's, as functions of the named registers and ports, over
+       every value of them. The 1.1 layout must differ and the ECO's must
+       not
+     - The 1.1 layout, which differs in 16 of 32 rows, as it must
+   * - ``eco/spare_state.py``
+     - Writes ``build/eco1/flow/spares_state.csv`` (each spare used or
+       free, and what a used one serves) and fails unless the spares wired
+       to other nets than their tie nets are exactly those that the ECO
+       lists
+     - A list naming another spare, and the 1.1 DEF (no spare wired)
+   * - ``eco/compare_layouts.py``
+     - Reports the cells, pins and supply wiring that differ from the 1.1
+       DEF, and each net whose pins or wiring differ, with its layers. It
+       judges nothing; sign-off's ``frozen`` check does
+     - Not a check
+
+``make eco-bench-1.1`` runs the patched testbench on the 1.1 RTL and fails
+unless the testbench fails there (:doc:`verification`).
 
 Results
 -------
