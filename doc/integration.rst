@@ -7,16 +7,18 @@ block's L-shaped outline. This page tells you how to place, connect, time and
 test it. The ports are specified in :doc:`interface`, the floorplan and
 clocking in :doc:`plan`.
 
-The figures on this page come from the release 1.1 run of commit 409ea69,
+The figures on this page come from the release 1.2 run of commit 3179e8f,
 that is ``make signoff`` followed by ``make handoff handoff-check`` in a fresh
-clone on 2026-12-26.
+clone on 2026-12-26. Release 1.2 differs from 1.1 in one register's logic,
+wired in metal alone (:doc:`release`), and its timing figures equal 1.1's.
 
 Views
 -----
 
-``make handoff`` writes the hand-off views from the routed database into
-``build/handoff/``, and ``make handoff-check`` checks them as the top level
-reads them (see `Hand-off views as checked`_).
+``make handoff`` writes the hand-off views of release 1.2 from the ECO's
+routed database into ``build/eco1/handoff/``, and ``make handoff-check``
+checks them as the top level reads them (see `Hand-off views as checked`_).
+With ``RELEASE=1.1`` both work on the 1.1 views in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,8 @@ reads them (see `Hand-off views as checked`_).
    * - View
      - Contents
    * - ``emory_ide.gds``
-     - Layout merged with the ASAP7 cells. The SRAMs are black boxes
+     - Layout merged with the ASAP7 cells, with the L as the die boundary
+       on 235/0 (1.1 has the square there). The SRAMs are black boxes
    * - ``emory_ide.lef``
      - Abstract: the square bounding box, pins, obstructions that cover the
        L on M1 to M7, the block's own M8 and M9 mesh, supply pins on M9
@@ -42,10 +45,12 @@ reads them (see `Hand-off views as checked`_).
        they serve only with the netlist
 
 The netlist and the layout also hold 975 spare cells in 39 groups for
-metal-only changes, named ``spare_*``. Their inputs are tied low and their
-858 outputs are open, without a net, so the SPEF has nothing for them and a
-timer reports them as unannotated drivers. ``build/flow/spares.csv`` lists
-each spare with its cell and place.
+metal-only changes, named ``spare_*``. Release 1.2 uses one of them,
+``spare_lane0_1_nand2x1_2``, which drives ``u_ahb_regs.reset_seen``. The
+inputs of the others are tied low and their 857 outputs are open, without a
+net, so the SPEF has nothing for them and a timer reports them as
+unannotated drivers. ``build/eco1/flow/spares_state.csv`` lists each spare
+with its cell and place, and whether it is used or free.
 
 Placing the block and the receive buffer
 ----------------------------------------
@@ -395,7 +400,7 @@ Hand-off views as checked
 -------------------------
 
 ``make handoff`` wrote the views from the signed-off database of the release
-clone, and ``make handoff-check`` checked them there. The two took 464 s
+clone, and ``make handoff-check`` checked them there. The two took 649 s
 together, and every check passed.
 
 .. list-table::
@@ -408,7 +413,7 @@ together, and every check passed.
      - What it saw
    * - Abstract (``handoff-check-lef``)
      - PASS
-     - 6 s
+     - 8 s
      - ``SIZE`` equals the 198.72 um box, every pin is on its edge and
        layer, ``core_clk`` is 1.2 um from the inner corner, and VDD and VSS
        are on M9 only. The obstructions cover all of the L on M1 to M7 but
@@ -418,28 +423,28 @@ together, and every check passed.
        and M9 equal the block's metal exactly
    * - Timing views (``handoff-check-lib``)
      - PASS
-     - 12 s
+     - 15 s
      - Every port of the checked groups has its arcs in all three corners
        and meets its budget. The 2,832 port values agree with the netlist
        timed under the same conditions within 0.7 ps
    * - Constraints (``handoff-check-sdc``)
      - PASS
-     - 270 s
+     - 353 s
      - Both SDCs read in a fresh timing session with no sign-off files, and
        every line but the 5 fF loads on VDD and VSS matches an object.
-       Setup agrees with sign-off within 1.2 ps and hold within 3.2 ps in
-       all six cases, inside the check's 5 ps
+       Setup agrees with sign-off within 1.2 ps and hold equals it in all
+       six cases, inside the check's 2 ps
    * - Netlist (``handoff-equiv``)
      - PASS
-     - 30 s
-     - Equal to the RTL of commit 409ea69 with ``scan_en`` held at 0. The
+     - 38 s
+     - Equal to the patched RTL of commit 3179e8f with ``scan_en`` held at 0. The
        93,632 fill, decap and tap cells are dropped, and the spare cells
        stay in
 
 Run on the release 1.0 views, the abstract check fails with 21 faults, among
 them metal up to 0.059 um past the notch edges. ``make handoff-check-lef-bad``
-runs it on the release views first, which pass, and then on three broken
-copies, each of which failed:
+runs it on the views first, which pass, and then on three broken copies,
+each of which failed. It ran on the 1.1 views and was not repeated on 1.2's:
 
 .. list-table::
    :header-rows: 1
@@ -565,23 +570,35 @@ Worst slack of each mode and corner in the fresh session, against sign-off.
    * - shift, SS
      - 238.2 ps
      - 238.2 ps
-     - 29.6 ps
+     - 26.4 ps
      - 26.4 ps
    * - shift, TT
      - 490.7 ps
      - 490.7 ps
-     - 18.1 ps
+     - 17.5 ps
      - 17.5 ps
    * - shift, FF
      - 630.1 ps
      - 630.1 ps
-     - 10.2 ps
+     - 9.9 ps
      - 9.9 ps
 
 The hand-off SPEF is extracted by OpenROAD from ``final.def`` with the kit's
 via resistances and the extraction rules that sign-off uses, so the session
-reproduces sign-off's slacks within 1.2 ps, but for the hold in shift mode
-at SS, where it finds 3.2 ps more.
+reproduces sign-off's slacks within 1.2 ps.
+
+Time shift mode with clock-gate views whose falling ``CLK`` to ``GCLK`` arc
+has no condition. In the kit's SEQ views that arc carries ``when "(ENA) +
+(!ENA * SE)"``. With ``scan_en`` held at 1 the timer finds the condition
+true and disables the unconditioned arc beside it, which is the only one
+with a rising edge, so the 1,840 registers behind the block's nine clock
+gates get no clock and are not timed. In release 1.1 the check read shift
+hold at SS 3.2 ps above sign-off (29.6 against 26.4 ps) for that reason,
+because its worst path sits behind the GHASH gate. Sign-off times with
+copies of the views without the condition, and the check now makes such
+copies at run time; read the same way, all six hold figures of 1.1 equal
+sign-off's. Functional mode is not affected, since ``scan_en`` is 0 there
+and the condition stays open.
 
 Timing views
 ~~~~~~~~~~~~

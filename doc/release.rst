@@ -1,3 +1,157 @@
+Release 1.2
+===========
+
+emory_ide 1.2 is release 1.1 with one functional fix, made in the metal
+layers alone with a spare gate. ``STATUS.CORE_RESET_SEEN`` is now set by
+every fab reset, as by every core reset, so firmware can trust a 0 in it
+after any reset. Every cell of 1.1 stays in its place, and only the wiring
+on M1 to M3 changes.
+
+Release commit and sign-off run
+-------------------------------
+
+The release commit is ``3179e8f``. In a fresh clone of it with an empty
+build folder, ``make signoff SIGNOFF_ARGS="--release -j 10"`` rebuilt
+release 1.1 (its final DEF and netlist byte-identical to those of the
+working folder) and signed it off, then built the ECO on that database and
+signed it off with its own configuration. Both gave SIGNOFF PASS under the
+release bars (29 and 30 checks passed, ``record`` among them), the own
+checks passed on both layouts, and the ECO's final netlist was proved equal
+to the patched RTL. ``make handoff handoff-check`` built the 1.2 views and
+passed all four view checks. The run is recorded in
+``runs/release_1_2.rst``, the ECO in ``runs/eco1.rst``. Later commits
+change only documents, records and the layout picture.
+
+Behaviour
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Reset
+     - 1.1
+     - 1.2
+   * - ``core_rst_n`` alone
+     - ``CORE_RESET_SEEN`` set
+     - set
+   * - ``fab_rst_n`` alone
+     - cleared
+     - set
+   * - Both, in either order of release
+     - 0 or 1, by the order in which the synchronized resets leave (0 in
+       69 of 243 cases of the 1.1 ``transfer_resets``, 70 of the 1.2 one)
+     - set
+
+The write-1-to-clear and ``CORE_IN_RESET`` are unchanged. After a fab reset
+alone the keys are still installed: firmware reads ``KEY_VALID`` to see that,
+and clears the bit (:doc:`interface`).
+
+The change
+----------
+
+The RTL and testbench change is the patch ``eco/core_reset_seen.patch``,
+which make applies to a copy of the sources; ``rtl/`` and ``tb/`` hold 1.1,
+so that ``make`` still rebuilds the 1.1 database. The patched RTL is
+synthesized with the unchanged synthesis script, and
+``eco/core_reset_seen.tcl`` maps the difference of the register's cone onto
+one spare NAND2 of the group ``spare_lane0_1``, 12 um from the register, on
+the routed 1.1 database (``runs/eco1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 1.2
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0 (sign-off's ``frozen`` check)
+   * - Nets rerouted
+     - 4 (the register's data input, ``rst_n``, the inverted next state,
+       one spare tie net)
+   * - Masks that change
+     - M1, V1, M2, V2, M3
+   * - Masks unchanged
+     - Every base layer, V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9
+   * - Spares used
+     - 1 (``spare_lane0_1_nand2x1_2``); 857 gates free, 22 in each group
+       but ``spare_lane0_1``, which keeps 21
+   * - GDS die boundary (235/0)
+     - The L, where 1.1 had the square bounding box
+
+Results
+-------
+
+The figures come from the release runs of 1.1 and 1.2, but for the 1.1
+count of ``CORE_RESET_SEEN``, which ``make eco-bench-1.1`` gave in the
+working folder. The ECO leaves the block's timing,
+drop and power as they were, since it adds one gate on a reset path with
+900 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (``409ea69``)
+     - Release 1.2 (``3179e8f``)
+   * - Setup at SS, func and shift
+     - +65.4 ps, +238.2 ps
+     - +65.4 ps, +238.2 ps
+   * - Hold at SS and FF
+     - +26.4 ps, +9.9 ps
+     - +26.4 ps, +9.9 ps
+   * - Setup at SS into ``reset_seen``, ``rst_n`` to ``ahb_hresetn``
+     - +981.7 ps, +944.5 ps
+     - +960.0 ps, +901.2 ps
+   * - Static IR drop
+     - 1.71% (11.9 mV)
+     - 1.71% (11.9 mV)
+   * - Power, workload at TT
+     - 49.6 mW
+     - 49.6 mW
+   * - Wire length
+     - 605,271 um
+     - 605,309 um
+   * - ``CORE_RESET_SEEN`` read 1 in ``transfer_resets``, fab and both
+     - 0 and 173 of 243 (1.2 testbench on the 1.1 RTL)
+     - 243 and 243 of 243
+   * - Coverage, mutants
+     - 98.2% lines, 97.5% branches; 29 of 30, 20 of 20
+     - 98.2% lines, 97.5% branches; 29 of 30, 20 of 20
+   * - Hand-off SDC check, shift hold at SS
+     - 29.6 ps against sign-off's 26.4 ps
+     - 26.4 ps, equal to sign-off's
+
+The shift-mode gap of 1.1's hand-off check was the check's own: it timed
+the clock gates with the kit's views, in which ``scan_en`` at 1 disables
+the gate's rising edge (:doc:`integration`). The check now mends them as
+sign-off does, and its tolerance is 2 ps.
+
+Building each release
+---------------------
+
+Check out the release commit into a folder beside the locked limits, make
+``build/`` empty, and run ``make signoff`` and then ``make handoff
+handoff-check``.
+
+- 1.0: commit ``926828a``. 1.1: commit ``409ea69``. Each builds its own
+  layout.
+- 1.2: the release commit above. ``make signoff`` rebuilds and signs off
+  1.1 (``signoff/emory_ide.toml``), then builds the ECO on its database
+  into ``build/eco1/`` and signs that off (``signoff/emory_ide_eco1.toml``).
+  ``make handoff handoff-check`` builds the 1.2 views into
+  ``build/eco1/handoff/``; with ``RELEASE=1.1`` it builds and checks the
+  1.1 views from the same commit into ``build/handoff/``.
+
+Known weaknesses
+----------------
+
+Those of 1.1 stand, less the reset-order dependence of
+``CORE_RESET_SEEN``. The ECO's spare sits 12 um from the register, so the
+reset path to ``ahb_hresetn`` carries 13 um more wire (43 ps at SS). The AND2
+and inverter that the spare replaced stay in place and drive nothing.
+
 Release 1.1
 ===========
 

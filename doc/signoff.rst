@@ -290,10 +290,11 @@ unless the testbench fails there (:doc:`verification`).
 Results
 -------
 
-The figures below come from the own checks in the release 1.1 run
-(``runs/release_1_1.rst``), on the final layout of a 198.72 um block with
-76,267 placed cells, 975 of them spares (10,994 flops in the scan chains,
-78 spare flops outside them).
+The figures below come from the own checks in the release 1.2 run
+(``runs/release_1_2.rst``), on the ECO's final layout of a 198.72 um block
+with 76,267 placed cells, 975 of them spares (10,994 flops in the scan
+chains, 78 spare flops outside them). The same checks on the 1.1 layout of
+that run gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +319,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views listed in :doc:`integration` from the
-routed database (``build/flow/final.odb``). Each view comes from its own
+routed database (``build/eco1/flow/final.odb`` for 1.2,
+``build/flow/final.odb`` with ``RELEASE=1.1``). Each view comes from its own
 session of the layout tool running ``flow/handoff.tcl``. The GDS is a copy
 of the flow's merged GDS.
 

@@ -25,3 +25,4 @@ eco1_top_layer,2026-12-26,13da20f (working tree),ECO detailed route (failed: 237
 eco1,2026-12-26,13da20f,ECO routed and finished,57.5,0.0,10.4,0,0,17122,76267
 eco1_signoff_trial,2026-12-26,c49668e,sign-off of the ECO (failed: record only),65.4,0.0,9.9,0,0,17122,76267
 eco1_record,2026-12-26,aa967e9 (working tree: record),sign-off of the ECO (--record) and own checks,65.4,0.0,9.9,0,0,17122,76267
+release_1_2,2026-12-26,3179e8f,sign-off (--release) of 1.1 and the ECO and hand-off views,65.4,0.0,9.9,0,0,17122,76267
