@@ -444,7 +444,8 @@ together, and every check passed.
 Run on the release 1.0 views, the abstract check fails with 21 faults, among
 them metal up to 0.059 um past the notch edges. ``make handoff-check-lef-bad``
 runs it on the views first, which pass, and then on three broken copies,
-each of which failed. It ran on the 1.1 views and was not repeated on 1.2's:
+each of which failed, on the 1.1 views and again on 1.2's (after the
+release run, in its clone):
 
 .. list-table::
    :header-rows: 1

@@ -113,8 +113,17 @@ and shift hold at SS equalled it::
 The GDS carries the L on 235/0, and the abstract check found no layer but
 the die boundary with shapes in the notch, as for 1.1.
 
+After the run, ``make handoff-check-lef-bad`` with the ECO's folders
+(``FLOW_DIR=build/eco1/flow HANDOFF_DIR=build/eco1/handoff``) ran the
+abstract check on the 1.2 views and on three broken copies of them, in
+51 s. The views passed and each copy failed::
+
+    lef_check: FAULT GDS layer 20/0 has 1 shapes in the notch, up to 0.020 um past its edges, e.g. (99.36,114.822;99.38,114.84)
+    lef_check: FAULT M2 has 1 shapes within 0.009 um of the notch edges, closest 0.005 um at (96.997,114.822;99.355,114.84)
+    lef_check: FAULT M3 has 1 obstructions in the notch, e.g. (149.04, 149.04, 150.04, 150.04)
+    lef_check_bad: PASS, every broken copy failed
+
 Not run
 -------
 
-``make handoff-check-lef-bad`` was not repeated on the 1.2 views. The
-1.1 views were not built in this clone.
+The 1.1 views were not built in this clone.
