@@ -123,6 +123,14 @@ abstract check on the 1.2 views and on three broken copies of them, in
     lef_check: FAULT M3 has 1 obstructions in the notch, e.g. (149.04, 149.04, 150.04, 150.04)
     lef_check_bad: PASS, every broken copy failed
 
+The floorplan and scan check (``scripts/check_floorplan.tcl``), which CI
+runs on the placed layout, was also run by hand on both final DEFs of the
+clone. It gave the same 31 passes and the same 2 failures on each: the
+utilization of the L (87.4%) and the pin bands (80% covered), both targets
+of the placed layout that filler and decap cells exceed on a final one.
+Every chain, the ``scan_en`` tree, the pins, the macros and the notch
+passed on both, so the ECO changed none of them.
+
 Not run
 -------
 
