@@ -131,6 +131,17 @@ of the placed layout that filler and decap cells exceed on a final one.
 Every chain, the ``scan_en`` tree, the pins, the macros and the notch
 passed on both, so the ECO changed none of them.
 
+CI
+--
+
+A dry run of ``.ci/run`` (``make ci``) in a fresh clone of ``a46f69c``
+(the release commit and later documents) with an empty home passed in
+1,569 s, with the hand-off views of the release run being built beside it
+for its first ten minutes. It now runs ``make eco-bench`` (the patch
+applied, the patched testbench and register unit test on the patched RTL)
+in place of ``make bench``, whose testbench sign-off's bench check runs
+too; the release 1.1 dry run took 1,260 s.
+
 Not run
 -------
 
