@@ -142,7 +142,14 @@ applied, the patched testbench and register unit test on the patched RTL)
 in place of ``make bench``, whose testbench sign-off's bench check runs
 too; the release 1.1 dry run took 1,260 s.
 
-Not run
--------
+1.1 views
+---------
 
-The 1.1 views were not built in this clone.
+``make handoff handoff-check RELEASE=1.1`` then built the 1.1 views from
+the same clone into ``build/handoff/`` and checked them against the 1.1
+sign-off report, in 8 min 50 s: all four checks passed, and with the mended
+clock-gate views the constraint check read shift hold at SS equal to
+sign-off's::
+
+    sdc_check: shift SS hold slack 26.4 ps, sign-off 26.4 ps, difference -0.0 ps, match
+    handoff-check: PASS
