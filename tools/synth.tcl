@@ -27,8 +27,9 @@ if {![llength $sources]} {
 }
 puts "synth: [llength $sources] RTL files"
 
-# Read SS Liberty of both Vts, and the SRAM views last
-foreach vt {LVT RVT} {
+# Read SS Liberty of the grade's Vts, and the SRAM views last
+set vts [expr {[info exists ::env(CELL_VTS)] ? $::env(CELL_VTS) : "LVT RVT"}]
+foreach vt $vts {
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [glob $libs/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
   }
@@ -61,6 +62,24 @@ read_sdc -read_dir /opt/signoff $sdc
 # Sign-off keeps the SDC's 35 ps.
 set core_margin [expr {[info exists ::env(SYNTH_CORE_MARGIN)] ? $::env(SYNTH_CORE_MARGIN) : 30}]
 set_clock_uncertainty -setup [expr {35 + $core_margin}] [get_clocks core_clk]
+
+# Relieve the groups that a grade's period puts out of reach
+# Each pair names the endpoints (ports, else registers) and the time they get
+# beyond the period, so that no group misses the clock by enough to relax it
+# whole, lanes included.
+if {[info exists ::env(SYNTH_RELIEF)]} {
+  foreach {pattern relief} $::env(SYNTH_RELIEF) {
+    set ends [get_ports -quiet $pattern]
+    if {![llength $ends]} {
+      set ends [get_cells -hierarchical -quiet $pattern]
+    }
+    if {![llength $ends]} {
+      error "synth: relief pattern $pattern names nothing"
+    }
+    set_path_margin [expr {-$relief}] -to $ends
+    puts "synth: $relief ps of relief to [llength $ends] ends of $pattern"
+  }
+}
 
 # Keep instantiated clock gates, also those that are always enabled
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
