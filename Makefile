@@ -1,5 +1,11 @@
 # emory-ide build
 
+# A speed grade other than 850 MHz names its settings in grades/
+GRADE ?=
+ifneq ($(GRADE),)
+include grades/$(GRADE).mk
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 -include murphi/model.mk

@@ -3,7 +3,10 @@
 # Times in ps, capacitances in fF, as the ASAP7 libraries give them
 
 # core_clk, 850 MHz
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# A faster speed grade gives its period in CORE_PERIOD_PS. Port budgets below
+# keep their absolute values at any period.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1176}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -80,8 +83,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # Register crossing, fab to core
-# The request is synchronized on core_clk and the address, direction and data are held
-# stable until it is seen, so the path only has to be shorter than one core_clk period.
+# The address, direction and data leave on the fab_clk edge that raises the request and
+# hold until the acknowledge has fallen. The core side samples them once, on the second
+# core_clk edge after the synchronizer's first stage takes the request, so the bound must
+# stay below two core_clk periods less the uncertainty and that stage's hold time. That
+# is about 1.9 ns at a 1.0 ns period, and 1 ns holds for any period above 0.56 ns.
 set_max_delay 1000 -ignore_clock_latency \
   -from [get_cells {u_ahb_regs.creq* u_ahb_regs.cwrite* u_ahb_regs.caddr* u_ahb_regs.cwdata*}] -to [get_clocks core_clk]
 # The same held signals have no hold relation to core_clk.

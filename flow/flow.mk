@@ -29,13 +29,22 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SYN_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) FORCE
+# A speed grade's settings count as content of every stage
+GRADE_VARS ?=
+ifneq ($(GRADE_VARS),)
+$(GRADE_VARS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(GRADE_SETTINGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endif
+
+$(SYN_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(GRADE_VARS) FORCE
 	$(stamp)
-$(FLOW_DIR)/floorplan.stamp: flow/floorplan.tcl flow/scan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/1_synth.v FORCE
+$(FLOW_DIR)/floorplan.stamp: flow/floorplan.tcl flow/scan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/1_synth.v $(GRADE_VARS) FORCE
 	$(stamp)
-$(FLOW_DIR)/pdn.stamp: flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/2_floorplan.def FORCE
+$(FLOW_DIR)/pdn.stamp: flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/2_floorplan.def $(GRADE_VARS) FORCE
 	$(stamp)
-$(FLOW_DIR)/place.stamp: flow/place.tcl flow/scan.tcl flow/spares.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/2_pdn.odb FORCE
+$(FLOW_DIR)/place.stamp: flow/place.tcl flow/scan.tcl flow/spares.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/2_pdn.odb $(GRADE_VARS) FORCE
 	$(stamp)
 
 # Stages
@@ -54,6 +63,16 @@ $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.stamp
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/place.stamp
 	$(call pnr_recipe,flow/place.tcl,3_place)
+
+# Threshold swaps of a speed grade on the placement
+.PHONY: vt-plan
+vt-plan: $(FLOW_DIR)/3_vt.odb
+
+$(FLOW_DIR)/vt.stamp: flow/vt_plan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/3_place.odb $(GRADE_VARS) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/3_vt.odb: $(FLOW_DIR)/vt.stamp
+	$(call pnr_recipe,flow/vt_plan.tcl,3_vt)
 
 # Checks and pictures
 place-check: $(FLOW_DIR)/3_place.odb
@@ -88,13 +107,13 @@ route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.gds
 eco: $(FLOW_DIR)/6_eco.odb
 
-$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/3_place.odb FORCE
+$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/3_place.odb $(GRADE_VARS) FORCE
 	$(stamp)
-$(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb FORCE
+$(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb $(GRADE_VARS) FORCE
 	$(stamp)
-$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/spares.tcl flow/settings.tcl $(FINISH_FROM) FORCE
+$(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/spares.tcl flow/settings.tcl $(FINISH_FROM) $(GRADE_VARS) FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.stamp: flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/5_route.odb FORCE
+$(FLOW_DIR)/eco.stamp: flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/5_route.odb $(GRADE_VARS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp

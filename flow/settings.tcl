@@ -142,15 +142,16 @@ proc check_supply {{floorplan 0}} {
 }
 
 # Kit views
+# A speed grade may add SLVT in CELL_VTS. The cell views' file names carry L, R or SL.
+set vts [expr {[info exists ::env(CELL_VTS)] ? $::env(CELL_VTS) : "LVT RVT"}]
+set vt_tags [lmap vt $vts {dict get {LVT L RVT R SLVT SL} $vt}]
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set cell_lefs [lmap tag $vt_tags {string cat $platform_dir/lef/asap7sc7p5t_28_ $tag _1x_220121a.lef}]
 set macro_lefs [list \
   $platform_dir/lef/fakeram_256x128.lef \
   $platform_dir/lef/fakeram7_128x64.lef]
 set slow_libs {}
-foreach vt {LVT RVT} {
+foreach vt $vts {
   foreach group {AO INVBUF OA SIMPLE} {
     lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
   }
@@ -223,6 +224,13 @@ set sync_first_stage_pattern {*.meta*}
 set place_density 0.60
 set place_threads 8
 
+# Vt plan of a speed grade
+# Threshold swaps to SLVT on the failing paths of the placement, up to the
+# specification's share of cells.
+set vt_swap_margin 0
+set vt_swap_rounds 8
+set slvt_share_limit 32
+
 # Spare cells
 # Groups of the gates that the control logic uses, for metal-only changes after
 # tape-out. AO22 with an inverter on its select makes a 2-to-1 mux, which the
@@ -251,7 +259,7 @@ set spare_units {
 
 # Fast corner views for hold
 set fast_libs {}
-foreach vt {LVT RVT} {
+foreach vt $vts {
   foreach group {AO INVBUF OA SIMPLE} {
     lappend fast_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_2\[12\]*.lib.gz]
   }
@@ -278,7 +286,7 @@ set route_adjustment 0.10
 # Rows of each Vt take fill cells of their own Vt.
 set decap_cells {}
 set filler_cells {}
-foreach vt {L R} {
+foreach vt $vt_tags {
   foreach size {10 6 4 2 1} {
     lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
   }
@@ -319,7 +327,5 @@ proc set_via_resistances {} {
 }
 
 # Stream out
-set cell_gds [list \
-  $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
-  $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds]
+set cell_gds [lmap tag $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_ $tag _220121a.gds}]
 set layer_tech $platform_dir/KLayout/asap7.lyt
