@@ -60,8 +60,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # Register crossing, fab to core
-# The request is synchronized on core_clk and the address, direction and data are held
-# stable until it is seen, so the path only has to be shorter than one core_clk period.
+# The address, direction and data leave on the fab_clk edge that raises the request and
+# hold until the acknowledge has fallen. The core side samples them once, on the second
+# core_clk edge after the synchronizer's first stage takes the request, so the bound must
+# stay below two core_clk periods less the uncertainty and that stage's hold time. That
+# is about 1.9 ns at a 1.0 ns period, and 1 ns holds for any period above 0.56 ns.
 set_max_delay 1000 -ignore_clock_latency \
   -from [get_cells {u_ahb_regs.creq* u_ahb_regs.cwrite* u_ahb_regs.caddr* u_ahb_regs.cwdata*}] -to [get_clocks core_clk]
 # The same held signals have no hold relation to core_clk.

@@ -10,7 +10,8 @@ findings M1 to M3 are described in :doc:`models`. The cases V1 to V7 are
 rules of the specification that the first signed-off testbench left
 unchecked; each now has its own test, check or proof (:doc:`verification`).
 V8 was found by one of those tests and fixed in release 1.2 by a metal-only
-change (:doc:`release`).
+change (:doc:`release`). G1 to G5 came from a review of the plan for a faster
+speed grade (950 MHz and 1 GHz).
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +245,52 @@ change (:doc:`release`).
      - ``+test=transfer_resets`` (243 of 243 read 1), ``+test=resets``,
        register unit test; gate-level testbench on the ECO's netlist;
        patched testbench seen failing on the 1.1 RTL (``make eco-bench-1.1``)
+   * - G1
+     - The 11% period cut was judged from the three worst sign-off paths.
+       Every path with less than 176 ps of slack at 1.176 ns fails at
+       1.0 ns, the SRAM paths start with 240 ps of derated clock-to-output
+       that no Vt swap shortens, and a synthesis margin that any group
+       misses relaxes the whole clock
+     - serious
+     - A budget for each path group at 1.053 and 1.0 ns, synthesis that no
+       group can relax, and trial placements (plain retarget and a Vt plan)
+       before the period is fixed
+     - runs/speed_budget.rst, runs/speed_trials.rst
+   * - G2
+     - The port budgets stay absolute, so the block's share shrinks by more
+       than the period at 1.0 ns (``rx_`` 756 to 580 ps, ``pt_`` 706 to
+       530 ps, ``ae_`` and ``err_`` 586 to 410 ps). ``err_ready`` and
+       ``pt_ready`` fan out unregistered
+     - serious
+     - Port paths have their own rows in the budget table. Skid registers
+       on those inputs are named with their cost, not added
+     - runs/speed_budget.rst, runs/speed_trials.rst
+   * - G3
+     - The ``regs`` run's preset sweep waits a fixed number of fab cycles,
+       aimed through the 1.176 ns and 2.5 ns clock ratio, so at another
+       core period it misses the lookup cycle
+     - serious
+     - Waits derived from both periods as the testbench runs, a check that
+       each aimed case was hit, and the testbench run over a matrix of core
+       and fab periods
+     - ``make bench-matrix``, :doc:`verification`
+   * - G4
+     - 32 Gb/s into GHASH at 1 GHz was taken to cover the Gen4 x2 link
+       without pacing. Short TLPs (64-byte 4DW writes arrive at 33.9 Gb/s
+       of GHASH blocks) and alternating keys (a 256-byte completion takes
+       80 ns at 1 GHz against 74.1 ns on the link) fall behind the link
+     - serious
+     - Rate table for 850 MHz, 950 MHz and 1 GHz. ``rx_ready`` paces the
+       link at every period
+     - :doc:`plan` (Rate), :doc:`integration` (Traffic rules);
+       ``+test=bulk``, ``+test=short``, ``+test=altkey``, ``+test=workload``
+   * - G5
+     - The reason given for the 1 ns bound on the fab-to-core register
+       crossing, shorter than one core period, fails at 1.0 ns
+     - minor
+     - Reason rewritten after a check of the RTL. The held values are
+       sampled once, two core edges after the synchronizer's first stage
+       takes the request, so the bound holds above a 0.56 ns period
+     - The crossing comments in both SDCs and the RTL check in :doc:`plan`
+       (Registers and crossing); byte-identical rebuild of release 1.1
+       (runs/speed_trials.rst)

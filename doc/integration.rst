@@ -354,9 +354,17 @@ At FF the eight thinnest holds lie within 0.9 ps of each other, from 9.9 to
 Traffic rules
 -------------
 
-The block paces the link with ``rx_ready``. Give it a MAC with every TLP
-(aggregation is not supported). A TLP that a core reset cuts arrives on
-``pt_`` without ``pt_eop``, and the compute fabric must discard it.
+The block paces the link with ``rx_ready`` at every speed grade, so the link
+controller must hold each offered beat while ``rx_ready`` is low. The block
+keeps up with the Gen4 x2 link only on runs of long TLPs with one key at
+1 GHz. Short TLPs and TLPs that alternate keys are slower than the link at
+850 MHz, 950 MHz and 1 GHz alike (a 64-byte posted write with a 4DW header
+takes 28 ns at 1 GHz, against 26.4 ns on the link). :doc:`plan` gives the
+rate of each kind of traffic at each grade.
+
+Give the block a MAC with every TLP (aggregation is not supported). A TLP
+that a core reset cuts arrives on ``pt_`` without ``pt_eop``, and the compute
+fabric must discard it.
 
 What the block does not check
 -----------------------------

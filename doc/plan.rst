@@ -195,22 +195,123 @@ waits for the acknowledge to fall before its next request. The core reset
 is also synchronized into ``fab_clk``, so that accesses to core state end
 with ERROR while the core is in reset.
 
+The slave loads ``cwrite``, ``caddr`` and ``cwdata`` on the same ``fab_clk``
+edge that raises ``creq``, and loads them again only when it launches the
+next request, after it has seen the acknowledge fall. On the core side the
+first stage of ``u_req_sync`` takes ``creq`` on one edge, ``request`` rises on
+the next, and ``start`` (``Idle`` and ``request``) is true in the cycle that
+follows. Only registers loaded in that cycle use the three signals: the state
+machine's ``Idle`` branch, the register writes, ``crdata``, ``cerror`` and
+``fwx_we``. The held values are therefore sampled once, on the second core
+edge after the first stage took the request. Because the request leaves on
+the same edge as the values and cannot be taken before it arrives, a value
+has two core periods less the 35 ps uncertainty and the first stage's hold
+time (under 70 ps for its cell at SS) to arrive. That is about 1.9 ns at a
+1.0 ns period, so the constraints' 1 ns bound holds for any core period
+above 0.56 ns.
+
+In the other direction, ``crdata`` and ``cerror`` are loaded no later than
+the edge that raises ``cack`` and are read on the second ``fab_clk`` edge
+after ``u_ack_sync`` takes it. That gives two fab periods (5 ns) against the
+1 ns bound, whatever the core period. The bounds on the reset inputs and on
+the synchronized core reset do not depend on it either, because those paths
+end at synchronizers.
+
 Rate
 ----
 
 The lanes give ``LANES`` blocks every 16 cycles and GHASH one block every 4
-cycles, so four lanes match GHASH exactly. A TLP needs N + 1 AES blocks and
-A + N + 1 GHASH blocks (A is 1 or 2). On runs of TLPs with one key, groups
-are packed across TLPs, and the lanes give 17 blocks of a 256-byte
-completion in 68 cycles against 72 cycles of GHASH, so GHASH sets the rate.
-Traffic that changes key on every TLP wastes the unused lanes of each
-closing group and is lane-limited at ``16 * ceil((N + 1) / LANES)`` cycles a
-TLP. For alternating 256-byte completions with four lanes that is 80 cycles
-for 18 GHASH blocks, 4.44 cycles a block.
+cycles, so four lanes match GHASH exactly. A TLP with N payload blocks needs
+N + 1 AES blocks (J0 and one counter block for each payload block) and
+A + N + 1 GHASH blocks. The AAD is the prefix and the header, 16 bytes with
+a 3DW header (A = 1) and 20 bytes with a 4DW header, which fill two blocks
+(A = 2). The payload of ``Length`` DWs fills N = ceil(Length / 4) blocks,
+and the length block comes last. A 64-byte posted write with a 4DW header
+therefore has 2 + 4 + 1 = 7 GHASH blocks, and a 256-byte completion, whose
+header is 3DW, has 1 + 16 + 1 = 18.
 
-One block every 4 cycles at 850 MHz is 27.2 Gb/s into GHASH, header and
-length blocks included. The Gen4 x2 link delivers more than that, and its
-receive credits (``rx_ready``) pace it to the block's rate.
+On runs of TLPs with one key, groups are packed across TLPs, and the lanes
+give 17 blocks of a 256-byte completion in 68 cycles against 72 cycles of
+GHASH, so GHASH sets the rate at 4 (A + N + 1) cycles a TLP. Traffic that
+changes key on every TLP wastes the unused lanes of each closing group and
+is lane-limited at ``16 * ceil((N + 1) / LANES)`` cycles a TLP. For
+alternating 256-byte completions with four lanes that is 80 cycles for 18
+GHASH blocks, 4.44 cycles a block.
+
+The Gen4 x2 link carries 16 GT/s on each lane with 128b/130b encoding, that
+is 31.5 Gb/s or 0.254 ns a byte. On the link each TLP has 8 bytes of framing
+(the 4-byte STP token, which holds the sequence number, and the 4-byte LCRC)
+around the IDE prefix (4 bytes), the header, the payload and the MAC (12
+bytes). No ECRC is assumed, and DLLPs and SKP ordered sets are left out, so
+the link figures below are the fastest the link can deliver. A 64-byte
+posted write with a 4DW header then takes 104 bytes (26.4 ns) and a 256-byte
+completion 292 bytes (74.1 ns).
+
+The table gives the block's rate at sign-off's 850 MHz and at the two faster
+grades under study, 950 MHz (1.053 ns) and 1 GHz (1.0 ns). Each figure
+follows from the cycle formulas above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 21 18 14 14
+
+   * - Traffic
+     - Cycles a TLP
+     - ns a TLP at 1.176 / 1.053 / 1.0 ns
+     - Gb/s into GHASH at 1.176 / 1.053 / 1.0 ns
+     - Link, ns a TLP
+     - Block keeps up
+   * - 4096-byte posted writes, 4DW header, one key (259 GHASH blocks)
+     - 1,036
+     - 1,218 / 1,091 / 1,036
+     - 27.2 / 30.4 / 32.0
+     - 1,050 (4,136 bytes)
+     - at 1.0 ns only
+   * - 256-byte completions, one key (18 blocks)
+     - 72
+     - 84.7 / 75.8 / 72.0
+     - 27.2 / 30.4 / 32.0
+     - 74.1 (292 bytes)
+     - at 1.0 ns only
+   * - 256-byte completions, alternating keys
+     - 80
+     - 94.1 / 84.2 / 80.0
+     - 24.5 / 27.4 / 28.8
+     - 74.1
+     - never
+   * - 64-byte posted writes, 4DW header, one key (7 blocks)
+     - 28
+     - 32.9 / 29.5 / 28.0
+     - 27.2 / 30.4 / 32.0
+     - 26.4 (104 bytes)
+     - never
+   * - 64-byte posted writes, 4DW header, alternating keys
+     - 32
+     - 37.6 / 33.7 / 32.0
+     - 23.8 / 26.6 / 28.0
+     - 26.4
+     - never
+
+Counted in GHASH blocks, the link delivers 31.6 Gb/s of 4096-byte
+writes, 31.1 Gb/s of 256-byte completions and 33.9 Gb/s of 64-byte writes.
+Even the 32 Gb/s that GHASH reaches at 1 GHz does not cover short TLPs, and
+the two single-key rows that keep up at 1 GHz do so by 1.3% and 2.9%.
+
+The testbench measures the cycles a block at the ports (:doc:`verification`).
+In the release 1.2 sign-off run ``ghash_cycles_per_block`` was 3.996 in
+``bulk`` (the first row), 4.000 in ``workload`` (mostly 256-byte completions
+on one key) and 4.000 in ``short`` (header-only and 16-byte TLPs on one key),
+and ``lane_limited_cycles_per_block`` was 4.444 in ``altkey`` (the third
+row). These figures count cycles, and the four runs gave the same figures
+with the testbench of commit e3e4b40 at ``+period_ns`` 1.053 and 1.0 (seed
+1). No run of the testbench sends 64-byte 4DW writes alone, so the last two
+rows rest on the formulas only.
+
+Only long TLPs on one key come near the link's rate, and they keep up only
+at 1 GHz. Short TLPs and alternating keys fall behind the link at all three
+periods. The link is therefore paced by the block's receive credits
+(``rx_ready``) at 850 MHz, 950 MHz and 1 GHz alike, and no grade lets the
+link controller count on the block to keep up.
 
 Latency
 -------
