@@ -69,15 +69,21 @@ set_clock_uncertainty -setup [expr {35 + $core_margin}] [get_clocks core_clk]
 # whole, lanes included.
 if {[info exists ::env(SYNTH_RELIEF)]} {
   foreach {pattern relief} $::env(SYNTH_RELIEF) {
-    set ends [get_ports -quiet $pattern]
-    if {![llength $ends]} {
+    set inputs [get_ports -quiet $pattern -filter "direction == input"]
+    set ends [get_ports -quiet $pattern -filter "direction == output"]
+    if {![llength $inputs] && ![llength $ends]} {
       set ends [get_cells -hierarchical -quiet $pattern]
     }
-    if {![llength $ends]} {
+    if {![llength $inputs] && ![llength $ends]} {
       error "synth: relief pattern $pattern names nothing"
     }
-    set_path_margin [expr {-$relief}] -to $ends
-    puts "synth: $relief ps of relief to [llength $ends] ends of $pattern"
+    if {[llength $inputs]} {
+      set_path_margin [expr {-$relief}] -from $inputs
+    }
+    if {[llength $ends]} {
+      set_path_margin [expr {-$relief}] -to $ends
+    }
+    puts "synth: $relief ps of relief to [expr {[llength $inputs] + [llength $ends]}] ports or ends of $pattern"
   }
 }
 
