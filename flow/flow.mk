@@ -74,6 +74,22 @@ $(FLOW_DIR)/vt.stamp: flow/vt_plan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)
 $(FLOW_DIR)/3_vt.odb: $(FLOW_DIR)/vt.stamp
 	$(call pnr_recipe,flow/vt_plan.tcl,3_vt)
 
+# Worst slack and TNS of each path group, on the placement and after the Vt plan
+.PHONY: groups groups-vt
+groups: private export GROUPS_DB := $(FLOW_DIR)/3_place.odb
+groups: $(FLOW_DIR)/3_place.odb flow/path_groups.tcl
+	$(call pnr_recipe,flow/report_groups.tcl,groups_place)
+
+groups-vt: private export GROUPS_DB := $(FLOW_DIR)/3_vt.odb
+groups-vt: $(FLOW_DIR)/3_vt.odb flow/path_groups.tcl
+	$(call pnr_recipe,flow/report_groups.tcl,groups_vt)
+
+# Picture of the placement after the Vt plan, cells coloured by Vt
+VT_PICTURE ?= $(FLOW_DIR)/vt.png
+.PHONY: vt-picture
+vt-picture: $(FLOW_DIR)/3_vt.odb flow/place_picture.py
+	PICTURE_DEF=$(FLOW_DIR)/3_vt.def PICTURE_PNG=$(VT_PICTURE) $${PYTHON_EXE:-python3} flow/place_picture.py
+
 # Checks and pictures
 place-check: $(FLOW_DIR)/3_place.odb
 	@mkdir -p $(FLOW_DIR)/logs

@@ -230,6 +230,10 @@ set place_threads 8
 set vt_swap_margin 0
 set vt_swap_rounds 8
 set slvt_share_limit 32
+set slvt_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set slvt_slow_libs [concat \
+  [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_SLVT_SS_nldm_*.lib.gz] \
+  $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib]
 
 # Spare cells
 # Groups of the gates that the control logic uses, for metal-only changes after

@@ -15,11 +15,10 @@ read_db $flow_dir/3_place.odb
 # The database holds the cell libraries that it was written with, so the SLVT
 # cells are read into it after it is loaded.
 if {"SL" ni $vt_tags} {
-  read_lef -library $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib.gz]
+  read_lef -library $slvt_lef
+  foreach lib $slvt_slow_libs {
+    read_liberty $lib
   }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 }
 read_sdc_checked $func_sdc
 source $platform_dir/setRC.tcl
