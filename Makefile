@@ -70,6 +70,7 @@ early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j 8
 
 # What CI runs on every landing
-# The testbench runs once, in sign-off's bench check, in place of make bench.
-# The ECO's patch is applied and its testbench runs on the patched RTL.
-ci: model-check cases-check unit gate-mutants stress formal xcheck signoff-ci eco-bench place place-check early equiv
+# The testbench runs in sign-off's bench check alone, once on the RTL and once
+# with the ECO's patch applied, in place of make bench and make eco-bench.
+ci: model-check cases-check unit gate-mutants stress formal xcheck signoff-ci signoff-ci-eco1 place place-check early equiv
+include tb/matrix.mk

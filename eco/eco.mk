@@ -42,9 +42,20 @@ $(ECO_SYN_DIR)/emory_ide.v: $(ECO_SYN_DIR)/synth.stamp $(ECO_DIR)/design.json
 	$(call synth_recipe,$@,$(FUNC_SDC),$(ECO_RTL_FILES))
 
 # Patched testbench on the patched RTL
-eco-bench: $(ECO_DIR)/design.json
+eco-bench: $(ECO_DIR)/design.json eco-unit
 	bash $(ECO_SRC)/tb/run.sh
+
+# Patched register unit test
+.PHONY: eco-unit
+eco-unit: $(ECO_DIR)/design.json
 	REGS_BUILD=$(CURDIR)/$(ECO_DIR)/regs SIM_HOOK=$(CURDIR)/tools/sim_unit.sh bash $(ECO_SRC)/tests/unit/run_regs.sh
+
+# Sign-off groups of the patched design that need only the sources
+# Sign-off's bench check builds and runs the patched testbench, so CI runs it
+# there alone and not also through tb/run.sh.
+.PHONY: signoff-ci-eco1
+signoff-ci-eco1: $(ECO_DIR)/design.json eco-unit
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco1 -j 8
 
 # Patched testbench on the 1.1 RTL, which must fail
 ECO_OLD_DIR := $(ECO_DIR)/old_rtl
