@@ -2,12 +2,13 @@
 
 # Trial periods of core_clk in ps, each in a build folder of its own
 # make place gives the plain retarget, make vt-plan then swaps failing paths to SLVT.
+# A trial name ending in s lets synthesis use SLVT too.
 TRIAL ?= p1000
-GRADE_TRIALS := p1053 p1000 p950 p900 p850
-CORE_PERIOD_PS := $(patsubst p%,%,$(TRIAL))
+GRADE_TRIALS := p1000 p950 p925 p900 p850 p900s
+CORE_PERIOD_PS := $(patsubst p%,%,$(TRIAL:s=))
 
 # Cells and synthesis margin as at 850 MHz
-CELL_VTS := LVT RVT
+CELL_VTS := $(if $(filter %s,$(TRIAL)),LVT RVT SLVT,LVT RVT)
 SYNTH_CORE_MARGIN := 30
 
 ifeq ($(filter $(TRIAL),$(GRADE_TRIALS)),)
