@@ -80,7 +80,7 @@ model (``tests/cases/ide_vectors.hex``, from ``tests/cases/make_cases.py``).
    * - transfer_resets
      - ``fab_rst_n``, ``core_rst_n`` and both, at the minimum length, in
        every fab cycle of eight register transfers at three fab phases
-       (729 cases, V2)
+       (729 cases at the sign-off periods, V2)
      -
 
 The ``resets`` run asserts each reset in mid-traffic with no register
@@ -116,6 +116,305 @@ checks the whole sequence.
 
 All twelve runs pass. Together they take about 5 s of simulation in
 Verilator (``make bench``).
+
+Clock periods
+-------------
+
+The testbench runs at any pair of clock periods. ``+period_ns`` sets the
+``core_clk`` period and ``+fab_period_ns`` the ``fab_clk`` period, 1.176 ns
+and 2.5 ns when they are left out, as in sign-off's runs. ``tb/run.sh``
+passes them from ``--period`` and ``--fab-period``, and takes ``--seed``,
+``--build DIR`` for its own build and log folder, and ``--model DIR`` to run
+a model built earlier with ``--build-only``. Both simulators round each half
+period to 1 ps, so 1.053 ns runs as 1.054 ns and 1.111 ns as 1.112 ns. The
+bench measures both periods from the first clock edges and works from the
+measured values.
+
+Two runs were tied to the sign-off periods. The testbench matrix below
+found both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Run
+     - Tied to 1.176 ns and 2.5 ns
+     - Now
+   * - ``regs``
+     - The preset sweep waited 6, 9 and 10 fab cycles after the install
+       and started each TLP 8 to 28 core cycles after a point eight fab
+       cycles ahead of the preset's request. Eight fab cycles are a whole
+       number of core cycles (17.007) only at the sign-off periods. At 7 of
+       the 10 period pairs of the matrix no preset met the lookup cycle.
+     - The waits are derived from both periods, each TLP is placed against
+       the preset's predicted decode, and each aimed case is checked
+   * - ``transfer_resets``
+     - A core reset that fell in the same time step as a ``core_clk``
+       falling edge was judged at that edge, before it had reached the
+       outputs (``rx_ready, pt_valid or err_valid high in core reset`` at
+       1.054 ns and 1.112 ns)
+     - The outputs at that edge are left to the check 1 ps after the
+       reset falls
+
+The ``workload`` run paces the link in core cycles, at 32 Gb/s at 1.176 ns
+and 37.6 Gb/s at 1.0 ns. That keeps GHASH the bottleneck at a shorter
+period, so its figure still measures GHASH against sign-off's goal of 4
+cycles a block, and it was left so. ``tb/pending`` lists this and the other
+known limits of the clock handling.
+
+Preset sweep
+~~~~~~~~~~~~
+
+Each race of the sweep in the ``regs`` run installs a key set into an
+invalid slot, presets the slot's counter with a ``CTR_HI`` write some fab
+cycles later, and sends a TLP of the slot with a wrong MAC, whose error
+record names the counter it used. The slot turns valid 37 core cycles after
+the install is decoded, so a preset decoded 36 cycles after the install is
+the last one accepted. If the TLP's beat 0 is read in the next cycle, the
+preset reaches the counter SRAM in the TLP's lookup cycle and must win over
+the TLP's counter update (mutant 5). This is the lookup case.
+
+The bench predicts the core edge that decodes each request from the edges
+of both clocks and the latencies below, which come from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Latency
+   * - Address phase to the request (``creq``)
+     - 2 ``fab_clk`` edges
+   * - Request to its decode in ``core_regs``
+     - 3 ``core_clk`` edges
+   * - Install's decode to the end of its transfer
+     - 4 ``fab_clk`` edges
+   * - End of the wait to the preset's request
+     - 3 ``fab_clk`` edges
+   * - Install's decode to the slot turning valid
+     - 37 ``core_clk`` cycles
+   * - TLP posted to its beat 0 read by the classifier
+     - 2 ``core_clk`` edges
+
+After a wait of w fab cycles the preset is therefore decoded
+``3 + floor((w + 6 + p) * T_fab / T_core)`` core cycles after the install,
+where p is the phase of the first ``fab_clk`` edge after the install's
+decode, more than 0 and at most 1 fab period. The sweep has three cases.
+The early wait is the shortest that decodes the preset at least 27 cycles
+after the install at any phase, so that a TLP read up to 10 cycles after the
+decode still comes after the install's end. The late wait is the shortest
+that decodes it 37 or more cycles after the install at any phase, so that it
+is always refused. The lookup wait is one less than the late wait. Both fab
+periods of the matrix give the same waits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - ``core_clk`` (ns)
+     - Early
+     - Lookup
+     - Late
+     - Slips
+   * - 0.95
+     - 4
+     - 6
+     - 7
+     - 2 / 2
+   * - 1.0
+     - 4
+     - 7
+     - 8
+     - 2 / 2
+   * - 1.053
+     - 5
+     - 8
+     - 9
+     - 1 / 0
+   * - 1.111
+     - 5
+     - 9
+     - 10
+     - 0 / 0
+   * - 1.176
+     - 6
+     - 9
+     - 10
+     - 0 / 0
+
+In each case the TLP is read from 10 cycles before the preset's decode to
+10 cycles after it, once with 1 DW and once with 64 DWs of payload, which
+makes 126 races. A lookup race takes one fab cycle less where that decodes
+the preset in the lookup cycle. The two lookup races whose TLP is read one
+cycle after the decode are aimed exactly. At some period ratios no whole
+number of fab cycles reaches the lookup cycle. At 1.0 ns against 2.5 ns the
+two clocks keep only two phases, and the preset is decoded 35 cycles after
+the install with a wait of 6 fab cycles and 37 with a wait of 7. In those
+races the bench lengthens one low phase
+of ``fab_clk`` during the wait, by the fraction of a period that puts the
+preset's request in the middle of the core cycle three edges before the
+lookup decode. Two asynchronous clocks drift against each other in silicon,
+so the slip only adds a phase that a simple ratio of simulated periods
+leaves out. The last column above gives the number of aimed races that
+needed a slip, at 2.5 ns and at 2.506 ns (``fab_clk slipped in`` in the
+run's log).
+
+The run fails unless every aimed case was hit:
+
+- early case: at least one TLP before the key was valid and one on the
+  preset;
+- lookup case: both aimed races end with the preset accepted and the TLP on
+  the old counter;
+- late case: every preset refused.
+
+Every race also compares the response of its ``CTR_HI`` write with the
+prediction. A preset decoded 37 or more cycles after the install must be
+refused and any other accepted, or the run reports ``preset decoded N cycles
+after the install was refused`` (or accepted). The checks were seen to fail
+on three bad inputs, each at 1.0 ns against 2.5 ns in the four-state
+simulator: with the install taken as 38 cycles (20 such errors), with the
+exact aim left out (``the lookup cycle was met in 0 of 2 aimed races (wait
+7)``), and on mutant 5, which the old sweep could not reach at that ratio
+(``unexpected error record ... reason 8 counter 00001020fffffff1``). The
+mutant also fails at 1.176 ns against 2.5 ns and at 0.95 ns against
+2.506 ns.
+
+The committed testbench (``tb/`` at commit e3e4b40, which release 1.2
+patches only in its reset checks) fails at 1.053 ns. Built from a copy of
+that commit and run as ``emory_ide_tb +test=regs +seed=1 +period_ns=1.053
++fab_period_ns=2.5``, it gave:
+
+.. code-block:: text
+
+   [83147.4 ns] regs: 126 preset races: 62 TLPs before the key was valid, 54 on the old counter, 10 on the preset
+   [83147.4 ns] regs: 84 presets refused, 0 reached the SRAM after a TLP of the slot had read the old counter
+   ERROR 83147.4 ns [regs] no preset reached the SRAM after a TLP of its slot read the old counter
+   BENCH FAIL regs: 1 errors
+
+Over the 30 cells of the released RTL, that testbench passed 9 (both fab
+periods at 1.176 ns and 2.506 ns at 0.95 ns). ``regs`` failed in the other
+21, and ``transfer_resets`` in 9 of them.
+
+At the sign-off periods the new sweep gives exactly the outcomes of the old
+one, with every seed of the matrix. Both runs end at 87,487.9 ns in cycle
+74,394, and every other run's log is unchanged apart from ``resets``, whose
+first reset now falls earlier (see below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - ``regs`` at 1.176 ns and 2.5 ns, seeds 1, 7 and 13
+     - Release 1.2
+     - Now
+   * - Races
+     - 126
+     - 126
+   * - TLP before the key was valid
+     - 75
+     - 75
+   * - TLP on the old counter
+     - 28
+     - 28
+   * - TLP on the preset
+     - 23
+     - 23
+   * - Presets refused
+     - 43
+     - 43
+   * - Preset in the SRAM after the TLP read the old counter
+     - 2
+     - 2
+
+Testbench matrix
+----------------
+
+``make bench-matrix`` runs the whole testbench at each ``core_clk`` period
+of 0.95, 1.0, 1.053, 1.111 and 1.176 ns, each against ``fab_clk`` at 2.5 ns
+and at 2.506 ns, with seeds 1, 7 and 13, on two variants of the sources:
+the released RTL and testbench, and release 1.2 (a copy with
+``eco/core_reset_seen.patch`` applied). That makes 60 cells. It is not part
+of ``make ci``. ``tb/matrix.sh`` copies each variant into
+``build/tbm/matrix``, builds each once, runs the cells on ``MATRIX_JOBS``
+jobs (6), prints a line for each finished cell with its verdict and a
+running count, and writes ``summary.csv``. It fails if any cell fails or
+cannot run, and a cell still running after 900 s fails. ``MATRIX_PERIODS``,
+``MATRIX_FAB_PERIODS`` and ``MATRIX_SEEDS`` change the matrix, and
+``tb/matrix.sh --four-state`` runs it in the four-state simulator.
+
+The second fab period is off every small ratio to the core periods. As
+simulated in ps, the ratios of 2.506 ns to 0.95, 1.0, 1.054, 1.112 and
+1.176 ns have denominators of 475, 500, 527, 556 and 84 in lowest terms, so
+a ``fab_clk`` edge falls at 84 or more phases of ``core_clk``. Against
+2.5 ns the denominators are 19, 2, 527, 278 and 294, and at 1.0 ns the two
+clocks keep only two phases.
+
+The run below was made on 2026-12-26 on the work tree of commit d4bef48
+with the changes described here, in Verilator. Every cell passed (60 of
+60, 12 of 12 tests each). ``make bench-matrix`` took 382 s, of which 297 s
+were the two builds, side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``core_clk`` (ns)
+     - Released, 2.5 ns
+     - Released, 2.506 ns
+     - 1.2, 2.5 ns
+     - 1.2, 2.506 ns
+   * - 0.95
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+   * - 1.0
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+   * - 1.053
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+   * - 1.111
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+   * - 1.176
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+     - 3 of 3
+
+The same matrix in the four-state simulator (``tb/matrix.sh --four-state``)
+also passed 60 of 60, in 204 s. The patched testbench still fails on
+the 1.1 RTL, as ``make eco-bench-1.1`` requires: run the same way in a copy,
+``resets`` fails on the fab reset alone, and ``transfer_resets`` reads
+``CORE_RESET_SEEN`` in 0 of 243 fab-reset cases and in 173 of 243 cases of
+both resets.
+
+Four-state run
+--------------
+
+``tb/run.sh --four-state resets`` used to print 62 assertion messages at
+2.94 ns, before the first reset, in release 1.1 as in 1.2: 60 from the
+in-flight count checks in ``aes_sched`` (``rtl/aes_sched.sv`` lines 640 and
+641, one pair for each of the 30 slots) and 2 from the credit count checks
+in ``ghash_unit`` (lines 276 and 277). Both pairs check a counter against
+its width and are gated by the synchronized core reset only. The cause was
+in the testbench. The ``resets`` run waited 3.7 ns before its first reset,
+with ``core_rst_n`` high from time zero. The reset synchronizer, never
+reset, clocked in the high input and released the core at the second
+``core_clk`` edge (1.764 ns), and at the third edge (2.94 ns) the checks
+evaluated counters that had never been reset and were unknown. In
+Verilator the counters start from random values, which almost always pass
+the checks. The run now asserts both resets before the first clock edge,
+as the reset check (``make xcheck``) does, still at the minimum length and
+from the unknown start state. The four-state run of all twelve tests then
+passes with no assertion message. The RTL is unchanged.
 
 Other checks
 ------------
@@ -207,9 +506,9 @@ a pending row.
   of ``err_record`` and, on the netlist, seven ``scan_out`` bits are
   unknown until first written; the reset checks accept that, since none of
   them is a control output.
-- The preset sweep in the ``regs`` run reaches the lookup cycle only
-  because an install takes 37 cycles and the AHB crossing has its present
-  latency. If either changes, its coverage check fails instead of passing
+- The preset sweep in the ``regs`` run places its presets from the
+  install's 37 cycles and the crossing latency, both taken from the RTL. If
+  either changes, its per-race and aimed-case checks fail instead of passing
   quietly. The Murphi pipeline model lets an install complete only while no
   preset waits, so it does not contain that case.
 - The stress run reached 7 of 63 TLPs in flight on one slot and 3 of 63
@@ -248,8 +547,7 @@ a pending row.
   it. Only one case of ``resets`` reads ``STATUS`` first.
 - The top-level testbench releases both resets together. The order of
   release varies only in the register unit test, with one fixed gap.
-- ``tb/run.sh --four-state resets`` fails on 62 messages of the in-flight
-  count assertions in ``aes_sched`` at 2.94 ns, before the first reset is
-  released, in release 1.1 as in 1.2. The bench itself ends in BENCH PASS,
-  and the Verilator runs, which sign-off uses, are clean. The cause was not
-  looked into.
+- The count checks in ``aes_sched`` and ``ghash_unit`` are gated by the
+  synchronized reset alone, so they report unknown counts whenever the
+  block is clocked before its first reset. No test does that any more (see
+  Four-state run).
