@@ -26,3 +26,10 @@ eco1,2026-12-26,13da20f,ECO routed and finished,57.5,0.0,10.4,0,0,17122,76267
 eco1_signoff_trial,2026-12-26,c49668e,sign-off of the ECO (failed: record only),65.4,0.0,9.9,0,0,17122,76267
 eco1_record,2026-12-26,aa967e9 (working tree: record),sign-off of the ECO (--record) and own checks,65.4,0.0,9.9,0,0,17122,76267
 release_1_2,2026-12-26,3179e8f,sign-off (--release) of 1.1 and the ECO and hand-off views,65.4,0.0,9.9,0,0,17122,76267
+trial_p1000_retarget,2026-12-26,d4bef48,"1.0 ns plain retarget, placement",-99.6,-4078.6,23.5,,,17046,75285
+trial_p1000_vt,2026-12-26,d4bef48,"1.0 ns Vt plan on the placement (2.5% SLVT)",0.5,0.0,,,,17046,75285
+trial_p950_retarget,2026-12-26,d4bef48,"0.95 ns plain retarget, placement",-158.5,-13639.1,23.0,,,17069,74768
+trial_p950_vt,2026-12-26,d4bef48,"0.95 ns Vt plan on the placement (3.7% SLVT)",0.7,0.0,,,,17069,74768
+trial_p925_vt,2026-12-26,d4bef48,"0.925 ns Vt plan on the placement (12.3% SLVT; synthesis relaxed)",-54.6,-354.0,,,,17042,75530
+trial_p900_vt,2026-12-26,d4bef48,"0.9 ns Vt plan on the placement (16.6% SLVT; synthesis relaxed)",-94.4,-3059.4,,,,16970,75130
+trial_p900s_vt,2026-12-26,d4bef48,"0.9 ns SLVT in synthesis and Vt plan (22.6% SLVT; synthesis relaxed)",-99.2,-6669.3,,,,17000,76086
