@@ -33,3 +33,4 @@ trial_p950_vt,2026-12-26,d4bef48,"0.95 ns Vt plan on the placement (3.7% SLVT)",
 trial_p925_vt,2026-12-26,d4bef48,"0.925 ns Vt plan on the placement (12.3% SLVT; synthesis relaxed)",-54.6,-354.0,,,,17042,75530
 trial_p900_vt,2026-12-26,d4bef48,"0.9 ns Vt plan on the placement (16.6% SLVT; synthesis relaxed)",-94.4,-3059.4,,,,16970,75130
 trial_p900s_vt,2026-12-26,d4bef48,"0.9 ns SLVT in synthesis and Vt plan (22.6% SLVT; synthesis relaxed)",-99.2,-6669.3,,,,17000,76086
+bench_hold_signoff,2026-12-26,f5c49de,"sign-off of 1.1 and the ECO from an empty build folder, held testbench",65.4,0.0,9.9,0,0,17122,76267
