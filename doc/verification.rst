@@ -103,8 +103,10 @@ it. ``transfer_resets`` reads, clears and reads back the bit in every case,
 and requires it set in 243 of 243 cases of each reset kind. The register
 unit test requires the bit in every poll after a reset, releases the two
 resets in both orders and together, and clears the bit after each step of
-its fab reset sweep. ``make eco-bench`` runs both on the patched RTL, and
-``make eco-bench-1.1`` runs the patched testbench on the 1.1 RTL, where it
+its fab reset sweep. ``make eco-bench`` runs both on the patched RTL; CI
+runs the patched testbench in sign-off's bench check of the ECO's
+configuration instead, with the patched unit test
+(``make signoff-ci-eco1``). ``make eco-bench-1.1`` runs the patched testbench on the 1.1 RTL, where it
 must fail. It does: ``resets`` fails on the fab reset alone, and
 ``transfer_resets`` reads the bit in 0 of 243 fab-reset cases and in 173 of
 243 cases of both resets.
