@@ -40,7 +40,9 @@ export CTS_ARGS ?= -max_skew 30 -max_slew 60
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with its inputs in in/. Scan shift is
 # held off and the scan outputs, which the RTL ties, are taken off both sides.
-EQUIV_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_SS_nldm_2*.lib*))
+# A speed grade with SLVT cells names it in CELL_VTS.
+EQUIV_VTS ?= $(or $(CELL_VTS),LVT RVT)
+EQUIV_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,$(EQUIV_VTS),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 EQUIV_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
 # A pass takes under a minute, but a netlist with one inverted output was
 # still searched after ten, so the budget ends such a run as no answer, which fails.
