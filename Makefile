@@ -12,7 +12,7 @@ include flow/flow.mk
 -include signoff/checks.mk
 include eco/eco.mk
 
-SIGNOFF_CONFIG := signoff/emory_ide.toml
+SIGNOFF_CONFIG ?= signoff/emory_ide.toml
 UNIT_TESTS := $(wildcard tests/unit/run_*.sh)
 
 .PHONY: test ci bench unit gate-mutants stress formal model-check cases-check signoff-ci early xcheck
@@ -69,8 +69,13 @@ signoff-ci:
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j 8
 
+# The 1 GHz grade's constraints against its limits, on its synthesized netlist
+.PHONY: early-1ghz
+early-1ghz:
+	@$(MAKE) --no-print-directory GRADE=1ghz early-grade
+
 # What CI runs on every landing
 # The testbench runs in sign-off's bench check alone, once on the RTL and once
 # with the ECO's patch applied, in place of make bench and make eco-bench.
-ci: model-check cases-check unit gate-mutants stress formal xcheck signoff-ci signoff-ci-eco1 place place-check early equiv
+ci: model-check cases-check unit gate-mutants stress formal xcheck signoff-ci signoff-ci-eco1 place place-check early equiv early-1ghz
 include tb/matrix.mk

@@ -132,6 +132,8 @@ def main():
     parser.add_argument('--layout', required=True, help='netlist of the layout')
     parser.add_argument('--libs', default=os.path.expandvars('$FLOW_HOME/platforms/asap7/lib/NLDM'))
     parser.add_argument('--report', help='write both cones and the differing rows here')
+    parser.add_argument('--expect', choices=('equal', 'differ'), default='equal',
+                        help='the outcome that passes: a layout without the change must differ')
     args = parser.parse_args()
 
     functions = read_functions(args.libs)
@@ -171,10 +173,12 @@ def main():
         print('cone: differs at ' + ', '.join(f'{name}={bit}' for (_, name), bit in zip(leaves, bits)) +
               f': reference {reference}, layout {layout}')
     if differing:
-        print(f'cone: FAIL, {len(differing)} of {len(rows)} leaf values differ')
-        return 1
-    print(f'cone: PASS, equal over all {len(rows)} values of {len(leaves)} leaves')
-    return 0
+        found = f'{len(differing)} of {len(rows)} leaf values differ'
+    else:
+        found = f'equal over all {len(rows)} values of {len(leaves)} leaves'
+    passed = bool(differing) == (args.expect == 'differ')
+    print(f'cone: {"PASS" if passed else "FAIL"}, expected {"equal cones" if args.expect == "equal" else "the cones to differ"}, found {found}')
+    return 0 if passed else 1
 
 
 if __name__ == '__main__':

@@ -14,7 +14,9 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner ff $lib
 }
-read_db $flow_dir/3_place.odb
+# The placement, or a speed grade's Vt plan on it
+set cts_from [expr {[info exists ::env(CTS_FROM)] ? $::env(CTS_FROM) : "$flow_dir/3_place.odb"}]
+read_db $cts_from
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use

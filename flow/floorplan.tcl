@@ -254,6 +254,57 @@ set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude top:* -exclude right:*
 
+# A speed grade drops into the 850 MHz grade's place, so it takes every pin
+# from that layout's DEF: the same layer, shape and place, hence the same order.
+# The notch pins stay fixed (FIRM in the database), as the power grid keeps its
+# spacing to fixed pins.
+proc copy_pins {def} {
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+    error "floorplan: $def has no DEF units of [$block getDbUnitsPerMicron] a micron"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "floorplan: $def has no PINS section"
+  }
+  set copied {}
+  foreach entry [lrange [split [string map [list "\n    - " \x01] $section] \x01] 1 end] {
+    if {[string match {*+ SPECIAL*} $entry]} continue
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+        $entry -> name layer x1 y1 x2 y2 status x y]} {
+      error "floorplan: cannot read the pin entry '[lindex [split $entry "\n"] 0]' of $def"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $def has a pin $name that the netlist lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    lappend copied $name
+  }
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
+    if {[$bterm getName] ni $copied} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "floorplan: $def has no place for [llength $missing] pins, such as [lindex $missing 0]"
+  }
+  puts "floorplan: [llength $copied] pins copied from $def"
+}
+if {[info exists ::env(PINS_FROM)]} {
+  copy_pins $::env(PINS_FROM)
+}
+
 # Swap flops for their scan twins
 scan_swap
 

@@ -13,6 +13,9 @@ SHIFT_SDC := constraints/emory_ide_shift.sdc
 # RTL list from design.json, else every file in rtl/
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
+# Sources that synthesis reads; a speed grade takes a patched copy
+SYNTH_RTL_FILES ?= $(RTL_FILES)
+
 .PHONY: synth floorplan pdn place place-check place-image equiv flow-clean FORCE
 
 synth: $(SYN_DIR)/emory_ide.v
@@ -38,9 +41,15 @@ $(GRADE_VARS): FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endif
 
-$(SYN_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(GRADE_VARS) FORCE
+$(SYN_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(SYNTH_RTL_FILES) $(GRADE_VARS) FORCE
 	$(stamp)
-$(FLOW_DIR)/floorplan.stamp: flow/floorplan.tcl flow/scan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/1_synth.v $(GRADE_VARS) FORCE
+# A speed grade takes its pins from the 850 MHz layout's DEF
+PINS_FROM ?=
+ifneq ($(PINS_FROM),)
+export PINS_FROM
+endif
+
+$(FLOW_DIR)/floorplan.stamp: flow/floorplan.tcl flow/scan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/1_synth.v $(PINS_FROM) $(GRADE_VARS) FORCE
 	$(stamp)
 $(FLOW_DIR)/pdn.stamp: flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/2_floorplan.def $(GRADE_VARS) FORCE
 	$(stamp)
@@ -49,7 +58,7 @@ $(FLOW_DIR)/place.stamp: flow/place.tcl flow/scan.tcl flow/spares.tcl flow/setti
 
 # Stages
 $(SYN_DIR)/emory_ide.v: $(SYN_DIR)/synth.stamp
-	$(call synth_recipe,$@,$(FUNC_SDC),$(RTL_FILES))
+	$(call synth_recipe,$@,$(FUNC_SDC),$(SYNTH_RTL_FILES))
 
 $(FLOW_DIR)/1_synth.v: $(SYN_DIR)/emory_ide.v
 	@mkdir -p $(@D)
@@ -99,7 +108,7 @@ place-check: $(FLOW_DIR)/3_place.odb
 
 # Prove the placed netlist, scan chains stitched, equal to the RTL
 equiv: $(FLOW_DIR)/3_place.odb
-	$(call equiv_recipe,$(FLOW_DIR)/3_place.v,$(SYN_DIR)/emory_ide_stages,$(FLOW_DIR)/equiv,$(RTL_FILES))
+	$(call equiv_recipe,$(FLOW_DIR)/3_place.v,$(SYN_DIR)/emory_ide_stages,$(FLOW_DIR)/equiv,$(SYNTH_RTL_FILES))
 
 place-image: $(FLOW_DIR)/3_place.odb
 	IMAGE_DEF=$(FLOW_DIR)/3_place.def IMAGE_PNG=$(FLOW_DIR)/place.png QT_QPA_PLATFORM=offscreen \
@@ -118,12 +127,16 @@ FORCE:
 FINISH_FROM ?= $(FLOW_DIR)/6_eco.odb
 export FINISH_FROM
 
+# The clock tree starts from the placement, or from a speed grade's Vt plan
+CTS_FROM ?= $(FLOW_DIR)/3_place.odb
+export CTS_FROM
+
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.gds
 eco: $(FLOW_DIR)/6_eco.odb
 
-$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/3_place.odb $(GRADE_VARS) FORCE
+$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(CTS_FROM) $(GRADE_VARS) FORCE
 	$(stamp)
 $(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb $(GRADE_VARS) FORCE
 	$(stamp)
