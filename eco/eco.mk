@@ -27,6 +27,9 @@ eco-synth: $(ECO_SYN_DIR)/emory_ide.v
 $(ECO_DIR)/src.stamp: $(ECO_PATCH) eco/patched_design.py $(ECO_SOURCES) FORCE
 	$(stamp)
 
+# Each patched file comes with the copy
+$(ECO_RTL_FILES): $(ECO_DIR)/design.json ;
+
 $(ECO_DIR)/design.json: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb tests design.json $(ECO_SRC)/
@@ -119,16 +122,23 @@ ECO_REGISTER := u_ahb_regs.reset_seen$$_DFF_P_
 .PHONY: eco-cone
 
 eco-cone:
-	@python3 eco/cone.py --register '$(ECO_REGISTER)' --reference $(ECO_SYN_DIR)/emory_ide.v \
-	  --layout $(ECO_BASE_DIR)/final.v --report $(ECO_FLOW_DIR)/cone_1_1.txt > $(ECO_FLOW_DIR)/cone_1_1.log; \
-	  status=$$?; tail -1 $(ECO_FLOW_DIR)/cone_1_1.log; \
-	  if [ $$status -ne 1 ]; then echo "eco-cone: the 1.1 cone did not differ as it must (exit $$status)"; exit 1; fi
 	python3 eco/cone.py --register '$(ECO_REGISTER)' --reference $(ECO_SYN_DIR)/emory_ide.v \
-	  --layout $(ECO_FLOW_DIR)/final.v --report $(ECO_FLOW_DIR)/cone.txt
+	  --layout $(ECO_BASE_DIR)/final.v --report $(ECO_FLOW_DIR)/cone_1_1.txt --expect differ > $(ECO_FLOW_DIR)/cone_1_1.log \
+	  || { tail -3 $(ECO_FLOW_DIR)/cone_1_1.log; exit 1; }
+	@tail -1 $(ECO_FLOW_DIR)/cone_1_1.log
+	python3 eco/cone.py --register '$(ECO_REGISTER)' --reference $(ECO_SYN_DIR)/emory_ide.v \
+	  --layout $(ECO_FLOW_DIR)/final.v --report $(ECO_FLOW_DIR)/cone.txt --expect equal
 
-# Hand-off views of a release: 1.2, the ECO's layout, unless RELEASE = 1.1
+# Hand-off views of a release: 1.2, the ECO's layout, unless RELEASE = 1.1 or 1.3
 RELEASE ?= 1.2
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-check-lef-bad-1.3
+
+# Release 1.3 is the 1 GHz grade, built from the patched copy into build/1ghz
+# Its pins must be exactly those of 1.2, so its abstract is also compared
+# with 1.2's, which must be built first.
+GRADE_HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz \
+  HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=build/1ghz/syn/emory_ide_stages \
+  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF_DIR)/emory_ide.lef
 
 ifeq ($(RELEASE),1.1)
 handoff: handoff-views
@@ -139,6 +149,16 @@ handoff: eco1
 
 handoff-check:
 	@$(ECO_MAKE) HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=$(ECO_SYN_DIR)/emory_ide_stages handoff-check-views
+else ifeq ($(RELEASE),1.3)
+handoff:
+	@$(GRADE_HANDOFF_MAKE) handoff-views
+
+handoff-check:
+	@$(GRADE_HANDOFF_MAKE) handoff-check-views
 else
-$(error RELEASE is 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
+
+# Broken copies of the grade's layout and abstract, a moved pin among them
+handoff-check-lef-bad-1.3:
+	@$(GRADE_HANDOFF_MAKE) handoff-check-lef-bad

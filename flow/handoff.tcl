@@ -119,7 +119,7 @@ switch -- $view {
       ff { set libs $fast_libs }
       tt {
         set libs {}
-        foreach vt {LVT RVT} {
+        foreach vt $vts {
           foreach group {AO INVBUF OA SIMPLE} {
             lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
           }
@@ -129,6 +129,7 @@ switch -- $view {
       }
       default { error "handoff: no corner '$corner'" }
     }
+    puts "handoff: $corner corner, cells of $vts"
     foreach lib $libs {
       read_liberty $lib
     }

@@ -67,7 +67,7 @@ $(GRADE_DESIGN): build/eco1/design.json eco/patched_design.py grades/1ghz.mk
 # netlist against the patched RTL and the crossing runs at the exact ratio
 OWN_CHECKS := scan-shift check-vt check-util xcheck-netlist place-check grade-abstract grade-equiv grade-crossing-runs
 
-.PHONY: early-grade grade-layout signoff-grade grade-abstract grade-equiv grade-crossing-runs grade-vt-units
+.PHONY: grade-picture early-grade grade-layout signoff-grade grade-abstract grade-equiv grade-crossing-runs grade-vt-units
 
 grade-layout: $(GRADE_DESIGN) $(FLOW_DIR)/final.gds
 
@@ -94,3 +94,7 @@ grade-vt-units: $(FLOW_DIR)/final.gds
 # The grade's constraints held to its limits on the synthesized netlist, for CI
 early-grade: $(GRADE_DESIGN) $(SYN_DIR)/emory_ide.v
 	signoff run $(SIGNOFF_CONFIG) --early $(SYN_DIR)/emory_ide.v --out build/signoff/early-1ghz -j 8
+
+# The grade's layout picture for runs/, cells coloured by Vt
+grade-picture: $(FLOW_DIR)/final.gds flow/place_picture.py
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=runs/layout_1ghz.png $${PYTHON_EXE:-python3} flow/place_picture.py

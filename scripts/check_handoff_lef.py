@@ -319,6 +319,41 @@ def metal_near_notch(top, indexes, notch, reach, pins):
     return pieces, left_out
 
 
+def same_box(one, other):
+    return all(abs(a - b) < EPS for a, b in zip(one, other))
+
+
+def compare_pins(pins, reference):
+    """Differences of the pins from a reference abstract's, in names, order, direction, use and shapes"""
+    differences = []
+    for name in reference:
+        if name not in pins:
+            differences.append(f"pin {name} of the reference is missing")
+    for name in pins:
+        if name not in reference:
+            differences.append(f"pin {name} is not in the reference")
+    here = [name for name in pins if name in reference]
+    there = [name for name in reference if name in pins]
+    for position, (name, wanted) in enumerate(zip(here, there)):
+        if name != wanted:
+            differences.append(f"pin {position} is {name}, {wanted} in the reference")
+    same = 0
+    for name in here:
+        pin, other = pins[name], reference[name]
+        found = []
+        for key in ("direction", "use"):
+            if pin[key] != other[key]:
+                found.append(f"pin {name} {key} {pin[key]}, {other[key]} in the reference")
+        if len(pin["shapes"]) != len(other["shapes"]):
+            found.append(f"pin {name} has {len(pin['shapes'])} shapes, {len(other['shapes'])} in the reference")
+        for index, ((layer, box), (wanted_layer, wanted_box)) in enumerate(zip(pin["shapes"], other["shapes"])):
+            if layer != wanted_layer or not same_box(box, wanted_box):
+                found.append(f"pin {name} shape {index} {layer} {box}, {wanted_layer} {wanted_box} in the reference")
+        same += not found
+        differences.extend(found)
+    return same, differences
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -329,6 +364,7 @@ def main():
     parser.add_argument("--tech-lef", required=True, help="technology LEF with the metal spacing rules")
     parser.add_argument("--pin-clearance", type=float, default=0.1,
                         help="um around each pin that the obstructions may leave open")
+    parser.add_argument("--reference-lef", help="abstract whose pins this one must repeat exactly")
     args = parser.parse_args()
 
     faults = []
@@ -403,6 +439,17 @@ def main():
             faults.append(f"{name} has shapes on {layers}, not on M9 alone")
         if notch:
             faults.append(f"{name} has {len(notch)} shapes in the notch")
+
+    # Compare the pins with the reference abstract's
+    if args.reference_lef:
+        try:
+            _, _, reference, _ = parse_lef(args.reference_lef, args.macro)
+        except OSError as error:
+            sys.exit(f"lef_check: cannot read the reference {args.reference_lef}: {error}")
+        same, differences = compare_pins(pins, reference)
+        print(f"lef_check: reference {args.reference_lef}, {len(reference)} pins, {same} of {len(pins)} pins "
+              f"the same in name, order, direction, use, layers and shapes, {len(differences)} differences")
+        faults.extend(differences)
 
     # Keep every obstruction out of the notch
     for layer, boxes in sorted(obstructions.items()):

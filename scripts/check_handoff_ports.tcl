@@ -10,8 +10,10 @@ puts "ports: $upper corner, netlist and parasitics from $handoff_dir, constraint
 
 # Read the kit's cells of this corner and the SRAM views
 set release [expr {$corner eq "ff" ? "2\[12\]*" : "2*"}]
+set vts [expr {[info exists ::env(CELL_VTS)] ? $::env(CELL_VTS) : "LVT RVT"}]
+puts "ports: cells of $vts"
 set libs {}
-foreach vt {LVT RVT} {
+foreach vt $vts {
   foreach group {AO INVBUF OA SIMPLE} {
     set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${upper}_nldm_$release.lib*]
     if {[llength $found] != 1} {

@@ -49,8 +49,10 @@ proc mended_view {lib} {
 # FF keeps to the 2021 and 2022 releases, as the layout does, because the
 # kit ships a second FF view of one group.
 set release [expr {$corner eq "ff" ? "2\[12\]*" : "2*"}]
+set vts [expr {[info exists ::env(CELL_VTS)] ? $::env(CELL_VTS) : "LVT RVT"}]
+puts "sdc_check: cells of $vts"
 set libs {}
-foreach vt {LVT RVT} {
+foreach vt $vts {
   foreach group {AO INVBUF OA SIMPLE} {
     set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${upper}_nldm_$release.lib*]
     if {[llength $found] != 1} {

@@ -123,7 +123,8 @@ def main():
             traced[match.group(1)] += 1
         table[unit][match.group(1)] += 1
 
-    lines = ['unit         cells    LVT    RVT   SLVT  SLVT%  share of all SLVT']
+    lines = [f'Written by scripts/vt_units.py from {args.def_file}',
+             'unit         cells    LVT    RVT   SLVT  SLVT%  share of all SLVT']
     total = collections.Counter()
     for counts in table.values():
         total.update(counts)

@@ -18,20 +18,26 @@ THIS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # The ECO stage joins the build only where finishing starts from its database
 SIGNOFF_STAGES ?= $(if $(findstring 6_eco,$(FINISH_FROM)),eco) finish
 
+OWN_CHECKS ?= scan-shift check-vt check-util xcheck-netlist
+
 .PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff-views
 
-# Full sign-off: release 1.1, then the ECO on its layout
+# Full sign-off: release 1.1, the ECO on its layout, then the 1 GHz grade
 # The sign-off command exits 0 on OPEN too, so each verdict line is printed:
 # only SIGNOFF PASS is signed off.
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+GRADE_SIGNOFF_OUT := build/signoff/emory_ide_1ghz
+
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-one || status=1; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-eco1 || status=1; \
-	  for log in $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log; do \
+	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" signoff-grade || status=1; \
+	  for log in $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log; do \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log 2>/dev/null | tail -1); \
 	    echo "signoff: $$(basename $$log .log): $${verdict:-no verdict line}"; \
 	  done; \
-	  if [ $$status -eq 0 ]; then echo "signoff: PASS, both configurations and every own check"; \
+	  if [ $$status -eq 0 ]; then echo "signoff: PASS, all three configurations and every own check"; \
 	  else echo "signoff: FAIL"; fi; \
 	  exit $$status
 
@@ -51,7 +57,7 @@ signoff-one: $(SIGNOFF_STAGES)
 # Own checks on the final layout, each run even where another fails
 own-checks:
 	@status=0; \
-	  for check in scan-shift check-vt check-util xcheck-netlist; do \
+	  for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) $$check || { status=1; echo "own-checks: $$check FAIL"; }; \
 	  done; \
 	  if [ $$status -eq 0 ]; then echo "own-checks: PASS"; fi; \
@@ -136,6 +142,7 @@ HANDOFF_PIN_CLEARANCE ?= 0.1
 HANDOFF_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HANDOFF_CHECK_LEF ?= $(HANDOFF_DIR)/emory_ide.lef
 HANDOFF_CHECK_GDS ?= $(HANDOFF_DIR)/emory_ide.gds
+HANDOFF_REFERENCE_LEF ?=
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 
@@ -152,20 +159,27 @@ handoff-check-views:
 	  exit $$status
 
 # Check an abstract against a layout, writing the log given
+# A release that must keep another's pins names that abstract in HANDOFF_REFERENCE_LEF.
 lef_check = python3 scripts/check_handoff_lef.py --lef $(1) --gds $(2) --def $(FLOW_DIR)/final.def \
-  --tech-lef $(HANDOFF_TECH_LEF) --pin-clearance $(HANDOFF_PIN_CLEARANCE) > $(3) 2>&1
+  --tech-lef $(HANDOFF_TECH_LEF) --pin-clearance $(HANDOFF_PIN_CLEARANCE) \
+  $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF)) > $(3) 2>&1
 
 handoff-check-lef:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@echo "check: abstract $(HANDOFF_CHECK_LEF) against $(HANDOFF_CHECK_GDS)"
 	@$(call lef_check,$(HANDOFF_CHECK_LEF),$(HANDOFF_CHECK_GDS),$(HANDOFF_CHECK_DIR)/lef.log); status=$$?; \
-	  grep -E '^lef_check: (M[0-9]|GDS|half|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lef.log || tail -5 $(HANDOFF_CHECK_DIR)/lef.log; \
+	  grep -E '^lef_check: (M[0-9]|GDS|half|reference|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lef.log || tail -5 $(HANDOFF_CHECK_DIR)/lef.log; \
 	  exit $$status
 
 # Broken copies of the layout and the abstract, each of which the check must fail
 # A case counts as caught only by a fault of its own kind that the unbroken
 # views do not show, because views that already fail would fail every case.
 HANDOFF_BAD_DIR = $(HANDOFF_CHECK_DIR)/bad
+
+# The moved pin is one that sits where the reference has it, so that its
+# fault is one the unbroken abstract cannot already show.
+HANDOFF_BAD_PIN := scan_in[0]
+HANDOFF_BAD_PIN_STEP := 0.864
 
 lef_check_bad = $(call lef_check,$(2),$(3),$(HANDOFF_BAD_DIR)/$(1).log); code=$$?; \
   new=$$(grep -E '^lef_check: FAULT $(4)' $(HANDOFF_BAD_DIR)/$(1).log | grep -vxF -f $(HANDOFF_BAD_DIR)/base.faults); \
@@ -185,6 +199,13 @@ handoff-check-lef-bad:
 	@awk '/^ *SIZE / { side = $$2 } { print } /^ *OBS *$$/ && !done { at = side * 0.75; \
 	  printf "    LAYER M3 ;\n      RECT %.3f %.3f %.3f %.3f ;\n", at, at, at + 1, at + 1; done = 1 }' \
 	  $(HANDOFF_CHECK_LEF) > $(HANDOFF_BAD_DIR)/notch_obs.lef
+ifneq ($(HANDOFF_REFERENCE_LEF),)
+	@echo "lef_check_bad: $(HANDOFF_BAD_PIN) moved $(HANDOFF_BAD_PIN_STEP) um east along the south edge in $(HANDOFF_BAD_DIR)/moved_pin.lef"
+	@awk -v pin='$(HANDOFF_BAD_PIN)' -v step=$(HANDOFF_BAD_PIN_STEP) '$$1 == "PIN" { inside = $$2 == pin } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } \
+	  inside && $$1 == "RECT" { printf "        RECT  %.3f %s %.3f %s ;\n", $$2 + step, $$3, $$4 + step, $$5; moved++; next } \
+	  { print } END { exit !moved }' $(HANDOFF_CHECK_LEF) > $(HANDOFF_BAD_DIR)/moved_pin.lef
+endif
 	@echo "lef_check_bad: unbroken views"
 	@$(call lef_check,$(HANDOFF_CHECK_LEF),$(HANDOFF_CHECK_GDS),$(HANDOFF_BAD_DIR)/base.log); \
 	  grep -E '^lef_check: (FAULT|PASS|FAIL)' $(HANDOFF_BAD_DIR)/base.log > $(HANDOFF_BAD_DIR)/base.faults || true; \
@@ -193,6 +214,7 @@ handoff-check-lef-bad:
 	  $(call lef_check_bad,past_edge,$(HANDOFF_CHECK_LEF),$(HANDOFF_BAD_DIR)/past_edge.gds,GDS layer [0-9]+/0 has [0-9]+ shapes in the notch) \
 	  $(call lef_check_bad,near_edge,$(HANDOFF_CHECK_LEF),$(HANDOFF_BAD_DIR)/near_edge.gds,M[0-9] has [0-9]+ shapes within) \
 	  $(call lef_check_bad,notch_obs,$(HANDOFF_BAD_DIR)/notch_obs.lef,$(HANDOFF_CHECK_GDS),M3 has [0-9]+ obstructions in the notch) \
+	  $(if $(HANDOFF_REFERENCE_LEF),$(call lef_check_bad,moved_pin,$(HANDOFF_BAD_DIR)/moved_pin.lef,$(HANDOFF_CHECK_GDS),pin [^ ]+ shape [0-9]+ M[0-9])) \
 	  if [ $$status -eq 0 ]; then echo "lef_check_bad: PASS, every broken copy failed"; else echo "lef_check_bad: FAIL"; fi; \
 	  exit $$status
 
