@@ -11,7 +11,8 @@ rules of the specification that the first signed-off testbench left
 unchecked; each now has its own test, check or proof (:doc:`verification`).
 V8 was found by one of those tests and fixed in release 1.2 by a metal-only
 change (:doc:`release`). G1 to G5 came from a review of the plan for a faster
-speed grade (950 MHz and 1 GHz).
+speed grade (950 MHz and 1 GHz), and G6 to G9 from the build and sign-off of
+the 1 GHz grade, release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,57 @@ speed grade (950 MHz and 1 GHz).
      - The crossing comments in both SDCs and the RTL check in :doc:`plan`
        (Registers and crossing); byte-identical rebuild of release 1.1
        (runs/speed_trials.rst)
+   * - G6
+     - At 1.0 and 2.5 ns the two clocks' edges line up every 5 ns, so the
+       runs of the register crossing see only two relative phases. Sign-off
+       allows twelve bench runs and all are used, so no run at another
+       ratio can be added to its bench check
+     - moderate
+     - The grade's design description gives the four crossing runs
+       (``regs``, ``resets``, ``transfer_resets``, ``backpressure``)
+       ``+fab_period_ns=2.506``, within sign-off's 1%. The same four run
+       at exactly 2.5 ns on the patched copy as an own check
+     - The grade's sign-off run (``build/signoff/emory_ide_1ghz``), bench
+       check; own check ``grade-crossing-runs`` in ``make signoff``
+   * - G7
+     - SLVT shortens a flop's clock-to-output as it does a logic path's.
+       Where the repair swaps the launching flop of a direct scan hop (no
+       gate between QN and SI) to SLVT, hold at FF falls to 8 to 9 ps:
+       +8.0 ps from ``u_ghash.operand[21]`` to ``u_ghash.operand[20]``,
+       both on one leaf net
+     - minor
+     - None: hold is met at both corners, and the four worst hops are each
+       within one leaf, so the tree's skew does not set them. Keeping the
+       flops of direct hops out of the swaps, or stitching the chains with
+       no direct hop, would widen the margin
+     - The grade's sign-off run, hold at SS and FF; runs/grade_1ghz.rst
+       (Hold)
+   * - G8
+     - The port budgets keep their absolute values at 1.0 ns and count
+       from the mean clock arrival, while the tree clocks the capture
+       registers of the inputs 33 to 36 ps earlier. At 1.0 ns the release
+       1.2 layout left ``err_ready`` 313.6 ps for a 402 ps path, with two
+       hold buffers (58 ps) on the trunk from the pin
+     - serious
+     - The inside share is derived with the offset (:doc:`plan`, Port
+       shares), 317.0 ps for ``err_ready`` in the grade. The flow's repairs
+       made the seven cells behind the input buffer SLVT up to the 56-load
+       inverter, and the
+       hold repair put no buffer on either trunk. Skid registers were not
+       needed
+     - The grade's sign-off run (``err_ready`` +30.9 ps, ``pt_ready``
+       +142.5 ps at SS); runs/grade_1ghz.rst (The ready inputs)
+   * - G9
+     - A configuration copied from the ECO's would hold the grade to the
+       ECO's goals (no cell added, removed, moved or resized, at most 4
+       rerouted nets) and freeze a placement, tree and wiring that the
+       grade builds anew. A period taken from the environment of the make
+       run would leave the functional mode at 1.176 ns in a sign-off run
+       started outside the grade's make
+     - serious
+     - ``signoff/emory_ide_1ghz.toml`` has none of the ECO's goals, freezes
+       only the ports, pins, pin order and outline against release 1.1's
+       final DEF, and sets ``CORE_PERIOD_PS`` to 1000 in the ``func``
+       mode's own variables. Its locked limits set the period to 1.0 ns
+     - ``signoff/emory_ide_1ghz.toml``; the grade's sign-off run
+       (``build/signoff/emory_ide_1ghz``)

@@ -12,13 +12,20 @@ that is ``make signoff`` followed by ``make handoff handoff-check`` in a fresh
 clone on 2026-12-26. Release 1.2 differs from 1.1 in one register's logic,
 wired in metal alone (:doc:`release`), and its timing figures equal 1.1's.
 
+Release 1.3 is the same block at 1 GHz. Its figures come from the grade's
+sign-off run (``build/signoff/emory_ide_1ghz``, recorded in
+``runs/grade_1ghz.rst``) and are given beside those of 1.2 where the two
+differ. `The 1 GHz grade`_ gives what changes for the top level.
+
 Views
 -----
 
 ``make handoff`` writes the hand-off views of release 1.2 from the ECO's
 routed database into ``build/eco1/handoff/``, and ``make handoff-check``
 checks them as the top level reads them (see `Hand-off views as checked`_).
-With ``RELEASE=1.1`` both work on the 1.1 views in ``build/handoff/``.
+With ``RELEASE=1.1`` both work on the 1.1 views in ``build/handoff/``, and
+with ``RELEASE=1.3`` on the 1 GHz grade's views in ``build/1ghz/handoff/``.
+Release 1.2 stays the default.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +58,45 @@ inputs of the others are tied low and their 857 outputs are open, without a
 net, so the SPEF has nothing for them and a timer reports them as
 unannotated drivers. ``build/eco1/flow/spares_state.csv`` lists each spare
 with its cell and place, and whether it is used or free.
+
+The 1 GHz grade
+---------------
+
+Release 1.3 has release 1.2's function with ``core_clk`` at 1.0 ns. It was
+synthesized and laid out anew from 1.2's sources and drops into the place
+that 1.2 takes on the chip, so you can exchange the two grades without
+changing your floorplan or your wiring to the block:
+
+* The outline is the same L in the same 198.72 um box.
+* Every pin is at the same place, on the same layer and in the same order
+  along its edge as in release 1.1, whose pins 1.2 keeps. The floorplan
+  copies them from 1.1's final DEF, with the notch pins fixed as there.
+* The five SRAMs are placed at their 1.1 places, with the same origin and
+  orientation.
+
+Sign-off's ``frozen`` check in the grade's configuration holds the ports,
+the pins, their order and the outline to release 1.1's final DEF. The SRAM
+places were compared on the two final DEFs. Cells, clock tree and wiring are
+built anew, so nothing else inside the L matches 1.2. For 1.3 the abstract
+check (``make handoff-check RELEASE=1.3``) also compares the pins of the
+LEF with release 1.2's LEF, so build the 1.2 views first. It was seen to
+fail on a copy of the abstract with ``scan_in[0]`` moved 0.864 um east along
+the south edge (``make handoff-check-lef-bad-1.3``).
+
+The views are the same files, and they differ as follows:
+
+* The timing views and the functional SDC are at 1 GHz. ``fab_clk`` stays at
+  2.5 ns, and shift at 10 ns on both clocks.
+* The netlist and the GDS contain SLVT cells (names ending in ``_SL``), 4,158
+  of the 76,096 cells without fill, decap and taps (5.5%). Load the kit's
+  SLVT views beside LVT and RVT wherever your top level reads the block's
+  netlist, for timing with the SPEF, simulation and LVS.
+* The power and the IR drop are higher (`Power`_), and the timing margins
+  thinner (`Port budgets`_, `Thinnest margins`_).
+
+The grade's layout also holds 975 spare cells in 39 groups. Its function is
+synthesized from the patched sources, so none of them is used. Its scan
+chain order is in ``build/1ghz/flow/scan_chains.txt``.
 
 Placing the block and the receive buffer
 ----------------------------------------
@@ -150,34 +196,57 @@ grid can strap to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - Block
-     - Left to the top level
+     - Block, 1.2
+     - Left to the top level, 1.2
+     - Block, 1.3
+     - Left to the top level, 1.3
    * - Static drop on VDD, of the shared 3%
      - 1.71% (11.9 mV)
      - 1.29% (9.1 mV)
+     - 2.04%
+     - 0.96%
    * - Static drop on VSS, of the shared 3%
      - 1.65% (11.5 mV)
      - 1.35% (9.5 mV)
+     - 1.96%
+     - 1.04%
    * - Power at TT, functional mode, workload run
      - 49.63 mW
+     -
+     - 58.3 mW
      -
    * - of which SRAMs
      - 25.15 mW
      -
+     - 29.77 mW
+     -
    * - of which clock tree
      - 4.43 mW
      -
+     - 5.03 mW
+     -
    * - of which leakage
      - 0.67 mW
+     -
+     - 0.72 mW
      -
 
 The drop was computed with ideal supplies at the M9 stripes, so the top
 level's own drop up to those stripes must stay below the share left to it.
 The SRAM power rests on their estimated views, and the activity comes from a
 simulation without cell delays, which leaves glitch power out.
+
+The 1 GHz grade's power and drop come from its sign-off run, split by
+``scripts/power_split.py`` (``runs/grade_1ghz_power.txt``): the SRAMs' own
+views give 14.17 mW and the limits' estimates add 15.6 mW, which are
+scaled with the clock, 3.6 mW for each 256x128 SRAM and 1.2 mW for the
+128x64 one, and 0.053 mW of its leakage is in the SLVT cells. The workload
+run paces the link in core cycles, so at 1.0 ns it offers 37.6 Gb/s, more
+than the link's 32 Gb/s. GHASH then sets the pace, and the figure is that of
+the block running as fast as GHASH allows.
 
 Clocks and resets
 -----------------
@@ -209,6 +278,12 @@ the timing views give for the rising edge at zero slew in their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The port registers
 lie within 16.1 ps of the mean on ``core_clk`` and within 0.9 ps on
 ``fab_clk`` in every corner.
+
+In release 1.3 ``core_clk`` is 1.0 ns (1 GHz) in functional mode, and
+``fab_clk`` and shift are as above. Its tree is new, with 347 leaf nets on
+``core_clk``. The mean arrival at the port registers is 221.5 ps at SS in
+the grade's sign-off run. Take the arrivals at TT and FF and the tree arcs
+from the grade's timing views.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain.
@@ -245,36 +320,51 @@ not change before the block's port registers see the clock edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 18 40
+   :widths: 18 14 14 24 30
 
    * - Ports
      - Outside budget
      - Clock
      - Neighbour
+     - Worst setup slack at SS, 1.3
    * - ``rx_``
      - 420 ps
      - ``core_clk``
      - Link controller, whose flops sit in the notch
+     - +110.4 ps on the inputs, +339.3 ps on ``rx_ready``
    * - ``pt_``
      - 470 ps
      - ``core_clk``
      - Compute fabric, west
+     - +142.5 ps on ``pt_ready``, +227.6 ps on the outputs
    * - ``ae_``, ``err_``
      - 590 ps
      - ``core_clk``
      - Security manager, across the die
+     - +30.9 ps on ``err_ready``, +128.8 ps on the ``ae_`` outputs,
+       +167.2 ps on the ``err_`` outputs
    * - ``ahb_``
      - 1.25 ns
      - ``fab_clk``
      - Firmware bus
+     - +683.4 ps on the inputs, +957.6 ps on the outputs
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 590 ps in functional mode, 3 ns in shift
      - chain 7 on ``fab_clk``, the rest on ``core_clk``
      - Test controller
+     - +163.2 ps on ``scan_in`` and ``scan_en``, +83.6 ps on ``scan_out``
 
 Sign-off drives every input with a ``BUFx4_ASAP7_75t_R`` and loads every
 output with 5 fF, so the block's slacks hold for those conditions. The timing
 views take your real slews and loads through their tables.
+
+Release 1.3 keeps every budget at the same absolute time, so the block's
+own share of a ``core_clk`` port path is 176 ps smaller than at 850 MHz.
+The last column gives the grade's worst sign-off slack of each group
+(:doc:`plan`, Port shares). ``err_ready`` has the least: it fans out
+unregistered into the error queue, and its capture registers are clocked
+33.7 ps ahead of the mean arrival that the budget counts from. An input
+that arrives more than 30.9 ps after its 590 ps budget therefore fails at SS.
 
 Scan
 ----
@@ -309,30 +399,45 @@ Thinnest margins
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 16 9 30 9 36
 
    * - Check
-     - Slack
-     - Path
+     - Slack, 1.2
+     - Path, 1.2
+     - Slack, 1.3
+     - Path, 1.3
    * - Hold, FF, both modes
      - 9.9 ps
      - ``u_sched.g_lane[3].u_lane.state[21]`` to
        ``u_sched.g_lane[3].u_lane.state[12]``, scan input of a flop
+     - 8.0 ps
+     - ``u_ghash.operand[21]`` to the scan input of ``u_ghash.operand[20]``
    * - Input hold, FF
      - 10.7 ps
      - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hrdata[7]``.
        ``rx_data[47]`` into the ingress skid buffer follows at 11.5 ps
+     - 18.1 ps
+     - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hrdata[8]``.
+       ``rx_data[46]`` into the ingress skid buffer follows at 19.0 ps;
+       ``err_ready`` has 30.0 ps and ``pt_ready`` 26.6 ps
    * - Output hold, FF
      - 58.0 ps
      - ``u_hold.out_beat[0][116]`` to ``pt_data[116]``
+     - 54.9 ps
+     - ``u_gate.queue_head_valid`` to ``err_valid``
    * - Setup, SS, functional mode
      - 65.4 ps
      - ``u_sched.g_lane[3].u_lane.state[76]`` to
        ``u_sched.g_lane[3].u_lane.state[2]``, within one round of a
        scheduler lane, no port involved
+     - 30.9 ps
+     - ``err_ready`` to ``u_gate.queue[2][72]``, 286.2 ps of logic after
+       the pin. The worst lane path follows at 40.8 ps
    * - Output setup, SS
      - 246.2 ps
      - ``u_ghash.mask_value[40]`` to ``scan_out[4]``
+     - 83.6 ps
+     - A chain's last flop to ``scan_out``
 
 At FF the eight thinnest holds lie within 0.9 ps of each other, from 9.9 to
 10.7 ps. Seven are scan paths inside the block, and the eighth is the input
@@ -351,13 +456,21 @@ At FF the eight thinnest holds lie within 0.9 ps of each other, from 9.9 to
   ``fab_clk``), because the insertion delay grows with it and takes hold
   margin from the inputs.
 
+In release 1.3 the thinnest holds at FF are scan hops whose launching flop
+the timing repair made SLVT, with no gate between its output and the next
+scan input, and with both flops on one leaf net of the tree. After the GHASH
+hop come lane 0 (8.8 ps), the keystream FIFO (9.1 ps) and lane 3 (9.3 ps).
+None of them involves a port. The thinnest setup path starts at a pin
+instead (see `Port budgets`_).
+
 Traffic rules
 -------------
 
 The block paces the link with ``rx_ready`` at every speed grade, so the link
-controller must hold each offered beat while ``rx_ready`` is low. The block
-keeps up with the Gen4 x2 link only on runs of long TLPs with one key at
-1 GHz. Short TLPs and TLPs that alternate keys are slower than the link at
+controller must hold each offered beat while ``rx_ready`` is low. This holds
+for release 1.3 as for 1.2, since the receive credits pace the link at both
+grades. The block keeps up with the Gen4 x2 link only on runs of long TLPs
+with one key at 1 GHz. Short TLPs and TLPs that alternate keys are slower than the link at
 850 MHz, 950 MHz and 1 GHz alike (a 64-byte posted write with a 4DW header
 takes 28 ns at 1 GHz, against 26.4 ns on the link). :doc:`plan` gives the
 rate of each kind of traffic at each grade.
@@ -409,7 +522,9 @@ Hand-off views as checked
 
 ``make handoff`` wrote the views from the signed-off database of the release
 clone, and ``make handoff-check`` checked them there. The two took 649 s
-together, and every check passed.
+together, and every check passed. The figures of this section are those of
+release 1.2. With ``RELEASE=1.3`` the same four checks run on the grade's
+views, and the abstract check also compares its pins with 1.2's abstract.
 
 .. list-table::
    :header-rows: 1

@@ -543,3 +543,157 @@ Signals route on M1 to M7, and M8 and M9 carry only power. The power grid
 has M1 and M2 rails, straps through M5 and M6 over the SRAMs' M4 supply pins,
 and an M8 and M9 mesh fed over the block's M9 pins. The static drop limit
 is 3% per rail, with the SRAMs at 3 mW (256x128) and 1 mW (128x64).
+
+1 GHz grade
+-----------
+
+Release 1.3 is a second speed grade of the same block: release 1.2's
+function with ``core_clk`` at 1.0 ns, in release 1.1's outline and with every
+pin at the same place, layer and order. The 850 MHz grade stays as it is.
+``grades/1ghz.mk`` holds the grade's settings and ``signoff/emory_ide_1ghz.toml``
+its sign-off configuration. The grade's figures below come from its sign-off
+run (``runs/grade_1ghz.rst``).
+
+Clocking
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Note
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - The func SDC takes the period from ``CORE_PERIOD_PS``, which the
+       configuration sets in the mode's own variables
+   * - ``fab_clk``
+     - 2.5 ns
+     - 10 ns
+     - Unchanged
+
+Uncertainties stay at 35 ps for setup and 8 ps for hold. The crossing's
+``set_max_delay`` of 1 ns and its reason, which holds for a ``core_clk``
+period above 0.56 ns, are unchanged. At 1.0 and 2.5 ns the two clocks' edges
+line up every 5 ns, so a simulation sees only two relative phases; the
+sign-off bench runs the four crossing tests with ``fab_clk`` at 2.506 ns, and
+the same tests run at exactly 2.5 ns as an own check (:doc:`verification`).
+
+The rate table above gives the grade's throughput. GHASH takes 32 Gb/s at
+1 GHz, which covers only long TLPs on one key, so the receive credits pace
+the link at this grade as at 850 MHz.
+
+Port shares
+~~~~~~~~~~~
+
+Every port budget keeps its absolute value, since the neighbours' paths are
+mostly wire and do not shorten with the clock, so the block's own share of
+each core port path shrinks by the 176 ps that the period loses. Budgets
+count from the mean clock arrival at the port registers. After the clock
+tree the registers that capture the inputs are clocked earlier than that
+mean: by 33.7 ps on ``err_ready``'s worst path in the grade's layout, and by
+33 to 36 ps on every input group of the release 1.2 layout. The inside share
+of an input path is therefore the period less the budget, the setup
+uncertainty, this offset and the register's setup time.
+
+.. list-table:: Port shares at 1.0 ns and the worst sign-off slack of each group, SS, in ps
+   :header-rows: 1
+
+   * - Group
+     - Outside
+     - Inside share
+     - Worst slack
+     - Worst path
+   * - ``rx_`` inputs
+     - 420
+     - 580
+     - +110.4
+     - ``rx_valid`` into the skid buffer's data
+   * - ``pt_ready``
+     - 470
+     - 530
+     - +142.5
+     - into the output stage of the holding buffer
+   * - ``err_ready``
+     - 590
+     - 410
+     - +30.9
+     - into the error queue (``u_gate.queue``); 286 ps of logic after the pin
+   * - ``scan_in``, ``scan_en``
+     - 590
+     - 410
+     - +163.2
+     - into a scan input
+   * - ``ahb_`` inputs
+     - 1,250
+     - 1,250 of 2,500
+     - +683.4
+     - into the AHB state machine
+   * - ``rx_ready``
+     - 420
+     - 580
+     - +339.3
+     - from its flop
+   * - ``pt_`` outputs
+     - 470
+     - 530
+     - +227.6
+     - from the output stage
+   * - ``ae_`` outputs
+     - 590
+     - 410
+     - +128.8
+     - from the access-enable flops
+   * - ``err_`` outputs
+     - 590
+     - 410
+     - +167.2
+     - from the error queue
+   * - ``scan_out``
+     - 590
+     - 410
+     - +83.6
+     - from a chain's last flop
+   * - ``ahb_`` outputs
+     - 1,250
+     - 1,250 of 2,500
+     - +957.6
+     - from the read data register
+
+``err_ready`` and ``pt_ready`` fan out unregistered into the error queue,
+the dropped-record counter and the output entries, and ``err_ready`` has the
+least share. It is the grade's worst setup path.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps to LVT and RVT, as at 850 MHz: with SLVT as well it gave a
+worse estimate at 1.0 ns (a miss of 141 ps against 107 ps in the trials).
+Placement repairs with LVT and RVT. A Vt plan after placement then swaps
+the cells of the worst path to each failing endpoint to their SLVT twins,
+round by round, without moving or resizing a cell, and stops when no
+endpoint fails or at 32% of the cells. The timing repair after the clock
+tree, on the global routes and on the routed layout may use SLVT as well,
+and the later stages keep the plan's cells. The specification allows at
+most 32% of the cells in SLVT, by the project's own check on the final
+layout; LVT is unrestricted. In the grade's layout the plan swapped 413
+cells (0.6%), the repair after the clock tree took the share to 8.3%, and
+the final layout has 5.5% (``runs/grade_1ghz.rst`` gives the mix by unit).
+
+Margins
+~~~~~~~
+
+The margins are derived as for 850 MHz. Synthesis aims each path at the
+period with the SDC's 35 ps of setup uncertainty and a synthesis margin of
+30 ps on top, which covers the wires of placement; no group is relaxed, so
+synthesis does not relax the whole clock. The layout's repairs aim at 10 ps
+of setup and 5 ps of hold beyond the SDC, and sign-off asks for no negative
+slack with 5% derates at SS (setup) and at SS and FF (hold). The stages gave
+these worst setup slacks at SS on the grade's layout: -43.0 ps placed, +2.4
+ps after the Vt plan, +27.8 ps after the clock tree and its repair, +24.3 ps
+on the repaired global routes, +30.2 ps after the timing ECO on the routed
+layout (the layout tool's own extraction), and +30.9 ps in sign-off. Hold
+at FF came to +8.0 ps in sign-off.

@@ -1,3 +1,133 @@
+Release 1.3
+===========
+
+emory_ide 1.3 is a 1 GHz speed grade of the block. It has release 1.2's
+function with ``core_clk`` at 1.0 ns, synthesized and laid out anew from
+1.2's sources into release 1.1's outline and pins, so it takes the same
+place on the chip as the 850 MHz grade. The 850 MHz grade (the 1.1 layout
+with the 1.2 ECO) stays as it is and rebuilds byte for byte.
+
+Sign-off run
+------------
+
+The grade has its own settings (``grades/1ghz.mk``), build folder
+(``build/1ghz``) and sign-off configuration, ``signoff/emory_ide_1ghz.toml``
+(``emory_ide_1ghz``), which includes the locked limits
+``signoff/emory_ide_1ghz.limits.toml``. The grade's sign-off run
+(``build/signoff/emory_ide_1ghz``) passed every check but ``record``, which
+needs the grade's rows of ``runs/signoff.csv``, and a run with ``--record``
+then wrote them. Among the own checks on the same layout, the
+Vt check counted 5.5% SLVT cells, the floorplan and scan check on the
+placement passed 33 checks, and the final netlist was proved equal to the
+patched RTL. ``runs/grade_1ghz.rst`` records the runs that built the grade.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.2 (``3179e8f``)
+     - Release 1.3
+   * - ``core_clk`` in functional mode
+     - 1.176 ns (850 MHz)
+     - 1.0 ns (1 GHz)
+   * - Timing views (Liberty)
+     - at 850 MHz
+     - at 1 GHz
+   * - Cells in the netlist and GDS
+     - LVT and RVT
+     - LVT, RVT and 4,158 SLVT (5.5%, limit 32%)
+   * - Setup at SS, func and shift
+     - +65.4 ps, +238.2 ps
+     - +30.9 ps, +248.9 ps
+   * - Worst lane path at SS
+     - +65.4 ps
+     - +40.8 ps
+   * - Hold at FF
+     - +9.9 ps
+     - +8.0 ps
+   * - Static IR drop
+     - 1.71% (11.9 mV)
+     - 2.04% on VDD, 1.96% on VSS
+   * - Power, workload at TT
+     - 49.6 mW
+     - 58.3 mW
+   * - Cell area, sign-off
+     - 10,992 um2
+     - 10,987 um2
+   * - Wire length
+     - 605,309 um
+     - 591,720 um
+
+The worst setup path of 1.3 is ``err_ready`` into the error queue, against
+its 590 ps budget, and its thinnest hold a scan hop in GHASH whose launching
+flop is SLVT (:doc:`integration`). The top level needs the kit's SLVT views
+wherever it reads the block's netlist.
+
+The outline, every pin with its place, layer and order, the places of the
+five SRAMs, the function and the registers are those of 1.2, and so are
+``fab_clk`` (2.5 ns), scan shift (10 ns), the port budgets in absolute time
+and the 975 spare cells in 39 groups. Utilization is 61.3% of the core L.
+In sign-off's bench check at 1.0 ns GHASH takes 4 cycles a block, lane-limited
+traffic 4.444, the verdict comes 10 cycles after the last data block, and a
+firmware counter access waits at most 10 fab cycles (25 core cycles). The
+receive credits (``rx_ready``) pace the link at both grades.
+
+Building each release
+---------------------
+
+Check out the release commit into a folder beside the locked limits, make
+``build/`` empty, and run ``make signoff`` and then ``make handoff
+handoff-check``.
+
+- 1.0: commit ``926828a``. 1.1: commit ``409ea69``. Each builds its own
+  layout.
+- 1.2: commit ``3179e8f``. ``make signoff`` rebuilds and signs off 1.1,
+  then builds the ECO on its database into ``build/eco1/`` and signs that
+  off. ``make handoff handoff-check`` builds and checks the 1.2 views in
+  ``build/eco1/handoff/``, and ``RELEASE=1.1`` those of 1.1.
+- 1.3: the release 1.3 commit. ``make GRADE=1ghz grade-layout`` builds the
+  grade's layout alone into ``build/1ghz/``. ``make signoff`` builds and
+  signs off all three configurations in turn (1.1, the ECO and the grade),
+  runs the own checks of each and prints three verdict lines.
+  ``GRADE_SIGNOFF_ARGS`` (by default ``SIGNOFF_ARGS``) goes to the grade's
+  run. Build the 1.2 views with ``make handoff handoff-check`` first, then
+  the grade's with ``make handoff handoff-check RELEASE=1.3`` into
+  ``build/1ghz/handoff/``, because its abstract check compares the pins with
+  1.2's abstract. The 1.1 and 1.2 views build from the same commit as
+  before, and 1.2 stays the default.
+
+``make ci`` also runs ``early-1ghz``, the sign-off command's early run of the
+grade's constraints on its synthesized netlist.
+
+Known weaknesses
+----------------
+
+Those of 1.2 stand, and the testbench is unchanged (``tb/pending`` lists
+its limits at other clock periods). For the grade:
+
+- Hold at FF is +8.0 ps on scan hops whose launching flop the repair made
+  SLVT and which have no gate between the flops. Keeping those flops out of
+  the Vt swaps, or stitching the chains so that no hop is direct, would
+  widen it. Neither was done, since hold is met at both corners.
+- ``err_ready`` keeps +30.9 ps at SS. Its inside share is 317.0 ps, after
+  its capture registers are clocked 33.7 ps ahead of the budget's mean
+  arrival, and the path uses 286.2 ps of it. Skid registers on the ready
+  inputs were not needed and are not in the block.
+- At 1.0 and 2.5 ns the two clocks' edges line up every 5 ns. Sign-off's
+  bench check runs the four crossing runs (``regs``, ``resets``,
+  ``transfer_resets``, ``backpressure``) with ``fab_clk`` at 2.506 ns, and
+  the same four run at exactly 2.5 ns as an own check of ``make signoff``
+  (:doc:`verification`).
+- The workload run paces the link in core cycles and offers 37.6 Gb/s at
+  1.0 ns, so the activity behind the power figure is that of a block
+  running as fast as GHASH allows.
+- The grade does not keep up with the link on short TLPs or alternating
+  keys, as at 850 MHz (:doc:`plan`, Rate).
+
 Release 1.2
 ===========
 

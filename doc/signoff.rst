@@ -6,8 +6,10 @@ emory_ide is signed off by the sign-off command, run on
 for what that command does not judge: the scan chains, the share of SLVT
 cells, the utilization of the L-shaped core and unknown control outputs
 after reset on the final netlist. ``make signoff`` builds the
-layout and runs both. The hand-off views are built separately, from the same
-routed database.
+layout and runs both. Release 1.2 and the 1 GHz grade (release 1.3) have
+configurations of their own, and ``make signoff`` signs off all three (`The
+ECO's configuration`_, `The 1 GHz grade's configuration`_). The hand-off
+views are built separately, from the same routed database.
 
 Running
 -------
@@ -23,8 +25,9 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
    * - Target
      - What it does
    * - ``make signoff``
-     - Runs ``signoff-one`` for release 1.1 and then ``signoff-eco1``, and
-       prints both verdict lines. It fails if either part fails.
+     - Runs ``signoff-one`` for release 1.1, then ``signoff-eco1``, then
+       ``signoff-grade`` with ``GRADE=1ghz``, and prints the three verdict
+       lines. It fails if any part fails.
    * - ``make signoff-one``
      - Builds the 1.1 layout through ``finish`` (and ``eco`` first, when
        ``FINISH_FROM`` names its database), runs the sign-off command into
@@ -36,16 +39,24 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
        runs the own checks on its layout and ``make eco-equiv``.
        ``ECO_SIGNOFF_ARGS`` (by default ``SIGNOFF_ARGS``) goes to its
        sign-off run.
+   * - ``make GRADE=1ghz signoff-grade``
+     - Builds the 1 GHz grade's layout in ``build/1ghz/``, signs it off with
+       ``signoff/emory_ide_1ghz.toml`` into ``build/signoff/emory_ide_1ghz``
+       and runs the grade's own checks. Within ``make signoff``,
+       ``GRADE_SIGNOFF_ARGS`` (by default ``SIGNOFF_ARGS``) goes to its
+       sign-off run.
    * - ``make own-checks``
-     - Runs the four own checks on the final layout. Every check runs even
-       when another fails, and the target fails if any of them does.
+     - Runs the four own checks on the final layout, or with
+       ``GRADE=1ghz`` the grade's eight. Every check runs even when another
+       fails, and the target fails if any of them does.
    * - ``make scan-shift``, ``make check-vt``, ``make check-util``,
        ``make xcheck-netlist``
      - Run one own check. Logs go to ``build/own/``.
    * - ``make handoff``
      - Writes the hand-off views of release 1.2 into ``build/eco1/handoff/``
        and prints their sizes. With ``RELEASE=1.1`` it writes those of 1.1
-       into ``build/handoff/``.
+       into ``build/handoff/``, and with ``RELEASE=1.3`` those of the 1 GHz
+       grade into ``build/1ghz/handoff/``.
    * - ``make handoff-check``
      - Checks the hand-off views of the release as the top level reads them
        (:doc:`integration`). Logs go to the views' ``check/`` folder.
@@ -255,9 +266,9 @@ up. Every other entry is that of ``signoff/emory_ide.toml``.
 ``make signoff`` signs off 1.1 and then the ECO, into
 ``build/signoff/emory_ide`` and ``build/signoff/emory_ide-eco1``, runs the
 own checks on each layout (``build/own``, ``build/eco1/own``), proves the
-ECO's final netlist equal to the patched RTL (``make eco-equiv``) and
-prints both verdicts. The ECO's build (``make eco1``) also runs three
-scripts of its own on the result:
+ECO's final netlist equal to the patched RTL (``make eco-equiv``), then
+signs off the 1 GHz grade (below) and prints the three verdicts. The ECO's
+build (``make eco1``) also runs three scripts of its own on the result:
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +297,73 @@ scripts of its own on the result:
 
 ``make eco-bench-1.1`` runs the patched testbench on the 1.1 RTL and fails
 unless the testbench fails there (:doc:`verification`).
+
+The 1 GHz grade's configuration
+-------------------------------
+
+Release 1.3 is release 1.2's function at 1 GHz, synthesized and laid out
+anew from the patched sources into ``build/1ghz``. Its configuration,
+``signoff/emory_ide_1ghz.toml`` (``emory_ide_1ghz``), includes its own
+locked limits, ``signoff/emory_ide_1ghz.limits.toml``, which set the period
+to 1.0 ns, the longest crossing bound to 1.0 ns and the SRAM power estimates
+to 3.6 mW and 1.2 mW, and keep the outline, corners, uncertainties and
+absolute port budgets of the 850 MHz grade. The configuration names the
+grade's design description (``build/1ghz/design.json``), its synthesized
+netlist and its final layout. It has none of the ECO's goals, and two of
+its entries differ from the ECO's:
+
+- Its ``[frozen]`` table starts from release 1.1's final DEF and keeps only
+  the ports, the pins, the pin order and the outline. Placement, the clock
+  tree and every layer are built anew.
+- The ``func`` mode sets ``CORE_PERIOD_PS`` to 1000 in its own variables,
+  so the functional SDC takes the grade's period whatever the environment
+  of the run. The SDC falls back to 1.176 ns without it.
+
+The grade's design description is written by ``eco/patched_design.py`` from
+``design.json``, with ``core_clk`` at 1.0 ns. The four runs that cross
+between the clocks (``regs``, ``resets``, ``transfer_resets``,
+``backpressure``) take ``+fab_period_ns=2.506`` there, within sign-off's 1%,
+because at 1.0 and 2.5 ns the clocks' edges line up every 5 ns, and
+sign-off allows twelve runs, all of them used (:doc:`verification`).
+
+``make signoff`` runs these own checks on the grade's layout, logs in
+``build/1ghz/own`` (``OWN_CHECKS`` in ``grades/1ghz.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check (``make`` target)
+     - What it checks
+   * - ``scan-shift``
+     - Shift through all 8 chains of the grade's chain list
+   * - ``check-vt``
+     - At most 32% SLVT cells
+   * - ``check-util``
+     - Utilization of the core L
+   * - ``xcheck-netlist``
+     - The four-state reset check on the final netlist
+   * - ``place-check``
+     - The floorplan and scan check on the placement
+   * - ``grade-abstract``
+     - Writes the grade's abstract and GDS into ``build/1ghz/handoff/`` and
+       runs the abstract check on them
+   * - ``grade-equiv``
+     - The final netlist proved equal to the patched RTL
+   * - ``grade-crossing-runs``
+     - ``regs``, ``resets``, ``transfer_resets`` and ``backpressure`` with
+       ``core_clk`` at 1.0 ns and ``fab_clk`` at exactly 2.5 ns, on the
+       patched copy
+
+On the layout of the grade's sign-off run the Vt check counted 5.5% SLVT
+cells, the utilization is 61.3% of the core L, the
+floorplan and scan check passed 33 checks, and the equivalence check passed.
+For release 1.3 the hand-off abstract check also compares the pins with
+release 1.2's abstract (``make handoff-check RELEASE=1.3``), and
+``make handoff-check-lef-bad-1.3`` shows it failing on a copy with
+``scan_in[0]`` moved 0.864 um along the south edge. The hand-off sessions of
+the grade load the SLVT views as well, since they take the Vt set from
+``CELL_VTS``.
 
 Results
 -------

@@ -398,6 +398,42 @@ the 1.1 RTL, as ``make eco-bench-1.1`` requires: run the same way in a copy,
 ``CORE_RESET_SEEN`` in 0 of 243 fab-reset cases and in 173 of 243 cases of
 both resets.
 
+1 GHz grade
+-----------
+
+Release 1.3 is verified with the release 1.2 testbench, unchanged, at the
+grade's periods. The grade's design description (``build/1ghz/design.json``,
+written by ``eco/patched_design.py`` from ``design.json``) names the
+patched copy with ``core_clk`` at 1.0 ns, and sign-off's bench check runs
+all twelve tests from it.
+
+At 1.0 and 2.5 ns the edges of the two clocks line up every 5 ns, so a run
+sees only two relative phases. In the grade's sign-off the four runs that
+cross between the clocks, ``regs``, ``resets``, ``transfer_resets`` and
+``backpressure``, therefore take ``+fab_period_ns=2.506``, within sign-off's
+1% of the fab period. Sign-off allows twelve runs and all are used, so the
+same four are run at exactly 2.5 ns as an own check of ``make signoff``
+(``grade-crossing-runs``, which runs ``tb/run.sh --period 1.0 --fab-period
+2.5`` on the patched copy).
+
+.. list-table:: Sign-off's bench check of the grade, at 1.0 ns
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - ``ghash_cycles_per_block``
+     - 4
+   * - ``lane_limited_cycles_per_block``
+     - 4.444
+   * - ``verdict_latency_cycles``
+     - 10
+   * - ``ctr_wait_fab_cycles``
+     - 10 (25 core cycles)
+
+The ``workload`` run offers 37.6 Gb/s at 1.0 ns, so GHASH is the bottleneck
+in it and its figure measures GHASH against the goal of 4 cycles a block.
+
 Four-state run
 --------------
 

@@ -34,3 +34,8 @@ trial_p925_vt,2026-12-26,d4bef48,"0.925 ns Vt plan on the placement (12.3% SLVT;
 trial_p900_vt,2026-12-26,d4bef48,"0.9 ns Vt plan on the placement (16.6% SLVT; synthesis relaxed)",-94.4,-3059.4,,,,16970,75130
 trial_p900s_vt,2026-12-26,d4bef48,"0.9 ns SLVT in synthesis and Vt plan (22.6% SLVT; synthesis relaxed)",-99.2,-6669.3,,,,17000,76086
 bench_hold_signoff,2026-12-26,f5c49de,"sign-off of 1.1 and the ECO from an empty build folder, held testbench",65.4,0.0,9.9,0,0,17122,76267
+grade_pins_anew,2026-12-26,9a50493 (working tree before it),"1 GHz grade to sign-off, pins placed anew (frozen FAIL: 348 pins moved; 18.0% SLVT)",82.9,0.0,7.4,0,0,11047,76074
+grade_pins_placed,2026-12-26,9a50493 (working tree before it),"1 GHz grade, pins copied from 1.1 as PLACED: 5 M5 spacing markers at notch pins after detailed routing",24.3 (global route),0.0,8.6 (global route),0,5,,75982
+grade_layout,2026-12-26,9a50493,"1 GHz grade to GDS, pins copied with the notch pins FIXED (5.5% SLVT)",30.2 (flow),0.0,8.2 (flow),0,0,,76096
+grade_signoff_try,2026-12-26,9a50493,"sign-off of the 1 GHz grade: every check passed but record",30.9,0.0,8.0,0,0,10987,76096
+grade_record,2026-12-26,0d22e5c,"sign-off of the 1 GHz grade with --record: SIGNOFF PASS, 29 passed",30.9,0.0,8.0,0,0,10987,76096

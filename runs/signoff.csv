@@ -35,3 +35,21 @@ emory_ide-eco1,setup_slack_ns,0.065436
 emory_ide-eco1,synth_cells,65753
 emory_ide-eco1,timed_endpoints,45394
 emory_ide-eco1,wire_length_um,605309
+emory_ide_1ghz,bench_ctr_wait_core_cycles,25
+emory_ide_1ghz,bench_ctr_wait_fab_cycles,10
+emory_ide_1ghz,bench_ghash_cycles_per_block,4
+emory_ide_1ghz,bench_lane_limited_cycles_per_block,4.444
+emory_ide_1ghz,bench_verdict_latency_cycles,10
+emory_ide_1ghz,cell_area_um2,10987.2
+emory_ide_1ghz,core_area_um2,37791.4
+emory_ide_1ghz,die_area_um2,39489.6
+emory_ide_1ghz,excepted_endpoints,2192
+emory_ide_1ghz,exceptions,18
+emory_ide_1ghz,hold_slack_ns,0.008049
+emory_ide_1ghz,max_delays_ns,1
+emory_ide_1ghz,period_ns,1
+emory_ide_1ghz,power_mw,58.2589
+emory_ide_1ghz,setup_slack_ns,0.030874
+emory_ide_1ghz,synth_cells,66852
+emory_ide_1ghz,timed_endpoints,45394
+emory_ide_1ghz,wire_length_um,591719

@@ -22,6 +22,7 @@ def main():
     args = parser.parse_args()
     for path in args.table:
         sums = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0])
+        clock = 0.0
         with open(path) as handle:
             reader = csv.DictReader(handle, delimiter='\t')
             needed = {'instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w'}
@@ -35,6 +36,8 @@ def main():
                 entry[1] += float(row['switching_w'])
                 entry[2] += float(row['leakage_w'])
                 entry[3] += 1
+                if row['instance'].startswith('clkbuf') or row['cell'].startswith('ICG'):
+                    clock += float(row['total_w'])
         if not sums:
             sys.exit(f'power_split: {path} has no rows')
         print(f'power_split: {path}')
@@ -50,6 +53,7 @@ def main():
         internal, switching, leakage, count = total
         print(f'power_split:   {"all":<6} {count:6d} {1e3 * internal:12.3f} {1e3 * switching:13.3f} '
               f'{1e3 * leakage:11.3f} {1e3 * (internal + switching + leakage):9.3f}')
+        print(f'power_split:   clock tree (clock buffers and clock gates, in the rows above): {1e3 * clock:.3f} mW')
 
 
 if __name__ == '__main__':
