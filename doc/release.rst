@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-emory_ide 1.3 is a 1 GHz speed grade of the block. It has release 1.2's
+emory_ide 1.3 is commit ``58616c2``, a 1 GHz speed grade of the block. It has release 1.2's
 function with ``core_clk`` at 1.0 ns, synthesized and laid out anew from
 1.2's sources into release 1.1's outline and pins, so it takes the same
 place on the chip as the 850 MHz grade. The 850 MHz grade (the 1.1 layout
@@ -20,6 +20,15 @@ then wrote them. Among the own checks on the same layout, the
 Vt check counted 5.5% SLVT cells, the floorplan and scan check on the
 placement passed 33 checks, and the final netlist was proved equal to the
 patched RTL. ``runs/grade_1ghz.rst`` records the runs that built the grade.
+
+The release run, in a fresh clone of ``58616c2`` with an empty build
+folder, ran ``make signoff SIGNOFF_ARGS="--release -j 10"`` (101 min):
+release 1.1 and the ECO were rebuilt byte for byte, the grade was built,
+and all three configurations gave SIGNOFF PASS under the release bars
+(29, 30 and 30 checks passed, ``record`` within 2% in each), with every own
+check passing on all three layouts. ``make handoff handoff-check`` and
+``make handoff handoff-check RELEASE=1.3`` then passed on the 1.2 and the
+grade's views (``runs/release_1_3.rst``).
 
 What changes
 ------------
@@ -89,7 +98,7 @@ handoff-check``.
   then builds the ECO on its database into ``build/eco1/`` and signs that
   off. ``make handoff handoff-check`` builds and checks the 1.2 views in
   ``build/eco1/handoff/``, and ``RELEASE=1.1`` those of 1.1.
-- 1.3: the release 1.3 commit. ``make GRADE=1ghz grade-layout`` builds the
+- 1.3: commit ``58616c2``. ``make GRADE=1ghz grade-layout`` builds the
   grade's layout alone into ``build/1ghz/``. ``make signoff`` builds and
   signs off all three configurations in turn (1.1, the ECO and the grade),
   runs the own checks of each and prints three verdict lines.

@@ -39,3 +39,4 @@ grade_pins_placed,2026-12-26,9a50493 (working tree before it),"1 GHz grade, pins
 grade_layout,2026-12-26,9a50493,"1 GHz grade to GDS, pins copied with the notch pins FIXED (5.5% SLVT)",30.2 (flow),0.0,8.2 (flow),0,0,,76096
 grade_signoff_try,2026-12-26,9a50493,"sign-off of the 1 GHz grade: every check passed but record",30.9,0.0,8.0,0,0,10987,76096
 grade_record,2026-12-26,0d22e5c,"sign-off of the 1 GHz grade with --record: SIGNOFF PASS, 29 passed",30.9,0.0,8.0,0,0,10987,76096
+release_1_3,2026-12-26,58616c2,"make signoff from an empty build folder under --release: SIGNOFF PASS for emory_ide, emory_ide-eco1 and emory_ide_1ghz, every own check passed (1 GHz figures)",30.9,0.0,8.0,0,0,10987,76096
