@@ -94,6 +94,22 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
+# Clock gates from register enables, for the low-power grade
+# SYNTH_CLOCK_GATE_CELL names the kit's gate; unset, nothing is gated and the
+# netlist is that of the grades without it. The bounds on the bits behind one
+# gate and the registers that keep their multiplexers come from the grade's
+# settings. No gate goes behind the gates that the RTL places.
+set gating [expr {[info exists ::env(SYNTH_CLOCK_GATE_CELL)] && $::env(SYNTH_CLOCK_GATE_CELL) ne ""}]
+if {$gating} {
+  lassign [expr {[info exists ::env(SYNTH_CLOCK_GATE_BITS)] ? $::env(SYNTH_CLOCK_GATE_BITS) : "0 0"}] min_bits max_bits
+  set gating_args [list -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits $min_bits -max_bits $max_bits -not_behind_gates]
+  if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && [llength $::env(SYNTH_CLOCK_GATE_EXCEPT)]} {
+    lappend gating_args -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+  }
+  set_clock_gating {*}$gating_args
+  puts "synth: clock gating $gating_args"
+}
+
 # Synthesize
 set_thread_count $threads
 set stages [file rootname $netlist]_stages
@@ -103,6 +119,13 @@ report_results
 report_cell_usage > [file rootname $netlist].cells.rpt
 report_checks -path_count 20 > [file rootname $netlist].timing.rpt
 
-# Write the netlist
+# Write the netlist, and with clock gates the hints for the equivalence
+# proof and the register record that names the gate before each register
 write_netlist $netlist
+if {$gating} {
+  set hints [file rootname $netlist]_hints
+  file delete -force $hints
+  write_hints $hints
+  write_register_record -flat [file rootname $netlist].registers.tsv
+}
 puts "synth: wrote $netlist"

@@ -48,6 +48,9 @@ EQUIV_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(F
 # still searched after ten, so the budget ends such a run as no answer, which fails.
 EQUIV_WALL ?= 600
 EQUIV_THREADS ?= 8
+# A netlist with clock gates from synthesis is proved with its enables as
+# the registers' own, as its hints ask
+EQUIV_JOB_EXTRA ?=
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -76,6 +79,7 @@ define equiv_recipe
 	  "constants: {scan_en: 0}" \
 	  "ignored_cells: ['TAPCELL_ASAP7_75t_L']" \
 	  "hints: ['in/stages']" \
+	  $(if $(EQUIV_JOB_EXTRA),"$(EQUIV_JOB_EXTRA)") \
 	  "threads: $(EQUIV_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL)" \
 	  "report_json: equiv.json" > $(3)/job.yaml
