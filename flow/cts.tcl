@@ -49,7 +49,7 @@ proc clock_leaves {net} {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set name [$master getName]
-    if {[regexp {^(BUF|INV)} $name]} {
+    if {[regexp {^(BUF|INV)} $name] || ($::cts_through_gates && [regexp {^ICG} $name] && [[$iterm getMTerm] getName] eq "CLK")} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend leaves {*}[clock_leaves [$out getNet]]
@@ -67,6 +67,33 @@ proc clock_leaves {net} {
     }
   }
   return $leaves
+}
+
+# A grade with clock gates from synthesis follows the clock through them
+set cts_through_gates [expr {[info exists ::env(CTS_THROUGH_GATES)] && $::env(CTS_THROUGH_GATES) eq "1"}]
+
+# Find the clock gate, if any, between the port and a leaf driver
+proc leaf_gate {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set upstream ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal]} {
+            set upstream [$driver getInst]
+          }
+        }
+      }
+    }
+    if {$upstream eq ""} {
+      return ""
+    }
+    set inst $upstream
+  }
+  return ""
 }
 
 set block [ord::get_db_block]
@@ -136,8 +163,31 @@ foreach inst $sram_clocks {
       set parent [$iterm getNet]
     }
   }
+  set master [$leaf_driver getMaster]
+
+  # Behind a clock gate, take the clock from the gate's free side
+  # The SRAM is never gated. The copy stands where the gate stands in the
+  # tree, as a leaf buffer of the same size as the free leaves' nearest.
+  if {$cts_through_gates} {
+    set gate [leaf_gate $leaf_driver]
+    if {$gate ne ""} {
+      set parent [[$gate findITerm CLK] getNet]
+      set master ""
+      set free_distance 0
+      foreach leaf $leaves {
+        if {[leaf_gate [lindex $leaf 1]] ne ""} continue
+        lassign [[lindex $leaf 1] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$master eq "" || $distance < $free_distance} {
+          set master [[lindex $leaf 1] getMaster]
+          set free_distance $distance
+        }
+      }
+      puts "cts: [$inst getName] nearest leaf is behind [$gate getName], clocked from its free side"
+    }
+  }
   set name "clkbuf_sram_[string map {. _} [$inst getName]]"
-  set copy [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set copy [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   foreach iterm [$copy getITerms] {

@@ -307,6 +307,7 @@ if {[info exists ::env(PINS_FROM)]} {
 
 # Swap flops for their scan twins
 scan_swap
+scan_gates
 
 # Save
 write_db $flow_dir/2_floorplan.odb

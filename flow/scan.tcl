@@ -87,6 +87,30 @@ proc scan_swap {} {
   puts "scan: $swapped flops swapped to $::scan_cell, $kept synchronizer stages left out"
 }
 
+# Give the clock gates from synthesis scan_en as their test enable
+# Synthesis ties their SE low, which would leave the registers behind them
+# unclocked in shift. The RTL's own gates already take scan_en.
+proc scan_gates {} {
+  set block [ord::get_db_block]
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set tied 0
+  foreach inst [$block getInsts] {
+    if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set old [$pin getNet]
+    if {$old eq $scan_en} continue
+    $pin disconnect
+    if {$old ne "NULL"} {
+      scan_drop_dangling $old
+    }
+    $pin connect $scan_en
+    incr tied
+  }
+  if {$tied} {
+    puts "scan: $tied clock gates take scan_en as test enable"
+  }
+}
+
 # Stitch the chains by location
 # core_clk flops are cut into vertical strips, one chain each, and every strip
 # is walked in bands from south to north. fab_clk flops form one chain.

@@ -246,6 +246,8 @@ set spare_vt R
 set spare_tie TIELOx1
 set spare_tie_fanout 18
 set spare_share 0.01
+# A grade whose logic shrinks keeps as many groups as release 1.1 had
+set spare_min_groups [expr {[info exists ::env(SPARE_MIN_GROUPS)] ? $::env(SPARE_MIN_GROUPS) : 0}]
 set spare_bin 5.0
 set spare_units {
   lane0 {u_sched.g_lane[0].}

@@ -116,6 +116,9 @@ proc place_spares {} {
   set ties [expr {int(ceil($inputs / double($::spare_tie_fanout)))}]
   set group_area [expr {$group_area + $ties * [$tie getWidth] * [$tie getHeight] / double($dbu * $dbu)}]
   set groups [expr {int(ceil($::spare_share * $cell_area / $group_area))}]
+  if {$groups < $::spare_min_groups} {
+    set groups $::spare_min_groups
+  }
 
   # Mark each bin with the unit that has most registers in it
   set bin [expr {$::spare_bin * $dbu}]
