@@ -188,12 +188,26 @@ def read_ports(path):
     return found
 
 
-def allowed_silent(config):
+def allowed_silent(config, seen=None):
     """Ports that sign-off allows to be constant or unread, so they carry no arcs"""
-    with open(config, "rb") as handle:
-        settings = tomllib.load(handle)
-    return {name for entry in settings.get("allow", []) if entry.get("what") in ("constant_output", "unread_input")
-            for name in entry.get("names", [])}
+    seen = set() if seen is None else seen
+    if config in seen:
+        sys.exit(f"lib_check: {config} includes itself")
+    seen.add(config)
+    try:
+        with open(config, "rb") as handle:
+            settings = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"lib_check: cannot read the sign-off configuration {config}: {error}")
+    names = {name for entry in settings.get("allow", []) if entry.get("what") in ("constant_output", "unread_input")
+             for name in entry.get("names", [])}
+    print(f"lib_check: allow {config}, {len(names)} ports constant or unread")
+
+    # Included files add up in sign-off, so their lists count here too
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        names |= allowed_silent(path, seen)
+    return names
 
 
 def arcs(pin, clock, point):
@@ -220,7 +234,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
     parser.add_argument("--signoff", required=True, help="sign-off output folder")
-    parser.add_argument("--config", default="signoff/emory_ide.toml")
+    parser.add_argument("--config", required=True, help="the release's sign-off configuration, for its [[allow]] list")
     parser.add_argument("--load", type=float, default=5.0, help="fF on each output, as the SDC sets")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps allowed between view and netlist")
     parser.add_argument("--ports", required=True, help="folder with ports_<corner>.log of the netlist timing")
