@@ -69,13 +69,18 @@ signoff-ci:
 early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early -j 8
 
-# The 1 GHz grade's constraints against its limits, on its synthesized netlist
-.PHONY: early-1ghz
+# The 1 GHz grades' constraints against their limits, on the synthesized netlist
+.PHONY: early-1ghz early-1ghz-lp
 early-1ghz:
 	@$(MAKE) --no-print-directory GRADE=1ghz early-grade
+
+early-1ghz-lp:
+	@$(MAKE) --no-print-directory GRADE=1ghz_lp early-grade
 
 # What CI runs on every landing
 # The testbench runs in sign-off's bench check alone, once on the RTL and once
 # with the ECO's patch applied, in place of make bench and make eco-bench.
-ci: model-check cases-check unit gate-mutants stress formal xcheck signoff-ci signoff-ci-eco1 place place-check early equiv early-1ghz
+# Both 1 GHz configurations read the same constraints and limits, so CI checks
+# them once, on the low-power build's netlist with its clock gates.
+ci: model-check cases-check unit gate-mutants stress formal xcheck signoff-ci signoff-ci-eco1 place place-check early equiv early-1ghz-lp
 include tb/matrix.mk

@@ -129,7 +129,9 @@ eco-cone:
 	python3 eco/cone.py --register '$(ECO_REGISTER)' --reference $(ECO_SYN_DIR)/emory_ide.v \
 	  --layout $(ECO_FLOW_DIR)/final.v --report $(ECO_FLOW_DIR)/cone.txt --expect equal
 
-# Hand-off views of a release: 1.2, the ECO's layout, unless RELEASE = 1.1 or 1.3
+# Hand-off views of a release: 1.2, the ECO's layout, unless RELEASE = 1.1, 1.3 or 1.4
+# Each release's make names its own sign-off configuration in HANDOFF_CONFIG,
+# whose allow list the timing-view check reads. The check has no default.
 RELEASE ?= 1.2
 .PHONY: handoff handoff-check handoff-check-lef-bad-1.3
 
@@ -141,23 +143,37 @@ GRADE_HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz
   HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF_DIR)/emory_ide.lef
 
 ifeq ($(RELEASE),1.1)
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) HANDOFF_CONFIG=signoff/emory_ide.toml
+
 handoff: handoff-views
-handoff-check: handoff-check-views
 else ifeq ($(RELEASE),1.2)
+HANDOFF_MAKE = $(ECO_MAKE) HANDOFF_CONFIG=$(ECO_CONFIG) \
+  HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=$(ECO_SYN_DIR)/emory_ide_stages
+
 handoff: eco1
-	@$(ECO_MAKE) HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=$(ECO_SYN_DIR)/emory_ide_stages handoff-views
-
-handoff-check:
-	@$(ECO_MAKE) HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=$(ECO_SYN_DIR)/emory_ide_stages handoff-check-views
+	@$(HANDOFF_MAKE) handoff-views
 else ifeq ($(RELEASE),1.3)
+HANDOFF_MAKE = $(GRADE_HANDOFF_MAKE) HANDOFF_CONFIG=signoff/emory_ide_1ghz.toml
+
 handoff:
-	@$(GRADE_HANDOFF_MAKE) handoff-views
+	@$(HANDOFF_MAKE) handoff-views
+else ifeq ($(RELEASE),1.4)
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz_lp \
+  HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=build/1ghz_lp/syn/emory_ide_hints \
+  HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF_DIR)/emory_ide.lef HANDOFF_CONFIG=signoff/emory_ide_1ghz_lp.toml
+
+handoff:
+	@$(HANDOFF_MAKE) handoff-views
+else
+$(error RELEASE is 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+endif
 
 handoff-check:
-	@$(GRADE_HANDOFF_MAKE) handoff-check-views
-else
-$(error RELEASE is 1.1, 1.2 or 1.3, not $(RELEASE))
-endif
+	@$(HANDOFF_MAKE) handoff-check-views
+
+# One hand-off check on the release's views (make release-handoff-check-lib-bad RELEASE=1.3)
+release-%:
+	@$(HANDOFF_MAKE) $*
 
 # Broken copies of the grade's layout and abstract, a moved pin among them
 handoff-check-lef-bad-1.3:

@@ -17,13 +17,17 @@ SYNTH_CORE_MARGIN := 30
 EARLY_VTS := LVT RVT
 CELL_VTS := LVT RVT SLVT
 
-GRADE_DIR := build/1ghz
+# A grade built on this one (1ghz_lp) names its own folder and configuration
+GRADE_NAME ?= 1ghz
+GRADE_CONFIG_NAME ?= emory_ide_1ghz
+
+GRADE_DIR := build/$(GRADE_NAME)
 SYN_DIR := $(GRADE_DIR)/syn
 FLOW_DIR := $(GRADE_DIR)/flow
 OWN_DIR := $(GRADE_DIR)/own
 HANDOFF_DIR := $(GRADE_DIR)/handoff
-SIGNOFF_CONFIG := signoff/emory_ide_1ghz.toml
-SIGNOFF_OUT := build/signoff/emory_ide_1ghz
+SIGNOFF_CONFIG := signoff/$(GRADE_CONFIG_NAME).toml
+SIGNOFF_OUT := build/signoff/$(GRADE_CONFIG_NAME)
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 
 # Release 1.2's sources: the patched copy that make builds for the ECO
@@ -43,7 +47,7 @@ export CORE_PERIOD_PS SYNTH_CORE_MARGIN CELL_VTS
 
 # Settings that the stages read from the environment, kept as content for the stamps
 GRADE_VARS := $(GRADE_DIR)/grade.vars
-GRADE_SETTINGS := CORE_PERIOD_PS=$(CORE_PERIOD_PS) EARLY_VTS=$(EARLY_VTS) CELL_VTS=$(CELL_VTS) SYNTH_CORE_MARGIN=$(SYNTH_CORE_MARGIN)
+GRADE_SETTINGS := $(strip CORE_PERIOD_PS=$(CORE_PERIOD_PS) EARLY_VTS=$(EARLY_VTS) CELL_VTS=$(CELL_VTS) SYNTH_CORE_MARGIN=$(SYNTH_CORE_MARGIN) $(GRADE_EXTRA_SETTINGS))
 
 # The early stages see LVT and RVT alone
 $(SYN_DIR)/emory_ide.v $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/3_place.odb \
@@ -65,7 +69,9 @@ $(GRADE_DESIGN): build/eco1/design.json eco/patched_design.py grades/1ghz.mk
 # Own checks on the grade's layout: those of the 850 MHz grade, then the
 # floorplan and scan check on the placement, the abstract check, the final
 # netlist against the patched RTL and the crossing runs at the exact ratio
-OWN_CHECKS := scan-shift check-vt check-util xcheck-netlist place-check grade-abstract grade-equiv grade-crossing-runs
+OWN_CHECKS := scan-shift check-vt check-util xcheck-netlist place-check grade-abstract grade-equiv grade-crossing-runs $(GRADE_EXTRA_CHECKS)
+
+GRADE_PICTURE ?= runs/layout_1ghz.png
 
 .PHONY: grade-picture early-grade grade-layout signoff-grade grade-abstract grade-equiv grade-crossing-runs grade-vt-units
 
@@ -79,8 +85,10 @@ grade-abstract: $(FLOW_DIR)/final.gds
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_DIR)/emory_ide.lef $(HANDOFF_DIR)/emory_ide.gds
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check-lef
 
+GRADE_HINTS ?= $(SYN_DIR)/emory_ide_stages
+
 grade-equiv: $(FLOW_DIR)/final.gds
-	$(call equiv_recipe,$(FLOW_DIR)/final.v,$(SYN_DIR)/emory_ide_stages,$(GRADE_DIR)/equiv,$(SYNTH_RTL_FILES))
+	$(call equiv_recipe,$(FLOW_DIR)/final.v,$(GRADE_HINTS),$(GRADE_DIR)/equiv,$(SYNTH_RTL_FILES))
 
 # The register crossing's runs with fab_clk at exactly 2.5 ns, on the patched copy
 grade-crossing-runs: $(GRADE_DESIGN)
@@ -93,8 +101,8 @@ grade-vt-units: $(FLOW_DIR)/final.gds
 
 # The grade's constraints held to its limits on the synthesized netlist, for CI
 early-grade: $(GRADE_DESIGN) $(SYN_DIR)/emory_ide.v
-	signoff run $(SIGNOFF_CONFIG) --early $(SYN_DIR)/emory_ide.v --out build/signoff/early-1ghz -j 8
+	signoff run $(SIGNOFF_CONFIG) --early $(SYN_DIR)/emory_ide.v --out build/signoff/early-$(GRADE_NAME) -j 8
 
 # The grade's layout picture for runs/, cells coloured by Vt
 grade-picture: $(FLOW_DIR)/final.gds flow/place_picture.py
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=runs/layout_1ghz.png $${PYTHON_EXE:-python3} flow/place_picture.py
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(GRADE_PICTURE) $${PYTHON_EXE:-python3} flow/place_picture.py

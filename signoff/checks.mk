@@ -22,22 +22,26 @@ OWN_CHECKS ?= scan-shift check-vt check-util xcheck-netlist
 
 .PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff-views
 
-# Full sign-off: release 1.1, the ECO on its layout, then the 1 GHz grade
+# Full sign-off: release 1.1, the ECO on its layout, the 1 GHz grade, then
+# its low-power build
 # The sign-off command exits 0 on OPEN too, so each verdict line is printed:
 # only SIGNOFF PASS is signed off.
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_OUT := build/signoff/emory_ide_1ghz
+LP_SIGNOFF_ARGS ?= $(GRADE_SIGNOFF_ARGS)
+LP_SIGNOFF_OUT := build/signoff/emory_ide_1ghz_lp
 
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-one || status=1; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-eco1 || status=1; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" signoff-grade || status=1; \
-	  for log in $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log; do \
+	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz_lp SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)" signoff-grade || status=1; \
+	  for log in $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(LP_SIGNOFF_OUT).log; do \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log 2>/dev/null | tail -1); \
 	    echo "signoff: $$(basename $$log .log): $${verdict:-no verdict line}"; \
 	  done; \
-	  if [ $$status -eq 0 ]; then echo "signoff: PASS, all three configurations and every own check"; \
+	  if [ $$status -eq 0 ]; then echo "signoff: PASS, all four configurations and every own check"; \
 	  else echo "signoff: FAIL"; fi; \
 	  exit $$status
 
@@ -71,6 +75,21 @@ check-vt: $(FLOW_DIR)/final.def
 
 check-util: $(FLOW_DIR)/final.def
 	$(call layout_check_recipe,scripts/check_util.tcl,$(OWN_DIR)/check_util.log,$(FINAL_DB))
+
+# Arrival of core_clk at the registers and SRAMs, free and gated branches apart
+# The layout is read as DEF. The SPEF is sign-off's where sign-off has run, and
+# with CLOCK_SPEF set empty the wires are estimated. A SPEF that is named but
+# cannot be read fails the report.
+CLOCK_DEF ?= $(FLOW_DIR)/final.def
+CLOCK_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef)
+
+.PHONY: clock-report
+
+clock-report: private export CLOCK_SPEF := $(CLOCK_SPEF)
+clock-report: private export CLOCK_TSV := $(OWN_DIR)/clock_sinks.tsv
+clock-report: private export CLOCK_REPORT := $(OWN_DIR)/clock_report.txt
+clock-report:
+	$(call layout_check_recipe,flow/clock_report.tcl,$(OWN_DIR)/clock_report.log,$(CLOCK_DEF))
 
 # Control outputs known after reset, on the final netlist from X
 XCHECK_TIMEOUT ?= 300
@@ -146,7 +165,8 @@ HANDOFF_REFERENCE_LEF ?=
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 
-.PHONY: handoff-check-views handoff-check-lef handoff-check-lef-bad handoff-check-lib handoff-check-sdc handoff-equiv
+.PHONY: handoff-check-views handoff-check-lef handoff-check-lef-bad handoff-check-lib handoff-check-lib-bad handoff-check-sdc \
+  handoff-equiv
 
 handoff-check-views:
 	@status=0; \
@@ -218,24 +238,84 @@ endif
 	  if [ $$status -eq 0 ]; then echo "lef_check_bad: PASS, every broken copy failed"; else echo "lef_check_bad: FAIL"; fi; \
 	  exit $$status
 
+# Each release gives its own sign-off configuration (eco/eco.mk), whose allow
+# list names the ports that carry no arcs. There is no default, because another
+# release's list would excuse the wrong ports without a word.
+HANDOFF_CONFIG ?=
+
+need_handoff_config = test -n "$(HANDOFF_CONFIG)" || { echo "check: no HANDOFF_CONFIG, the sign-off configuration of these views"; exit 1; }; \
+  test -r "$(HANDOFF_CONFIG)" || { echo "check: cannot read $(HANDOFF_CONFIG)"; exit 1; }
+
+lib_check = python3 scripts/check_handoff_lib.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --ports $(HANDOFF_CHECK_DIR) \
+  --config $(1) --tolerance $(HANDOFF_TOLERANCE_PS) > $(2) 2>&1
+
 # The netlist is timed at each corner with the undriven constraints, which is
 # how the timing views were written, to compare the views with it. The router's
 # timer writes the views, so it also times the netlist here: the sign-off timer
 # takes other arcs of cells with state-dependent timing, and its differences
 # would hide the view's own faults.
 handoff-check-lib:
+	@$(need_handoff_config)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@echo "check: timing views $(HANDOFF_DIR)/emory_ide_{ss,tt,ff}.lib"
+	@echo "check: timing views $(HANDOFF_DIR)/emory_ide_{ss,tt,ff}.lib, allow list of $(HANDOFF_CONFIG)"
 	@grep -v '^set_driving_cell' $(HANDOFF_DIR)/emory_ide_func.sdc > $(HANDOFF_CHECK_DIR)/func_undriven.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_DIR=$(HANDOFF_DIR) CHECK_CORNER=$$corner CHECK_SDC=$(HANDOFF_CHECK_DIR)/func_undriven.sdc \
 	    timeout $(CHECK_TIMEOUT) $(PNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_handoff_ports.tcl \
 	    > $(HANDOFF_CHECK_DIR)/ports_$$corner.log 2>&1 || echo "ports: $$corner exit $$?"; \
 	done
-	@python3 scripts/check_handoff_lib.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --ports $(HANDOFF_CHECK_DIR) \
-	  --tolerance $(HANDOFF_TOLERANCE_PS) > $(HANDOFF_CHECK_DIR)/lib.log 2>&1; status=$$?; \
-	  grep -E '^lib_check: ([A-Z][A-Z] \||corner|design derates|[0-9]+ port values|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lib.log || tail -5 $(HANDOFF_CHECK_DIR)/lib.log; \
+	@$(call lib_check,$(HANDOFF_CONFIG),$(HANDOFF_CHECK_DIR)/lib.log); status=$$?; \
+	  grep -E '^lib_check: ([A-Z][A-Z] \||corner|design derates|allow|[0-9]+ port values|FAULT|PASS|FAIL)' $(HANDOFF_CHECK_DIR)/lib.log || true; \
+	  [ $$status -eq 0 ] || grep -q '^lib_check: FAIL' $(HANDOFF_CHECK_DIR)/lib.log || tail -5 $(HANDOFF_CHECK_DIR)/lib.log; \
 	  exit $$status
+
+# A copy of the configuration without one allow entry, which the check must fail
+# The copy counts as caught only by new faults, every one of them on a port of
+# the dropped entry. It reads the netlist timing of the last handoff-check-lib.
+HANDOFF_BAD_ALLOW ?= unread_input
+HANDOFF_LIB_BAD_DIR = $(HANDOFF_CHECK_DIR)/lib_bad
+
+handoff-check-lib-bad:
+	@$(need_handoff_config)
+	@for corner in $(HANDOFF_CORNERS); do test -r $(HANDOFF_CHECK_DIR)/ports_$$corner.log || \
+	  { echo "lib_check_bad: no $(HANDOFF_CHECK_DIR)/ports_$$corner.log, run handoff-check-lib first"; exit 1; }; done
+	@mkdir -p $(HANDOFF_LIB_BAD_DIR)
+	@rm -f $(HANDOFF_LIB_BAD_DIR)/dropped.toml
+
+# Copy the configuration without the entry
+	@echo "lib_check_bad: the $(HANDOFF_BAD_ALLOW) entry of $(HANDOFF_CONFIG) dropped in $(HANDOFF_LIB_BAD_DIR)/config.toml"
+	@awk -v what='$(HANDOFF_BAD_ALLOW)' -v dropped=$(HANDOFF_LIB_BAD_DIR)/dropped.toml ' \
+	  function flush() { if (drop) { printf "%s", block > dropped; count++ } else printf "%s", block; block = ""; drop = 0 } \
+	  /^\[/ { flush(); inside = $$1 == "[[allow]]" } \
+	  inside { block = block $$0 "\n"; if ($$0 ~ "^what *= *\"" what "\"") drop = 1; next } \
+	  { print } END { flush(); exit count != 1 }' $(HANDOFF_CONFIG) > $(HANDOFF_LIB_BAD_DIR)/config.toml \
+	  || { echo "lib_check_bad: $(HANDOFF_CONFIG) has no single $(HANDOFF_BAD_ALLOW) entry"; exit 1; }
+	@python3 -c 'import sys, tomllib; print("\n".join(f" {name}:" for entry in tomllib.load(open(sys.argv[1], "rb"))["allow"] for name in entry["names"]))' \
+	  $(HANDOFF_LIB_BAD_DIR)/dropped.toml > $(HANDOFF_LIB_BAD_DIR)/dropped.names
+	@echo "lib_check_bad: ports dropped:$$(tr -d ':\n' < $(HANDOFF_LIB_BAD_DIR)/dropped.names)"
+
+# Run the real configuration first, for the faults the views already show
+	@echo "lib_check_bad: real configuration"
+	@$(call lib_check,$(HANDOFF_CONFIG),$(HANDOFF_LIB_BAD_DIR)/base.log); \
+	  grep -E '^lib_check: FAULT' $(HANDOFF_LIB_BAD_DIR)/base.log > $(HANDOFF_LIB_BAD_DIR)/base.faults || true; \
+	  grep -E '^lib_check: (allow|PASS|FAIL)' $(HANDOFF_LIB_BAD_DIR)/base.log; \
+	  grep -qE '^lib_check: (PASS|FAIL)' $(HANDOFF_LIB_BAD_DIR)/base.log || { tail -5 $(HANDOFF_LIB_BAD_DIR)/base.log; exit 1; }
+
+# Run the copy and keep the faults it adds
+	@echo "lib_check_bad: copy without the $(HANDOFF_BAD_ALLOW) entry"
+	@$(call lib_check,$(HANDOFF_LIB_BAD_DIR)/config.toml,$(HANDOFF_LIB_BAD_DIR)/bad.log); code=$$?; \
+	  log=$(HANDOFF_LIB_BAD_DIR)/bad.log; names=$(HANDOFF_LIB_BAD_DIR)/dropped.names; \
+	  grep -E '^lib_check: FAULT' $$log | grep -vxF -f $(HANDOFF_LIB_BAD_DIR)/base.faults > $(HANDOFF_LIB_BAD_DIR)/new.faults; \
+	  ours=$$(grep -cF -f $$names $(HANDOFF_LIB_BAD_DIR)/new.faults); \
+	  others=$$(grep -vcF -f $$names $(HANDOFF_LIB_BAD_DIR)/new.faults); \
+	  grep -E '^lib_check: (allow|FAIL|PASS)' $$log; \
+	  grep -F -f $$names $(HANDOFF_LIB_BAD_DIR)/new.faults; \
+	  grep -vF -f $$names $(HANDOFF_LIB_BAD_DIR)/new.faults; \
+	  if [ $$code -ne 0 ] && grep -q '^lib_check: FAIL' $$log && [ $$ours -gt 0 ] && [ $$others -eq 0 ]; then \
+	    echo "lib_check_bad: PASS, the copy failed with $$ours new faults, all on the dropped ports"; \
+	  else \
+	    tail -3 $$log; echo "lib_check_bad: FAIL, exit $$code, $$ours new faults on the dropped ports, $$others on others"; exit 1; \
+	  fi
 
 # Each mode and corner is timed in a session of its own, two at a time
 handoff-check-sdc:

@@ -1,0 +1,85 @@
+# emory_ide 1 GHz low-power grade sign-off configuration
+# The 1 GHz grade with clock gates from register enables, built anew from
+# release 1.2's sources into release 1.1's outline and pins
+# (grades/1ghz_lp.mk, build/1ghz_lp).
+
+include = "signoff/emory_ide_1ghz.limits.toml"
+name = "emory_ide_1ghz-lp"
+design = "build/1ghz_lp/design.json"
+patience = 3
+
+[vars]
+flow = "build/1ghz_lp/flow"
+
+[files]
+synth = "build/1ghz_lp/syn/emory_ide.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# Outline and pins as release 1.1's; placement, the clock tree and every layer are free
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade drops into the 850 MHz grade's place on the chip: the same L outline and every pin at the same place, layer and order as release 1.1, with cells, clock tree and wiring built anew"
+
+# The grade's own target
+# Either grade must fit the same power budget on the chip, so the 1 GHz grade
+# is held to the 850 MHz grade's power on the workload (49.6 mW, rounded up).
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+# The functional constraints take the grade's period from the mode, not from
+# the environment of the make run
+[[mode]]
+name = "func"
+sdc = ["constraints/emory_ide_func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emory_ide_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# both resets are outside pins, asserted asynchronously and released through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through two-stage synchronizers"
+
+# register crossing: request and acknowledge are synchronized, address and data are held stable
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.creq*", "u_core_regs.cack*", "u_core_rst_sync.rst_n_out*"]
+reason = "four-phase request and acknowledge, and the core reset seen from the fab side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.caddr*", "u_ahb_regs.cwrite*", "u_ahb_regs.cwdata*", "u_core_regs.crdata*", "u_core_regs.cerror*"]
+reason = "held stable from before the request rises until the acknowledge falls"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"
+
+# reserved record bits are zero by the record format
+[[allow]]
+what = "constant_output"
+names = ["err_record[64]", "err_record[65]", "err_record[66]", "err_record[67]", "err_record[68]", "err_record[69]", "err_record[70]", "err_record[71]", "err_record[72]", "err_record[73]", "err_record[74]", "err_record[75]", "err_record[76]", "err_record[77]", "err_record[78]", "err_record[79]", "err_record[80]", "err_record[81]", "err_record[82]", "err_record[83]", "err_record[84]", "err_record[85]"]
+reason = "bits [85:64] of an error record are reserved and zero"
+
+# the slave treats SEQ like NONSEQ
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "only HTRANS[1] matters: every SEQ or NONSEQ transfer is single and decoded alike"
