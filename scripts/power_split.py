@@ -343,6 +343,14 @@ def unit_of(name):
     return name.split('.')[0] if '.' in name else 'top level'
 
 
+def gate_unit(name, bits):
+    # A gate that synthesis inserted sits at the top level: it counts in the
+    # unit that holds most of its registers.
+    if '.' in name or not bits:
+        return unit_of(name)
+    return collections.Counter(unit_of(bit) for bit in bits).most_common(1)[0][0]
+
+
 def read_run(folder, netlist):
     run = {'folder': folder, 'netlist': netlist}
     table_path = os.path.join(folder, 'power', 'instances.tsv')
@@ -407,7 +415,8 @@ def read_run(folder, netlist):
             if len(pins.get('GCLK', [])) != 1 or len(pins.get('ENA', [])) != 1:
                 fail(f'{netlist}: clock gate {name} lacks a GCLK or ENA connection')
             bits = gated_registers(instances, pins_on, name)
-            gates.append({'name': name, 'rtl': bool(RTL_GATE.search(name)), 'bits': bits})
+            gates.append({'name': name, 'rtl': bool(RTL_GATE.search(name)), 'bits': bits,
+                          'unit': gate_unit(name, bits)})
     run['registers'] = registers
     run['gates'] = sorted(gates, key=lambda gate: (-len(gate['bits']), gate['name']))
 
@@ -476,13 +485,13 @@ def print_units(runs):
     say(f'  {"unit":<16}' + '   regs  RTL gates  RTL bits  ins. gates  ins. bits' * len(runs))
     units = set()
     for run in runs:
-        units |= set(run['registers']) | {unit_of(gate['name']) for gate in run['gates']}
+        units |= set(run['registers']) | {gate['unit'] for gate in run['gates']}
     for unit in sorted(units) + ['all']:
         line = f'  {unit:<16}'
         for run in runs:
             counts = []
             for rtl in (True, False):
-                chosen = [gate for gate in run['gates'] if gate['rtl'] == rtl and unit in ('all', unit_of(gate['name']))]
+                chosen = [gate for gate in run['gates'] if gate['rtl'] == rtl and unit in ('all', gate['unit'])]
                 bits = sum(1 for gate in run['gates'] if gate['rtl'] == rtl
                            for name in gate['bits'] if unit in ('all', unit_of(name)))
                 counts += [len(chosen), bits]

@@ -91,6 +91,19 @@ clock-report: private export CLOCK_REPORT := $(OWN_DIR)/clock_report.txt
 clock-report:
 	$(call layout_check_recipe,flow/clock_report.tcl,$(OWN_DIR)/clock_report.log,$(CLOCK_DEF))
 
+# Power of a layout stage on the workload, before routing
+# The activity is that of a sign-off run of the same netlist; pins of cells
+# added since keep the timer's default activity, and their count is printed.
+POWER_DB ?= $(FLOW_DIR)/4_cts.odb
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+
+.PHONY: power-estimate
+
+power-estimate: private export POWER_ACTIVITY := $(POWER_ACTIVITY)
+power-estimate:
+	@test -r $(POWER_ACTIVITY) || { echo "power: no activity $(POWER_ACTIVITY)"; exit 1; }
+	$(call layout_check_recipe,flow/report_power.tcl,$(OWN_DIR)/power_estimate.log,$(POWER_DB))
+
 # Control outputs known after reset, on the final netlist from X
 XCHECK_TIMEOUT ?= 300
 
