@@ -72,6 +72,7 @@ $(GRADE_DESIGN): build/eco1/design.json eco/patched_design.py grades/1ghz.mk
 OWN_CHECKS := scan-shift check-vt check-util xcheck-netlist place-check grade-abstract grade-equiv grade-crossing-runs $(GRADE_EXTRA_CHECKS)
 
 GRADE_PICTURE ?= runs/layout_1ghz.png
+GRADE_GATE_PICTURE ?= $(GRADE_DIR)/gates.png
 
 .PHONY: grade-picture early-grade grade-layout signoff-grade grade-abstract grade-equiv grade-crossing-runs grade-vt-units
 
@@ -106,3 +107,8 @@ early-grade: $(GRADE_DESIGN) $(SYN_DIR)/emory_ide.v
 # The grade's layout picture for runs/, cells coloured by Vt
 grade-picture: $(FLOW_DIR)/final.gds flow/place_picture.py
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(GRADE_PICTURE) $${PYTHON_EXE:-python3} flow/place_picture.py
+
+# The clock gates and the registers behind them on the grade's layout
+.PHONY: grade-gate-picture
+grade-gate-picture: $(FLOW_DIR)/final.gds flow/gate_picture.py
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(GRADE_GATE_PICTURE) $${PYTHON_EXE:-python3} flow/gate_picture.py

@@ -8,6 +8,7 @@
 GRADE_NAME := 1ghz_lp
 GRADE_CONFIG_NAME := emory_ide_1ghz_lp
 GRADE_PICTURE := runs/layout_1ghz_lp.png
+GRADE_GATE_PICTURE := runs/layout_1ghz_lp_gates.png
 
 # Clock gates from synthesis
 # A gate drives 8 to 32 register bits, about one leaf of the tree, so it takes

@@ -91,6 +91,15 @@ clock-report: private export CLOCK_REPORT := $(OWN_DIR)/clock_report.txt
 clock-report:
 	$(call layout_check_recipe,flow/clock_report.tcl,$(OWN_DIR)/clock_report.log,$(CLOCK_DEF))
 
+# Setup of each clock gate's enable against the gate's own clock, by source
+GATE_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef)
+
+.PHONY: gate-slack
+
+gate-slack: private export GATE_SPEF := $(GATE_SPEF)
+gate-slack:
+	$(call layout_check_recipe,flow/gate_slack.tcl,$(OWN_DIR)/gate_slack.log,$(FLOW_DIR)/final.def)
+
 # Power of a layout stage on the workload, before routing
 # The activity is that of a sign-off run of the same netlist; pins of cells
 # added since keep the timer's default activity, and their count is printed.
