@@ -47,6 +47,19 @@ proc undriven_sdc {sdc} {
   return $copy
 }
 
+# Typical views of the cells and the SRAMs
+proc typical_libs {} {
+  set libs {}
+  foreach vt $::vts {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
+    }
+    lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  }
+  lappend libs $::platform_dir/lib/NLDM/fakeram_256x128.lib $::platform_dir/lib/NLDM/fakeram7_128x64.lib
+  return $libs
+}
+
 switch -- $view {
   lef {
     # Free the notch in the abstract
@@ -101,12 +114,45 @@ switch -- $view {
     # Read after the tree, the port budgets refer to the mean clock arrival,
     # which the written file then carries as plain numbers and pins.
     set mode $::env(HANDOFF_MODE)
-    foreach lib $slow_libs {
-      read_liberty $lib
+    if {[info exists ::env(HANDOFF_SDC_CORNERS)] && $::env(HANDOFF_SDC_CORNERS) eq "1"} {
+      # Take the reference register at all three corners, on the extracted wires
+      # Where gated branches spread the tree, the register nearest the mean
+      # arrival differs by corner and without parasitics. The one that stays
+      # nearest the mean at every corner serves all three.
+      define_corners ss tt ff
+      foreach lib $slow_libs {
+        read_liberty -corner ss $lib
+      }
+      foreach lib [typical_libs] {
+        read_liberty -corner tt $lib
+      }
+      foreach lib $fast_libs {
+        read_liberty -corner ff $lib
+      }
+      read_spef $handoff_dir/emory_ide.spef
+    } else {
+      foreach lib $slow_libs {
+        read_liberty $lib
+      }
     }
     set ::clock_tree_built 1
     read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
     write_sdc $handoff_dir/emory_ide_$mode.sdc
+
+    # Drop the library from the driving cells
+    # With several corners loaded the timer names the slow corner's library
+    # on each driving cell, which a session at another corner cannot find.
+    # The source SDC names the cell alone.
+    if {[llength [sta::scenes]] > 1} {
+      set channel [open $handoff_dir/emory_ide_$mode.sdc]
+      set text [read $channel]
+      close $channel
+      set count [regsub -all {(set_driving_cell) -library \S+ } $text {\1 } text]
+      set channel [open $handoff_dir/emory_ide_$mode.sdc w]
+      puts -nonewline $channel $text
+      close $channel
+      puts "handoff: library taken off $count driving cells"
+    }
     puts "handoff: wrote $handoff_dir/emory_ide_$mode.sdc"
   }
   lib {
@@ -117,16 +163,7 @@ switch -- $view {
     switch -- $corner {
       ss { set libs $slow_libs }
       ff { set libs $fast_libs }
-      tt {
-        set libs {}
-        foreach vt $vts {
-          foreach group {AO INVBUF OA SIMPLE} {
-            lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
-          }
-          lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-        }
-        lappend libs $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_128x64.lib
-      }
+      tt { set libs [typical_libs] }
       default { error "handoff: no corner '$corner'" }
     }
     puts "handoff: $corner corner, cells of $vts"

@@ -27,7 +27,15 @@ CTS_THROUGH_GATES := 1
 # Spare groups as many as release 1.1 placed, though the logic is smaller
 SPARE_MIN_GROUPS := 39
 
-export SYNTH_CLOCK_GATE_CELL SYNTH_CLOCK_GATE_BITS SYNTH_CLOCK_GATE_EXCEPT CTS_THROUGH_GATES SPARE_MIN_GROUPS
+# The hand-off constraints take their reference register at all three corners
+# Sign-off takes its own at each corner, and the gated branches spread the
+# arrivals, so one register for all three leaves the hand-off slacks up to
+# 2.4 ps below sign-off's (TT setup); the check allows 3 ps here.
+HANDOFF_SDC_CORNERS := 1
+HANDOFF_SDC_TOLERANCE_PS := 3
+
+export SYNTH_CLOCK_GATE_CELL SYNTH_CLOCK_GATE_BITS SYNTH_CLOCK_GATE_EXCEPT CTS_THROUGH_GATES SPARE_MIN_GROUPS \
+  HANDOFF_SDC_CORNERS
 
 GRADE_EXTRA_SETTINGS = SYNTH_CLOCK_GATE_CELL=$(SYNTH_CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
   SYNTH_CLOCK_GATE_EXCEPT=$(SYNTH_CLOCK_GATE_EXCEPT) CTS_THROUGH_GATES=$(CTS_THROUGH_GATES) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS)

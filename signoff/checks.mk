@@ -170,7 +170,8 @@ $(HANDOFF_DIR)/emory_ide_%.lib: $(HANDOFF_DIR)/emory_ide.spef $(FUNC_SDC) flow/h
 
 $(HANDOFF_DIR)/emory_ide_%.sdc: export HANDOFF_VIEW = sdc
 $(HANDOFF_DIR)/emory_ide_%.sdc: export HANDOFF_MODE = $*
-$(HANDOFF_DIR)/emory_ide_%.sdc: $(FLOW_DIR)/final.def constraints/emory_ide_%.sdc flow/handoff.tcl
+$(HANDOFF_DIR)/emory_ide_%.sdc: $(FLOW_DIR)/final.def constraints/emory_ide_%.sdc flow/handoff.tcl \
+  $(if $(HANDOFF_SDC_CORNERS),$(HANDOFF_DIR)/emory_ide.spef)
 	$(call pnr_recipe,flow/handoff.tcl,handoff_sdc_$*)
 
 # Checks of the hand-off views as the top level reads them
