@@ -12,7 +12,8 @@ unchecked; each now has its own test, check or proof (:doc:`verification`).
 V8 was found by one of those tests and fixed in release 1.2 by a metal-only
 change (:doc:`release`). G1 to G5 came from a review of the plan for a faster
 speed grade (950 MHz and 1 GHz), and G6 to G9 from the build and sign-off of
-the 1 GHz grade, release 1.3.
+the 1 GHz grade, release 1.3. I1 to I3 came from a review of the plan to hold
+the 1 GHz grade to the 850 MHz grade's power with clock gates, release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -349,3 +350,43 @@ the 1 GHz grade, release 1.3.
        mode's own variables. Its locked limits set the period to 1.0 ns
      - ``signoff/emory_ide_1ghz.toml``; the grade's sign-off run
        (``build/signoff/emory_ide_1ghz``)
+   * - I1
+     - The plan's 9 mW saving gates all 8,907 enable registers, but its own
+       rule keeps the port-driven enables as multiplexers, and synthesis
+       keeps the core registers under the crossing's ``set_max_delay``. The
+       GHASH operand is gated already and the AHB registers run on
+       ``fab_clk``. Without these 1.77 mW the estimate is 50.4 mW at 85%
+       closure, above the goal
+     - serious
+     - The estimate is taken over the gateable registers: 49.4 to 50.4 mW
+       at 85 to 95% closure. ``err_ready``'s enables stay ungated,
+       ``rx_valid``'s and ``pt_ready``'s are gated where the placed timing
+       meets the gate's setup (+140.1 and +99.9 ps). The goal stays at
+       50.0 mW
+     - The grade's record run: 49.593 mW with the inserted gates closed 96%
+       of the cycles (runs/power_1ghz_lp.rst, Where the power went and
+       Enables from the ports; runs/grade_1ghz_lp_power.txt)
+   * - I2
+     - The GHASH operand registers sit behind ``u_datapath_gate``. Without
+       ``-not_behind_gates`` synthesis puts a second gate behind it, in the
+       branch that holds the grade's worst FF hold
+     - minor
+     - No gate is put behind the RTL's lane and GHASH gates
+     - Synthesized netlist of ``lp_gating``: all 266 inserted gates take
+       ``core_clk`` itself at their clock input, and the register record
+       names the RTL's 9 gates for the same 1,840 registers as in 1.3
+       (runs/power_1ghz_lp.rst, Gating trial)
+   * - I3
+     - The tree script's leaf search follows the clock only through buffers
+       and inverters. With gates in, each SRAM would take its clock from a
+       free leaf while its data registers hang behind a gate, and a skew
+       report built on it would miss every gated branch
+     - minor
+     - The leaf search, the SRAM clock hookup and the clock report follow
+       CLK to GCLK through the gates; an SRAM whose nearest leaf is gated
+       takes a free leaf buffer on the gate's free side. Releases 1.1 to 1.3
+       keep their behaviour
+     - ``lp_gating``: 683 leaf nets found, four SRAMs hung from a gate's
+       free side; ``make clock-report`` on the 1.3 and 1.4 trees
+       (runs/grade_1ghz_lp_clock.txt); the fresh-clone rebuild of 1.1, the
+       ECO and 1.3 byte for byte

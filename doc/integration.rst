@@ -15,7 +15,10 @@ wired in metal alone (:doc:`release`), and its timing figures equal 1.1's.
 Release 1.3 is the same block at 1 GHz. Its figures come from the grade's
 sign-off run (``build/signoff/emory_ide_1ghz``, recorded in
 ``runs/grade_1ghz.rst``) and are given beside those of 1.2 where the two
-differ. `The 1 GHz grade`_ gives what changes for the top level.
+differ. `The 1 GHz grade`_ gives what changes for the top level. Release 1.4 is
+the 1 GHz grade with clock gates from register enables; `The 1 GHz
+low-power grade`_ gives what changes, and its figures come from its record
+run (``runs/power_1ghz_lp.rst``).
 
 Views
 -----
@@ -24,7 +27,8 @@ Views
 routed database into ``build/eco1/handoff/``, and ``make handoff-check``
 checks them as the top level reads them (see `Hand-off views as checked`_).
 With ``RELEASE=1.1`` both work on the 1.1 views in ``build/handoff/``, and
-with ``RELEASE=1.3`` on the 1 GHz grade's views in ``build/1ghz/handoff/``.
+with ``RELEASE=1.3`` on the 1 GHz grade's views in ``build/1ghz/handoff/``,
+with ``RELEASE=1.4`` on the low-power grade's in ``build/1ghz_lp/handoff/``.
 Release 1.2 stays the default.
 
 .. list-table::
@@ -97,6 +101,44 @@ The views are the same files, and they differ as follows:
 The grade's layout also holds 975 spare cells in 39 groups. Its function is
 synthesized from the patched sources, so none of them is used. Its scan
 chain order is in ``build/1ghz/flow/scan_chains.txt``.
+
+The 1 GHz low-power grade
+-------------------------
+
+Release 1.4 is the 1 GHz grade with clock gates made from register enables,
+so that it draws the 850 MHz grade's power: 49.6 mW on the workload at TT,
+against 58.3 mW for 1.3 (``runs/power_1ghz_lp.rst``). Build its views with
+``make handoff RELEASE=1.4`` into ``build/1ghz_lp/handoff/`` and check them
+with ``make handoff-check RELEASE=1.4``.
+
+What stays as in 1.3:
+
+* The outline, every pin and its order, and the SRAM places. Sign-off's
+  ``frozen`` check holds them to release 1.1's final DEF, and the abstract
+  check compared all 502 pins of the LEF with release 1.2's.
+* The port budgets, the clocks (``core_clk`` at 1.0 ns, ``fab_clk`` at
+  2.5 ns) and the resets.
+* The function and the registers: the final netlist is proved equal to
+  release 1.2's patched RTL, and the register map is 1.2's.
+
+What changes for the chip:
+
+* The power falls to 49.6 mW on the workload, 0.77 mW of it leakage. The
+  clock tree draws 3.3 mW and the 275 gates 0.4 mW. On traffic whose
+  enables toggle more often than the workload's the figure rises, since
+  the gates are closed less.
+* The timing views are new, with other clock-to-output and setup figures at
+  each port (`Port budgets`_). The worst setup is +34.4 ps (``err_ready``),
+  hold +14.4 ps at SS and +8.5 ps at FF.
+* The netlist holds 266 more clock gates (``clockgate$_*``, cells
+  ``ICGx*``), each with ``scan_en`` as its test enable, and 12.9% of its
+  cells are SLVT. Load the kit's SLVT views with the netlist, as for 1.3.
+* The hand-off SDC takes the register nearest the mean clock arrival at all
+  three corners as the reference of the port budgets, where 1.3 takes the
+  slow corner's (`Hand-off views as checked`_).
+
+The 1.4 layout holds 975 spare cells in 39 groups, all free. Its scan chain
+order is in ``build/1ghz_lp/flow/scan_chains.txt``.
 
 Placing the block and the receive buffer
 ----------------------------------------
@@ -525,6 +567,14 @@ clone, and ``make handoff-check`` checked them there. The two took 649 s
 together, and every check passed. The figures of this section are those of
 release 1.2. With ``RELEASE=1.3`` the same four checks run on the grade's
 views, and the abstract check also compares its pins with 1.2's abstract.
+``RELEASE=1.4`` does the same on the low-power grade's views, with its own
+configuration's allow list for the timing views. Its constraints check
+allows 3 ps where the others allow 2: sign-off takes the register nearest
+the mean clock arrival at each corner as the reference of the port budgets,
+while the hand-off SDC names one register for all three, and the gated tree
+spreads the arrivals twice as wide as at 1.3. The 12 slacks of the 1.4 SDC
+lie within 2.4 ps of sign-off's and none above them (TT setup 151.4 against
+153.7 ps, FF hold 7.3 against 8.5 ps).
 
 .. list-table::
    :header-rows: 1

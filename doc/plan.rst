@@ -697,3 +697,125 @@ ps after the Vt plan, +27.8 ps after the clock tree and its repair, +24.3 ps
 on the repaired global routes, +30.2 ps after the timing ECO on the routed
 layout (the layout tool's own extraction), and +30.9 ps in sign-off. Hold
 at FF came to +8.0 ps in sign-off.
+
+1 GHz low-power grade
+---------------------
+
+Release 1.4 holds the 1 GHz grade to the 850 MHz grade's power on the
+workload, 50.0 mW at TT, so that either grade fits the same power budget on
+the chip. It is the 1 GHz grade with clock gates made from register
+enables. The function, pins, outline, SRAM places, port budgets and limits
+are the 1 GHz grade's. ``grades/1ghz_lp.mk`` holds the settings and
+``signoff/emory_ide_1ghz_lp.toml`` the configuration, which adds the goal
+``power_mw`` at most 50.0. The figures below come from the grade's sign-off
+run with ``--record`` (``runs/power_1ghz_lp.rst``).
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis turns an enable that 8 to 32 register bits share into one gate of
+the kit (``ICGx2_ASAP7_75t_R``, resized by the layout's repair). A gate of up
+to 32 bits drives about as many registers as a leaf buffer of the tree (26
+on average at 1.3), so it stands in a leaf's place. Below 8 bits a gate costs
+about as much as the multiplexers it replaces. No gate is put behind the
+RTL's own lane and GHASH gates. The gates were chosen from the netlist's
+enables and their cost, not from the workload's activity.
+
+.. list-table:: Registers by clock gating
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Registers
+     - Bits
+     - Gate
+   * - Behind the 266 inserted gates (ingress, holding buffer, scheduler, GHASH, gate and report)
+     - 7,470
+     - inserted by synthesis, 8 to 32 bits each
+   * - Lane input and state registers, GHASH operand
+     - 1,840
+     - the RTL's 9 gates, as at 1.3
+   * - Error queue, dropped-record count and overflow
+     - 317
+     - none: their enables take ``err_ready``, the grade's worst input
+   * - AHB registers, fab reset synchronizer
+     - 99
+     - none: ``fab_clk`` registers, 1% of the registers' power
+   * - Core registers decoded from ``caddr`` and ``cwrite``
+     - 548
+     - none: their enables lie under the crossing's ``set_max_delay``, and
+       synthesis gates no enable on a path with an exception
+   * - Registers without an enable or in sets under 8 bits
+     - 730
+     - none
+
+Synthesis found no late enable at 1.0 ns, so no multiplexer stayed for that
+reason. The enables that come from ports are gated only where the placed
+timing meets the gate's setup against its own clock, which is earlier than
+the registers', within the port budget. ``pt_ready``'s 15 gates of the
+output beats meet it by 99.9 ps and ``rx_valid``'s 10 gates of the ingress
+skid by 140.1 ps at SS, so both are gated.
+
+Every inserted gate takes ``scan_en`` as its test enable, as the RTL's gates
+do: synthesis ties ``SE`` low, and the scan stage connects it to
+``scan_en``. In shift every register is clocked, and the 8 chains keep the
+same split by clock (7 of 1,557 flops on ``core_clk``, 1 of 95 on
+``fab_clk``). ``scan_en`` keeps its buffer tree.
+
+No gated register has a reset. The registers that the synchronised resets
+clear (valid flags, pointers, counts and state) either load every cycle or
+share their enable in sets under 8 bits, so they keep their multiplexers
+and see every reset edge on a free branch; so do the registers with an
+asynchronous reset (the ports' ready and valid flags, the reset
+synchronizers). The gated registers are data: FIFO entries, descriptors,
+counters' values and the datapath words, which the control registers
+qualify after a reset. The four-state reset check on the final netlist
+starts every register and every gate latch unknown and sees every control
+output known after the reset.
+
+Clock tree
+~~~~~~~~~~
+
+The tree stage follows the clock through the gates, from CLK to GCLK, to
+find the leaves, to hang the SRAMs and to report insertion and skew. An
+SRAM is never gated: where the nearest leaf is behind a gate, the SRAM takes
+a copy of the nearest free leaf buffer on the gate's free side. The tree
+builder places each gate beside its registers, 4.5 um on average from their
+centre, and balances gated branches against free ones coarsely. At SS the
+free registers' mean arrival is 218.0 ps and the inserted gates' sinks lie
+3.6 ps later on average, with single branches up to 18.2 ps late. The skew
+over all registers is 33.7 ps, against 16.4 ps at 1.3.
+
+Power
+~~~~~
+
+.. list-table:: Power on the workload at TT, mW
+   :header-rows: 1
+
+   * - Kind
+     - Plan
+     - Measured
+   * - Registers
+     - 13.5 less 7.0 to 7.8
+     - 5.76 (13.49 at 1.3)
+   * - Clock gates
+     - about +1
+     - 0.42
+   * - Clock tree
+     - 5.0 less 1.9 to 2.1
+     - 3.33 (4.94 at 1.3)
+   * - Other logic
+     - 10.0
+     - 10.31
+   * - SRAMs, with sign-off's estimates
+     - 29.8
+     - 29.78
+   * - Total
+     - 49.4 to 50.4
+     - 49.59
+
+The plan took the gates to be closed 85 to 95% of the cycles. On the
+workload the inserted gates are closed 96% of the cycles, weighted by their
+bits. The tree saved less than planned, because the tree builder still puts
+one or two buffers behind most gates, and other logic rose by 0.34 mW with
+more SLVT cells after the Vt plan (12.9% in the final layout, 5.5% at 1.3)
+and more hold buffers. The margin to the goal is 0.41 mW.
