@@ -6,9 +6,10 @@ emory_ide is signed off by the sign-off command, run on
 for what that command does not judge: the scan chains, the share of SLVT
 cells, the utilization of the L-shaped core and unknown control outputs
 after reset on the final netlist. ``make signoff`` builds the
-layout and runs both. Release 1.2 and the 1 GHz grade (release 1.3) have
-configurations of their own, and ``make signoff`` signs off all three (`The
-ECO's configuration`_, `The 1 GHz grade's configuration`_). The hand-off
+layout and runs both. Release 1.2, the 1 GHz grade (release 1.3) and its
+low-power build (release 1.4) have configurations of their own, and ``make
+signoff`` signs off all four (`The ECO's configuration`_, `The 1 GHz grade's
+configuration`_, `The low-power grade's configuration`_). The hand-off
 views are built separately, from the same routed database.
 
 Running
@@ -26,8 +27,8 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
      - What it does
    * - ``make signoff``
      - Runs ``signoff-one`` for release 1.1, then ``signoff-eco1``, then
-       ``signoff-grade`` with ``GRADE=1ghz``, and prints the three verdict
-       lines. It fails if any part fails.
+       ``signoff-grade`` with ``GRADE=1ghz`` and with ``GRADE=1ghz_lp``, and
+       prints the four verdict lines. It fails if any part fails.
    * - ``make signoff-one``
      - Builds the 1.1 layout through ``finish`` (and ``eco`` first, when
        ``FINISH_FROM`` names its database), runs the sign-off command into
@@ -44,7 +45,9 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
        ``signoff/emory_ide_1ghz.toml`` into ``build/signoff/emory_ide_1ghz``
        and runs the grade's own checks. Within ``make signoff``,
        ``GRADE_SIGNOFF_ARGS`` (by default ``SIGNOFF_ARGS``) goes to its
-       sign-off run.
+       sign-off run. ``GRADE=1ghz_lp`` does the same for release 1.4 in
+       ``build/1ghz_lp/`` with ``signoff/emory_ide_1ghz_lp.toml``, and
+       ``LP_SIGNOFF_ARGS`` (by default ``GRADE_SIGNOFF_ARGS``) goes to its run.
    * - ``make own-checks``
      - Runs the four own checks on the final layout, or with
        ``GRADE=1ghz`` the grade's eight. Every check runs even when another
@@ -55,11 +58,22 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
    * - ``make handoff``
      - Writes the hand-off views of release 1.2 into ``build/eco1/handoff/``
        and prints their sizes. With ``RELEASE=1.1`` it writes those of 1.1
-       into ``build/handoff/``, and with ``RELEASE=1.3`` those of the 1 GHz
-       grade into ``build/1ghz/handoff/``.
+       into ``build/handoff/``, with ``RELEASE=1.3`` those of the 1 GHz
+       grade into ``build/1ghz/handoff/``, and with ``RELEASE=1.4`` those of
+       the low-power grade into ``build/1ghz_lp/handoff/``.
    * - ``make handoff-check``
      - Checks the hand-off views of the release as the top level reads them
-       (:doc:`integration`). Logs go to the views' ``check/`` folder.
+       (:doc:`integration`). Logs go to the views' ``check/`` folder. The
+       timing-view check reads the allow list of the release's own
+       configuration (``HANDOFF_CONFIG``, set for each release in
+       ``eco/eco.mk``); ``make release-handoff-check-lib-bad RELEASE=N``
+       runs it on a copy without one entry, which must fail on the dropped
+       ports.
+   * - ``make clock-report``, ``make gate-slack``, ``make power-estimate``
+     - Reports, not checks: ``core_clk``'s insertion and skew at SS with
+       free and gated sinks apart, the setup of each clock gate's enable by
+       source, and the power of a layout stage with a sign-off run's
+       activity.
 
 The sign-off command exits with 0 on ``SIGNOFF OPEN`` as well as on
 ``SIGNOFF PASS``, because every open failure is then on the pending list.
@@ -447,3 +461,18 @@ set no transition limit on the clock paths (they contain no
 check. The clock-pin slew bound of the kit (60 ps at the typical corner on
 ASAP7) is judged by the sign-off command's ``clocks`` check, and Liberty's
 slew limits by its ``electrical`` check.
+
+The low-power grade's configuration
+-----------------------------------
+
+Release 1.4 is the 1 GHz grade with clock gates from register enables,
+built into ``build/1ghz_lp``. Its configuration,
+``signoff/emory_ide_1ghz_lp.toml`` (``emory_ide_1ghz-lp``), includes the
+1 GHz grade's locked limits unchanged and keeps that grade's ``[frozen]``
+table and modes. It adds one goal, ``power_mw`` at most 50.0, the 850 MHz
+grade's power on the workload, so that either grade fits the same power
+budget on the chip. Its design description is written as the 1 GHz
+grade's. Its own checks are the 1 GHz grade's, in ``build/1ghz_lp/own``;
+the equivalence proof takes the gates' enables from synthesis's hints
+(``clock_gates: as_enables``).
+

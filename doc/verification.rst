@@ -585,6 +585,13 @@ a pending row.
   it. Only one case of ``resets`` reads ``STATUS`` first.
 - The top-level testbench releases both resets together. The order of
   release varies only in the register unit test, with one fixed gap.
+- In release 1.4 the clock gates' closure and the power goal are measured
+  on the one workload run, at 37.6 Gb/s. The gates were not chosen by it,
+  but no other traffic was run for power.
+- The scan-shift check of release 1.4 shifts through the inserted gates
+  with ``scan_en`` at 1; no test checks that a gate closes in functional
+  mode on a netlist, beyond sign-off's gate-level bench and the
+  equivalence proof with the gates taken as enables.
 - The count checks in ``aes_sched`` and ``ghash_unit`` are gated by the
   synchronized reset alone, so they report unknown counts whenever the
   block is clocked before its first reset. No test does that any more (see
