@@ -265,7 +265,24 @@ input budgets refer to (``clockgate$_48``'s sinks at 244.0 ps against
 ``pt_ready`` in 1.3 (the buffers reached from a port through its input
 buffer and other hold buffers, counted on each final DEF). The cause is in
 the tree, which clocks these gated branches late; it was not mended in this
-release and is listed in ``tb/pending``. The worst hold is +8.5 ps at FF, on
+release and is listed in ``tb/pending``.
+
+Two trials of a balancing step after the tree, in a copy of the tree script
+(not committed), judged at the tree stage:
+
+- Run ``lp_pull_late``: each gate whose registers are clocked later than
+  the free registers' mean by more than half the delay of the buffer that
+  drives it takes its clock from that buffer's input. One gate qualified
+  (``clockgate$_21``, 22.3 ps late against a 44.4 ps stage). The tree
+  stage's hold buffers stayed at 2,277 (2,268 without), setup +25.2 ps.
+- Run ``lp_pull_rx``: the same, with the 10 ``rx_valid`` gates pulled one
+  level up as well. Their new loads slowed the nets above them, so 12 more
+  gates became late and were pulled in turn; the hold buffers after the
+  tree rose to 2,724 and the worst SS hold before repair fell from -28.3
+  to -44.7 ps.
+
+Neither was adopted. Pulling branches earlier has to rebalance the nets
+above them, which the tree builder does and a step after it does not. The worst hold is +8.5 ps at FF, on
 a scan hop in the key expansion (``u_sched.u_key_expand.current[65]``),
 against +8.0 ps in 1.3; the worst SS hold is +14.4 ps, from ``rx_data[87]``
 into the skid buffer.
