@@ -40,3 +40,14 @@ grade_layout,2026-12-26,9a50493,"1 GHz grade to GDS, pins copied with the notch 
 grade_signoff_try,2026-12-26,9a50493,"sign-off of the 1 GHz grade: every check passed but record",30.9,0.0,8.0,0,0,10987,76096
 grade_record,2026-12-26,0d22e5c,"sign-off of the 1 GHz grade with --record: SIGNOFF PASS, 29 passed",30.9,0.0,8.0,0,0,10987,76096
 release_1_3,2026-12-26,58616c2,"make signoff from an empty build folder under --release: SIGNOFF PASS for emory_ide, emory_ide-eco1 and emory_ide_1ghz, every own check passed (1 GHz figures)",30.9,0.0,8.0,0,0,10987,76096
+lp_gating,2026-12-26,3df2c8b (working tree before it),"low-power grade to GDS: 266 gates from register enables, 39 spare groups",25.4 (flow),0.0,9.4 (flow),0,0,,68762
+lp_power_trial,2026-12-26,3df2c8b (working tree before it),"sign-off --only power on lp_gating: 49.593 mW",,,,,,,
+lp_recover,2026-12-26,4d19207 (script copy),"tree stage with repair_timing -recover_power 100 after the repair: no cell changed",28.4 (flow),0.0,5.7 (flow),,,,
+lp_gates_at_tree,2026-12-26,4d19207 (script copy),"gates moved to their registers' centre at the tree stage: estimated skew 42.7 ps against 56.4",7.7 (flow),0.0,6.6 (flow),,,,
+lp_gates_at_registers,2026-12-26,4d19207 (script copy),"gates moved to their registers' centre at placement: power estimate 34.5 mW against 34.2",5.5 (flow),0.0,5.1 (flow),,,,
+lp_nowb,2026-12-26,4d19207 (settings copy),"write-back count kept with its multiplexers: 828 SLVT after the Vt plan, 49.32 mW; one global-route overflow at the notch corner",28.1 (flow),0.0,7.6 (flow),1,0,,
+lp_signoff_try,2026-12-26,3df2c8b (working tree before it),"sign-off of the low-power grade: every check passed but record",34.4,0.0,8.5,0,0,10440,68762
+lp_record,2026-12-26,4d19207,"sign-off of the low-power grade with --record: SIGNOFF PASS, 29 passed, power 49.593 mW",34.4,0.0,8.5,0,0,10440,68762
+lp_handoff,2026-12-26,5ffc8f4 then a49433c,"make handoff handoff-check RELEASE=1.4: SDC check failed (SS hold 8.8 ps off), passed after the reference fix",,,,,,,
+lp_pull_late,2026-12-26,a49433c (script copy),"tree stage, late gated branch pulled one level up: 2,277 hold buffers",25.2 (flow),0.0,6.4 (flow),,,,
+lp_pull_rx,2026-12-26,a49433c (script copy),"tree stage, rx_valid gates pulled one level up: 22 gates moved, 2,724 hold buffers",32.2 (flow),0.0,5.4 (flow),,,,
