@@ -1,3 +1,117 @@
+Release 1.4
+===========
+
+emory_ide 1.4 is commit ``a49433c``, the 1 GHz grade at the 850 MHz
+grade's power. It has release 1.3's function, clock, outline, pins and port
+budgets, with clock gates made from register enables: 49.6 mW on the
+workload at TT against 58.3 mW for 1.3 and 49.6 mW for 1.2. Releases 1.1,
+1.2 and 1.3 stay as they are and rebuild byte for byte.
+
+Sign-off run
+------------
+
+The grade has its own settings (``grades/1ghz_lp.mk``), build folder
+(``build/1ghz_lp``) and configuration, ``signoff/emory_ide_1ghz_lp.toml``
+(``emory_ide_1ghz-lp``). It includes the 1 GHz grade's locked limits
+unchanged, keeps the grade's ``[frozen]`` table (ports, pins, pin order and
+outline of release 1.1's final DEF) and adds its own goal, ``power_mw`` at
+most 50.0. Its record run passed every check, the goal at 49.593 mW among
+them, and wrote its rows of ``runs/signoff.csv``; every own check passed
+on the same layout (``runs/power_1ghz_lp.rst``).
+
+In a fresh clone of ``a49433c`` with an empty build folder, ``make signoff
+SIGNOFF_ARGS="--release -j 10"`` took 84 min and gave SIGNOFF PASS for all
+four configurations, each report marked release: ``emory_ide`` (29
+passed), ``emory_ide-eco1`` (30), ``emory_ide_1ghz`` (30) and
+``emory_ide_1ghz-lp`` (30). The layouts of 1.1, the ECO and the 1 GHz grade
+came out byte for byte as in the release 1.3 run, and the low-power grade's
+as in its record run; every own check passed on all four. ``make handoff
+handoff-check RELEASE=1.4`` built and passed the grade's views, all twelve
+constraint slacks within 2.4 ps of sign-off's (``runs/release_1_4.rst``).
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.3 (``58616c2``)
+     - Release 1.4
+   * - Power, workload at TT
+     - 58.3 mW
+     - 49.6 mW (goal 50.0)
+   * - Registers, clock tree, clock gates
+     - 13.5, 4.9, 0.1 mW
+     - 5.8, 3.3, 0.4 mW
+   * - Clock gates
+     - 9, in the RTL
+     - 275: the RTL's 9 and 266 from register enables
+   * - Registers behind a gate
+     - 1,840 of 11,082
+     - 9,310
+   * - Setup at SS, func and shift
+     - +30.9 ps, +248.9 ps
+     - +34.4 ps, +227.5 ps
+   * - Hold at SS and FF
+     - +24.3 ps, +8.0 ps
+     - +14.4 ps, +8.5 ps
+   * - Clock skew at SS, ``core_clk``
+     - 16.4 ps
+     - 33.7 ps
+   * - SLVT cells
+     - 5.5%
+     - 12.9%
+   * - Cells after synthesis, placed
+     - 66,852, 76,096
+     - 56,507, 68,762
+   * - Static IR drop
+     - 2.04% on VDD
+     - 1.97%
+   * - Timing views (Liberty)
+     - at 1 GHz
+     - at 1 GHz, new figures
+
+The outline, every pin, the SRAM places, the function and registers, the
+port budgets, ``fab_clk`` and scan shift are those of 1.3, and so are the
+975 spare cells in 39 groups. The bench figures at 1.0 ns are 1.3's: 4
+cycles a GHASH block, a verdict 10 cycles after the last data block, a
+firmware counter access within 10 fab cycles.
+
+Building each release
+---------------------
+
+- 1.0 to 1.3 build as the 1.3 notes below say, from their own commits.
+- 1.4: commit ``a49433c``. ``make GRADE=1ghz_lp grade-layout`` builds the
+  layout alone into ``build/1ghz_lp/``. ``make signoff`` builds and signs
+  off four configurations in turn (1.1, the ECO, the 1 GHz grade and the
+  low-power grade), runs the own checks of each and prints four verdict
+  lines; ``LP_SIGNOFF_ARGS`` (by default ``GRADE_SIGNOFF_ARGS``) goes to the
+  last. Build the 1.2 views first with ``make handoff handoff-check``, then
+  ``make handoff handoff-check RELEASE=1.4`` into ``build/1ghz_lp/handoff/``.
+
+``make ci`` runs the early sign-off on the low-power grade's synthesized
+netlist (``early-1ghz-lp``) in place of the 1 GHz grade's, since both
+configurations read the same constraints and limits.
+
+Known weaknesses
+----------------
+
+Those of 1.3 stand. For 1.4:
+
+- The skid registers behind the ``rx_valid`` gates are clocked up to 46 ps
+  after the register that the input budgets refer to, so the hold repair
+  put 187 buffers on the ``rx_data`` trunks and 2 on ``pt_ready``'s, where
+  1.3 has 85 and none. The cause is the tree's balance of these gated
+  branches, which was not mended (``tb/pending``).
+- The margin to the power goal is 0.41 mW, and the figure is that of the
+  workload, which offers the link 37.6 Gb/s at 1.0 ns and chose none of the
+  gates. Traffic that opens the gates more often draws more.
+- The tree balances the gated branches coarsely: the latest gated branch is
+  18.2 ps after the free registers' mean, and the SRAMs' arrivals spread
+  over 47.8 ps.
+
 Release 1.3
 ===========
 

@@ -51,3 +51,6 @@ lp_record,2026-12-26,4d19207,"sign-off of the low-power grade with --record: SIG
 lp_handoff,2026-12-26,5ffc8f4 then a49433c,"make handoff handoff-check RELEASE=1.4: SDC check failed (SS hold 8.8 ps off), passed after the reference fix",,,,,,,
 lp_pull_late,2026-12-26,a49433c (script copy),"tree stage, late gated branch pulled one level up: 2,277 hold buffers",25.2 (flow),0.0,6.4 (flow),,,,
 lp_pull_rx,2026-12-26,a49433c (script copy),"tree stage, rx_valid gates pulled one level up: 22 gates moved, 2,724 hold buffers",32.2 (flow),0.0,5.4 (flow),,,,
+release_1_4,2026-12-27,a49433c,"make signoff from an empty build folder under --release: SIGNOFF PASS for emory_ide, emory_ide-eco1, emory_ide_1ghz and emory_ide_1ghz-lp, every own check passed, three earlier layouts byte for byte (low-power grade figures)",34.4,0.0,8.5,0,0,10440,68762
+release_1_4_handoff,2026-12-27,a49433c,"make handoff handoff-check (1.2) and RELEASE=1.4: both passed; lib-bad copy failed as it should",,,,,,,
+ci_dry_run_1_4,2026-12-27,aab9a1b,".ci/run in a bare environment with an empty home: passed in 801 s (d8f60d7 stopped on an unset FLOW_HOME)",,,,,,,
