@@ -33,7 +33,12 @@ endef
 # Clock tree bounds in ps, passed to clock_tree_synthesis
 # Without -max_skew the tree spends skew on timing. Sign-off allows 60 ps of
 # clock slew at the typical corner, so the tree aims at that at the slow one.
-export CTS_ARGS ?= -max_skew 30 -max_slew 60
+# A grade may bound the skew tighter (CTS_MAX_SKEW_PS).
+CTS_MAX_SKEW_PS ?= 30
+export CTS_ARGS ?= -max_skew $(CTS_MAX_SKEW_PS) -max_slew 60
+
+# The tree builder's own settings that a grade may ask for
+export CTS_HOOKS ?= tools/cts_hooks.tcl
 
 # Prove a netlist equal to the RTL: $(1) netlist, $(2) stages of its
 # synthesis, $(3) work folder, $(4) RTL files
