@@ -72,29 +72,8 @@ proc clock_leaves {net} {
 # A grade with clock gates from synthesis follows the clock through them
 set cts_through_gates [expr {[info exists ::env(CTS_THROUGH_GATES)] && $::env(CTS_THROUGH_GATES) eq "1"}]
 
-# Find the clock gate, if any, between the port and a leaf driver
-proc leaf_gate {inst} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set upstream ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        foreach driver [[$iterm getNet] getITerms] {
-          if {[$driver isOutputSignal]} {
-            set upstream [$driver getInst]
-          }
-        }
-      }
-    }
-    if {$upstream eq ""} {
-      return ""
-    }
-    set inst $upstream
-  }
-  return ""
-}
+# Gate search and branch balancing
+source flow/balance.tcl
 
 set block [ord::get_db_block]
 
@@ -118,12 +97,45 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off core_clk"
 
+# A grade whose inserted gates drive their registers as leaves marks them so
+# The tree builder then ends its branches at the gates' clock pins and builds
+# nothing behind them. The RTL's own gates keep their subtrees.
+set cts_leaf_gates [expr {[info exists ::env(CTS_LEAF_GATES)] && $::env(CTS_LEAF_GATES) eq "1"}]
+if {$cts_leaf_gates} {
+  set leaf_gate_names {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]] && ![string match {*.u_icg} [$inst getName]]} {
+      lappend leaf_gate_names [$inst getName]
+    }
+  }
+  if {![info exists ::env(CTS_HOOKS)] || ![file readable $::env(CTS_HOOKS)]} {
+    error "cts: leaf gates need the layout tool's tree settings (CTS_HOOKS)"
+  }
+  source $::env(CTS_HOOKS)
+  cts_leaf_gates $leaf_gate_names
+  puts "cts: [llength $leaf_gate_names] inserted gates marked as leaf drivers"
+  # The tree builder sizes leaf gates; it keeps them in the buffers' Vt
+  if {[info exists ::env(CTS_LEAF_GATE_DONT_USE)]} {
+    set_dont_use [concat $dont_use $::env(CTS_LEAF_GATE_DONT_USE)]
+    puts "cts: leaf gates not sized to $::env(CTS_LEAF_GATE_DONT_USE)"
+  }
+}
+
 # Build the trees of core_clk and fab_clk
 estimate_parasitics -placement
 set tree_bounds [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 puts "cts: tree options [expr {$tree_bounds eq "" ? "none" : $tree_bounds}]"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_bounds
 report_cts -out_file $flow_dir/4_cts_tree.rpt
+
+# Balance each gate's branch against the free registers, where the grade asks
+# (flow/balance.tcl), on wires estimated from the placement
+set cts_balance_rounds [expr {[info exists ::env(CTS_BALANCE_ROUNDS)] ? $::env(CTS_BALANCE_ROUNDS) : 0}]
+if {$cts_balance_rounds > 0} {
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  balance_gates cts $cts_balance_rounds 1 {estimate_parasitics -placement}
+}
 
 # Report how far the root buffers stand from their clock pins
 foreach clock {core_clk fab_clk} {
@@ -140,8 +152,43 @@ foreach clock {core_clk fab_clk} {
 # Each SRAM gets a copy of the nearest leaf buffer, driven from the same
 # parent net. Its clock pin loads as much as a leaf of registers does, so the
 # copy keeps it in step with them, where sharing a leaf would make it late.
+set cts_sram_free_leaf [expr {[info exists ::env(CTS_SRAM_FREE_LEAF)] && $::env(CTS_SRAM_FREE_LEAF) eq "1"}]
+set sram_copies {}
+set sram_leaf_choices [expr {[info exists ::env(CTS_SRAM_CHOICES)] ? $::env(CTS_SRAM_CHOICES) : 3}]
+set sram_copy_cells [expr {[info exists ::env(CTS_SRAM_COPY_CELLS)] ? $::env(CTS_SRAM_COPY_CELLS) : $clock_buffers}]
+
+# Free nets of the tree: those that feed buffers, reached from the port
+# through buffers alone, and the input nets of free leaf buffers among them
+proc free_nets {net} {
+  set found {}
+  set feeds 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set feeds 1
+    lappend found {*}[free_nets [[$inst findITerm Y] getNet]]
+  }
+  if {$feeds} {
+    lappend found $net
+  }
+  return $found
+}
 set leaves [clock_leaves [[$block findBTerm core_clk] getNet]]
 puts "cts: core_clk has [llength $leaves] leaf nets"
+if {$cts_sram_free_leaf} {
+  set free_tree_nets [free_nets [[$block findBTerm core_clk] getNet]]
+  set free_leaf_inputs {}
+  foreach leaf $leaves {
+    set driver [lindex $leaf 1]
+    if {![regexp {^BUF} [[$driver getMaster] getName]] || [leaf_gate $driver] ne ""} continue
+    set input_net [[$driver findITerm A] getNet]
+    if {$input_net ni $free_leaf_inputs} {
+      lappend free_leaf_inputs $input_net
+    }
+  }
+  puts "cts: [llength $free_tree_nets] free tree nets, [llength $free_leaf_inputs] of them input nets of free leaf buffers"
+}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst $sram_clocks {
   set pin [$inst findITerm $sram_clock_pin]
@@ -165,10 +212,51 @@ foreach inst $sram_clocks {
   }
   set master [$leaf_driver getMaster]
 
+  # A grade with leaf gates hangs each SRAM from a free net of the tree
+  # The candidates are the input nets of the free leaf buffers nearest the
+  # SRAM and the free tree nets nearest it at any level; the copy is never
+  # behind a gate or on a gate's input. Net and cell are chosen once the tree
+  # is timed.
+  if {$cts_sram_free_leaf} {
+    # Candidate nets: the input nets of the free leaf buffers nearest the SRAM,
+    # and the free tree nets nearest it at any level, each with its pin
+    # nearest the SRAM's; none is behind a gate or a gate's own input
+    set candidates {}
+    foreach {kind nets} [list leaf $free_leaf_inputs tree $free_tree_nets] {
+      set ranked {}
+      foreach net $nets {
+        set near ""
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          lassign [[$iterm getInst] getLocation] pin_x pin_y
+          set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+          if {$near eq "" || $distance < [lindex $near 3]} {
+            set near [list [$net getName] $pin_x $pin_y $distance $net $kind]
+          }
+        }
+        lappend ranked $near
+      }
+      set ranked [lsort -integer -index 3 [lsort -index 0 $ranked]]
+      lappend candidates {*}[lrange $ranked 0 [expr {$sram_leaf_choices - 1}]]
+    }
+    # Nets within CTS_SRAM_REACH_UM of the SRAM's pin first: the estimate
+    # of a long wire to the pin times it later than it routes
+    if {[info exists ::env(CTS_SRAM_REACH_UM)]} {
+      set near [lmap choice $candidates {expr {[lindex $choice 3] <= $::env(CTS_SRAM_REACH_UM) * $dbu ? [list $choice] : [continue]}}]
+      if {[llength $near]} {
+        set candidates [lmap choice $near {lindex $choice 0}]
+      }
+    }
+    set candidates [lsort -integer -index 3 $candidates]
+    set best [lindex $candidates 0]
+    set best_distance [lindex $best 3]
+    set parent [lindex $best 4]
+    set leaf_driver $inst
+    set master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  } elseif {$cts_through_gates} {
   # Behind a clock gate, take the clock from the gate's free side
   # The SRAM is never gated. The copy stands where the gate stands in the
   # tree, as a leaf buffer of the same size as the free leaves' nearest.
-  if {$cts_through_gates} {
     set gate [leaf_gate $leaf_driver]
     if {$gate ne ""} {
       set parent [[$gate findITerm CLK] getNet]
@@ -198,6 +286,9 @@ foreach inst $sram_clocks {
     }
   }
   $pin connect $net
+  if {$cts_sram_free_leaf} {
+    lappend sram_copies [list $inst $copy $candidates]
+  }
 
   # Put the copy in front of the pin, clear of the macro and its halo
   set box [$inst getBBox]
@@ -219,6 +310,62 @@ read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
+
+# Hook up and size each SRAM's copy
+# Each candidate net, with the copy at its pin nearest the SRAM, and each
+# cell of CTS_SRAM_COPY_CELLS are tried; the pair that brings the SRAM's
+# arrival at SS nearest the core_clk registers' mean is kept. The five
+# arrivals are printed and must lie within CTS_SRAM_SPREAD_PS of one another,
+# or the stage stops.
+if {$cts_sram_free_leaf} {
+  set times {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[string match "${spare_prefix}_*" [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    lappend times $arrival
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "cts: core_clk register clock pins at SS, %d timed, mean %.1f ps" [llength $times] $register_mean]
+  set sram_times {}
+  foreach entry $sram_copies {
+    lassign $entry inst copy choices
+    set pin [get_pins "[$inst getName]/$sram_clock_pin"]
+    set input [$copy findITerm A]
+    set best ""
+    foreach choice $choices {
+      lassign $choice net_name pin_x pin_y distance parent kind
+      $input disconnect
+      $input connect $parent
+      $copy setLocation $pin_x $pin_y
+      foreach cell $sram_copy_cells {
+        $copy swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set off [expr {[get_property $pin arrival_max] - $register_mean}]
+        if {$best eq "" || abs($off) < abs([lindex $best 2])} {
+          set best [list $choice $cell $off]
+        }
+      }
+    }
+    lassign $best choice cell off
+    lassign $choice net_name pin_x pin_y distance parent kind
+    $input disconnect
+    $input connect $parent
+    $copy setLocation $pin_x $pin_y
+    $copy swapMaster [[ord::get_db] findMaster $cell]
+    lappend sram_times [expr {$register_mean + $off}]
+    puts [format "cts: %s copy %s on %s (%s), %.1f um away, arrival %+.1f ps from the register mean" \
+      [$inst getName] $cell $net_name [expr {$kind eq "leaf" ? "input of a free leaf buffer" : "free tree net"}] \
+      [expr {double($distance) / $dbu}] $off]
+  }
+  estimate_parasitics -placement
+  set spread [expr {[tcl::mathfunc::max {*}$sram_times] - [tcl::mathfunc::min {*}$sram_times]}]
+  puts [format "cts: SRAM arrivals at SS spread over %.1f ps" $spread]
+  set spread_bound [expr {[info exists ::env(CTS_SRAM_SPREAD_PS)] ? $::env(CTS_SRAM_SPREAD_PS) : 10}]
+  if {$spread > $spread_bound} {
+    error [format "cts: SRAM arrivals spread over %.1f ps, more than %s" $spread $spread_bound]
+  }
+}
 report_corners "cts: before repair"
 
 # Repair the tree's load on the leaves, then setup and hold

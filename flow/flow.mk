@@ -136,7 +136,7 @@ route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.gds
 eco: $(FLOW_DIR)/6_eco.odb
 
-$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(CTS_FROM) $(GRADE_VARS) FORCE
+$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/balance.tcl flow/settings.tcl $(FUNC_SDC) $(CTS_FROM) $(GRADE_VARS) FORCE
 	$(stamp)
 $(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb $(GRADE_VARS) FORCE
 	$(stamp)

@@ -38,6 +38,19 @@ if {![llength [info commands ::sta::set_power_pin_activity]]} {
   }
 }
 source $::env(POWER_ACTIVITY)
+
+# A clone of a clock gate (NAME_leafN) takes its gate's activity, pin by pin
+set cloned 0
+foreach pin [get_pins -quiet -hierarchical *_leaf*/*] {
+  set name [string map {\\ {} / .} [get_full_name $pin]]
+  if {[info exists ::so::activity($name)]} continue
+  if {![regexp {^(.*)_leaf[0-9]+\.([^.]+)$} $name -> origin port]} continue
+  if {![info exists ::so::activity($origin.$port)]} continue
+  sta::set_power_pin_activity $pin {*}$::so::activity($origin.$port)
+  set ::so::activity($name) $::so::activity($origin.$port)
+  incr cloned
+}
+puts "power: $cloned pins of gate clones take their gate's activity"
 set missing 0
 foreach pin [get_pins -hierarchical *] {
   set name [string map {\\ {} / .} [get_full_name $pin]]
