@@ -34,15 +34,27 @@ proc say {line} {
   lappend ::summary $line
 }
 
-# Read the slow views
+# Read the views of the corner, slow by default
 # SLVT views are read in every grade, so that a layout with SLVT cells reads
 # whatever CELL_VTS the caller exported.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] && $::env(CLOCK_CORNER) ne "" ? $::env(CLOCK_CORNER) : "ss"}]
+if {$corner ni {ss ff}} {
+  error "clock_report: CLOCK_CORNER is '$corner', not ss or ff"
+}
+set corner_label [string toupper $corner]
 read_lef $tech_lef
 set lefs [concat $cell_lefs $macro_lefs]
-set libs $slow_libs
+set libs [expr {$corner eq "ss" ? $slow_libs : $fast_libs}]
 if {"SLVT" ni $vts} {
   lappend lefs $slvt_lef
-  lappend libs {*}$slvt_slow_libs
+  if {$corner eq "ss"} {
+    lappend libs {*}$slvt_slow_libs
+  } else {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_SLVT_FF_nldm_2\[12\]*.lib.gz]
+    }
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
+  }
 }
 foreach lef $lefs {
   read_lef $lef
@@ -103,6 +115,8 @@ say "clock: parasitics $parasitics"
 # A spare flop has its clock pin tied low or left open, and is left out.
 # Every other register must see a clock.
 set rise_time [$clock time rise]
+set tree_cells [dict create]
+set behind_gates [dict create]
 set spares 0
 set other_clocks 0
 set unclocked {}
@@ -159,6 +173,7 @@ foreach pin [all_registers -clock_pins] {
   # The path lists its pins from the sink back to the port, so the first gate
   # output met is the gate nearest the sink.
   set gates {}
+  set buffers {}
   foreach step [$late_path pins] {
     if {[$step is_top_level_port]} {
       if {[get_full_name $step] ne $clock_name} {
@@ -173,6 +188,17 @@ foreach pin [all_registers -clock_pins] {
     }
     if {[string match $gate_pattern [[$cell getMaster] getName]] && [$step port_name] eq "GCLK"} {
       lappend gates [get_full_name [$step instance]]
+      set kind [expr {[string match $hand_gate_pattern [get_full_name [$step instance]]] ? "hand" : "inserted"}]
+      foreach buffer $buffers {
+        if {![dict exists $behind_gates $buffer]} {
+          dict set behind_gates $buffer $kind
+        }
+      }
+      set buffers {}
+    } elseif {[$step is_driver] && [regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+      set name [$cell getName]
+      dict set tree_cells $name 1
+      lappend buffers $name
     }
   }
   if {[[$inst getMaster] isBlock]} {
@@ -197,6 +223,20 @@ if {![llength $sinks]} {
   error "clock_report: $clock_name reaches no register or SRAM clock pin"
 }
 say "clock: [llength $sinks] sinks on $clock_name, $other_clocks register clock pins on other clocks, $spares spare flops left out"
+
+# Count the tree's buffers and inverters, and those behind a gate
+set gate_cells [dict create]
+foreach sink $sinks {
+  if {[lindex $sink 2] ne "-"} {
+    dict set gate_cells [lindex $sink 2] 1
+  }
+}
+set behind [dict create hand 0 inserted 0]
+dict for {buffer kind} $behind_gates {
+  dict incr behind $kind
+}
+say [format "clock: tree cells %d buffers and inverters, %d behind inserted gates, %d behind the RTL's gates; %d gates drive sinks" \
+  [dict size $tree_cells] [dict get $behind inserted] [dict get $behind hand] [dict size $gate_cells]]
 
 # Stop on tree nets that the SPEF left out
 if {$spef_file ne ""} {
@@ -248,7 +288,7 @@ foreach sink $sinks {
 }
 
 # Print the table
-say "clock: arrival at SS from the port, midway between early and late, in ps"
+say "clock: arrival at $corner_label from the port, midway between early and late, in ps"
 say [format "clock: %-20s %6s %7s %7s %7s %7s" sinks count min mean max skew]
 set means [dict create]
 foreach {key label} {registers "all registers" free "free registers" gated "gated registers" \
@@ -271,6 +311,48 @@ if {$free_mean eq ""} {
   }
 }
 
+# The port registers against the register from which the port budgets count
+# The constraints name that register at this corner in core_outside. Port
+# registers are those that capture from an rx_ or pt_ input within the cycle.
+if {![info exists ::core_outside] || [set ref_at [lsearch -exact $::core_outside -reference_pin]] < 0} {
+  error "clock_report: the constraints give the port budgets no reference register"
+}
+set ref_name [get_full_name [lindex $::core_outside [expr {$ref_at + 1}]]]
+set ref_time ""
+foreach sink $sinks {
+  if {[lindex $sink 0] eq $ref_name} {
+    set ref_time [lindex $sink 3]
+  }
+}
+if {$ref_time eq ""} {
+  error "clock_report: the budgets' reference $ref_name is no sink of $clock_name"
+}
+say [format "clock: budgets' reference %s at %.1f ps, %+.1f ps from the mean of all registers" $ref_name $ref_time \
+  [expr {$ref_time - [dict get $means registers]}]]
+set port_regs [dict create]
+foreach pin [get_fanout -from [get_ports {rx_* pt_*} -filter "direction == input"] -endpoints_only] {
+  set inst [$pin instance]
+  if {$inst eq "NULL"} continue
+  set cell [sta::sta_to_db_inst $inst]
+  if {![regexp {^(SDF|DFF|ASYNC)} [[$cell getMaster] getName]]} continue
+  dict set port_regs "[get_full_name $inst]/CLK" 1
+}
+set port_times {}
+set port_late 0
+foreach sink $sinks {
+  if {![dict exists $port_regs [lindex $sink 0]]} continue
+  lappend port_times [lindex $sink 3]
+  if {[lindex $sink 3] > $ref_time} {
+    incr port_late
+  }
+}
+if {![llength $port_times]} {
+  error "clock_report: no register captures from an rx_ or pt_ input"
+}
+group_line "port registers" $port_times
+say [format "clock: port registers, latest %+.1f ps from the budgets' reference, %d of %d later than it" \
+  [expr {[tcl::mathfunc::max {*}$port_times] - $ref_time}] $port_late [llength $port_times]]
+
 # Rank the gates by the offset of their sinks from the free mean
 if {[dict size $by_gate] && $free_mean ne ""} {
   set ranked {}
@@ -281,6 +363,10 @@ if {[dict size $by_gate] && $free_mean ne ""} {
       [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [expr {abs($offset)}]]
   }
   set ranked [lsort -real -decreasing -index 5 [lsort -index 0 $ranked]]
+  set within [llength [lmap row $ranked {expr {[lindex $row 5] <= 5.0 ? 1 : [continue]}}]]
+  set offsets [lmap row $ranked {lindex $row 3}]
+  say [format "clock: %d of %d gates' sinks within 5 ps of the free mean, offsets %+.1f to %+.1f ps" \
+    $within [llength $ranked] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   say "clock: [dict size $by_gate] gates, the [expr {min(10, [dict size $by_gate])}] furthest from the free mean"
   say [format "clock: %-48s %-8s %6s %7s %7s %7s" gate kind sinks mean offset skew]
   foreach row [lrange $ranked 0 9] {

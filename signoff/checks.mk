@@ -80,16 +80,31 @@ check-util: $(FLOW_DIR)/final.def
 # The layout is read as DEF. The SPEF is sign-off's where sign-off has run, and
 # with CLOCK_SPEF set empty the wires are estimated. A SPEF that is named but
 # cannot be read fails the report.
+# CLOCK_CORNER=ff reports the fast corner from FF.spef, into files named _ff.
 CLOCK_DEF ?= $(FLOW_DIR)/final.def
-CLOCK_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef)
+CLOCK_CORNER ?= ss
+CLOCK_SUFFIX := $(if $(filter ff,$(CLOCK_CORNER)),_ff,)
+CLOCK_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/$(if $(filter ff,$(CLOCK_CORNER)),FF,SS).spef)
 
-.PHONY: clock-report
+.PHONY: clock-report clock-reports hold-buffers
 
+clock-report: private export CLOCK_CORNER := $(CLOCK_CORNER)
 clock-report: private export CLOCK_SPEF := $(CLOCK_SPEF)
-clock-report: private export CLOCK_TSV := $(OWN_DIR)/clock_sinks.tsv
-clock-report: private export CLOCK_REPORT := $(OWN_DIR)/clock_report.txt
+clock-report: private export CLOCK_TSV := $(OWN_DIR)/clock_sinks$(CLOCK_SUFFIX).tsv
+clock-report: private export CLOCK_REPORT := $(OWN_DIR)/clock_report$(CLOCK_SUFFIX).txt
 clock-report:
-	$(call layout_check_recipe,flow/clock_report.tcl,$(OWN_DIR)/clock_report.log,$(CLOCK_DEF))
+	$(call layout_check_recipe,flow/clock_report.tcl,$(OWN_DIR)/clock_report$(CLOCK_SUFFIX).log,$(CLOCK_DEF))
+
+# Both corners
+clock-reports:
+	@$(MAKE) --no-print-directory -f $(THIS_MAKEFILE) clock-report CLOCK_CORNER=ss
+	@$(MAKE) --no-print-directory -f $(THIS_MAKEFILE) clock-report CLOCK_CORNER=ff
+
+# Hold buffers of the final layout by place: port trunks, scan inputs, SRAM
+# inputs, register data, other
+hold-buffers: $(FLOW_DIR)/final.def
+	@mkdir -p $(OWN_DIR)
+	python3 scripts/hold_buffers.py --def $(FLOW_DIR)/final.def --tsv $(OWN_DIR)/hold_buffers.tsv | tee $(OWN_DIR)/hold_buffers.txt
 
 # Setup of each clock gate's enable against the gate's own clock, by source
 GATE_SPEF ?= $(wildcard $(SIGNOFF_OUT)/parasitics/SS.spef)
