@@ -14,6 +14,8 @@ change (:doc:`release`). G1 to G5 came from a review of the plan for a faster
 speed grade (950 MHz and 1 GHz), and G6 to G9 from the build and sign-off of
 the 1 GHz grade, release 1.3. I1 to I3 came from a review of the plan to hold
 the 1 GHz grade to the 850 MHz grade's power with clock gates, release 1.4.
+J1 to J5 came from a review of the plan to build the low-power grade's clock
+tree for its gates, release 1.5; their runs are in ``runs/clock_1ghz_lp.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +392,65 @@ the 1 GHz grade to the 850 MHz grade's power with clock gates, release 1.4.
        free side; ``make clock-report`` on the 1.3 and 1.4 trees
        (runs/grade_1ghz_lp_clock.txt); the fresh-clone rebuild of 1.1, the
        ECO and 1.3 byte for byte
+   * - J1
+     - An ``ICGx2_ASAP7_75t_R`` gives 86 ps of slew at SS into 11.5 fF and
+       meets the tree's 60 ps bound only up to about 12 registers; the
+       average gate has 28, so the tree builder put a buffer behind nearly
+       every gate
+     - serious
+     - Each inserted gate is sized as a leaf driver in LVT and stands at the
+       centre of its registers; a gate is split by placement only where no
+       cell drives its load within 48 ps at SS. The RTL's gates keep their
+       subtrees
+     - Gate stage of ``lp15_a`` and the release (run "lp15 record"): 266
+       gates, 137 clones, 403 leaf gates, the stage's own slew estimate at
+       most 47.9 ps; no tree buffer behind an inserted gate (479 in all,
+       against 413 of 689 behind gates in 1.4); sign-off's clock slew and
+       electrical checks pass
+   * - J2
+     - RVT gates and LVT buffers scale differently from SS to FF, and the
+       port budgets count from a register near the mean, so "at or before
+       the mean" does not bound the port trunks' hold
+     - serious
+     - Gates in the buffers' Vt (the tree builder is kept from resizing leaf
+       gates to SLVT or RVT); gate offsets and the port registers against
+       the budgets' reference reported at SS and FF
+     - ``make clock-reports`` on the release: every gate LVT; gates within
+       5 ps of the free mean 235 of 412 at SS, 348 at FF; port registers
+       +12.1 ps (SS) and +9.4 ps (FF) after the reference. Target missed,
+       listed in ``tb/pending``; lead trials ``lp15_a9``, ``lp15_a10``,
+       ``lp15_lead6``
+   * - J3
+     - Fewer tree and hold buffers save at most 0.16 mW, while gates at
+       their registers and clones cost power; splitting to ``ICGx2``'s drive
+       would land near 50.7 mW
+     - serious
+     - Gates sized before they are split; every step judged with the power
+       estimate at the tree stage and the clones budgeted; the margin is
+       watched at every step
+     - ``make power-estimate`` at the tree stage of ``lp15_a``, ``lp15_b``,
+       ``lp15_a4``, ``lp15_a7``; sign-off power of ``lp15_t1`` (49.118 mW),
+       ``lp15_b`` (49.732), ``lp15_c`` (49.773) and the release (49.675)
+   * - J4
+     - Hanging an SRAM copy from a gate's free side puts it at the leaf
+       level through a gate instead of a buffer, 30 to 45 ps apart
+     - serious
+     - Every SRAM copy hangs from a free net of the tree (the input net of a
+       free leaf buffer, or a net that feeds only buffers), sized and chosen
+       by its timed arrival; the five arrivals are checked at the tree stage
+     - The tree stage's SRAM check (6.5 ps in the release; it stopped
+       ``lp15_sram`` at 12.8 ps); sign-off: 10.7 ps at SS, 8.5 at FF
+       (1.4: 47.8 and 18.1). Target missed at SS by 0.7 ps, listed in
+       ``tb/pending``
+   * - J5
+     - The tree builder spends skew on timing up to the shared bound of
+       30 ps, and 8 ps a register on top of the free registers' spread
+       exceeds 20 ps
+     - serious
+     - The grade's own skew bound, 15 ps, kept with the tool settings
+       (``CTS_MAX_SKEW_PS``) and keyed to the grade; the per-gate target is
+       5 ps on the gate's registers' mean at SS and FF
+     - ``lp15_a3`` (8 ps built the same tree as 15 ps); the release: 29.6 ps
+       of skew at SS (1.4 33.7). Target missed, listed in ``tb/pending``;
+       1.1 to 1.3 rebuilt byte for byte in the release run
+

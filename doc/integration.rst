@@ -18,7 +18,10 @@ sign-off run (``build/signoff/emory_ide_1ghz``, recorded in
 differ. `The 1 GHz grade`_ gives what changes for the top level. Release 1.4 is
 the 1 GHz grade with clock gates from register enables; `The 1 GHz
 low-power grade`_ gives what changes, and its figures come from its record
-run (``runs/power_1ghz_lp.rst``).
+run (``runs/power_1ghz_lp.rst``). Release 1.5 rebuilds that grade's clock
+tree for its gates; `The low-power grade's new tree (release 1.5)`_ gives
+what changes against 1.4, with figures from its record run
+(``runs/clock_1ghz_lp.rst``).
 
 Views
 -----
@@ -28,8 +31,9 @@ routed database into ``build/eco1/handoff/``, and ``make handoff-check``
 checks them as the top level reads them (see `Hand-off views as checked`_).
 With ``RELEASE=1.1`` both work on the 1.1 views in ``build/handoff/``, and
 with ``RELEASE=1.3`` on the 1 GHz grade's views in ``build/1ghz/handoff/``,
-with ``RELEASE=1.4`` on the low-power grade's in ``build/1ghz_lp/handoff/``.
-Release 1.2 stays the default.
+with ``RELEASE=1.5`` on the low-power grade's in ``build/1ghz_lp/handoff/``
+(release 1.4's views build from its own commit). Release 1.2 stays the
+default.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +113,8 @@ Release 1.4 is the 1 GHz grade with clock gates made from register enables,
 so that it draws the 850 MHz grade's power: 49.6 mW on the workload at TT,
 against 58.3 mW for 1.3 (``runs/power_1ghz_lp.rst``). Build its views with
 ``make handoff RELEASE=1.4`` into ``build/1ghz_lp/handoff/`` and check them
-with ``make handoff-check RELEASE=1.4``.
+with ``make handoff-check RELEASE=1.4``, both in a checkout of its commit,
+``a49433c``.
 
 What stays as in 1.3:
 
@@ -139,6 +144,43 @@ What changes for the chip:
 
 The 1.4 layout holds 975 spare cells in 39 groups, all free. Its scan chain
 order is in ``build/1ghz_lp/flow/scan_chains.txt``.
+
+The low-power grade's new tree (release 1.5)
+--------------------------------------------
+
+Release 1.5 is the low-power grade with its clock tree rebuilt for its
+gates. Build its views with ``make handoff RELEASE=1.5`` into
+``build/1ghz_lp/handoff/`` and check them with ``make handoff-check
+RELEASE=1.5``; release 1.4's views build from its own commit, ``a49433c``.
+
+What stays as in 1.4:
+
+* The outline, every pin and its order, and the SRAM places (``frozen``;
+  the abstract check compared all 502 pins of the LEF with release 1.2's).
+* The port budgets, the clocks, the resets, the function and registers
+  (the final netlist is proved equal to release 1.2's patched RTL), the
+  gating choice, the spare cells (975 in 39 groups, all free) and the power
+  goal.
+
+What changes for the chip:
+
+* The timing views are new. Setup at SS is +35.6 ps (func) and hold +23.9
+  ps at SS and +9.3 ps at FF (1.4: +34.4, +14.4, +8.5); the views' port
+  figures move by the new tree's insertion, within the same budgets.
+  ``core_clk``'s mean arrival at the registers is 221.3 ps at SS and
+  128.9 ps at FF (1.4: 220.7 and 126.6).
+* The Liberty power and the sign-off power on the workload: 49.675 mW at
+  TT (1.4: 49.593), of which 3.74 mW in the clock tree and 0.35 mW in the
+  gates. The margin to the 50.0 mW goal is 0.325 mW.
+* The netlist holds 403 leaf gates in place of 266: the inserted gates
+  (``clockgate$_*``) and 137 clones (``clockgate$_N_leafM``), all LVT
+  ``ICGx*`` cells with ``scan_en`` as test enable, and 141 delay buffers
+  in front of gates (``clkdelay_*``). 10.2% of the cells are SLVT (1.4:
+  12.9%); load the kit's SLVT views with the netlist, as before.
+* The scan chain order is in ``build/1ghz_lp/flow/scan_chains.txt`` of the
+  build, as the chains are stitched anew by the layout.
+* The hand-off SDC's slacks lie within 0.8 ps of sign-off's, and its check
+  is back to 2 ps, as for the other releases.
 
 Placing the block and the receive buffer
 ----------------------------------------
@@ -567,14 +609,17 @@ clone, and ``make handoff-check`` checked them there. The two took 649 s
 together, and every check passed. The figures of this section are those of
 release 1.2. With ``RELEASE=1.3`` the same four checks run on the grade's
 views, and the abstract check also compares its pins with 1.2's abstract.
-``RELEASE=1.4`` does the same on the low-power grade's views, with its own
-configuration's allow list for the timing views. Its constraints check
-allows 3 ps where the others allow 2: sign-off takes the register nearest
-the mean clock arrival at each corner as the reference of the port budgets,
-while the hand-off SDC names one register for all three, and the gated tree
-spreads the arrivals twice as wide as at 1.3. The 12 slacks of the 1.4 SDC
-lie within 2.4 ps of sign-off's and none above them (TT setup 151.4 against
-153.7 ps, FF hold 7.3 against 8.5 ps).
+``RELEASE=1.4`` (at its own commit) and ``RELEASE=1.5`` do the same on the
+low-power grade's views, with its own
+configuration's allow list for the timing views. For 1.4 its constraints
+check allowed 3 ps where the others allow 2: sign-off takes the register
+nearest the mean clock arrival at each corner as the reference of the port
+budgets, while the hand-off SDC names one register for all three, and 1.4's
+gated tree spread the arrivals twice as wide as at 1.3. The 12 slacks of the
+1.4 SDC lay within 2.4 ps of sign-off's and none above them (TT setup 151.4
+against 153.7 ps, FF hold 7.3 against 8.5 ps). Those of the 1.5 SDC lie
+within 0.8 ps (TT setup 146.3 against 147.2 ps, in the check on the record
+run's layout), and its check allows 2 ps.
 
 .. list-table::
    :header-rows: 1

@@ -819,3 +819,75 @@ bits. The tree saved less than planned, because the tree builder still puts
 one or two buffers behind most gates, and other logic rose by 0.34 mW with
 more SLVT cells after the Vt plan (12.9% in the final layout, 5.5% at 1.3)
 and more hold buffers. The margin to the goal is 0.41 mW.
+
+Clock structure of the low-power grade (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 keeps 1.4's synthesis, gating choice, placement and Vt plan,
+and builds the tree anew for the gates (``runs/clock_1ghz_lp.rst``).
+
+- Gates as leaf drivers. A gate stage after the Vt plan moves each inserted
+  gate to the centre of its registers and sizes it in LVT, the tree
+  buffers' Vt, to drive its registers and their wire within 48 ps at SS.
+  The registers behind one gate are spread by the data placement (half of
+  the gates over more than 66 um), so 136 gates are split by placement into
+  137 clones that share the gate's clock, enable and ``scan_en`` test
+  enable: 403 leaf gates. The tree builder ends its branches at their clock
+  pins and builds nothing behind them (none of the 479 tree buffers and
+  inverters stands behind an inserted gate, against 413 of 689 in 1.4); it
+  resizes the leaf gates for its own slew aim, within LVT. In the release:
+  314 ``ICGx5``, 70 ``ICGx4``, 21 ``ICGx3``, 4 ``ICGx2``, 3 of the DC
+  sizes, all LVT, the RTL's nine among them.
+- Balancing. The grade bounds the tree builder's skew at 15 ps. After the
+  tree, each gate's registers are timed at SS against the free registers'
+  mean, and the gate takes the cell of its class (gate cells of one clock
+  pin capacitance, so that the net in front keeps its load) that brings it
+  nearest; a gate still more than 6 ps early gets a delay buffer in front
+  of its clock pin (141 in the release), and one still 6 ps late may take
+  its clock a level up the tree (one). The RTL's gates are balanced the same
+  way and keep their subtrees.
+- SRAMs. Each SRAM's clock copy hangs from a free net of the tree, the
+  input net of a free leaf buffer or a net that feeds only buffers, never
+  from a gate. Of the five nearest nets of each kind, those within 45 um
+  first, and ``BUFx4`` to ``BUFx12f``, the pair nearest the registers' mean
+  is kept; the stage stops if the five arrivals spread over more than
+  10 ps at the tree stage.
+- Port registers. The gates of the registers that capture from ``rx_`` and
+  ``pt_`` inputs are balanced to the free mean like the others; aiming them
+  6 ps ahead overflowed global routing beside the ``rx_`` pins, and leads
+  built by the tree builder cost skew and scan hold buffers.
+
+Skew at sign-off (clock report on the sign-off SPEF, run "lp15 record"):
+
+.. list-table:: core_clk arrivals at the registers, ps
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+     - 1.5
+   * - Skew, SS
+     - 16.4
+     - 33.7
+     - 29.6
+   * - Skew, FF
+     - 16.4
+     - 29.1
+     - 22.9
+   * - Gates within 5 ps of the free mean, SS
+     - 9 of 9
+     - 163 of 275
+     - 235 of 412
+   * - Gates within 5 ps of the free mean, FF
+     - 9 of 9
+     - 230 of 275
+     - 348 of 412
+   * - SRAM spread, SS / FF
+     - 5.2 / 5.3
+     - 47.8 / 18.1
+     - 10.7 / 8.5
+
+The targets of the plan (20 ps of skew at SS, every gate within 5 ps, the
+SRAMs within 10 ps, no more trunk hold buffers than 1.3) are missed; what
+limits each is in ``runs/clock_1ghz_lp.rst`` and ``tb/pending``.
+

@@ -1,3 +1,100 @@
+Release 1.5
+===========
+
+emory_ide 1.5 is commit ``@RELCOMMIT@``, the 1 GHz low-power grade with a
+clock tree built for its gates. It has release 1.4's function, clock,
+outline, pins, SRAM places, port budgets, gating choice and power goal; its
+inserted gates drive their registers as leaves of the tree, in LVT, with
+clones where one gate cannot drive its registers' spread, and each gate's
+branch is balanced against the free registers after the tree. Releases 1.1,
+1.2 and 1.3 stay as they are and rebuild byte for byte; release 1.4 builds
+from its own commit.
+
+Sign-off run
+------------
+
+The grade keeps its settings file (``grades/1ghz_lp.mk``), build folder
+(``build/1ghz_lp``), configuration (``signoff/emory_ide_1ghz_lp.toml``,
+``emory_ide_1ghz-lp``), locked limits, ``[frozen]`` table and goal
+(``power_mw`` at most 50.0). Its record was renewed once with ``--record``
+(run "lp15 record", ``runs/clock_1ghz_lp.rst``): every check passed, the
+goal at 49.675 mW among them, and every own check passed on the same
+layout.
+
+@RELEASE_RUN@
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.4 (``a49433c``)
+     - Release 1.5
+   * - Power, workload at TT
+     - 49.593 mW
+     - 49.675 mW (goal 50.0)
+   * - Clock gates
+     - 275: the RTL's 9 and 266 inserted, RVT
+     - 412: the RTL's 9 and 403 leaf gates (266 inserted, 137 clones), LVT
+   * - Clock tree buffers and inverters, of which behind inserted gates
+     - 689, 413
+     - 479, none (141 of them delay buffers in front of gates)
+   * - Clock skew at SS and FF, ``core_clk``
+     - 33.7 ps, 29.1 ps
+     - 29.6 ps, 22.9 ps
+   * - SRAM arrivals, spread at SS and FF
+     - 47.8 ps, 18.1 ps
+     - 10.7 ps, 8.5 ps
+   * - Hold buffers, of which on the ``rx_data`` trunks
+     - 4,847, 187
+     - 3,121, 266
+   * - Setup at SS, func; hold at SS and FF
+     - +34.4 ps; +14.4 ps, +8.5 ps
+     - +35.6 ps; +23.9 ps, +9.3 ps
+   * - Timing views (Liberty)
+     - at 1 GHz
+     - at 1 GHz, new figures
+
+The plan's targets for the tree (20 ps of skew at SS, every gate within 5 ps
+of the free mean at SS and FF, the SRAMs within 10 ps, no more trunk hold
+buffers than 1.3) are missed; ``runs/clock_1ghz_lp.rst`` gives each attempt
+and what limits it, and ``tb/pending`` lists each miss.
+
+Building each release
+---------------------
+
+- 1.0 to 1.3 build as the 1.3 notes below say, from their own commits.
+- 1.4: check out ``a49433c`` and build as its notes below say; this tree
+  builds the low-power grade as 1.5, and ``RELEASE=1.4`` stops with that
+  message.
+- 1.5: commit ``@RELCOMMIT@``. ``make GRADE=1ghz_lp grade-layout`` builds the
+  layout alone into ``build/1ghz_lp/``, ``make GRADE=1ghz_lp gates`` stops
+  after the gate stage. ``make signoff`` builds and signs off the four
+  configurations in turn (1.1, the ECO, the 1 GHz grade and the low-power
+  grade), runs the own checks of each and prints four verdict lines. Build
+  the 1.2 views first with ``make handoff handoff-check``, then ``make
+  handoff handoff-check RELEASE=1.5`` into ``build/1ghz_lp/handoff/``.
+  ``make GRADE=1ghz_lp clock-reports hold-buffers`` writes the clock report
+  at SS and FF and the hold buffers by place into ``build/1ghz_lp/own/``.
+
+Known weaknesses
+----------------
+
+Those of 1.4 stand, but for its tree's SRAM spread and skew, which 1.5
+narrows. For 1.5 (``tb/pending``):
+
+- Skew 29.6 ps at SS against the plan's 20; 235 of 412 gates within 5 ps of
+  the free mean at SS and 348 at FF.
+- The SRAMs spread over 10.7 ps at SS, 0.7 ps over the plan's bound.
+- 266 hold buffers on the ``rx_data`` trunks and 4 on other port trunks,
+  against 85 and none in 1.3: the port registers behind the ``rx_valid``
+  and ``pt_ready`` gates are clocked up to 12.1 ps (SS) and 9.4 ps (FF)
+  after the budgets' reference.
+- The margin to the power goal is 0.325 mW, on the workload's traffic.
+
 Release 1.4
 ===========
 

@@ -59,8 +59,9 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
      - Writes the hand-off views of release 1.2 into ``build/eco1/handoff/``
        and prints their sizes. With ``RELEASE=1.1`` it writes those of 1.1
        into ``build/handoff/``, with ``RELEASE=1.3`` those of the 1 GHz
-       grade into ``build/1ghz/handoff/``, and with ``RELEASE=1.4`` those of
-       the low-power grade into ``build/1ghz_lp/handoff/``.
+       grade into ``build/1ghz/handoff/``, and with ``RELEASE=1.5`` those of
+       the low-power grade into ``build/1ghz_lp/handoff/`` (release 1.4's
+       views build from its own commit, with ``RELEASE=1.4`` there).
    * - ``make handoff-check``
      - Checks the hand-off views of the release as the top level reads them
        (:doc:`integration`). Logs go to the views' ``check/`` folder. The
@@ -69,11 +70,18 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
        ``eco/eco.mk``); ``make release-handoff-check-lib-bad RELEASE=N``
        runs it on a copy without one entry, which must fail on the dropped
        ports.
-   * - ``make clock-report``, ``make gate-slack``, ``make power-estimate``
-     - Reports, not checks: ``core_clk``'s insertion and skew at SS with
-       free and gated sinks apart, the setup of each clock gate's enable by
-       source, and the power of a layout stage with a sign-off run's
-       activity.
+   * - ``make clock-report``, ``make clock-reports``, ``make
+       hold-buffers``, ``make gate-slack``, ``make power-estimate``
+     - Reports, not checks: ``core_clk``'s insertion and skew at SS (or FF,
+       ``CLOCK_CORNER=ff``; both with ``clock-reports``) with free and gated
+       sinks apart, the tree's buffers, the gates within 5 ps of the free
+       mean and the port registers against the budgets' reference; the hold
+       buffers by place (port trunks, scan, SRAM and register inputs); the
+       setup of each clock gate's enable by source; and the power of a
+       layout stage with a sign-off run's activity. A missing or unreadable
+       input stops each of them. The low-power grade's tree stage has a
+       check of its own: it stops if the five SRAMs' arrivals spread over
+       more than 10 ps (seen to stop run ``lp15_sram`` at 12.8 ps).
 
 The sign-off command exits with 0 on ``SIGNOFF OPEN`` as well as on
 ``SIGNOFF PASS``, because every open failure is then on the pending list.

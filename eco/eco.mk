@@ -129,7 +129,8 @@ eco-cone:
 	python3 eco/cone.py --register '$(ECO_REGISTER)' --reference $(ECO_SYN_DIR)/emory_ide.v \
 	  --layout $(ECO_FLOW_DIR)/final.v --report $(ECO_FLOW_DIR)/cone.txt --expect equal
 
-# Hand-off views of a release: 1.2, the ECO's layout, unless RELEASE = 1.1, 1.3 or 1.4
+# Hand-off views of a release: 1.2, the ECO's layout, unless RELEASE = 1.1, 1.3 or 1.5
+# Release 1.4, the low-power grade's first tree, is built from its own commit.
 # Each release's make names its own sign-off configuration in HANDOFF_CONFIG,
 # whose allow list the timing-view check reads. The check has no default.
 RELEASE ?= 1.2
@@ -158,6 +159,8 @@ HANDOFF_MAKE = $(GRADE_HANDOFF_MAKE) HANDOFF_CONFIG=signoff/emory_ide_1ghz.toml
 handoff:
 	@$(HANDOFF_MAKE) handoff-views
 else ifeq ($(RELEASE),1.4)
+$(error release 1.4 is built from its own commit, a49433c; this tree builds the low-power grade as release 1.5 (RELEASE=1.5))
+else ifeq ($(RELEASE),1.5)
 HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz_lp \
   HANDOFF_RTL_FILES="$(ECO_RTL_FILES)" HANDOFF_STAGES=build/1ghz_lp/syn/emory_ide_hints \
   HANDOFF_REFERENCE_LEF=$(ECO_HANDOFF_DIR)/emory_ide.lef HANDOFF_CONFIG=signoff/emory_ide_1ghz_lp.toml
@@ -165,7 +168,7 @@ HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz_lp \
 handoff:
 	@$(HANDOFF_MAKE) handoff-views
 else
-$(error RELEASE is 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+$(error RELEASE is 1.1, 1.2, 1.3 or 1.5, not $(RELEASE))
 endif
 
 handoff-check:

@@ -83,11 +83,11 @@ export LEAF_GATE_CELLS LEAF_GATE_SLEW_PS LEAF_GATE_INPUT_PS LEAF_GATE_WIRE_FACTO
 SPARE_MIN_GROUPS := 39
 
 # The hand-off constraints take their reference register at all three corners
-# Sign-off takes its own at each corner, and the gated branches spread the
-# arrivals, so one register for all three leaves the hand-off slacks up to
-# 2.4 ps below sign-off's (TT setup); the check allows 3 ps here.
+# Sign-off takes its own at each corner. With 1.4's tree one register for all
+# three left the hand-off slacks up to 2.4 ps below sign-off's, and the check
+# allowed 3 ps; with 1.5's tree they lie within 0.8 ps (TT setup), so the
+# check allows 2 ps, as for the other releases.
 HANDOFF_SDC_CORNERS := 1
-HANDOFF_SDC_TOLERANCE_PS := 3
 
 export SYNTH_CLOCK_GATE_CELL SYNTH_CLOCK_GATE_BITS SYNTH_CLOCK_GATE_EXCEPT CTS_THROUGH_GATES SPARE_MIN_GROUPS \
   HANDOFF_SDC_CORNERS

@@ -54,3 +54,14 @@ lp_pull_rx,2026-12-26,a49433c (script copy),"tree stage, rx_valid gates pulled o
 release_1_4,2026-12-27,a49433c,"make signoff from an empty build folder under --release: SIGNOFF PASS for emory_ide, emory_ide-eco1, emory_ide_1ghz and emory_ide_1ghz-lp, every own check passed, three earlier layouts byte for byte (low-power grade figures)",34.4,0.0,8.5,0,0,10440,68762
 release_1_4_handoff,2026-12-27,a49433c,"make handoff handoff-check (1.2) and RELEASE=1.4: both passed; lib-bad copy failed as it should",,,,,,,
 ci_dry_run_1_4,2026-12-27,aab9a1b,".ci/run in a bare environment with an empty home: passed in 801 s (d8f60d7 stopped on an unset FLOW_HOME)",,,,,,,
+lp15_a,2026-12-27,0ae99ae (working tree),"tree stage: gate stage (266 gates, 137 clones), leaf gates; SRAM copies from free leaves 14 to 115 ps late; power estimate 34.377 mW (1.4 tree stage 34.240)",,,,,,,
+lp15_b,2026-12-27,0ae99ae (working tree),"tree stage: 1.4's gates, skew bound 15 ps: skew 33.5 ps estimated (1.4 56.4), power estimate +0.56 mW",,,,,,,
+lp15_a4,2026-12-27,0ae99ae (working tree),"tree stage: second tree with register latencies built as skew: branches up to 23.7 ps off, power estimate +2.4 mW; not kept",,,,,,,
+lp15_a9,2026-12-27,0ae99ae (working tree),"routed: port registers led by 8 ps: 4,740 hold buffers, 211 on rx_data trunks, 3,261 on scan inputs; not kept",23.3 (flow),0.0,7.9 (flow),0,0,,
+lp15_a12,2026-12-27,0ae99ae (working tree),"tree stage: two more trees with leaf-gate pin latencies: 51 of 403 gates within 5 ps (116 after the first tree); not kept",,,,,,,
+lp15_t1,2026-12-27,0ae99ae (working tree),"sign-off without --record: leaf gates in LVT, no balancing; skew 34.8 ps SS, power 49.118 mW; FAIL only on record (1.4's figures); own checks passed",34.9,0.0,8.0,0,0,10198,
+lp15_lead6,2026-12-27,0ae99ae (working tree),"route stage: balancing with port gates aimed 6 ps ahead: global routing overflow at one place beside the rx_ pins; stopped",,,,1,,,
+lp15_b_signoff,2026-12-27,0ae99ae (working tree),"sign-off without --record: + balancing at the tree stage (141 delay buffers): skew 29.6 ps SS, SRAMs 22.6 ps, power 49.732 mW; FAIL only on record",40.1,0.0,7.4,0,0,10239,
+lp15_sram,2026-12-27,0ae99ae (working tree),"tree stage: SRAM nets within 40 um, 3 candidates: the stage's SRAM check stopped it at 12.8 ps of spread",,,,,,,
+lp15_c_signoff,2026-12-27,0ae99ae (working tree),"sign-off without --record: + SRAM nets within 45 um, + balancing again in the timing ECO: skew 29.7 ps, SRAMs 10.7 ps, power 49.773 mW; FAIL only on record",,,,0,0,,
+lp15_record,2026-12-27,cd4d1cf,"make GRADE=1ghz_lp signoff-grade with --record: SIGNOFF PASS (29 passed), every own check passed; skew 29.6 ps SS, 22.9 FF; SRAMs 10.7 ps; power 49.675 mW",35.6,0.0,9.3,0,0,10178,

@@ -58,16 +58,16 @@ emory_ide_1ghz-lp,bench_ctr_wait_fab_cycles,10
 emory_ide_1ghz-lp,bench_ghash_cycles_per_block,4
 emory_ide_1ghz-lp,bench_lane_limited_cycles_per_block,4.444
 emory_ide_1ghz-lp,bench_verdict_latency_cycles,10
-emory_ide_1ghz-lp,cell_area_um2,10440.3
+emory_ide_1ghz-lp,cell_area_um2,10177.6
 emory_ide_1ghz-lp,core_area_um2,37791.4
 emory_ide_1ghz-lp,die_area_um2,39489.6
 emory_ide_1ghz-lp,excepted_endpoints,2192
 emory_ide_1ghz-lp,exceptions,18
-emory_ide_1ghz-lp,hold_slack_ns,0.008548
+emory_ide_1ghz-lp,hold_slack_ns,0.00925
 emory_ide_1ghz-lp,max_delays_ns,1
 emory_ide_1ghz-lp,period_ns,1
-emory_ide_1ghz-lp,power_mw,49.5928
-emory_ide_1ghz-lp,setup_slack_ns,0.03443
+emory_ide_1ghz-lp,power_mw,49.675
+emory_ide_1ghz-lp,setup_slack_ns,0.035609
 emory_ide_1ghz-lp,synth_cells,56507
-emory_ide_1ghz-lp,timed_endpoints,45920
-emory_ide_1ghz-lp,wire_length_um,575034
+emory_ide_1ghz-lp,timed_endpoints,46194
+emory_ide_1ghz-lp,wire_length_um,559810
