@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-emory_ide 1.5 is commit ``@RELCOMMIT@``, the 1 GHz low-power grade with a
+emory_ide 1.5 is commit ``f7490e3``, the 1 GHz low-power grade with a
 clock tree built for its gates. It has release 1.4's function, clock,
 outline, pins, SRAM places, port budgets, gating choice and power goal; its
 inserted gates drive their registers as leaves of the tree, in LVT, with
@@ -21,7 +21,16 @@ The grade keeps its settings file (``grades/1ghz_lp.mk``), build folder
 goal at 49.675 mW among them, and every own check passed on the same
 layout.
 
-@RELEASE_RUN@
+In a fresh clone of ``f7490e3`` with an empty build folder, ``make signoff
+SIGNOFF_ARGS="--release -j 10"`` took 80 min and gave SIGNOFF PASS for all
+four configurations, each report marked release: ``emory_ide`` (29
+passed), ``emory_ide-eco1`` (30), ``emory_ide_1ghz`` (30) and
+``emory_ide_1ghz-lp`` (30, the power goal at 49.675 mW and the record among
+them). The layouts of 1.1, the ECO and the 1 GHz grade came out byte for
+byte as in the release 1.3 run, and the low-power grade's as in its record
+run; every own check passed on all four. ``make handoff handoff-check
+RELEASE=1.5`` built and passed the grade's views, all twelve constraint
+slacks within 0.8 ps of sign-off's (``runs/release_1_5.rst``).
 
 What changes
 ------------
@@ -70,7 +79,7 @@ Building each release
 - 1.4: check out ``a49433c`` and build as its notes below say; this tree
   builds the low-power grade as 1.5, and ``RELEASE=1.4`` stops with that
   message.
-- 1.5: commit ``@RELCOMMIT@``. ``make GRADE=1ghz_lp grade-layout`` builds the
+- 1.5: commit ``f7490e3``. ``make GRADE=1ghz_lp grade-layout`` builds the
   layout alone into ``build/1ghz_lp/``, ``make GRADE=1ghz_lp gates`` stops
   after the gate stage. ``make signoff`` builds and signs off the four
   configurations in turn (1.1, the ECO, the 1 GHz grade and the low-power

@@ -65,3 +65,6 @@ lp15_b_signoff,2026-12-27,0ae99ae (working tree),"sign-off without --record: + b
 lp15_sram,2026-12-27,0ae99ae (working tree),"tree stage: SRAM nets within 40 um, 3 candidates: the stage's SRAM check stopped it at 12.8 ps of spread",,,,,,,
 lp15_c_signoff,2026-12-27,0ae99ae (working tree),"sign-off without --record: + SRAM nets within 45 um, + balancing again in the timing ECO: skew 29.7 ps, SRAMs 10.7 ps, power 49.773 mW; FAIL only on record",,,,0,0,,
 lp15_record,2026-12-27,cd4d1cf,"make GRADE=1ghz_lp signoff-grade with --record: SIGNOFF PASS (29 passed), every own check passed; skew 29.6 ps SS, 22.9 FF; SRAMs 10.7 ps; power 49.675 mW",35.6,0.0,9.3,0,0,10178,
+ci_dry_run_1_5,2026-12-27,f7490e3,".ci/run in a fresh clone, in a bare environment with an empty home, beside the release run: passed in 938 s",,,,,,,
+release_1_5,2026-12-27,f7490e3,"make signoff from an empty build folder under --release: SIGNOFF PASS for emory_ide, emory_ide-eco1, emory_ide_1ghz and emory_ide_1ghz-lp, every own check passed, three earlier layouts byte for byte, low-power grade as its record run (its figures)",35.6,0.0,9.3,0,0,10178,66468
+release_1_5_handoff,2026-12-27,f7490e3,"make handoff handoff-check (1.2) and RELEASE=1.5: both passed, 1.5 SDC slacks within 0.8 ps of sign-off; lib-bad copy failed as it should",,,,,,,
