@@ -592,6 +592,15 @@ a pending row.
   with ``scan_en`` at 1; no test checks that a gate closes in functional
   mode on a netlist, beyond sign-off's gate-level bench and the
   equivalence proof with the gates taken as enables.
+- Release 1.5's gate clones (``clockgate$_N_leafM``) share their gate's
+  enable and test enable; the equivalence proof, with the gates taken as
+  enables, and sign-off's gate-level bench cover them, and the scan-shift
+  check shifts through them. Its tree's balance, SRAM spread and port
+  trunks are measured by the project's own reports
+  (``make clock-reports hold-buffers``), which are reports, not checks; the
+  tree stage's SRAM spread check (10 ps) is the only one that stops the
+  flow, and it was seen to stop a run at 12.8 ps. The misses are listed in
+  ``tb/pending``.
 - The count checks in ``aes_sched`` and ``ghash_unit`` are gated by the
   synchronized reset alone, so they report unknown counts whenever the
   block is clocked before its first reset. No test does that any more (see
