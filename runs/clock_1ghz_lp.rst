@@ -259,8 +259,8 @@ Signed off (sign-off runs without ``--record``, each SIGNOFF FAIL only on
      - 3,166
      - 49.118
    * - ``lp15_b``
-     - + balancing at the tree stage (141 delay buffers), SRAM copies of
-       BUFx4 and up
+     - ``lp15_t1`` with balancing at the tree stage (141 delay buffers),
+       SRAM copies of BUFx4 and up
      - 29.6
      - 22.2
      - 22.6 / 7.9
@@ -268,8 +268,8 @@ Signed off (sign-off runs without ``--record``, each SIGNOFF FAIL only on
      - 3,191
      - 49.732
    * - ``lp15_c``
-     - + SRAM nets within 45 um, + the same balancing again in the timing
-       ECO on the routed wires (29 more delay buffers)
+     - ``lp15_b`` with SRAM nets within 45 um and the same balancing again
+       in the timing ECO on the routed wires (29 more delay buffers)
      - 29.7
      - 22.9
      - 10.7 / 8.7
