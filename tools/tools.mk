@@ -40,6 +40,9 @@ export CTS_ARGS ?= -max_skew $(CTS_MAX_SKEW_PS) -max_slew 60
 # The tree builder's own settings that a grade may ask for
 export CTS_HOOKS ?= tools/cts_hooks.tcl
 
+# The timer's own settings for the hand-off timing views
+export HANDOFF_TIMER_HOOKS ?= tools/timer_hooks.tcl
+
 # Prove a netlist equal to the RTL: $(1) netlist, $(2) stages of its
 # synthesis, $(3) work folder, $(4) RTL files
 # The checker refuses paths through symbolic links and inputs in its own
