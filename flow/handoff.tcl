@@ -33,17 +33,44 @@ if {$view eq "spef"} {
 # Strip the port drivers from an SDC
 # A driving cell on the clock ports would be counted into every arc of the
 # timing view, so the views are written from a copy without those lines.
-proc undriven_sdc {sdc} {
+# Each corner gets a copy of its own, so that sessions of several corners can
+# run at once without one reading a copy that another is rewriting.
+proc undriven_sdc {sdc corner} {
   set channel [open $sdc]
   set lines [split [read $channel] "\n"]
   close $channel
   set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-  set copy $::handoff_dir/work/[file rootname [file tail $sdc]]_undriven.sdc
+  set copy $::handoff_dir/work/[file rootname [file tail $sdc]]_undriven_$corner.sdc
   file mkdir [file dirname $copy]
   set channel [open $copy w]
   puts -nonewline $channel [join $kept "\n"]
   close $channel
   puts "handoff: set_driving_cell lines left out of $sdc: [expr {[llength $lines] - [llength $kept]}]"
+  return $copy
+}
+
+# Mend the clock gates of a SEQ view for shift
+# The gate's falling CLK to GCLK arc carries when "(ENA) + (!ENA * SE)". With
+# scan_en held at 1 the timer finds it true and disables the unconditional arc
+# beside it, the only one with a rising edge, so every register behind a gate
+# would lose its clock. The view is read from a copy that drops the condition,
+# as sign-off does.
+proc mended_view {lib corner} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+  set count [regsub -all $pattern $text {\1} text]
+  if {$count == 0} {
+    puts "handoff: [file tail $lib] has no clock gate arc to mend"
+    return $lib
+  }
+  set copy $::handoff_dir/work/liberty_shift_$corner/[file tail $lib]
+  file mkdir [file dirname $copy]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "handoff: [file tail $lib] read with $count clock gate arcs mended"
   return $copy
 }
 
@@ -166,14 +193,43 @@ switch -- $view {
       tt { set libs [typical_libs] }
       default { error "handoff: no corner '$corner'" }
     }
-    puts "handoff: $corner corner, cells of $vts"
+
+    # Choose the mode's constraints and name
+    # Shift views read the SEQ views with the clock gates mended.
+    set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+    switch -- $mode {
+      func {
+        set sdc $func_sdc
+        set name emory_ide_$corner
+      }
+      shift {
+        set sdc $shift_sdc
+        set name emory_ide_shift_$corner
+        set libs [lmap lib $libs {
+          expr {[string match *_SEQ_* [file tail $lib]] ? [mended_view $lib $corner] : $lib}
+        }]
+      }
+      default { error "handoff: no mode '$mode'" }
+    }
+
+    # Take the timer's own settings for the views
+    # The file named in HANDOFF_TIMER_HOOKS sets how the timer evaluates cells
+    # with state-dependent arcs, so that the views agree with the sign-off timer.
+    if {[info exists ::env(HANDOFF_TIMER_HOOKS)] && $::env(HANDOFF_TIMER_HOOKS) ne ""} {
+      source $::env(HANDOFF_TIMER_HOOKS)
+      puts "handoff: timer settings from $::env(HANDOFF_TIMER_HOOKS)"
+    } else {
+      puts "handoff: no HANDOFF_TIMER_HOOKS, the timer's own evaluation of state-dependent arcs"
+    }
+
+    puts "handoff: $corner corner, $mode mode, cells of $vts"
     foreach lib $libs {
       read_liberty $lib
     }
 
-    # Time the routed layout in functional mode
+    # Time the routed layout in the view's mode
     set ::clock_tree_built 1
-    read_sdc [undriven_sdc $func_sdc]
+    read_sdc [undriven_sdc $sdc $corner]
     set spef $handoff_dir/emory_ide.spef
     if {![file readable $spef]} {
       error "handoff: $spef is missing, write the spef view first"
@@ -181,11 +237,14 @@ switch -- $view {
     read_spef $spef
     set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
     set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
-    puts [format "handoff: %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+    puts [format "handoff: %s %s setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
 
     # Write the timing view
-    write_timing_model -library_name emory_ide_$corner $handoff_dir/emory_ide_$corner.lib
-    puts "handoff: wrote $handoff_dir/emory_ide_$corner.lib"
+    write_timing_model -library_name $name $handoff_dir/$name.lib
+    puts "handoff: wrote $handoff_dir/$name.lib"
+
+    # Fit the inputs' loads for the sign-off driver
+    source flow/handoff_pin_load.tcl
   }
   default {
     error "handoff: no view '$view'"

@@ -8,6 +8,12 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set upper [string toupper $corner]
 puts "ports: $upper corner, netlist and parasitics from $handoff_dir, constraints $undriven_sdc"
 
+# Take the timer settings that the views were written with
+if {[info exists ::env(HANDOFF_TIMER_HOOKS)] && $::env(HANDOFF_TIMER_HOOKS) ne ""} {
+  source $::env(HANDOFF_TIMER_HOOKS)
+  puts "ports: timer settings from $::env(HANDOFF_TIMER_HOOKS)"
+}
+
 # Read the kit's cells of this corner and the SRAM views
 set release [expr {$corner eq "ff" ? "2\[12\]*" : "2*"}]
 set vts [expr {[info exists ::env(CELL_VTS)] ? $::env(CELL_VTS) : "LVT RVT"}]

@@ -180,7 +180,8 @@ $(HANDOFF_DIR)/emory_ide.spef: $(FLOW_DIR)/final.def flow/handoff.tcl flow/setti
 # Each corner's timing view is written in a session of its own
 $(HANDOFF_DIR)/emory_ide_%.lib: export HANDOFF_VIEW = lib
 $(HANDOFF_DIR)/emory_ide_%.lib: export HANDOFF_CORNER = $*
-$(HANDOFF_DIR)/emory_ide_%.lib: $(HANDOFF_DIR)/emory_ide.spef $(FUNC_SDC) flow/handoff.tcl
+$(HANDOFF_DIR)/emory_ide_%.lib: $(HANDOFF_DIR)/emory_ide.spef $(FUNC_SDC) flow/handoff.tcl flow/handoff_pin_load.tcl \
+  $(HANDOFF_TIMER_HOOKS)
 	$(call pnr_recipe,flow/handoff.tcl,handoff_lib_$*)
 
 $(HANDOFF_DIR)/emory_ide_%.sdc: export HANDOFF_VIEW = sdc
@@ -208,7 +209,7 @@ HANDOFF_CORNERS := ss tt ff
 
 handoff-check-views:
 	@status=0; \
-	  for check in handoff-check-lef handoff-check-lib handoff-check-sdc handoff-equiv; do \
+	  for check in handoff-check-lef handoff-check-lib handoff-check-sdc handoff-equiv $(HANDOFF_EXTRA_CHECKS); do \
 	    start=$$(date +%s); \
 	    $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) $$check || { status=1; echo "handoff-check: $$check FAIL"; }; \
 	    echo "handoff-check: $$check took $$(( $$(date +%s) - start )) s"; \
@@ -382,3 +383,7 @@ HANDOFF_STAGES ?= $(SYN_DIR)/emory_ide_stages
 handoff-equiv:
 	@test -r $(HANDOFF_DIR)/emory_ide.v || (echo "equiv: $(HANDOFF_DIR)/emory_ide.v missing"; exit 1)
 	$(call equiv_recipe,$(HANDOFF_DIR)/emory_ide.v,$(HANDOFF_STAGES),$(HANDOFF_CHECK_DIR)/equiv,$(HANDOFF_RTL_FILES))
+
+# Shift views
+HANDOFF_EXTRA_CHECKS :=
+include signoff/handoff_shift.mk
