@@ -384,6 +384,7 @@ handoff-equiv:
 	@test -r $(HANDOFF_DIR)/emory_ide.v || (echo "equiv: $(HANDOFF_DIR)/emory_ide.v missing"; exit 1)
 	$(call equiv_recipe,$(HANDOFF_DIR)/emory_ide.v,$(HANDOFF_STAGES),$(HANDOFF_CHECK_DIR)/equiv,$(HANDOFF_RTL_FILES))
 
-# Shift views
+# Shift views and the scan chain view
 HANDOFF_EXTRA_CHECKS :=
 include signoff/handoff_shift.mk
+include signoff/handoff_chains.mk
