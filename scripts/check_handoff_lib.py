@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off timing views against the port budgets and sign-off"""
+"""Hand-off timing views against the netlist"""
 
 import argparse
 import bisect
@@ -125,49 +125,17 @@ def lookup(table, point):
 
 
 def read_sdc(path):
-    """Clock periods, uncertainties, design derates, and each port's clock and max delay"""
-    clocks = {}
+    """Each port's clock and delays"""
     ports = {}
-    derates = {"early": 1.0, "late": 1.0}
     with open(path) as sdc:
         text = re.sub(r"\\\n", " ", sdc.read())
     for line in text.split("\n"):
-        match = re.match(r"create_clock -name (\S+) -period ([\d.]+)", line)
-        if match:
-            clocks.setdefault(match.group(1), {})["period"] = float(match.group(2))
-        match = re.match(r"set_clock_uncertainty -(setup|hold) ([\d.]+) (\S+)", line)
-        if match:
-            clocks.setdefault(match.group(3), {})[match.group(1)] = float(match.group(2))
-        match = re.match(r"set_timing_derate -(early|late) ([\d.]+)\s*$", line)
-        if match:
-            derates[match.group(1)] = float(match.group(2))
         match = re.match(r"set_(input|output)_delay ([\d.]+) -clock \[get_clocks \{(\S+)\}\] -(max|min).*\[get_ports \{(\S+)\}\]\s*$", line)
         if match:
             kind, delay, clock, side, port = match.groups()
             ports.setdefault((kind, port), {})["clock"] = clock
             ports[(kind, port)][side] = float(delay)
-    return clocks, ports, derates
-
-
-def read_signoff(path):
-    """Worst setup and hold slack of each port from a sign-off timing table, and the reference arrivals"""
-    slack = {}
-    reference = {}
-    with open(path) as table:
-        for line in table:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "reference":
-                reference[fields[1]] = 1000.0 * float(fields[3])
-            if fields[0] != "slack" or fields[2] not in ("setup", "hold", "output setup", "output hold"):
-                continue
-            side = "setup" if fields[1] == "max" else "hold"
-            value = 1000.0 * float(fields[4])
-            port = fields[5] if fields[3] == "1" else fields[6]
-            if "/" in port:
-                continue
-            key = (side, "output" if fields[3] == "1" else "input", port)
-            slack[key] = min(slack.get(key, value), value)
-    return slack, reference
+    return ports
 
 
 def read_ports(path):
@@ -233,52 +201,35 @@ def arcs(pin, clock, point):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True, help="folder of the hand-off views")
-    parser.add_argument("--signoff", required=True, help="sign-off output folder")
     parser.add_argument("--config", required=True, help="the release's sign-off configuration, for its [[allow]] list")
     parser.add_argument("--load", type=float, default=5.0, help="fF on each output, as the SDC sets")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps allowed between view and netlist")
     parser.add_argument("--ports", required=True, help="folder with ports_<corner>.log of the netlist timing")
     args = parser.parse_args()
 
-    clocks, ports, derates = read_sdc(f"{args.handoff}/emory_ide_func.sdc")
-    print(f"lib_check: design derates of the SDC, early {derates['early']:g}, late {derates['late']:g}, "
-          "applied to the clock-to-output arcs for the slack at the top level")
+    ports = read_sdc(f"{args.handoff}/emory_ide_func.sdc")
     silent = allowed_silent(args.config)
     faults = []
-    apart = []
-    rows = []
     compared = []
 
     for corner in CORNERS:
         lib_path = f"{args.handoff}/emory_ide_{corner}.lib"
         pins = read_liberty(lib_path)
-        signoff, reference = read_signoff(f"{args.signoff}/timing/func/{corner.upper()}/sta.tsv")
         netlist = read_ports(f"{args.ports}/ports_{corner}.log")
-        print(f"lib_check: {lib_path}, {len(pins)} pins, sign-off reference arrival "
-              + ", ".join(f"{clock} {value:.1f} ps" for clock, value in sorted(reference.items())))
+        print(f"lib_check: {lib_path}, {len(pins)} pins")
         for label, direction, patterns in GROUPS:
             members = [name for name, pin in pins.items() if pin["direction"] == direction and name not in silent
                        and any(fnmatch.fnmatchcase(name, p) for p in patterns)]
             if not members:
                 faults.append(f"{corner} {label}: no ports in the view")
                 continue
-            worst = {}
             for name in members:
                 constraint = ports.get((direction, name))
                 if constraint is None or "max" not in constraint:
                     faults.append(f"{corner} {name}: no {direction} delay in the SDC")
                     continue
                 clock = constraint["clock"]
-                period = clocks[clock]["period"]
-                if clock not in reference:
-                    faults.append(f"{corner}: sign-off gives no reference arrival for {clock}")
-                    continue
 
-                # Take the budget from the sign-off reference arrival
-                # The view is written undriven and read here at zero slew, while
-                # sign-off drives every input, clocks included, so the two differ by
-                # the driver's delay and slew.
-                at_pin = reference[clock]
                 # Read an output at the load plus the view's own pin capacitance, as a timer does
                 load = args.load + pins[name]["capacitance"]
                 ideal = arcs(pins[name], clock, {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
@@ -287,6 +238,7 @@ def main():
                 if any(key not in ideal for key in wanted):
                     faults.append(f"{corner} {name}: {direction} arcs to {clock} missing, found {sorted(ideal)}")
                     continue
+
                 # Compare the view with the netlist at the pin
                 for key, side in zip(wanted, ("max", "min")):
                     timed = netlist.get((direction, name, side))
@@ -298,40 +250,6 @@ def main():
                     if abs(gap) > args.tolerance:
                         faults.append(f"{corner} {name} {key}: view {ideal[key]:.1f} ps, netlist {timed:.1f} ps, "
                                       f"{gap:+.1f} ps apart")
-                budget = constraint["max"]
-                low = constraint.get("min", 0.0)
-                setup_margin = period - clocks[clock]["setup"]
-                hold_margin = clocks[clock]["hold"]
-                if direction == "input":
-                    top = {"setup": setup_margin - budget - at_pin - ideal["setup"],
-                           "hold": at_pin + low - hold_margin - ideal["hold"]}
-                    view = {"setup": ideal["setup"], "hold": ideal["hold"]}
-                else:
-                    late = derates["late"] * ideal["late"]
-                    early = derates["early"] * ideal["early"]
-                    top = {"setup": setup_margin - budget + at_pin - late,
-                           "hold": early - at_pin + low - hold_margin}
-                    view = {"setup": late, "hold": early}
-                for side in ("setup", "hold"):
-                    entry = worst.setdefault(side, {"top": None, "signoff": None})
-                    if entry["top"] is None or top[side] < entry["top"]:
-                        entry.update(top=top[side], port=name, view=view[side], budget=budget, clock=clock,
-                                     arrival=at_pin)
-                    signed = signoff.get((side, direction, name))
-                    if signed is not None and (entry["signoff"] is None or signed < entry["signoff"]):
-                        entry["signoff"] = signed
-            for side in ("setup", "hold"):
-                entry = worst.get(side)
-                if entry is None or entry["top"] is None:
-                    continue
-                rows.append((corner, label, direction, side, entry))
-                if entry["top"] < 0:
-                    faults.append(f"{corner} {label} {side}: the view leaves {entry['top']:.1f} ps at {entry['port']}")
-                if entry["signoff"] is None:
-                    faults.append(f"{corner} {label} {side}: sign-off timed no path of this group")
-                elif abs(entry["top"] - entry["signoff"]) > args.tolerance:
-                    apart.append(f"{corner} {label} {side}: view {entry['top']:.1f} ps, sign-off "
-                                 f"{entry['signoff']:.1f} ps, {entry['top'] - entry['signoff']:+.1f} ps apart")
 
     # Print the view against the netlist, worst gap of each group
     print("lib_check: corner | ports | value | view ps | netlist ps | largest gap ps | at port")
@@ -345,26 +263,12 @@ def main():
     print(f"lib_check: {len(compared)} port values compared with the netlist, "
           f"largest gap {max((abs(c[6]) for c in compared), default=0.0):.1f} ps")
 
-    # Print the table
-    print("lib_check: corner | ports | check | budget ps | reference arrival ps | view ps | slack from view ps "
-          "| sign-off slack ps | difference ps | worst port")
-    for corner, label, direction, side, entry in rows:
-        kind = side if direction == "input" else ("clock-to-output late" if side == "setup" else "clock-to-output early")
-        signed = "-" if entry["signoff"] is None else f"{entry['signoff']:.1f}"
-        difference = "-" if entry["signoff"] is None else f"{entry['top'] - entry['signoff']:+.1f}"
-        print(f"lib_check: {corner.upper()} | {label} | {kind} | {entry['budget']:.0f} on {entry['clock']} | "
-              f"{entry['arrival']:.1f} | {entry['view']:.1f} | {entry['top']:.1f} | "
-              f"{signed} | {difference} | {entry['port']}")
-
-    # Differences from sign-off need a written reason, which no script can give
-    for line in apart:
-        print(f"lib_check: REASON NEEDED {line}")
     for fault in faults:
         print(f"lib_check: FAULT {fault}")
     if faults:
         print(f"lib_check: FAIL, {len(faults)} faults")
         return 1
-    print(f"lib_check: PASS, {len(apart)} differences from sign-off over {args.tolerance:g} ps need a reason")
+    print(f"lib_check: PASS, every view value within {args.tolerance:g} ps of the netlist")
     return 0
 
 

@@ -285,7 +285,7 @@ HANDOFF_CONFIG ?=
 need_handoff_config = test -n "$(HANDOFF_CONFIG)" || { echo "check: no HANDOFF_CONFIG, the sign-off configuration of these views"; exit 1; }; \
   test -r "$(HANDOFF_CONFIG)" || { echo "check: cannot read $(HANDOFF_CONFIG)"; exit 1; }
 
-lib_check = python3 scripts/check_handoff_lib.py --handoff $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --ports $(HANDOFF_CHECK_DIR) \
+lib_check = python3 scripts/check_handoff_lib.py --handoff $(HANDOFF_DIR) --ports $(HANDOFF_CHECK_DIR) \
   --config $(1) --tolerance $(HANDOFF_TOLERANCE_PS) > $(2) 2>&1
 
 # The netlist is timed at each corner with the undriven constraints, which is
@@ -384,7 +384,8 @@ handoff-equiv:
 	@test -r $(HANDOFF_DIR)/emory_ide.v || (echo "equiv: $(HANDOFF_DIR)/emory_ide.v missing"; exit 1)
 	$(call equiv_recipe,$(HANDOFF_DIR)/emory_ide.v,$(HANDOFF_STAGES),$(HANDOFF_CHECK_DIR)/equiv,$(HANDOFF_RTL_FILES))
 
-# Shift views and the scan chain view
+# Shift views, the scan chain view and the check in sign-off's context
 HANDOFF_EXTRA_CHECKS :=
 include signoff/handoff_shift.mk
 include signoff/handoff_chains.mk
+include signoff/handoff_context.mk
