@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the fan-in cone of one register in two netlists.
-
-Gate and net names differ between netlists; registers and ports keep theirs.
-Each cone is traced from the register's D pin back to registers and ports,
-and evaluated over every value of those leaves with the cells' Liberty
-functions, so the two cones are compared as functions of named leaves.
-"""
+"""Compare the fan-in cone of one register in two netlists."""
 
 import argparse
 import glob
@@ -146,6 +140,8 @@ def main():
               ', '.join(f'{kind} {name}' for kind, name in leaves))
 
     # Compare over the union of leaves
+    # Gate and net names differ between netlists, so the cones are compared as
+    # functions of their named leaves, registers and ports, over every value.
     leaves = sorted(set(cones['reference'][2]) | set(cones['layout'][2]))
     rows = []
     for bits in itertools.product((0, 1), repeat=len(leaves)):

@@ -1,13 +1,4 @@
-# emory_ide clock gates' branches: gate search and balancing
-#
-# Sourced by the clock tree stage and the timing ECO. balance_gates is used
-# only where a grade asks for it; its settings come from the environment:
-#   CTS_BALANCE_TOLERANCE_PS   offset from the aim left alone
-#   CTS_BALANCE_SLEW_PS        largest slew at a gate's output
-#   CTS_BALANCE_CLASSES        gate cells, in classes of one clock pin capacitance
-#   CTS_BALANCE_DELAY_CELLS    cells of the delay buffers in front of gates
-#   CTS_BALANCE_DELAY_FROM_PS  an offset beyond which a gate still early gets one
-#   CTS_PORT_LEAD_PS           how far the gates of port registers aim ahead
+# emory_ide clock gates' branches
 
 # Find the clock gate, if any, between the port and a leaf driver
 proc leaf_gate {inst} {
@@ -33,19 +24,7 @@ proc leaf_gate {inst} {
   return ""
 }
 
-# Balance each gate's branch against the free registers
-# The tree is timed at SS, on the parasitics that the caller's command sets
-# up (stage's estimate, or none where extracted ones are read). Each gate (the leaf gates and
-# the RTL's own gates, whose subtrees follow them) whose registers' mean lies
-# more than CTS_BALANCE_TOLERANCE_PS from the free registers' mean, less
-# CTS_PORT_LEAD_PS for a gate of port registers, takes the cell of its class
-# that brings it nearest: classes are gate cells of one clock pin
-# capacitance, so that the net in front keeps its load. A gate still early
-# with its slowest cell within the slew limit gets a delay buffer in front of
-# its clock pin, itself sized among CTS_BALANCE_DELAY_CELLS. Each cell is
-# tried and timed; the rounds stop when no gate changes. A gate still late
-# with its fastest cell may take its clock a level up the tree, where the
-# caller allows it.
+# Registers of each gate, and the free ones
 proc register_groups {} {
   set groups [dict create free {}]
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -65,6 +44,8 @@ proc register_groups {} {
   }
   return $groups
 }
+
+# Mean clock arrival of the pins
 proc pins_mean {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -72,9 +53,23 @@ proc pins_mean {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+
+# Balance each gate's branch against the free registers
+# The tree is timed at SS, on the parasitics that the caller's command sets
+# up (the stage's estimate, or none where extracted ones are read). Each gate
+# (the leaf gates and the RTL's own gates, whose subtrees follow them) whose
+# registers' mean lies off the free registers' mean takes the cell of its
+# class that brings it nearest. A class holds gate cells of one clock pin
+# capacitance, so that the net in front keeps its load. Each cell is tried
+# and timed, and the rounds stop when no gate changes.
 proc balance_gates {stage rounds allow_pull parasitics} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  # Read the grade's balancing settings
+  # The tolerance is the offset left alone, and the delay threshold the
+  # offset beyond which a gate still off with its extreme cell gets a delay
+  # buffer in front (early) or its clock a level up (late). Gates of port
+  # registers aim CTS_PORT_LEAD_PS ahead of the mean.
   set tolerance $::env(CTS_BALANCE_TOLERANCE_PS)
   set slew_limit $::env(CTS_BALANCE_SLEW_PS)
   set classes $::env(CTS_BALANCE_CLASSES)

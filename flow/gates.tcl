@@ -1,20 +1,11 @@
-# emory_ide clock gates as leaf drivers (low-power grade)
-#
-# Each clock gate that synthesis inserted becomes a leaf driver of the clock
-# tree: it stands at the centre of its registers and is sized, in the tree
-# buffers' Vt, to drive them within the tree's slew aim at the slow corner.
-# A gate whose registers and their wire are too large a load for one leaf is
-# split by placement into clones that share its clock, enable and test enable.
-# The RTL's own gates (*.u_icg) keep their subtrees and are left alone.
-#
-# Settings, from the grade:
-#   LEAF_GATE_CELLS        gate cells to choose from, weakest first
-#   LEAF_GATE_SLEW_PS      slew aim at the gate's output at SS
-#   LEAF_GATE_INPUT_PS     clock slew at the gate's input assumed for sizing
-#   LEAF_GATE_WIRE_FACTOR  wire length over the registers' spanning tree
+# emory_ide clock gates as leaf drivers
 
 source flow/settings.tcl
 
+# Read the grade's gate settings
+# The cells are listed weakest first. The slew aim holds at the gate's output
+# at SS, for the input slew given, and the wire factor scales the registers'
+# spanning tree to the wire that the tree builder will lay.
 foreach name {LEAF_GATE_CELLS LEAF_GATE_SLEW_PS LEAF_GATE_INPUT_PS LEAF_GATE_WIRE_FACTOR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "gates: $name is not set"
@@ -24,6 +15,8 @@ set gate_cells $::env(LEAF_GATE_CELLS)
 set slew_aim $::env(LEAF_GATE_SLEW_PS)
 set input_slew $::env(LEAF_GATE_INPUT_PS)
 set wire_factor $::env(LEAF_GATE_WIRE_FACTOR)
+
+# Leave the RTL's own gates alone, since they keep their subtrees
 set hand_gate_pattern {*.u_icg}
 
 read_lef $tech_lef
@@ -301,6 +294,8 @@ foreach gate $gates {
   }
 
   # Split until every leaf fits
+  # A gate whose registers and their wire are too large a load for one leaf
+  # gets clones, which share its clock, enable and test enable.
   set groups [list $sinks]
   set k 1
   while {1} {
@@ -344,6 +339,7 @@ foreach gate $gates {
       }
       incr clones
     }
+    # Place each leaf at the centre of its registers
     lassign [centre $group] cx cy
     $leaf setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
     $leaf setPlacementStatus PLACED

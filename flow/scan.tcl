@@ -1,8 +1,5 @@
 # emory_ide scan insertion
 
-# Flops are swapped and stitched through the database, because the layout tool
-# has no scan commands. SDFH has only QN, so every chain inverts at each stage.
-
 # Follow a clock pin back to its port, through clock gates and buffers
 proc scan_clock_root {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -49,6 +46,8 @@ proc scan_is_sync_stage {name} {
 }
 
 # Swap plain flops for scan flops
+# The swap and the stitching work on the database, because the router has no
+# scan commands. SDFH has only QN, so every chain inverts at each stage.
 # Flops with an asynchronous clear have no scan twin and stay as they are,
 # and so do the synchronizers' first stages.
 proc scan_swap {} {

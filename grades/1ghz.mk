@@ -1,13 +1,8 @@
 # emory_ide 1 GHz speed grade (release 1.3)
-#
-# Release 1.2's function at core_clk 1.0 ns, dropped into release 1.1's place:
-# the same outline and pins, the same port budgets in absolute time. Synthesis
-# reads the ECO's patched copy of the sources, placement runs with LVT and RVT
-# as at 850 MHz, and the Vt plan swaps the cells of failing paths to SLVT. The
-# stages after it may use SLVT too. Every setting of the grade is here; the
-# shared scripts read them from the environment, and their defaults build the
-# 850 MHz grade.
 
+# Period and synthesis margin
+# The shared scripts read every setting below from the environment, and their
+# defaults build the 850 MHz grade. Port budgets keep their absolute times.
 CORE_PERIOD_PS := 1000
 CORE_PERIOD_NS := 1.0
 SYNTH_CORE_MARGIN := 30

@@ -1,11 +1,7 @@
 # emory_ide 1 GHz low-power grade (release 1.5)
-#
-# The 1 GHz grade with clock gates from register enables. Synthesis turns
-# enables into the kit's gates, the scan stage gives every inserted gate
-# scan_en as its test enable, the gate stage makes each inserted gate a leaf
-# driver of the clock tree, and the clock tree follows the clock through the
-# gates. Everything else is the 1 GHz grade's.
 
+# Folders and records
+# Everything not set here is the 1 GHz grade's.
 GRADE_NAME := 1ghz_lp
 GRADE_CONFIG_NAME := emory_ide_1ghz_lp
 GRADE_PICTURE := runs/layout_1ghz_lp.png

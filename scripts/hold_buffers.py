@@ -1,23 +1,5 @@
 #!/usr/bin/env python3
-"""Count the hold buffers of a layout by where they sit.
-
-Reads a DEF and sorts every hold buffer (an instance named holdN, as the
-timing repair names them) by the chain of hold buffers that it belongs to:
-
-- a port trunk: walked back through buffers of any kind (the port's input
-  buffer, repair buffers and other hold buffers), the chain starts at an
-  input port; counted by the port's bus name;
-- otherwise by what the chain ends at: scan inputs (SI of a scan flop), SRAM
-  inputs (pins of a macro), register data (D of a register), or other.
-
-A chain that ends at several kinds of pins is counted under the first of
-scan, SRAM, register data, other. The script stops on a DEF without
-COMPONENTS or NETS, or on a hold buffer whose nets it cannot follow.
-
-Pin directions come from the cell views (--lef, once a file).
-
-Usage: hold_buffers.py --def final.def --lef CELLS.lef ... [--label NAME] [--tsv out.tsv]
-"""
+"""Count the hold buffers of a layout by where they sit."""
 
 import argparse
 import collections
@@ -79,6 +61,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--tsv")
     args = parser.parse_args()
+    # Take pin directions from the kit's views unless --lef names them
     if not args.lef:
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
         args.lef = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")) + glob.glob(os.path.join(platform, "fakeram*.lef")))
@@ -136,6 +119,10 @@ def main():
     def port_of(start):
         return start[4:] if start.startswith("PIN:") else None
 
+    # Sort each hold buffer by its chain of hold buffers
+    # A chain that starts at an input port, walked back through buffers of any
+    # kind, is a port trunk. Any other chain is sorted by the pins it ends at,
+    # the first of scan input, SRAM input, register data and other.
     counts = collections.Counter()
     rows = []
     for inst in holds:

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Vt mix of a layout by unit, from its DEF.
-
-Registers and the cells that synthesis left named carry their unit in their
-name. Flat synthesis and the repairs name the rest anew, so each of those is
-given the unit of the nearest named cell that it drives, found forward through
-the nets; a cell that reaches only ports counts as "ports".
-"""
+"""Vt mix of a layout by unit, from its DEF."""
 
 import argparse
 import collections
@@ -83,6 +77,9 @@ def main():
 
     def traced_unit(start):
         # Breadth first through what the cell drives, to the nearest named cell
+        # Flat synthesis and the repairs name cells anew, so such a cell takes
+        # the unit of the first named cell it drives; one reaching only ports
+        # counts as "ports".
         if start in memo:
             return memo[start]
         seen = {start}

@@ -1,9 +1,5 @@
 #!/bin/sh
-# Run the ingress classifier unit test
-#
-# Usage: run_ingress.sh [seed]
-# Verilator is the default simulator. Set INGRESS_SIMULATOR to a command that
-# takes a file list, a top module and a seed to run another one.
+# Ingress classifier unit test
 
 set -eu
 
@@ -28,6 +24,7 @@ $here/ingress_tb.sv
 EOF
 
 # run another simulator through its hook
+# INGRESS_SIMULATOR names the command, which takes a file list, a top module and a seed.
 if [ -n "${INGRESS_SIMULATOR:-}" ]; then
   echo "run_ingress: $INGRESS_SIMULATOR, seed $seed"
   $INGRESS_SIMULATOR "$build/ingress.f" ingress_tb "$seed" | tee ingress_other.log

@@ -1,9 +1,5 @@
 #!/bin/sh
-# Run the AES lane unit test
-#
-# Usage: run_lane.sh [seed]
-# Verilator is the default simulator. Set LANE_SIMULATOR to a command that
-# takes a file list and a top module to run another one.
+# AES lane unit test
 
 set -eu
 
@@ -16,6 +12,7 @@ mkdir -p "$build"
 cd "$build"
 
 # run another simulator through its hook
+# LANE_SIMULATOR names the command, which takes a file list, a top module and a seed.
 if [ -n "${LANE_SIMULATOR:-}" ]; then
   echo "run_lane: $LANE_SIMULATOR, seed $seed"
   $LANE_SIMULATOR "$here/aes_lane.f" aes_lane_tb "$seed" | tee lane_other.log
