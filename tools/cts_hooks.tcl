@@ -1,5 +1,4 @@
-# Clock-tree settings that are the layout tool's own, sourced by flow/cts.tcl
-# where a grade asks for them.
+# Tree builder settings of the router
 
 # End the tree's branches at these gates' clock pins: the gates drive their
 # registers as leaves, and nothing is built behind them.
