@@ -20,7 +20,7 @@ SIGNOFF_STAGES ?= $(if $(findstring 6_eco,$(FINISH_FROM)),eco) finish
 
 OWN_CHECKS ?= scan-shift check-vt check-util xcheck-netlist
 
-.PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff-views
+.PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff-views handoff-digest
 
 # Full sign-off: release 1.1, the ECO on its layout, the 1 GHz grade, then
 # its low-power build
@@ -389,3 +389,9 @@ HANDOFF_EXTRA_CHECKS :=
 include signoff/handoff_shift.mk
 include signoff/handoff_chains.mk
 include signoff/handoff_context.mk
+
+# Digests of the layout and of the hand-off files that a rebuild must repeat
+# The GDS and SPEF carry the time they were written, which is left out.
+handoff-digest:
+	@python3 scripts/handoff_digest.py $(wildcard $(FLOW_DIR)/3_place.def) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v \
+	  $(addprefix $(HANDOFF_DIR)/emory_ide,.lef .gds .v .spef)
