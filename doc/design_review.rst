@@ -16,6 +16,8 @@ the 1 GHz grade, release 1.3. I1 to I3 came from a review of the plan to hold
 the 1 GHz grade to the 850 MHz grade's power with clock gates, release 1.4.
 J1 to J5 came from a review of the plan to build the low-power grade's clock
 tree for its gates, release 1.5; their runs are in ``runs/clock_1ghz_lp.rst``.
+K1 to K5 came from a review of the plan to complete the hand-off views for
+both modes, release 1.6; their runs are in ``runs/handoff_views.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -453,4 +455,57 @@ tree for its gates, release 1.5; their runs are in ``runs/clock_1ghz_lp.rst``.
      - ``lp15_a3`` (8 ps built the same tree as 15 ps); the release: 29.6 ps
        of skew at SS (1.4 33.7). Target missed, listed in ``tb/pending``;
        1.1 to 1.3 rebuilt byte for byte in the release run
-
+   * - K1
+     - Counting every port budget from the midpoint of the reference
+       register's late and early arrival moves inputs about 10 ps (SS) above
+       sign-off and outputs as far below, so a correct view fails a 1 ps
+       bound
+     - serious
+     - The context session counts each budget from sign-off's own
+       reference register of the mode and corner, late arrival for ``-max``
+       and early for ``-min``
+     - ``make handoff-check-context`` step 1: every group of 1.1, 1.2, 1.3
+       and 1.5 equals sign-off to 0.0 ps (run h16);
+       ``handoff-check-context-bad`` fails the midpoint copy on 22 groups
+       by 7 to 17 ps
+   * - K2
+     - ``scan_en`` is a case-analysis constant in both modes, so nothing
+       times it at about 11,000 scan flops and 412 gate test enables
+     - serious
+     - An own session with ``scan_en`` free and an input delay on each clock
+       at the shift period, at SS, TT and FF; the window in the integration
+       notes; ``scan_en``'s arcs spliced into the shift views
+     - ``make handoff-scan-en`` for each release (10,994 flops, 9 or 412
+       gates, windows in ``runs/handoff_views.rst``); ``handoff-scan-en-bad``
+       fails a netlist with one SE pin cut; ``handoff-shift-splice-bad``
+   * - K3
+     - With ``scan_en`` at 1 the kit's gate view disables the gate's only
+       rising arc, so a shift view has no clock behind any gate
+     - serious
+     - The shift views are written from condition-free copies of the SEQ
+       views, as sign-off times
+     - Shift views of every release (run h16); the router's timer gave the
+       same view with the kit's copies, OpenSTA lost every ``scan_in[0..6]``
+       and ``scan_out[0..6]`` path of 1.5 with them (h16-dev); step 2 in
+       shift mode holds every scan port to the netlist
+   * - K4
+     - Sign-off records one worst path per endpoint, so a port whose path
+       is not its endpoint's worst has a milder figure or none there
+     - serious
+     - Each port's figure comes from its worst path over all its endpoints
+       or start points on the hand-off netlist; a port that sign-off times
+       without a figure fails
+     - Step 1 of ``make handoff-check-context``: no group lower than
+       sign-off's for another start point, no port without a figure, the
+       reset inputs included (run h16)
+   * - K5
+     - The views come from the hand-off SPEF, on which release 1.2 read
+       setup up to 1.2 ps above sign-off, so a correct generator can miss a
+       1 ps bound against sign-off
+     - serious
+     - Two steps: the netlist in context held to sign-off within 2 ps, the
+       views held to that session at +1 / -3 ps
+     - ``make handoff-check-context``: step 1 at 0.0 ps, step 2 within +0.9
+       and -1.4 ps on every release, mode and corner but the reset inputs,
+       which carry their cause (run h16); ``handoff-check-context-bad``
+       fails a view with one ``pt_ready`` arc moved by 5 ps

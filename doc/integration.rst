@@ -21,7 +21,11 @@ low-power grade`_ gives what changes, and its figures come from its record
 run (``runs/power_1ghz_lp.rst``). Release 1.5 rebuilds that grade's clock
 tree for its gates; `The low-power grade's new tree (release 1.5)`_ gives
 what changes against 1.4, with figures from its record run
-(``runs/clock_1ghz_lp.rst``).
+(``runs/clock_1ghz_lp.rst``). Release 1.6 changes no layout. It adds
+shift-mode timing views, a scan chain view and a ``scan_en`` window to the
+views of 1.1, 1.2, 1.3 and 1.5, corrects their functional views, and checks
+every view in sign-off's context; those figures come from run h16
+(``runs/handoff_views.rst``).
 
 Views
 -----
@@ -49,7 +53,14 @@ default.
        L on M1 to M7, the block's own M8 and M9 mesh, supply pins on M9
    * - ``emory_ide_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Timing views of functional mode, one corner each, written without
-       a driving cell on the inputs
+       a driving cell on the inputs. Each data input's capacitance is the
+       load that the sign-off driver sees through the pin's wire
+   * - ``emory_ide_shift_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing views of shift mode, written the same way with ``scan_en`` at
+       1, with ``scan_en``'s own setup and hold
+   * - ``emory_ide_chains.txt``
+     - Scan chains: each chain's scan input, its scan flops in shift order
+       with their clock and inversion, and its scan output
    * - ``emory_ide.v``
      - Final netlist with scan, spare, fill, decap and tap cells
    * - ``emory_ide.spef``
@@ -472,11 +483,62 @@ length, so each chain's output is its input inverted, one chain length later.
      - ``fab_clk``
      - 95 flops
 
-The chain order is written by the layout into ``build/flow/scan_chains.txt``
-and is not among the hand-off views, so take it from there for pattern
-generation. The 78 spare scan flops are in no chain. The timing views hold
-functional mode only (``scan_en`` has no arcs), so you time shift mode with
-the netlist, the SPEF and ``emory_ide_shift.sdc``.
+Take the chain order for pattern generation from ``emory_ide_chains.txt``.
+It lists every scan flop by its instance name in the hand-off netlist, from
+the one next to ``scan_in`` to the one next to ``scan_out``, with its clock
+and whether it holds the shifted bit inverted (1) or true (0). Every chain
+alternates, starting with 1, and every chain ends inverted at ``scan_out``.
+``make handoff-check`` traces each chain in the netlist again and compares
+it flop by flop. The 78 spare scan flops are in no chain.
+
+Time shift mode with ``emory_ide_shift_{ss,tt,ff}.lib``. They give
+``scan_in`` setup and hold and ``scan_out`` clock to output at the 10 ns
+shift period on the chain's clock, and every register behind a clock gate
+keeps its clock in them.
+
+``scan_en`` must settle at every scan flop and clock gate before the edge
+that shifts or captures, and neither sign-off nor the SDCs time it, because
+both hold it constant. Change it at the pin inside this window, counted from
+the ideal clock edge at the input of the sign-off driver (ns, run h16):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Release
+     - ``core_clk``, SS
+     - TT
+     - FF
+     - ``fab_clk``, SS
+     - TT
+     - FF
+   * - 1.1, 1.2
+     - 0.221 to 8.530
+     - 0.160 to 9.036
+     - 0.130 to 9.306
+     - -0.094 to 9.235
+     - -0.065 to 9.496
+     - -0.042 to 9.636
+   * - 1.3
+     - 0.210 to 8.990
+     - 0.152 to 9.328
+     - 0.124 to 9.506
+     - -0.086 to 9.292
+     - -0.056 to 9.537
+     - -0.034 to 9.670
+   * - 1.5
+     - 0.168 to 8.309
+     - 0.126 to 8.894
+     - 0.104 to 9.216
+     - 0.017 to 9.438
+     - 0.016 to 9.626
+     - 0.017 to 9.725
+
+With both clocks on one edge, that is from 0.221 ns to 8.309 ns after it
+for every release and corner. The shift views carry ``scan_en``'s setup and
+hold against each clock for your own timer. In release 1.5 the latest time
+is set by a clock gate's test enable; it needs 1.69 ns ahead of the next
+edge at SS.
 
 Thinnest margins
 ----------------
@@ -575,7 +637,12 @@ What the block does not check
   derated by 10%).
 * Glitches on the clocks and resets, which the equivalence check of the
   netlist does not look for, and scan shift beyond the chain simulation of
-  sign-off.
+  sign-off and the chain trace of the hand-off check.
+* ``scan_en`` against your own source. The window above is the block's
+  requirement; paths of ``scan_en`` that leave one clock's register and end
+  at the other clock's are not timed.
+* Your drivers. The views' input capacitances are fitted for the sign-off
+  driver (``BUFx4_ASAP7_75t_R`` with a sharp input edge).
 * ``err_record[85:64]`` are constant 0 and ``ahb_htrans[0]`` is not read, so
   the timing views carry no arcs for them.
 
@@ -591,15 +658,24 @@ What stays open
    * - The timing views carry the derates in their setup and hold checks
        but not in their clock-to-output arcs
      - Derate the cell delays of the emory_ide instance as given under
-       `Timing views`_
-   * - The timing views come from the router's timer, which times some
-       cells with state-dependent arcs slower than the sign-off timer, so
-       the views' input setups of ``err_ready``, ``rx_dw_en`` and the
-       ``ahb_`` inputs are larger than that timer gives under the same
-       conditions
-     - None. The views are pessimistic there
-   * - The scan chain order is not among the hand-off views
-     - Take it from ``scan_chains.txt`` of the layout
+       `Timing views`_ (the context check ran that way)
+   * - The input capacitances are fitted for the sign-off driver. Eleven
+       ``rx_data`` inputs of 1.5 have 9.6 to 22.1 fF of pin wire, and a
+       stronger driver than the sign-off one sees less of it than the view
+       gives, so their hold from the views reads optimistic
+     - Drive those inputs no harder than the sign-off driver, or time them
+       with the netlist and SPEF
+   * - ``core_rst_n`` and ``fab_rst_n`` carry a max delay that ignores the
+       clock latency, which a view cannot state; the views' recovery tables
+       count from the clock pin and read 38.7 to 189.5 ps above the SDC's
+       figure
+     - Time the reset pins by the rules under `Clocks and resets`_ rather
+       than by the views' recovery tables
+   * - The hand-off SDC of 1.3 counts its budgets from one register at all
+       three corners, 2.6 ps (TT) and 2.8 ps (FF) from the register that
+       sign-off takes there
+     - None needed at the top level; the context check counts from
+       sign-off's register
 
 Hand-off views as checked
 -------------------------
@@ -607,7 +683,8 @@ Hand-off views as checked
 ``make handoff`` wrote the views from the signed-off database of the release
 clone, and ``make handoff-check`` checked them there. The two took 649 s
 together, and every check passed. The figures of this section are those of
-release 1.2. With ``RELEASE=1.3`` the same four checks run on the grade's
+release 1.2, and those of the checks that release 1.6 adds come from run
+h16. With ``RELEASE=1.3`` the same four checks run on the grade's
 views, and the abstract check also compares its pins with 1.2's abstract.
 ``RELEASE=1.4`` (at its own commit) and ``RELEASE=1.5`` do the same on the
 low-power grade's views, with its own
@@ -642,9 +719,9 @@ run's layout), and its check allows 2 ps.
    * - Timing views (``handoff-check-lib``)
      - PASS
      - 15 s
-     - Every port of the checked groups has its arcs in all three corners
-       and meets its budget. The 2,832 port values agree with the netlist
-       timed under the same conditions within 0.7 ps
+     - Every port of the checked groups has its arcs in all three corners.
+       The 2,832 port values agree with the netlist timed under the same
+       conditions within 0.7 ps
    * - Constraints (``handoff-check-sdc``)
      - PASS
      - 353 s
@@ -658,6 +735,46 @@ run's layout), and its check allows 2 ps.
      - Equal to the patched RTL of commit 3179e8f with ``scan_en`` held at 0. The
        93,632 fill, decap and tap cells are dropped, and the spare cells
        stay in
+
+Release 1.6 adds five checks to ``make handoff-check``, each with a broken
+input that it must fail, for every release (run h16, with 1.2's times):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 56
+
+   * - Check (``make`` target)
+     - Result
+     - Time
+     - What it saw
+   * - Context (``handoff-check-context``)
+     - PASS
+     - 257 s
+     - Step 1: the hand-off netlist in sign-off's context equals
+       sign-off's worst figure of every port group, mode and corner to
+       0.0 ps. Step 2: every port of the views lies within +0.9 and -1.4 ps
+       of step 1, the reset inputs aside (`Timing views`_)
+   * - Context, broken inputs (``handoff-check-context-bad``)
+     - PASS
+     - 147 s
+     - Budgets counted from the midpoint of the reference's arrivals failed
+       step 1 on 22 groups; a view with one ``pt_ready`` table moved by
+       5 ps failed step 2 on that port alone
+   * - ``scan_en`` (``handoff-scan-en``, ``-bad``)
+     - PASS
+     - 251 s
+     - Setup and hold at all 10,994 scan flops and 9 gate test enables at
+       SS, TT and FF, the window under `Scan`_; a netlist with one test
+       enable cut from ``scan_en`` failed on that pin
+   * - Shift views (``handoff-shift-splice-bad``)
+     - PASS
+     - 1 s
+     - The splice of ``scan_en``'s arcs refused a donor view without them
+   * - Chains (``handoff-check-chains``, ``-bad``)
+     - PASS
+     - 15 s
+     - Eight chains traced in the netlist equal the chain view flop by
+       flop; a view with two flops of chain 3 swapped failed on those two
 
 Run on the release 1.0 views, the abstract check fails with 21 faults, among
 them metal up to 0.059 um past the notch edges. ``make handoff-check-lef-bad``
@@ -822,8 +939,8 @@ and the condition stays open.
 Timing views
 ~~~~~~~~~~~~
 
-The views are written by the router's timer with the functional SDC less its
-driving cells. That timer puts the SDC's derates (late 1.05 and early 0.95,
+The views are written by the router's timer with the mode's SDC less its
+driving cells, one corner a session. That timer puts the SDC's derates (late 1.05 and early 0.95,
 1.10 and 0.90 on the SRAMs) into the views' setup and hold checks but leaves
 them out of the clock-to-output arcs. Writing a view with and without the
 derates gave equal clock-to-output tables and different check tables.
@@ -834,10 +951,11 @@ by 1.05 late and 0.95 early, and do not derate its checks. A top level
 that derates every cell's delays by these factors already does this. A view
 written without any derates would instead need derated checks at the top
 level, and a derate on a setup or hold table does not reproduce how the
-block's data and clock paths were derated apart. This use was not tried at a
-top level.
+block's data and clock paths were derated apart. The context check below
+times the views this way.
 
-The check therefore times the hand-off netlist with the router's timer,
+``handoff-check-lib`` compares every arc with the netlist. It times the
+hand-off netlist with the router's timer and the views' timer settings,
 with the SDC's derates for the input checks and without them for the
 outputs, and with every port delay set to zero at the clock pin, which is how
 a view states its arcs. It reads each output at 5 fF plus the pin
@@ -847,139 +965,73 @@ the check timed the netlist with the sign-off timer, derated the outputs and
 left out the pin capacitance, and each of these three put differences above
 5 ps between view and netlist.
 
-Port slack that the views give against the budgets, worst port of each
-group, against sign-off's worst path through the same ports. The views are
-read at zero slew and 5 fF, with sign-off's mean clock arrival, and the
-clock-to-output arcs are derated as given above.
+The context check (``make handoff-check-context``) times the views as your
+top level would, in sign-off's context, and holds them to the block's own
+netlist there. Step 1 times the hand-off netlist and SPEF with the hand-off
+SDC as sign-off reads it: the sign-off driver on every input and clock,
+5 fF on every output, the derates, and each budget counted from sign-off's
+own reference register of the mode and corner (late arrival for ``-max``,
+early for ``-min``). Each port's figure is its worst path over all its
+endpoints. Step 2 puts each view as one instance into a top netlist with the
+same drivers and loads, the budgets as plain delays from step 1's reference
+arrivals, and the instance derates above, and compares every port with
+step 1. Run h16, every release, both modes, SS, TT and FF:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 16 28 28 28
 
-   * - Ports (ps)
-     - Setup SS, view
-     - Setup SS, sign-off
-     - Hold TT, view
-     - Hold TT, sign-off
-     - Hold FF, view
-     - Hold FF, sign-off
-   * - ``rx_`` inputs
-     - 185.1
-     - 165.4
-     - 37.4
-     - 21.8
-     - 23.1
-     - 11.5
-   * - ``rx_ready``
-     - 482.3
-     - 471.2
-     - 96.4
-     - 122.8
-     - 65.9
-     - 84.8
-   * - ``pt_ready``
-     - 192.2
-     - 178.7
-     - 57.6
-     - 41.3
-     - 39.5
-     - 27.5
-   * - ``pt_`` outputs
-     - 430.7
-     - 419.5
-     - 58.5
-     - 84.9
-     - 39.1
-     - 58.0
-   * - ``ae_enable``
-     - 269.1
-     - 258.0
-     - 113.0
-     - 139.4
-     - 78.6
-     - 97.5
-   * - ``err_ready``
-     - 100.1
-     - 87.6
-     - 61.1
-     - 44.1
-     - 41.1
-     - 28.7
-   * - ``err_`` outputs
-     - 358.6
-     - 347.5
-     - 57.5
-     - 83.9
-     - 39.3
-     - 58.2
-   * - ``ahb_`` inputs
-     - 584.1
-     - 592.1
-     - 58.1
-     - 41.5
-     - 37.7
-     - 26.3
-   * - ``ahb_`` outputs
-     - 972.8
-     - 939.2
-     - 73.4
-     - 100.4
-     - 51.9
-     - 70.3
-   * - ``scan_in``
-     - 302.3
-     - 287.7
-     - 38.2
-     - 21.1
-     - 22.3
-     - 10.7
-   * - ``scan_out``
-     - 257.2
-     - 246.2
-     - 135.2
-     - 161.6
-     - 98.0
-     - 117.1
+   * - Release
+     - Step 1 less sign-off, every group
+     - Step 2 less step 1, most above
+     - Step 2 less step 1, most below
+   * - 1.1, 1.2
+     - 0.0 ps
+     - +0.9 ps (``ahb_hwdata[29]`` setup, func TT)
+     - -1.4 ps (``ahb_hrdata[15]`` setup, func TT)
+   * - 1.3
+     - 0.0 ps
+     - +0.4 ps (``scan_out[7]`` hold, func SS)
+     - -0.8 ps (``ahb_hrdata[3]`` setup, func SS)
+   * - 1.5
+     - 0.0 ps
+     - +0.2 ps (``ae_enable[12]`` hold, func SS)
+     - -0.9 ps (``scan_out[7]`` setup, func SS)
 
-Every group meets its budget in every corner. Of the 66 figures, 56 differ
-from sign-off by more than 5 ps. The check lists them, and their causes are
-known by their pattern, not separated figure by figure:
+So the views agree with the block's sign-off within 1.4 ps on every port,
+and lie no more than 0.9 ps on the optimistic side. The reset inputs are the
+exception given under `What stays open`_. The tables by port group, mode and
+corner are in ``runs/handoff_context.rst``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
+Two corrections made the views agree. The router's timer evaluates cells
+with state-dependent arcs with their inputs switching together, which put
+the views up to 17.6 ps from the sign-off timer on the same netlist (the
+functional views of release 1.5 and before carry that, most at ``rx_``
+inputs' hold and ``rx_dw_en`` and ``ahb_`` setup, where they were
+pessimistic); the views are now written with that evaluation off. And each
+data input's capacitance is now the load that the sign-off driver sees
+through the pin's wire, fitted in the writer's session, rather than the
+whole wire's capacitance. On the eleven long inputs of 1.5 (``rx_data[92]``,
+``[98]``, ``[116]``, ``[117]``, ``[120]``, ``[122]`` to ``[127]``) the lumped
+wire made the view's hold up to 8.0 ps optimistic; fitted, ``rx_data[123]``
+reads 14.0 to 15.2 fF instead of 18.8 fF at SS. Each pin's
+``capacitance_range`` holds the value for hold at its low end and for setup at
+its high end, and a timer that reads ranges takes them so.
 
-   * - Figures
-     - View against sign-off
-     - Cause
-   * - Input hold, every group
-     - 11.3 to 30.1 ps more
-     - Sign-off drives the clock pins and the inputs with a
-       ``BUFx4_ASAP7_75t_R``, and the views are written with ideal edges.
-       The gap follows the driver's delay: largest at SS, smallest at FF
-   * - Output hold, every group
-     - 18.5 to 44.7 ps less
-     - Same cause. The driver's delay on the clock pin is part of sign-off's
-       clock-to-output but not of the view's, while both take sign-off's
-       mean arrival, which includes it
-   * - Output setup, every group
-     - 2.4 to 33.6 ps more
-     - Same cause, largest on ``ahb_`` outputs because ``fab_clk`` has the
-       larger pin load
-   * - Input setup, ``ahb_`` inputs
-     - 0.8 to 8.0 ps less
-     - Same cause on ``fab_clk``, with the timer difference on
-       state-dependent arcs given under `What stays open`_
-   * - Input setup, ``rx_`` inputs, ``pt_ready`` and ``scan_in``
-     - 8.3 to 19.7 ps more
-     - Same cause, through the driver on the inputs
-   * - Input setup, ``err_ready``
-     - 6.5 to 12.5 ps more
-     - Same cause, less the timer difference on state-dependent arcs
+Your timer should therefore:
 
-Input hold is the figure that matters most at the top level, and there the
-views give more margin than sign-off, so plan with the sign-off figures. The
-full table for all corners is in ``lib.log`` of the check folder.
+* read the view of the corner and mode that it times, one view a corner;
+* derate the instance's cell delays by 1.05 late and 0.95 early and leave
+  its checks underated;
+* take the clock at the block's pin as the reference of every arc, with
+  your own clock tree's arrival there;
+* read capacitance ranges where it can.
+
+Compared with the release 1.5 check, which read the views at zero slew and
+ideal edges against sign-off's mean arrival and left 56 of 66 group figures
+more than 5 ps from sign-off (input hold 11 to 30 ps more, output hold 18 to
+45 ps less), the views now carry the sign-off driver's effect through their
+tables and the check counts the budgets as sign-off does.
 
 The abstract check reads the GDS view only for the block's shapes, so only
 the top level's merged DRC and LVS will test that view.

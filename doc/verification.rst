@@ -493,6 +493,31 @@ Other checks
    * - ``make cases-check``
      - The committed vector files are what their generators write
 
+The hand-off views have checks of their own in ``make handoff-check``
+(:doc:`integration`, Hand-off views as checked). Those that release 1.6
+adds, each with the broken input that it fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Scope and broken input
+   * - ``handoff-check-context``
+     - Step 1, the hand-off netlist in sign-off's context against
+       sign-off's figures, 2 ps; step 2, every view port against step 1,
+       +1/-3 ps. Fails on budgets counted from the midpoint of the
+       reference's arrivals, and on a view with one arc moved by 5 ps
+   * - ``handoff-scan-en``
+     - ``scan_en`` setup and hold at every scan flop and gate test enable,
+       with the counts of both from the netlist. Fails on a netlist with one
+       test enable cut from ``scan_en``
+   * - ``handoff-check-chains``
+     - Every chain traced in the hand-off netlist against the chain view.
+       Fails on a view with two flops swapped
+   * - ``handoff-shift-splice-bad``
+     - The splice of ``scan_en``'s arcs refuses a donor without them
+
 Each check was seen to fail on a bad input: the model on a flipped byte of
 a vector, every unit test on deliberately broken copies of its RTL, the
 reset check with the access enables left out of reset, the testbench on a
@@ -600,6 +625,9 @@ a pending row.
   (``make clock-reports hold-buffers``), which are reports, not checks; the
   tree stage's SRAM spread check (10 ps) is the only one that stops the
   flow, and it was seen to stop a run at 12.8 ps. The misses are listed in
+  ``tb/pending``.
+- The hand-off view checks of release 1.6 time with OpenSTA alone and
+  hold the views to the sign-off driver; their weaknesses are listed in
   ``tb/pending``.
 - The count checks in ``aes_sched`` and ``ghash_unit`` are gated by the
   synchronized reset alone, so they report unknown counts whenever the
