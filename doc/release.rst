@@ -1,3 +1,98 @@
+Release 1.6
+===========
+
+emory_ide 1.6 is commit ``6c8c0f1``. It completes the hand-off views of
+releases 1.1, 1.2, 1.3 and 1.5 for both modes and checks them in sign-off's
+context. No layout changes: the layouts, netlists, SPEF, abstracts and GDS
+of all four rebuild byte for byte, as do the constraints they are built
+with, and the testbench and RTL are as in 1.5.
+
+Sign-off run
+------------
+
+In a fresh clone of ``6c8c0f1`` with an empty build folder, ``make signoff
+SIGNOFF_ARGS="--release -j 10"`` took 83 min and gave SIGNOFF PASS for all
+four configurations, each report marked release: ``emory_ide`` (29 passed),
+``emory_ide-eco1`` (30), ``emory_ide_1ghz`` (30) and ``emory_ide_1ghz-lp``
+(30, power 49.675 mW against 50.0). Every layout came out byte for byte as
+in the release 1.5 run, and every own check passed. ``make handoff
+handoff-check`` passed for 1.1, 1.2, 1.3 and 1.5, with the new views, the
+chain trace, the ``scan_en`` session and both steps of the context check,
+and every hand-off LEF, GDS, netlist and SPEF as written before the new
+scripts (``runs/release_1_6.rst``). A dry run of CI passed in 940 s.
+
+What changes for the chip
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Release 1.5
+     - Release 1.6
+   * - Shift-mode timing views
+     - none; shift timed with the netlist, SPEF and shift SDC
+     - ``emory_ide_shift_{ss,tt,ff}.lib``: ``scan_in`` setup and hold,
+       ``scan_out`` clock to output and ``scan_en`` setup and hold, at 10 ns
+   * - Scan chain view
+     - none; ``scan_chains.txt`` in the layout's build folder
+     - ``emory_ide_chains.txt``, traced against the netlist
+   * - ``scan_en``
+     - untimed
+     - a window at the pin for each clock and corner
+       (:doc:`integration`, Scan)
+   * - Functional timing views, same names
+     - up to 18.3 ps pessimistic against the sign-off timer on
+       state-dependent cells; hold up to 8.0 ps optimistic on eleven long
+       ``rx_data`` inputs of 1.5
+     - within +0.9 / -1.4 ps of the netlist in sign-off's context on every
+       port but the reset inputs
+   * - View check
+     - 56 of 66 group figures more than 5 ps from sign-off, explained by
+       pattern
+     - netlist in context equal to sign-off; views within +1 / -3 ps of it,
+       port by port
+
+The functional views differ from 1.5's in the arcs of cells with
+state-dependent timing, where the old views were pessimistic: the ``rx_``
+inputs gain up to 17.5 ps of hold and ``rx_dw_en`` and the ``ahb_`` inputs up
+to 18.3 ps of setup. They also differ in the capacitance of every data input
+(0 to 0.4 fF less, and up to 4.8 fF less on the eleven long inputs of 1.5,
+whose hold from the views loses the up to 8.0 ps that the lumped wire gave
+it). Replace the views of every release you use. The
+netlist, SPEF, LEF, GDS, SDCs and the reset rules stay as they were.
+
+Building each release
+---------------------
+
+- 1.0 to 1.3 build as the 1.3 notes below say, from their own commits; their
+  views, checks included, build from this commit with ``RELEASE=1.1`` and
+  ``RELEASE=1.3`` (1.2 is the default).
+- 1.4: check out ``a49433c`` and build as its notes below say.
+- 1.5 and 1.6: this commit. ``make signoff`` builds and signs off the four
+  configurations in turn, as for 1.5. Then ``make handoff handoff-check``
+  builds and checks the 1.2 views, and ``make handoff handoff-check
+  RELEASE=1.1``, ``1.3`` and ``1.5`` those of the others; build 1.2's first,
+  whose abstract the grades' checks compare with. ``make handoff-digest``
+  prints the digests that a rebuild must repeat.
+
+Known weaknesses
+----------------
+
+Those of 1.5 stand. For 1.6:
+
+- The input capacitances are fitted for the sign-off driver. A stronger
+  driver sees less of a long pin wire, so on the eleven long ``rx_data``
+  inputs of 1.5 the views' hold reads optimistic for it.
+- The reset inputs' max delay ignores the clock latency, which a view
+  cannot state; the views' recovery tables read 38.7 to 189.5 ps above
+  sign-off's figure, and the check only brackets them.
+- The hand-off SDC of 1.3 names one reference register for all corners,
+  2.6 ps (TT) and 2.8 ps (FF) from sign-off's.
+- The ``scan_en`` window has no budget of its own to meet, and paths of
+  ``scan_en`` between the two clocks are not timed.
+
 Release 1.5
 ===========
 

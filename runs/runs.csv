@@ -70,3 +70,6 @@ release_1_5,2026-12-27,f7490e3,"make signoff from an empty build folder under --
 release_1_5_handoff,2026-12-27,f7490e3,"make handoff handoff-check (1.2) and RELEASE=1.5: both passed, 1.5 SDC slacks within 0.8 ps of sign-off; lib-bad copy failed as it should",,,,,,,
 h16_dev,2026-12-27,7f40265 (working tree),"hand-off views, development: shift views, chain view, scan_en session; context check on the views as released failed step 2 (159/159/46/416 port figures outside +1/-3 ps; router timer's joint-input evaluation), then 11 rx_data inputs of 1.5 with hold up to 8.0 ps optimistic (lumped pin wire); step 1 on the hand-off SDC's register left 1.3 hold 2.6/2.8 ps off",,,,,,,
 h16,2026-12-27,6c8c0f1 (scripts),"make handoff and make handoff-check for 1.1, 1.2, 1.3 and 1.5 in the release 1.5 build folder: every check passed; step 1 equal to sign-off to 0.0 ps, step 2 within +0.9/-1.4 ps but the reset inputs (cause shown); every bad input failed; hand-off LEF, GDS, netlist and SPEF digests as written before the new scripts (for 1.5 by the release 1.5 run)",,,,,,,
+ci_dry_run_1_6,2026-12-27,6c8c0f1,".ci/run in a fresh clone, in a bare environment with an empty home, beside the release run: passed in 940 s",,,,,,,
+release_1_6,2026-12-27,6c8c0f1,"make signoff from an empty build folder under --release: SIGNOFF PASS for emory_ide, emory_ide-eco1, emory_ide_1ghz and emory_ide_1ghz-lp, every own check passed, all four layouts byte for byte as in release 1.5",35.6,0.0,9.3,0,0,10178,66468
+release_1_6_handoff,2026-12-27,6c8c0f1,"make handoff handoff-check for 1.1, 1.2, 1.3 and 1.5: all passed (shift views, chain trace, scan_en, context check steps 1 and 2 and their broken inputs); hand-off LEF, GDS, netlist and SPEF digests as in run h16; lib-bad (1.5) and lef-bad (1.3) copies failed as they should",,,,,,,
