@@ -151,6 +151,9 @@ is asserted, not from the next clock edge. They stay low until two
        overflow count, the key staging, ``CTR_ADDR`` and the staged counter
        half. SRAM contents (round keys, counters, status words) are kept,
        but every key slot is invalid until firmware installs its key again.
+       A counter or status word that was being written when the reset
+       arrived holds the whole write or its old value, and no other word
+       changes.
      - The fab side sees the reset within 3 ``fab_clk`` cycles of
        ``core_rst_n`` falling. From then on an AHB access to a core register
        ends at once with an ERROR response and no effect. An access still
@@ -164,7 +167,10 @@ is asserted, not from the next clock edge. They stay low until two
      - Nothing in the core is cleared. A core-register write that was in
        progress when ``fab_rst_n`` fell takes effect whole, once, or not at
        all: a ``KEYn`` word, ``LOCK`` or a counter word is never partly
-       written. A read in progress has no effect. ``ahb_hresetn`` rises on
+       written, and no other register changes. This needs the master to keep
+       ``HWDATA`` through the first ``fab_clk`` edge after ``ahb_hresetn``
+       falls, as a master does whose write-data register has no reset.
+       A read in progress has no effect. ``ahb_hresetn`` rises on
        the second ``fab_clk`` rising edge after ``fab_rst_n`` rises, and
        the first access after that completes normally.
        ``STATUS.CORE_RESET_SEEN`` is set, because the fab side cannot tell

@@ -400,7 +400,17 @@ constraints. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both.
 
 Each reset is asserted asynchronously and released by ``reset_sync``. All
 other registers take a synchronous reset from the synchronized reset, or
-none (datapath registers). ``rx_ready``, ``pt_valid`` and ``err_valid`` come
+none (datapath registers). Because the reset arrives at no set time, each
+register decides on its own whether it saw it at the edge where it arrives.
+Registers whose values must change together therefore keep the reset out
+of their next-state logic. The crossing's held address, direction and write
+data load from registers alone. On the core side, the registers that give
+the counter SRAM a write's address and data (``fwx_addr``, ``fwx_we``,
+``ctr_low``, ``ctr_high`` and the status flush's ``current``) are cleared by a
+copy of the reset registered one edge later, so a write that a control
+register still makes at the next edge is one whole transfer. The counter
+write-back's slot and count and the key expansion's address and data have no
+reset, and every key slot is invalid after a core reset. ``rx_ready``, ``pt_valid`` and ``err_valid`` come
 from flops with an asynchronous clear so that they fall as soon as the reset
 is asserted. These and the synchronizers stay out of the scan chains. The
 synchronized reset is ORed into every clock-gate enable, so gated units see

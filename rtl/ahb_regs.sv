@@ -179,11 +179,14 @@ module ahb_regs (
     end
   end
 
-  // The crossing data is not reset. It changes only as the request rises,
-  // after the core side has let go of the previous one, so a fab reset in
-  // the middle of a handshake never changes it under the core's sampling.
+  // The crossing data is not reset, and its load does not read the reset.
+  // It loads at the edge that ends Launch, where the request may rise, from
+  // registers alone: a fab reset that reaches the registers of the crossing
+  // at different times around that edge leaves all of them on one transfer,
+  // whether or not creq rises. Launch without the acknowledge means that the
+  // core side has let go of the previous request.
   always_ff @(posedge clk) begin
-    if (!rst && state == Launch && !core_in_reset && !ack) begin
+    if (state == Launch && !core_in_reset && !ack) begin
       cwrite <= pend_write;
       caddr  <= pend_word;
       cwdata <= ahb_hwdata;

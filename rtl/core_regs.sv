@@ -243,8 +243,6 @@ module core_regs (
       kx_keyset     <= 1'b0;
       kx_ssidx      <= '0;
       ctr_addr      <= '0;
-      ctr_low       <= '0;
-      ctr_high      <= '0;
       ctr_kept      <= '0;
     end else begin
       ae_set        <= 1'b0;
@@ -304,8 +302,6 @@ module core_regs (
             unlock_mask <= cwdata[4:0];
           end
           CtrAddr:   ctr_addr <= cwdata[6:0];
-          CtrLo:     ctr_low  <= cwdata;
-          CtrHi:     if (!ctr_refused) ctr_high <= cwdata;
           ErrStatus: err_clear <= cwdata[0];
           default: ;
         endcase
@@ -317,14 +313,44 @@ module core_regs (
     end
   end
 
-  // Drive the counter port from registers only
+  // The reset one edge later
+  logic rst_late;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fwx_we   <= 1'b0;
-      fwx_addr <= '0;
-    end else if (start) begin
+    rst_late <= rst;
+  end
+
+  // Stage the counter halves and drive the counter port from registers only.
+  // These registers give the counter SRAM a write's address and data, and a
+  // core reset keeps the SRAM's words, so their next state does not read the
+  // reset: it is asserted asynchronously and can reach registers at
+  // different times around one edge. At that edge they all load as if there
+  // were no reset, so a write that fwx_req still makes at the next edge is
+  // one whole CTR_HI write. From then on the reset holds fwx_req low, and the
+  // reset one edge later clears these registers, unless a load comes first.
+  always_ff @(posedge clk) begin
+    if (start && cwrite && caddr == CtrLo) begin
+      ctr_low <= cwdata;
+    end else if (rst_late) begin
+      ctr_low <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && cwrite && caddr == CtrHi && !ctr_refused) begin
+      ctr_high <= cwdata;
+    end else if (rst_late) begin
+      ctr_high <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
       fwx_we   <= cwrite;
       fwx_addr <= ctr_addr;
+    end else if (rst_late) begin
+      fwx_we   <= 1'b0;
+      fwx_addr <= '0;
     end
   end
 

@@ -66,8 +66,7 @@ module gate_status #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state   <= IDLE;
-      current <= '0;
+      state <= IDLE;
     end else begin
       case (state)
         IDLE:    if (start) state <= READ;
@@ -76,9 +75,26 @@ module gate_status #(
         WRITE:   if (stx_gnt) state <= start ? READ : IDLE;
         default: state <= IDLE;
       endcase
-      if (start) begin
-        current <= next;
-      end
+    end
+  end
+
+  // The stream flushed last gives the status word's address. A core reset
+  // keeps the counter SRAM's words, so its next state does not read the
+  // reset, which is asserted asynchronously and can reach registers at
+  // different times around one edge: a write that the state still makes at
+  // the next edge goes whole to the word it was read from. The reset one
+  // edge later clears it, once the reset holds the state in IDLE.
+  logic rst_late;
+
+  always_ff @(posedge clk) begin
+    rst_late <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      current <= next;
+    end else if (rst_late) begin
+      current <= '0;
     end
   end
 

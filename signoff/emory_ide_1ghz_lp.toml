@@ -55,7 +55,7 @@ from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, released through two-stage synchronizers"
 
-# register crossing: request and acknowledge are synchronized, address and data are held stable
+# register crossing: request and acknowledge are synchronized, address and data are held
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.creq*", "u_core_regs.cack*", "u_core_rst_sync.rst_n_out*"]
@@ -64,7 +64,7 @@ reason = "four-phase request and acknowledge, and the core reset seen from the f
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.caddr*", "u_ahb_regs.cwrite*", "u_ahb_regs.cwdata*", "u_core_regs.crdata*", "u_core_regs.cerror*"]
-reason = "held stable from before the request rises until the acknowledge falls"
+reason = "each side loads these on the edge that raises its request or acknowledge, or earlier, from registers and without a reset term, and holds them until the other side's handshake signal has fallen; the other side reads them only while it sees that edge through its synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }
