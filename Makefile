@@ -61,6 +61,21 @@ xcheck:
 	@tail -2 build/xcheck/xcheck.log
 	@tail -1 build/xcheck/xcheck.log | grep -qx 'BENCH PASS'
 
+# The reset skew tests on the RTL before their mend, where they must fail
+RESET_SKEW_BEFORE := 6dbf21c
+RESET_SKEW_BEFORE_DIR := build/reset_skew_before
+.PHONY: reset-skew-before
+
+reset-skew-before:
+	rm -rf $(RESET_SKEW_BEFORE_DIR) && mkdir -p $(RESET_SKEW_BEFORE_DIR)
+	git archive $(RESET_SKEW_BEFORE) rtl | tar -x -C $(RESET_SKEW_BEFORE_DIR)
+	@RESET_SKEW_RTL=$(CURDIR)/$(RESET_SKEW_BEFORE_DIR)/rtl RESET_SKEW_BUILD=$(CURDIR)/$(RESET_SKEW_BEFORE_DIR)/build \
+	  bash tests/unit/run_reset_skew.sh > $(RESET_SKEW_BEFORE_DIR)/run.log 2>&1; status=$$?; \
+	  grep -c 'seed [0-9]*: FAIL' $(RESET_SKEW_BEFORE_DIR)/run.log | sed 's/^/reset-skew-before: runs failed: /'; \
+	  tail -1 $(RESET_SKEW_BEFORE_DIR)/run.log; \
+	  if [ $$status -eq 0 ]; then echo "reset-skew-before: the tests passed on the RTL of $(RESET_SKEW_BEFORE)"; exit 1; fi; \
+	  echo "reset-skew-before: the tests failed on the RTL of $(RESET_SKEW_BEFORE), as they must"
+
 # Sign-off groups that need only the sources
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
