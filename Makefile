@@ -10,7 +10,6 @@ include tools/tools.mk
 include flow/flow.mk
 -include murphi/model.mk
 -include signoff/checks.mk
-include eco/eco.mk
 
 SIGNOFF_CONFIG ?= signoff/emory_ide.toml
 UNIT_TESTS := $(wildcard tests/unit/run_*.sh)
@@ -77,7 +76,7 @@ reset-skew-before:
 	  echo "reset-skew-before: the tests failed on the RTL of $(RESET_SKEW_BEFORE), as they must"
 
 # Sign-off groups that need only the sources
-signoff-ci:
+signoff-ci: $(PATCHED_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 # Constraints and taps on the placed design
@@ -93,9 +92,9 @@ early-1ghz-lp:
 	@$(MAKE) --no-print-directory GRADE=1ghz_lp early-grade
 
 # What CI runs on every landing
-# The testbench runs in sign-off's bench check alone, once on the RTL and once
-# with the ECO's patch applied, in place of make bench and make eco-bench.
-# Both 1 GHz configurations read the same constraints and limits, so CI checks
-# them once, on the low-power build's netlist with its clock gates.
-ci: model-check cases-check unit gate-mutants stress formal xcheck signoff-ci signoff-ci-eco1 place place-check early equiv early-1ghz-lp
+# The testbench runs in sign-off's bench check alone, on the patched copy, in
+# place of make bench. Both 1 GHz configurations read the same constraints and
+# limits, so CI checks them once, on the low-power build's netlist with its
+# clock gates.
+ci: model-check cases-check unit unit-patched gate-mutants stress formal xcheck signoff-ci place place-check early equiv early-1ghz-lp
 include tb/matrix.mk

@@ -254,10 +254,11 @@ set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude top:* -exclude right:*
 
-# A speed grade drops into the 850 MHz grade's place, so it takes every pin
-# from that layout's DEF: the same layer, shape and place, hence the same order.
-# The notch pins stay fixed (FIRM in the database), as the power grid keeps its
-# spacing to fixed pins.
+# Every grade drops into release 1.1's place on the chip, so it takes every
+# pin from that layout's pins (flow/pins.def): the same layer, shape and
+# place, hence the same order. The pin placer's own result follows the
+# netlist. The notch pins stay fixed (FIRM in the database), as the power
+# grid keeps its spacing to fixed pins.
 proc copy_pins {def} {
   set channel [open $def]
   set text [read $channel]

@@ -13,8 +13,9 @@ SHIFT_SDC := constraints/emory_ide_shift.sdc
 # RTL list from design.json, else every file in rtl/
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-# Sources that synthesis reads; a speed grade takes a patched copy
-SYNTH_RTL_FILES ?= $(RTL_FILES)
+# Sources that synthesis reads: the patched copy
+include flow/sources.mk
+SYNTH_RTL_FILES ?= $(PATCHED_RTL_FILES)
 
 .PHONY: synth floorplan pdn place place-check place-image equiv flow-clean FORCE
 
@@ -43,11 +44,9 @@ endif
 
 $(SYN_DIR)/synth.stamp: tools/synth.tcl $(FUNC_SDC) $(SYNTH_RTL_FILES) $(GRADE_VARS) FORCE
 	$(stamp)
-# A speed grade takes its pins from the 850 MHz layout's DEF
-PINS_FROM ?=
-ifneq ($(PINS_FROM),)
+# Every grade takes its pins from release 1.1's layout
+PINS_FROM ?= flow/pins.def
 export PINS_FROM
-endif
 
 $(FLOW_DIR)/floorplan.stamp: flow/floorplan.tcl flow/scan.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/1_synth.v $(PINS_FROM) $(GRADE_VARS) FORCE
 	$(stamp)

@@ -1,4 +1,4 @@
-# emory_ide 1 GHz speed grade (release 1.3)
+# emory_ide 1 GHz speed grade
 
 # Period and synthesis margin
 # The shared scripts read every setting below from the environment, and their
@@ -21,16 +21,17 @@ SYN_DIR := $(GRADE_DIR)/syn
 FLOW_DIR := $(GRADE_DIR)/flow
 OWN_DIR := $(GRADE_DIR)/own
 HANDOFF_DIR := $(GRADE_DIR)/handoff
+
+# The grade keeps the 850 MHz grade's pins, so its abstract is also compared
+# with that one, which must be built first
+HANDOFF_REFERENCE_LEF := build/handoff/emory_ide.lef
 SIGNOFF_CONFIG := signoff/$(GRADE_CONFIG_NAME).toml
 SIGNOFF_OUT := build/signoff/$(GRADE_CONFIG_NAME)
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 
-# Release 1.2's sources: the patched copy that make builds for the ECO
-GRADE_SRC := build/eco1/src
+# The patched copy of the sources, as for the 850 MHz grade
+GRADE_SRC := build/patched/src
 SYNTH_RTL_FILES = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
-
-# Every pin at release 1.1's place, layer and order
-PINS_FROM := build/flow/final.def
 
 # The clock tree starts from the Vt plan, and finishing from the timing ECO
 # Both are set here, since a make of the 850 MHz grade that calls this one
@@ -55,7 +56,7 @@ $(SYN_DIR)/emory_ide.v $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/2_pdn.odb $(FLOW_
 GRADE_OFF_RATIO_TESTS := regs resets transfer_resets backpressure
 GRADE_FAB_OFF_RATIO_NS := 2.506
 
-$(GRADE_DESIGN): build/eco1/design.json eco/patched_design.py grades/1ghz.mk
+$(GRADE_DESIGN): build/patched/design.json eco/patched_design.py grades/1ghz.mk
 	@mkdir -p $(@D)
 	python3 eco/patched_design.py --design design.json --prefix $(GRADE_SRC) --out $@ \
 	  --clock core_clk=$(CORE_PERIOD_NS) \

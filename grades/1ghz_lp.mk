@@ -1,4 +1,4 @@
-# emory_ide 1 GHz low-power grade (release 1.5)
+# emory_ide 1 GHz low-power grade
 
 # Folders and records
 # Everything not set here is the 1 GHz grade's.

@@ -18,12 +18,12 @@ THIS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # The ECO stage joins the build only where finishing starts from its database
 SIGNOFF_STAGES ?= $(if $(findstring 6_eco,$(FINISH_FROM)),eco) finish
 
-OWN_CHECKS ?= scan-shift check-vt check-util xcheck-netlist
+OWN_CHECKS ?= scan-shift check-vt check-util xcheck-netlist final-equiv
 
-.PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad handoff-views handoff-digest
+.PHONY: signoff signoff-one own-checks scan-shift check-vt check-util xcheck-netlist xcheck-netlist-bad final-equiv \
+  handoff-views handoff-digest
 
-# Full sign-off: release 1.1, the ECO on its layout, the 1 GHz grade, then
-# its low-power build
+# Full sign-off: the 850 MHz grade, the 1 GHz grade, then its low-power build
 # The sign-off command exits 0 on OPEN too, so each verdict line is printed:
 # only SIGNOFF PASS is signed off.
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
@@ -34,14 +34,13 @@ LP_SIGNOFF_OUT := build/signoff/emory_ide_1ghz_lp
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-one || status=1; \
-	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-eco1 || status=1; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" signoff-grade || status=1; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz_lp SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)" signoff-grade || status=1; \
-	  for log in $(SIGNOFF_OUT).log $(ECO_SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(LP_SIGNOFF_OUT).log; do \
+	  for log in $(SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(LP_SIGNOFF_OUT).log; do \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log 2>/dev/null | tail -1); \
 	    echo "signoff: $$(basename $$log .log): $${verdict:-no verdict line}"; \
 	  done; \
-	  if [ $$status -eq 0 ]; then echo "signoff: PASS, all four configurations and every own check"; \
+	  if [ $$status -eq 0 ]; then echo "signoff: PASS, all three configurations and every own check"; \
 	  else echo "signoff: FAIL"; fi; \
 	  exit $$status
 
@@ -75,6 +74,10 @@ check-vt: $(FLOW_DIR)/final.def
 
 check-util: $(FLOW_DIR)/final.def
 	$(call layout_check_recipe,scripts/check_util.tcl,$(OWN_DIR)/check_util.log,$(FINAL_DB))
+
+# Prove the final netlist equal to the patched RTL
+final-equiv: $(FLOW_DIR)/final.def
+	$(call equiv_recipe,$(FLOW_DIR)/final.v,$(SYN_DIR)/emory_ide_stages,$(OWN_DIR)/equiv,$(SYNTH_RTL_FILES))
 
 # Arrival of core_clk at the registers and SRAMs, free and gated branches apart
 # The layout is read as DEF. The SPEF is sign-off's where sign-off has run, and
@@ -148,7 +151,20 @@ xcheck-netlist-bad:
 	tests/xcheck/run_netlist.py --netlist $(FLOW_DIR)/final.v --work $(OWN_DIR)/xcheck_bad/dropped \
 	  --timeout $(XCHECK_TIMEOUT) --drop-reset u_ingress.u_skid.rx_ready --expect-fail
 
-# Hand-off views
+# Hand-off views of the 850 MHz grade, or of GRADE=1ghz or GRADE=1ghz_lp
+# Each names its own sign-off configuration, whose allow list the timing-view
+# check reads. Earlier releases build from their own commits.
+ifdef RELEASE
+$(error this tree builds release 1.7 (make handoff, with GRADE=1ghz or GRADE=1ghz_lp for the grades); releases 1.1 to 1.6 build from commit 6c8c0f1, 1.4 from a49433c)
+endif
+HANDOFF_CONFIG ?= $(SIGNOFF_CONFIG)
+
+.PHONY: handoff handoff-check
+
+handoff: handoff-views
+
+handoff-check: handoff-check-views
+
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/emory_ide, .gds .lef .v .spef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
 handoff-views: $(HANDOFF_FILES)
@@ -218,7 +234,7 @@ handoff-check-views:
 	  exit $$status
 
 # Check an abstract against a layout, writing the log given
-# A release that must keep another's pins names that abstract in HANDOFF_REFERENCE_LEF.
+# A grade that must keep another's pins names that abstract in HANDOFF_REFERENCE_LEF.
 lef_check = python3 scripts/check_handoff_lef.py --lef $(1) --gds $(2) --def $(FLOW_DIR)/final.def \
   --tech-lef $(HANDOFF_TECH_LEF) --pin-clearance $(HANDOFF_PIN_CLEARANCE) \
   $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF)) > $(3) 2>&1
@@ -276,11 +292,6 @@ endif
 	  $(if $(HANDOFF_REFERENCE_LEF),$(call lef_check_bad,moved_pin,$(HANDOFF_BAD_DIR)/moved_pin.lef,$(HANDOFF_CHECK_GDS),pin [^ ]+ shape [0-9]+ M[0-9])) \
 	  if [ $$status -eq 0 ]; then echo "lef_check_bad: PASS, every broken copy failed"; else echo "lef_check_bad: FAIL"; fi; \
 	  exit $$status
-
-# Each release gives its own sign-off configuration (eco/eco.mk), whose allow
-# list names the ports that carry no arcs. There is no default, because another
-# release's list would excuse the wrong ports without a word.
-HANDOFF_CONFIG ?=
 
 need_handoff_config = test -n "$(HANDOFF_CONFIG)" || { echo "check: no HANDOFF_CONFIG, the sign-off configuration of these views"; exit 1; }; \
   test -r "$(HANDOFF_CONFIG)" || { echo "check: cannot read $(HANDOFF_CONFIG)"; exit 1; }
@@ -377,8 +388,8 @@ handoff-check-sdc:
 	  exit $$status
 
 # Prove the hand-off netlist equal to the RTL, as the placed netlist is
-HANDOFF_RTL_FILES ?= $(RTL_FILES)
-HANDOFF_STAGES ?= $(SYN_DIR)/emory_ide_stages
+HANDOFF_RTL_FILES ?= $(SYNTH_RTL_FILES)
+HANDOFF_STAGES ?= $(or $(GRADE_HINTS),$(SYN_DIR)/emory_ide_stages)
 
 handoff-equiv:
 	@test -r $(HANDOFF_DIR)/emory_ide.v || (echo "equiv: $(HANDOFF_DIR)/emory_ide.v missing"; exit 1)

@@ -1,7 +1,9 @@
 # emory_ide sign-off configuration
+# The 850 MHz grade, built from the patched copy of the sources into release
+# 1.1's outline and pins (build/flow).
 
 include = "signoff/emory_ide.limits.toml"
-design = "design.json"
+design = "build/patched/design.json"
 patience = 3
 
 [vars]
@@ -11,6 +13,12 @@ flow = "build/flow"
 synth = "build/syn/emory_ide.v"
 def = "$flow/final.def"
 gds = "$flow/final.gds"
+
+# Pins as release 1.1's: the floorplan copies them from flow/pins.def
+[frozen]
+start = "build/flow/2_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the block drops into release 1.2's place on the chip: the floorplan takes every pin from release 1.1's layout, and later stages move none"
 
 [[mode]]
 name = "func"

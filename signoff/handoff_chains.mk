@@ -4,7 +4,7 @@ HANDOFF_CHAINS := $(HANDOFF_DIR)/emory_ide_chains.txt
 
 .PHONY: handoff-chains handoff-check-chains handoff-check-chains-bad
 
-# The view alone, for one release (make RELEASE=1.3 release-handoff-chains)
+# The view alone (make handoff-chains GRADE=1ghz)
 handoff-views handoff-chains: $(HANDOFF_CHAINS)
 
 # Trace the chains in the routed database
