@@ -78,6 +78,12 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # and it reaches no cell pin, so none of its tracks are held back. Lanes
 # placed on both sides of the key RAMs cross them on it.
 set_global_routing_layer_adjustment M6 0.0
+
+# Hold back what the grade gives on M2
+# At the notch's inner corner M2 keeps only a few tracks between the notch
+# and the rows' end, and the rx inputs on the notch's south edge cross it
+# toward the ingress logic in the west arm.
+set_global_routing_layer_adjustment M2 $route_adjustment_m2
 set congestion_report $flow_dir/5_congestion.rpt
 route_globally "after placement" $congestion_report -verbose
 

@@ -289,6 +289,7 @@ set hold_margin 5
 # M2 to M7 carry signals, with M1 left to the cells' pins. M8 and M9 hold the power mesh.
 set route_threads 8
 set route_adjustment 0.10
+set route_adjustment_m2 [expr {[info exists ::env(ROUTE_ADJUSTMENT_M2)] ? $::env(ROUTE_ADJUSTMENT_M2) : $route_adjustment}]
 # Rows of each Vt take fill cells of their own Vt.
 set decap_cells {}
 set filler_cells {}

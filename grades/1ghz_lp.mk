@@ -85,11 +85,18 @@ SPARE_MIN_GROUPS := 39
 # check allows 2 ps, as for the other releases.
 HANDOFF_SDC_CORNERS := 1
 
+# Half the usual reserve on M2 for global routing
+# With the tree's hold buffers on the rx trunks, nine nets cross the notch's
+# inner corner on M2, one more than its gcell edge takes with the 10% reserve
+# (one edge over the reserve, with free tracks). At 5% no edge is over it.
+ROUTE_ADJUSTMENT_M2 := 0.05
+
 export SYNTH_CLOCK_GATE_CELL SYNTH_CLOCK_GATE_BITS SYNTH_CLOCK_GATE_EXCEPT CTS_THROUGH_GATES SPARE_MIN_GROUPS \
-  HANDOFF_SDC_CORNERS
+  HANDOFF_SDC_CORNERS ROUTE_ADJUSTMENT_M2
 
 GRADE_EXTRA_SETTINGS = SYNTH_CLOCK_GATE_CELL=$(SYNTH_CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
-  SYNTH_CLOCK_GATE_EXCEPT=$(SYNTH_CLOCK_GATE_EXCEPT) CTS_THROUGH_GATES=$(CTS_THROUGH_GATES) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS)
+  SYNTH_CLOCK_GATE_EXCEPT=$(SYNTH_CLOCK_GATE_EXCEPT) CTS_THROUGH_GATES=$(CTS_THROUGH_GATES) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
+  ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2)
 
 include grades/1ghz.mk
 
