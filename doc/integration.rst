@@ -390,7 +390,8 @@ synchronizer in their own domain.
    * - Rule
      - Value
    * - Minimum low time of ``core_rst_n`` and ``fab_rst_n``
-     - 10 ns, alone or together (9 ``core_clk`` and 4 ``fab_clk`` cycles)
+     - 10 ns, alone or together: at least 8 ``core_clk`` rising edges and 4
+       ``fab_clk`` cycles
    * - Path from the reset pins to the synchronizers
      - At most 1 ns inside the block, with no timing relation to either
        clock

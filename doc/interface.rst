@@ -135,8 +135,10 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own clock domain. While ``core_rst_n`` is low,
 ``rx_ready``, ``pt_valid`` and ``err_valid`` are low from the moment the reset
-is asserted, not from the next clock edge. They stay low until two
-``core_clk`` edges after ``core_rst_n`` rises.
+is asserted, not from the next clock edge. ``rx_ready`` rises again on the
+third ``core_clk`` rising edge after ``core_rst_n`` rises, or on the fourth
+where the rise falls in the first synchronizer stage's setup window.
+``pt_valid`` and ``err_valid`` rise no earlier.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +157,10 @@ is asserted, not from the next clock edge. They stay low until two
        arrived holds the whole write or its old value, and no other word
        changes.
      - The fab side sees the reset within 3 ``fab_clk`` cycles of
-       ``core_rst_n`` falling. From then on an AHB access to a core register
-       ends at once with an ERROR response and no effect. An access still
+       ``core_rst_n`` falling. An access whose address phase is taken on the
+       fourth ``fab_clk`` rising edge after ``core_rst_n`` falls, or later,
+       ends at once with an ERROR response and no effect, and
+       ``STATUS.CORE_IN_RESET`` reads 1 from then on. An access still
        waiting for its acknowledge then ends with ERROR, and may or may not
        have taken effect. One that completes sooner ends with OKAY and has
        taken effect. A counter word is written whole either way.
@@ -170,7 +174,8 @@ is asserted, not from the next clock edge. They stay low until two
        written, and no other register changes. This needs the master to keep
        ``HWDATA`` through the first ``fab_clk`` edge after ``ahb_hresetn``
        falls, as a master does whose write-data register has no reset.
-       A read in progress has no effect. ``ahb_hresetn`` rises on
+       A ``CTR_LO`` read in progress may still replace the half kept for
+       ``CTR_HI``; other reads have no effect. ``ahb_hresetn`` rises on
        the second ``fab_clk`` rising edge after ``fab_rst_n`` rises, and
        the first access after that completes normally.
        ``STATUS.CORE_RESET_SEEN`` is set, because the fab side cannot tell
@@ -300,10 +305,11 @@ bits [127:120].
 Streams, sub-streams and counters
 ---------------------------------
 
-The stream table maps up to five stream IDs to stream indices 0 to 4. With
-the sub-stream it gives the sub-stream index ``ssidx = 3 * stream +
-sub-stream`` (0 to 14), and with the key set the counter slot ``slot = 2 *
-ssidx + keyset`` (0 to 29). Each slot has a key and a 64-bit invocation
+The stream table maps up to five stream IDs to stream indices 0 to 4. Where
+two valid entries hold the same ID, the lower index matches. With the
+sub-stream it gives the sub-stream index ``ssidx = 3 * stream + sub-stream``
+(0 to 14), and with the key set the counter slot ``slot = 2 * ssidx +
+keyset`` (0 to 29). Each slot has a key and a 64-bit invocation
 counter. A TLP that passes the beat-0 checks below takes the slot's counter
 value as its IV, and the slot then holds that value plus one. TLPs that fail
 at beat 0 leave the counter alone.
@@ -354,11 +360,15 @@ mismatch.
 Verdicts, locks and access enables
 ----------------------------------
 
-Every TLP gets one verdict: pass, fail or drop. Beat-0 failures get their
-verdict within a few cycles of the cycle in which the classifier takes beat 0
-(early verdicts). The classifier takes a beat 0 only when the ciphertext FIFO
-and the descriptor queue have room, so under load that cycle can come more
-than ten cycles after the beat is offered. All other TLPs get
+Every TLP gets one verdict: pass, fail or drop. ``rx_`` takes up to two beats
+into an input register ahead of the classifier, so beat 0 can wait there
+after its handshake. A TLP takes its stream, key slot, key state, lock and
+counter when the classifier takes its beat 0. On an idle block that is the
+cycle after the handshake. The classifier takes a beat 0 only when the
+ciphertext FIFO and the descriptor queue have room, so under load that cycle
+can come more than ten cycles after the beat is offered. A beat-0 failure
+gets its verdict in the cycle after the classifier takes beat 0 (early
+verdicts), so its ``err_valid`` rises two cycles after that take. All other TLPs get
 their verdicts in arrival order once they have been hashed, so an early
 verdict can overtake older TLPs. The block makes at most one verdict a
 cycle. When an early and a late verdict are due in the same cycle, the late
@@ -375,7 +385,16 @@ are counted in the stream's status word and get no record. Writing 1 to
 the stream's bit of ``LOCK`` unlocks it once no TLP of the stream is waiting
 for its verdict; until then ``LOCK`` still reads 1, and new TLPs of the
 stream are still dropped at beat 0. So a TLP that was queued behind a late
-failure is dropped however early firmware unlocks the stream.
+failure is dropped however early firmware unlocks the stream. A failure of
+the stream cancels an unlock that is still waiting. An early failure locks
+its stream before the classifier checks the next beat 0, so every later TLP
+of the stream is dropped.
+
+After a failure, re-key every slot of the stream with the link partner
+before writing ``LOCK``: invalidate the slot, wait for its TLPs' verdicts,
+preset its counter and install the new key. TLPs dropped at beat 0 on a
+locked stream leave the slots' counters behind the link partner's, so
+without this every later TLP of those slots fails its MAC.
 
 Passing TLPs leave on ``pt_`` in verdict order, which for passing TLPs is
 their arrival order, so each sub-stream's TLPs leave in order.
@@ -480,20 +499,31 @@ changes key on every TLP is limited by the lanes instead, at
 The verdict comes at most 12 cycles after GHASH takes the TLP's last AAD or
 payload block, when nothing else waits. At the ports, with the block idle
 and ``pt_ready`` and ``err_ready`` high, this is measured as follows. Let
-``t_0`` be the cycle that took the TLP's beat 0 and ``t_eop`` the cycle that
-took its ``rx_eop`` beat. The classifier hands the TLP's last AAD or payload
-block to the FIFO together with the ``rx_eop`` beat, because the MAC and the
-length check come with that beat, and GHASH takes it in cycle
+``t_0`` be the cycle in which ``rx_`` took the TLP's beat 0 (the handshake;
+the classifier takes the beat in the next cycle) and ``t_eop`` the cycle that
+took its ``rx_eop`` beat. GHASH takes the TLP's blocks at most one every 4
+cycles, and takes its last AAD or payload block in cycle
 
-``t_take = max(t_eop + K_in, t_0 + K_j0)``
+``t_take = max(t_eop + K_in, t_0 + K_j0, t_0 + K_a + 4 * (A + N - 1))``
 
-Behind other TLPs, GHASH's 4 cycles a block come on top, so back-to-back
-short TLPs get their verdicts later than this.
+where that block comes with the ``rx_eop`` beat. Where the ``rx_eop`` beat
+carries MAC DWs alone (a 3DW header and a ``Length`` that is a multiple of
+4), the block comes a beat earlier and GHASH can take it before
+``t_eop + K_in``. The verdict comes in cycle ``max(t_take + 10, t_eop + 8)``.
+Behind other TLPs, their GHASH blocks come on top, so back-to-back short
+TLPs get their verdicts later than this.
 
-The verdict is ``K_pass`` cycles before the TLP's first ``pt_`` beat is offered,
-or ``K_fail`` cycles before its ``err_valid`` rises. ``ae_enable`` changes in
-the cycle after the verdict, which is the cycle in which ``err_valid``
-rises.
+The first ``pt_`` beat of a passing TLP is offered ``K_pass`` cycles after
+the verdict, but not before its last block is decrypted, that is not before
+cycle
+
+``t_rel = t_0 + K_rel + 16 * ceil((N + 1) / LANES) + (N mod LANES) + b``
+
+where ``b`` is 1 when A + N is odd, because the last block's write and the
+first read then fall on the same bank of the holding buffer, and 0
+otherwise. A failing TLP's ``err_valid`` rises ``K_fail`` cycles after its
+verdict. ``ae_enable`` changes in the cycle after the verdict, which is the
+cycle in which ``err_valid`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -511,6 +541,17 @@ rises.
        block, which waits until E(J0) will be ready in time: 3 cycles to
        the descriptor, 1 for an H load, 11 to the scheduler's credit and 1
        to use it
+   * - ``K_a``
+     - 7
+     - Beat 0 taken to GHASH's take of the first AAD block, an H load
+       included
+   * - ``K_rel``
+     - 11
+     - Beat 0 taken to the first ``pt_`` beat offered, less 16 cycles for
+       each group of the lanes, where the last group holds one payload
+       block: 5 cycles to the first group's launch (1 of them for an H
+       load), 3 beyond the group's 16 to its keystream, and 3 from
+       decrypting the last block to the offer
    * - ``K_pass``
      - 4
      - Verdict to the first ``pt_`` beat offered
@@ -518,13 +559,21 @@ rises.
      - 1
      - Verdict to ``err_valid``
 
+``K_j0``, ``K_a`` and ``K_rel`` count one H load. Where GHASH still holds the
+TLP's H from the TLP before it, each is one cycle less. For example, with
+``LANES`` = 4 and H held, a TLP with a 3DW header and N = 4 payload blocks
+taken back to back gets its verdict at ``t_0 + 32`` and is offered at
+``t_0 + 43``, not ``t_0 + 36``.
+
 Registers
 ---------
 
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses at
 word addresses are allowed; any other size or an unaligned address ends with
-an ERROR response and has no effect. Addresses not listed read 0 and ignore
-writes. ``ID`` and ``STATUS`` answer with no wait state. Every other register
+an ERROR response and has no effect. Reads of write-only registers and of
+bits not listed return 0, and writes to read-only registers are ignored,
+each with OKAY. Addresses not listed read 0 and ignore writes, also while the
+core is in reset. ``ID`` and ``STATUS`` answer with no wait state. Every other register
 is core state: each access crosses to ``core_clk`` through one
 request/acknowledge handshake, ``ahb_hreadyout`` stays low until it
 completes, and it ends with OKAY or, where given below, ERROR. While the
@@ -542,6 +591,9 @@ T_core / T_fab) for a ``CTR_HI`` write, 11 and 10 fab cycles at
 T_core = 1.176 ns and T_fab = 2.5 ns. A transfer that directly follows
 another core-register transfer first waits one or two fab cycles more for
 the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
+Other core registers take the handshake alone, at most 4 + floor(5 x T_core
+/ T_fab) fab cycles (6 at 850 and 400 MHz), two more when the transfer
+follows another core-register transfer.
 
 .. list-table::
    :header-rows: 1
@@ -560,13 +612,15 @@ the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
      - RO, W1C
      - [0] ``CORE_IN_RESET``, the core is in reset (RO). [1]
        ``CORE_RESET_SEEN``, set by every core reset and every fab reset
-       (W1C)
+       (W1C). It reads 1 while the core is in reset, and writing 1 then
+       leaves it set
    * - 0x010 to 0x02C
      - ``KEY0`` to ``KEY7``
      - WO
      - Key staging. ``KEY0`` holds key bits [255:224] (key bytes 0 to 3),
        ``KEY7`` bits [31:0]. Reads return 0. ERROR, with no effect, while
-       an install is in progress
+       an install is in progress. The staged key stays after an install
+       until it is written again or the core is reset
    * - 0x030
      - ``KEY_INSTALL``
      - WO
@@ -576,13 +630,15 @@ the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
      - ``KEY_INVALIDATE``
      - WO
      - [3:0] ``ssidx``, [8] key set. Clears the slot's valid bit at once; an
-       install in progress on that slot is not affected
+       install in progress on that slot is not affected. An ``ssidx`` above
+       14 does nothing
    * - 0x038
      - ``KEY_STATUS``
      - RO
      - [0] install in progress. [5:4] result of the last install: 0 done, 1
        refused (slot valid), 2 refused (TLPs of the slot in flight), 3
-       refused (``ssidx`` above 14)
+       refused (``ssidx`` above 14). Where several refusals apply, the
+       result is the first of 3, 1, 2. A core reset clears the register
    * - 0x03C
      - ``KEY_VALID``
      - RO
@@ -620,7 +676,8 @@ the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
      - ``CTR_LO``
      - RW
      - Read: reads the word at ``CTR_ADDR``, returns bits [31:0] and keeps
-       bits [63:32] for ``CTR_HI``. Write: stages bits [31:0]
+       bits [63:32] for ``CTR_HI``. A read of address 30, 31 or above 36
+       returns an undefined value. Write: stages bits [31:0]
    * - 0x0B8
      - ``CTR_HI``
      - RW
@@ -637,21 +694,27 @@ the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
        Writing 1 to bit 0 clears both
 
 A stream status word holds the count of failed TLPs in bits [63:32] and of
-dropped TLPs in bits [31:0]. Both wrap.
+dropped TLPs in bits [31:0]. Both wrap. Up to 63 counts of each kind of a
+stream wait for the counter SRAM; further counts, and counts still waiting
+at a core reset, are lost.
 
 Key installation
 ----------------
 
 Firmware writes ``KEY0`` to ``KEY7`` and then ``KEY_INSTALL``. The block
-expands the key into 15 round keys, computes H = E(K, 0) with the lanes,
-and sets the slot's valid bit, typically within a few hundred cycles; poll
-``KEY_STATUS``. Keys of a slot can change only through invalid: invalidate
-the slot, wait until its TLPs have had their verdicts (an install is
-refused while any are in flight), then install. The usual way to change keys
-without a gap is to install into the other key set and let the link
-partner switch the K bit. Before a key set is used, firmware sets the
-slot's counter with ``CTR_ADDR``, ``CTR_LO`` and ``CTR_HI`` while the slot
-is invalid. Write ``CTR_HI`` before ``KEY_INSTALL``: a ``CTR_HI`` write that
+expands the key into 15 round keys, computes H = E(K, 0) with the lanes, and
+sets the slot's valid bit; poll ``KEY_STATUS``. On an idle block that takes
+at most 46 core cycles from the ``KEY_INSTALL`` write. Under traffic on the
+same key SRAM each of the 16 expansion writes waits for the cycle that a
+group of the lanes leaves free, and can lose it once to an H load, so an
+install takes up to 17 cycles a write, and at most 300 core cycles from the
+``KEY_INSTALL`` write. Keys of a slot can change only through invalid:
+invalidate the slot, wait until its TLPs have had their verdicts (an install
+is refused while any are in flight), then install. The usual way to change
+keys without a gap is to install into the other key set and let the link
+partner switch the K bit. Before a key set is used, firmware sets the slot's
+counter with ``CTR_ADDR``, ``CTR_LO`` and ``CTR_HI`` while the slot is
+invalid. Write ``CTR_HI`` before ``KEY_INSTALL``: a ``CTR_HI`` write that
 starts while the install runs is accepted, and it can reach the SRAM after
 the first TLPs of the new key set.
 

@@ -588,9 +588,9 @@ a pending row.
   (exit 2, a failure that names no difference). It does not check the
   clock-domain crossings. The sign-off command's ``equiv``, ``rtl`` and
   ``crossings`` checks cover the final netlist.
-- Gate and report keeps status increments in small saturating counters
-  until it can write them; counts beyond the saturation, and counts not
-  yet written at a core reset, are lost. ``ERR_STATUS`` stops counting
+- Gate and report keeps status increments in saturating counters until it
+  can write them, and loses the counts that the interface's status word
+  description gives. ``ERR_STATUS`` stops counting
   dropped records at 0xFFFF.
 - The scan-shift check proves each chain's length and inversion, not the
   order of its flops.
