@@ -34,8 +34,8 @@ unit:
 	  echo "unit: $$script"; bash $$script || status=1; \
 	done; exit $$status
 
-bench:
-	bash tb/run.sh
+bench: $(PATCHED_DESIGN)
+	bash $(PATCHED_SRC)/tb/run.sh
 
 # The gating checks must fail on a gate enable stuck at 1
 gate-mutants:
@@ -51,9 +51,9 @@ stress:
 	bash tests/stress/run.sh
 
 # Four-state run from unknown state: no control output unknown after reset
-xcheck:
+xcheck: $(PATCHED_DESIGN)
 	@mkdir -p build/xcheck
-	@(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	@(python3 -c 'import json; print("\n".join(json.load(open("$(PATCHED_DESIGN)"))["files"]))'; \
 	  ls tb/models/*.sv; echo tests/xcheck/xcheck_tb.sv) > build/xcheck/files.f
 	tools/sim_unit.sh xcheck_tb build/xcheck/files.f --timescale 1ns/1ps > build/xcheck/xcheck.log 2>&1 \
 	  || (tail -5 build/xcheck/xcheck.log; exit 1)
