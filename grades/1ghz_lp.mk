@@ -78,13 +78,6 @@ export LEAF_GATE_CELLS LEAF_GATE_SLEW_PS LEAF_GATE_INPUT_PS LEAF_GATE_WIRE_FACTO
 # Spare groups as many as release 1.1 placed, though the logic is smaller
 SPARE_MIN_GROUPS := 39
 
-# The hand-off constraints take their reference register at all three corners
-# Sign-off takes its own at each corner. With 1.4's tree one register for all
-# three left the hand-off slacks up to 2.4 ps below sign-off's, and the check
-# allowed 3 ps; with 1.5's tree they lie within 0.8 ps (TT setup), so the
-# check allows 2 ps, as for the other releases.
-HANDOFF_SDC_CORNERS := 1
-
 # Half the usual reserve on M2 for global routing
 # With the tree's hold buffers on the rx trunks, nine nets cross the notch's
 # inner corner on M2, one more than its gcell edge takes with the 10% reserve
@@ -92,7 +85,7 @@ HANDOFF_SDC_CORNERS := 1
 ROUTE_ADJUSTMENT_M2 := 0.05
 
 export SYNTH_CLOCK_GATE_CELL SYNTH_CLOCK_GATE_BITS SYNTH_CLOCK_GATE_EXCEPT CTS_THROUGH_GATES SPARE_MIN_GROUPS \
-  HANDOFF_SDC_CORNERS ROUTE_ADJUSTMENT_M2
+  ROUTE_ADJUSTMENT_M2
 
 GRADE_EXTRA_SETTINGS = SYNTH_CLOCK_GATE_CELL=$(SYNTH_CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
   SYNTH_CLOCK_GATE_EXCEPT=$(SYNTH_CLOCK_GATE_EXCEPT) CTS_THROUGH_GATES=$(CTS_THROUGH_GATES) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \

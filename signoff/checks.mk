@@ -11,6 +11,13 @@ SIGNOFF_ARGS ?=
 OWN_DIR ?= build/own
 HANDOFF_DIR ?= build/handoff
 export HANDOFF_DIR
+
+# The hand-off constraints take their reference register at all three corners
+# Sign-off takes the register nearest the mean clock arrival at each corner.
+# One register chosen at SS alone left the 850 MHz grade's setup slacks at TT
+# and FF 2.9 and 3.8 ps above sign-off's, where a port path is the worst.
+HANDOFF_SDC_CORNERS ?= 1
+export HANDOFF_SDC_CORNERS
 HANDOFF_THREADS ?= 4
 FINAL_DB := $(FLOW_DIR)/final.odb
 THIS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
