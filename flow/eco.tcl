@@ -7,7 +7,15 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-define_corners ss ff
+# TT joins them where the grade bounds its gates' clock edges
+if {$eco_clock_slew eq ""} {
+  define_corners ss ff
+} else {
+  define_corners ss ff tt
+  foreach lib [typical_libs] {
+    read_liberty -corner tt $lib
+  }
+}
 foreach lib $slow_libs {
   read_liberty -corner ss $lib
 }
@@ -39,11 +47,15 @@ proc report_corners {stage} {
 if {[info exists ::env(ECO_SPEF_DIR)]} {
   read_spef -corner ss $::env(ECO_SPEF_DIR)/SS.spef
   read_spef -corner ff $::env(ECO_SPEF_DIR)/FF.spef
+  if {$eco_clock_slew ne ""} {
+    read_spef -corner tt $::env(ECO_SPEF_DIR)/TT.spef
+  }
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $flow_dir/6_eco_before.spef
-  read_spef -corner ss $flow_dir/6_eco_before.spef
-  read_spef -corner ff $flow_dir/6_eco_before.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $flow_dir/6_eco_before.spef
+  }
 }
 report_corners "eco: before"
 
@@ -65,6 +77,54 @@ remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
+}
+
+# Upsize the leaf gates whose registers see too slow a clock edge at TT
+# The gate stage and the tree size the gates on estimated wires, and a gate
+# whose registers the router reaches by a longer way leaves them a slower
+# edge than sign-off allows. Each round moves every such gate one cell up
+# the grade's list of leaf gate cells.
+proc tt_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes tt $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "eco: cannot read the slew of [get_full_name $pin] from '$text'"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+if {$eco_clock_slew ne ""} {
+  set gate_cells $::env(LEAF_GATE_CELLS)
+  for {set round 1} {$round <= [llength $gate_cells]} {incr round} {
+    set resized 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match ICG* $master]} continue
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net eq "NULL"} continue
+      set slowest 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slowest [expr {max($slowest, [tt_slew $pin])}]
+      }
+      set worst [expr {max($worst, $slowest)}]
+      if {$slowest <= $eco_clock_slew} continue
+      set index [lsearch -exact $gate_cells $master]
+      if {$index < 0 || $index == [llength $gate_cells] - 1} {
+        puts [format "eco: %s (%s) leaves %.1f ps at TT, with no larger leaf gate cell" [$inst getName] $master $slowest]
+        continue
+      }
+      set larger [lindex $gate_cells [expr {$index + 1}]]
+      replace_cell [$inst getName] $larger
+      puts [format "eco: %s %s to %s, %.1f ps at TT" [$inst getName] $master $larger $slowest]
+      incr resized
+    }
+    puts [format "eco: clock edge round %d, slowest %.1f ps at TT, %d gates resized" $round $worst $resized]
+    if {$resized == 0} break
+  }
 }
 
 # Repair on the routed layout

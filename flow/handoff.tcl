@@ -74,19 +74,6 @@ proc mended_view {lib corner} {
   return $copy
 }
 
-# Typical views of the cells and the SRAMs
-proc typical_libs {} {
-  set libs {}
-  foreach vt $::vts {
-    foreach group {AO INVBUF OA SIMPLE} {
-      lappend libs {*}[glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
-    }
-    lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-  }
-  lappend libs $::platform_dir/lib/NLDM/fakeram_256x128.lib $::platform_dir/lib/NLDM/fakeram7_128x64.lib
-  return $libs
-}
-
 switch -- $view {
   lef {
     # Free the notch in the abstract

@@ -273,6 +273,19 @@ foreach vt $vts {
 }
 lappend fast_libs $platform_dir/lib/NLDM/fakeram_256x128.lib $platform_dir/lib/NLDM/fakeram7_128x64.lib
 
+# Typical views of the cells and the SRAMs
+proc typical_libs {} {
+  set libs {}
+  foreach vt $::vts {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
+    }
+    lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+  }
+  lappend libs $::platform_dir/lib/NLDM/fakeram_256x128.lib $::platform_dir/lib/NLDM/fakeram7_128x64.lib
+  return $libs
+}
+
 # Clock tree
 # The tree's bounds on skew and clock slew are options of the layout tool,
 # so they are set in tools/tools.mk.
@@ -290,6 +303,12 @@ set hold_margin 5
 set route_threads 8
 set route_adjustment 0.10
 set route_adjustment_m2 [expr {[info exists ::env(ROUTE_ADJUSTMENT_M2)] ? $::env(ROUTE_ADJUSTMENT_M2) : $route_adjustment}]
+
+# Timing ECO
+# A grade with leaf gates gives the slowest clock edge that it lets a gate
+# leave at its registers at TT (ECO_CLOCK_SLEW_PS); the ECO then upsizes the
+# gate through the leaf gate cells.
+set eco_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : ""}]
 # Rows of each Vt take fill cells of their own Vt.
 set decap_cells {}
 set filler_cells {}

@@ -84,12 +84,18 @@ SPARE_MIN_GROUPS := 39
 # (one edge over the reserve, with free tracks). At 5% no edge is over it.
 ROUTE_ADJUSTMENT_M2 := 0.05
 
+# The slowest clock edge that the timing ECO leaves at a gate's registers at TT
+# Sign-off allows 60 ps. The gates are sized on estimated wires, and one whose
+# registers the router reached the long way left 68.1 ps; the ECO upsizes such
+# a gate until its registers see at most this, 5 ps under the limit.
+ECO_CLOCK_SLEW_PS := 55
+
 export SYNTH_CLOCK_GATE_CELL SYNTH_CLOCK_GATE_BITS SYNTH_CLOCK_GATE_EXCEPT CTS_THROUGH_GATES SPARE_MIN_GROUPS \
-  ROUTE_ADJUSTMENT_M2
+  ROUTE_ADJUSTMENT_M2 ECO_CLOCK_SLEW_PS
 
 GRADE_EXTRA_SETTINGS = SYNTH_CLOCK_GATE_CELL=$(SYNTH_CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
   SYNTH_CLOCK_GATE_EXCEPT=$(SYNTH_CLOCK_GATE_EXCEPT) CTS_THROUGH_GATES=$(CTS_THROUGH_GATES) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
-  ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2)
+  ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
 include grades/1ghz.mk
 
