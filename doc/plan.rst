@@ -720,6 +720,16 @@ are the 1 GHz grade's. ``grades/1ghz_lp.mk`` holds the settings and
 ``power_mw`` at most 50.0. The figures below come from the grade's sign-off
 run with ``--record`` (``runs/power_1ghz_lp.rst``).
 
+Release 1.7 builds the grade from the mended RTL with the same settings. Its
+synthesis makes 267 gates for 7,478 bits, the one more gating ``fwx_addr``
+and ``fwx_we`` (8 bits), which the reset's registered copy clears. Two
+stages were added for it. Global routing holds back 5% on M2 where the
+other grades hold back 10%, because nine nets cross the notch's inner
+corner on M2. The timing ECO upsizes every leaf gate whose registers see a
+clock edge slower than 55 ps at TT, 5 ps under sign-off's clock-pin limit,
+since the gates are sized on estimated wires and some routed wires came out
+longer. The 1.7 figures are in ``runs/release_1_7.rst``.
+
 Clock gates
 ~~~~~~~~~~~
 
@@ -771,12 +781,14 @@ do: synthesis ties ``SE`` low, and the scan stage connects it to
 same split by clock (7 of 1,557 flops on ``core_clk``, 1 of 95 on
 ``fab_clk``). ``scan_en`` keeps its buffer tree.
 
-No gated register has a reset. The registers that the synchronised resets
-clear (valid flags, pointers, counts and state) either load every cycle or
+No gated register takes the synchronized reset. The registers that it
+clears (valid flags, pointers, counts and state) either load every cycle or
 share their enable in sets under 8 bits, so they keep their multiplexers
 and see every reset edge on a free branch; so do the registers with an
 asynchronous reset (the ports' ready and valid flags, the reset
-synchronizers). The gated registers are data: FIFO entries, descriptors,
+synchronizers). ``fwx_addr`` and ``fwx_we``, which the reset's registered
+copy clears, sit behind one gate whose enable holds that copy, so they are
+cleared while the reset lasts. The gated registers are data: FIFO entries, descriptors,
 counters' values and the datapath words, which the control registers
 qualify after a reset. The four-state reset check on the final netlist
 starts every register and every gate latch unknown and sees every control

@@ -67,10 +67,10 @@ Building each release
 ---------------------
 
 - 1.0 to 1.3 build as the 1.3 notes below say, from their own commits; their
-  views, checks included, build from this commit with ``RELEASE=1.1`` and
+  views, checks included, build from ``6c8c0f1`` with ``RELEASE=1.1`` and
   ``RELEASE=1.3`` (1.2 is the default).
 - 1.4: check out ``a49433c`` and build as its notes below say.
-- 1.5 and 1.6: this commit. ``make signoff`` builds and signs off the four
+- 1.5 and 1.6: commit ``6c8c0f1``. ``make signoff`` builds and signs off the four
   configurations in turn, as for 1.5. Then ``make handoff handoff-check``
   builds and checks the 1.2 views, and ``make handoff handoff-check
   RELEASE=1.1``, ``1.3`` and ``1.5`` those of the others; build 1.2's first,
@@ -171,9 +171,9 @@ Building each release
 ---------------------
 
 - 1.0 to 1.3 build as the 1.3 notes below say, from their own commits.
-- 1.4: check out ``a49433c`` and build as its notes below say; this tree
-  builds the low-power grade as 1.5, and ``RELEASE=1.4`` stops with that
-  message.
+- 1.4: check out ``a49433c`` and build as its notes below say; the tree of
+  1.5 builds the low-power grade as 1.5, and ``RELEASE=1.4`` stops there
+  with that message.
 - 1.5: commit ``f7490e3``. ``make GRADE=1ghz_lp grade-layout`` builds the
   layout alone into ``build/1ghz_lp/``, ``make GRADE=1ghz_lp gates`` stops
   after the gate stage. ``make signoff`` builds and signs off the four

@@ -470,7 +470,22 @@ Other checks
    * - ``make unit``
      - One self-checking testbench per unit (lane, GHASH, scheduler and key
        expansion, ingress, holding buffer and gate and report, registers),
-       each in Verilator and in the four-state simulator
+       and the reset skew tests below, each in Verilator and in the
+       four-state simulator
+   * - ``make unit-patched``
+     - The register unit test and the reset skew tests on the patched copy
+       of the sources, from which every layout is built
+   * - ``tests/unit/run_reset_skew.sh``
+     - A reset that one register sees at an edge and another misses. Two
+       copies of the units run in lockstep, one with the reset just before
+       the edge and one just after, and after the edge each listed register
+       takes a random per-bit mix of the two. A fab reset at the edge that
+       ends ``Launch`` must leave the core registers unchanged or changed by
+       the cut write alone (``ahb_regs`` with ``core_regs``). A core reset
+       at an edge where a ``CTR_HI`` write or a status flush starts, waits
+       or is granted must leave every counter SRAM word old or whole
+       (``core_regs``, ``ingress_ctr``, ``gate_status``). Both fail on the
+       RTL before the mend (``make reset-skew-before``)
    * - ``make xcheck``
      - The whole block from unknown state through a minimum-length reset:
        no control output may be unknown afterwards (R8)
@@ -598,12 +613,17 @@ a pending row.
   both resets released together.
 - The GHASH unit test draws different traffic in the two simulators from
   the same seed, so its two runs are not the same case.
-- The free spare cells are idle in every simulation of the netlist: no
-  test drives them, and the spare flops hold an unknown value because their
-  clock is tied. The one spare that release 1.2 uses
-  (``spare_lane0_1_nand2x1_2``, the data input of ``CORE_RESET_SEEN``) is
-  exercised by sign-off's gate-level run of the patched testbench on the
-  ECO's netlist and by the four-state netlist check.
+- The spare cells are idle in every simulation of the netlist: no test
+  drives them, and the spare flops hold an unknown value because their
+  clock is tied. No layout of this release uses one.
+- The reset skew tests mix only the registers that they list, in the
+  register crossing and the counter SRAM's write paths. Other units are not
+  tested for a reset that splits registers. The key SRAMs' writes are not
+  tested either: their address and data registers have no reset, and every
+  key slot is invalid after a core reset. The fab test assumes that
+  ``HWDATA`` holds through the edge, and at a core period of 2.3 ns against
+  a fab period of 1.1 ns the core side rarely takes the one-cycle request,
+  so few cut writes there take effect.
 - In a fab reset alone, the first access after the reset is a core
   register access in ``transfer_resets``, the unit test's fab sweep and the
   mid-traffic case of ``resets``, because those tests time the handshake on
