@@ -157,6 +157,10 @@ $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/eco.stamp
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.stamp
 	$(call pnr_recipe,flow/finish.tcl,6_finish)
 
+# Draw the die boundary as the L, as release 1.2's GDS did
+GDS_BOUNDARY ?= outline
+export GDS_BOUNDARY
+
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	FLOW_DIR=$(FLOW_DIR) klayout -zz -r flow/gds.py > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/6_gds.log; exit 1)
