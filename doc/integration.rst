@@ -7,37 +7,45 @@ block's L-shaped outline. This page tells you how to place, connect, time and
 test it. The ports are specified in :doc:`interface`, the floorplan and
 clocking in :doc:`plan`.
 
-The figures on this page come from the release 1.2 run of commit 3179e8f,
-that is ``make signoff`` followed by ``make handoff handoff-check`` in a fresh
-clone on 2026-12-26. Release 1.2 differs from 1.1 in one register's logic,
-wired in metal alone (:doc:`release`), and its timing figures equal 1.1's.
+Release 1.7 (commit ``72f1411``) ships the block in three grades, each signed
+off as its own configuration: the 850 MHz grade (``emory_ide``), the 1 GHz
+grade (``emory_ide_1ghz``) and the 1 GHz low-power grade with clock gates
+(``emory_ide_1ghz-lp``). All three were synthesized and laid out anew from
+the patched sources, and they share outline, pins and function
+(`The grades`_).
 
-Release 1.3 is the same block at 1 GHz. Its figures come from the grade's
-sign-off run (``build/signoff/emory_ide_1ghz``, recorded in
-``runs/grade_1ghz.rst``) and are given beside those of 1.2 where the two
-differ. `The 1 GHz grade`_ gives what changes for the top level. Release 1.4 is
-the 1 GHz grade with clock gates from register enables; `The 1 GHz
-low-power grade`_ gives what changes, and its figures come from its record
-run (``runs/power_1ghz_lp.rst``). Release 1.5 rebuilds that grade's clock
-tree for its gates; `The low-power grade's new tree (release 1.5)`_ gives
-what changes against 1.4, with figures from its record run
-(``runs/clock_1ghz_lp.rst``). Release 1.6 changes no layout. It adds
-shift-mode timing views, a scan chain view and a ``scan_en`` window to the
-views of 1.1, 1.2, 1.3 and 1.5, corrects their functional views, and checks
-every view in sign-off's context; those figures come from run h16
-(``runs/handoff_views.rst``).
+The figures on this page come from the runs of 2026-12-28 in the working
+folder, and each figure names its run:
+
+* r17_850, r17_1ghz and r17_lp are the sign-off runs with ``--record`` of the
+  three configurations, with the layouts' own checks. Their records are in
+  ``build/signoff/emory_ide/``, ``build/signoff/emory_ide_1ghz/`` and
+  ``build/signoff/emory_ide_1ghz_lp/``. The release run rebuilds their
+  layouts byte for byte.
+* h17 is ``make handoff handoff-check`` for each grade on those layouts
+  (`Hand-off views as checked`_).
+* The clock report of the low-power grade was made on the SPEF of r17_lp,
+  and its count of hold buffers on r17_lp's final DEF.
+
+Releases 1.2 to 1.6 patched the 850 MHz layout in metal, added the 1 GHz
+grades and rebuilt the low-power grade's clock tree and the hand-off views.
+:doc:`release` gives that history. This tree no longer builds those layouts.
 
 Views
 -----
 
-``make handoff`` writes the hand-off views of release 1.2 from the ECO's
-routed database into ``build/eco1/handoff/``, and ``make handoff-check``
-checks them as the top level reads them (see `Hand-off views as checked`_).
-With ``RELEASE=1.1`` both work on the 1.1 views in ``build/handoff/``, and
-with ``RELEASE=1.3`` on the 1 GHz grade's views in ``build/1ghz/handoff/``,
-with ``RELEASE=1.5`` on the low-power grade's in ``build/1ghz_lp/handoff/``
-(release 1.4's views build from its own commit). Release 1.2 stays the
-default.
+``make handoff`` writes the hand-off views of the 850 MHz grade from its
+final database into ``build/handoff/``, and ``make handoff-check`` checks
+them as the top level reads them (see `Hand-off views as checked`_). With
+``GRADE=1ghz`` both targets work on the 1 GHz grade's views in
+``build/1ghz/handoff/``, and with ``GRADE=1ghz_lp`` on the low-power grade's
+in ``build/1ghz_lp/handoff/``. Build the 850 MHz views first, because the
+abstract check of a grade compares its pins with the 850 MHz abstract. The
+views of releases 1.1 to 1.6 build from commit ``6c8c0f1`` (1.4 from
+``a49433c``). This tree builds release 1.7 alone, and a ``make`` with
+``RELEASE`` set stops with a message that names those commits.
+
+Each grade has the same files:
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +55,7 @@ default.
      - Contents
    * - ``emory_ide.gds``
      - Layout merged with the ASAP7 cells, with the L as the die boundary
-       on 235/0 (1.1 has the square there). The SRAMs are black boxes
+       on 235/0. The SRAMs are black boxes
    * - ``emory_ide.lef``
      - Abstract: the square bounding box, pins, obstructions that cover the
        L on M1 to M7, the block's own M8 and M9 mesh, supply pins on M9
@@ -70,128 +78,120 @@ default.
        clock tree. They refer to register clock pins inside the block, so
        they serve only with the netlist
 
-The netlist and the layout also hold 975 spare cells in 39 groups for
-metal-only changes, named ``spare_*``. Release 1.2 uses one of them,
-``spare_lane0_1_nand2x1_2``, which drives ``u_ahb_regs.reset_seen``. The
-inputs of the others are tied low and their 857 outputs are open, without a
-net, so the SPEF has nothing for them and a timer reports them as
-unannotated drivers. ``build/eco1/flow/spares_state.csv`` lists each spare
-with its cell and place, and whether it is used or free.
+The netlist and the layout of each grade hold 975 spare cells in 39 groups
+for metal-only changes, named ``spare_*``, and none of them is used. The
+inputs of the 858 spare gates are tied low by the groups' 117 tie cells, and
+their outputs are open, without a net, so the SPEF has nothing for them and
+a timer reports them as unannotated drivers (final netlists of r17_850,
+r17_1ghz and r17_lp). ``spares.csv`` in ``build/flow/``,
+``build/1ghz/flow/`` and ``build/1ghz_lp/flow/`` lists each spare with its
+cell, place and unit.
 
-The 1 GHz grade
----------------
+The grades
+----------
 
-Release 1.3 has release 1.2's function with ``core_clk`` at 1.0 ns. It was
-synthesized and laid out anew from 1.2's sources and drops into the place
-that 1.2 takes on the chip, so you can exchange the two grades without
-changing your floorplan or your wiring to the block:
+The three grades take the same place on the chip, so you can exchange them
+without changing your floorplan, your wiring to the block or your firmware:
 
 * The outline is the same L in the same 198.72 um box.
 * Every pin is at the same place, on the same layer and in the same order
-  along its edge as in release 1.1, whose pins 1.2 keeps. The floorplan
-  copies them from 1.1's final DEF, with the notch pins fixed as there.
-* The five SRAMs are placed at their 1.1 places, with the same origin and
-  orientation.
+  along its edge. Each grade's floorplan copies the pins from
+  ``flow/pins.def``, which was written from release 1.1's final DEF.
+  Sign-off's ``frozen`` check holds the ports, pins, pin order and outline
+  of the 850 MHz configuration to its own floorplan, and those of the two
+  1 GHz configurations to the 850 MHz final DEF, and it found no change in
+  r17_850, r17_1ghz and r17_lp. In h17 the abstract check found all 502
+  pins of each 1 GHz grade's LEF equal to those of the 850 MHz LEF.
+* The five SRAMs are placed at release 1.1's places, with the same origin
+  and orientation, in all three final DEFs.
+* The port budgets, the resets and the scan ports are the same
+  (`Port budgets`_, `Clocks and resets`_, `Scan`_).
+* The function and the registers are the same. Each final netlist was
+  proved equal to the patched RTL with ``scan_en`` at 0 by the layouts' own
+  checks in r17_850, r17_1ghz and r17_lp, and the register map is that of
+  :doc:`interface`.
 
-Sign-off's ``frozen`` check in the grade's configuration holds the ports,
-the pins, their order and the outline to release 1.1's final DEF. The SRAM
-places were compared on the two final DEFs. Cells, clock tree and wiring are
-built anew, so nothing else inside the L matches 1.2. For 1.3 the abstract
-check (``make handoff-check RELEASE=1.3``) also compares the pins of the
-LEF with release 1.2's LEF, so build the 1.2 views first. It was seen to
-fail on a copy of the abstract with ``scan_in[0]`` moved 0.864 um east along
-the south edge (``make handoff-check-lef-bad-1.3``).
+Cells, clock trees, scan order and wiring are built anew for each grade, so
+nothing else inside the L matches between them. The grades differ in the
+clock period of ``core_clk`` (`Clocks and resets`_), in power (`Power`_) and
+in their timing margins (`Port budgets`_, `Thinnest margins`_), and also as
+follows:
 
-The views are the same files, and they differ as follows:
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-* The timing views and the functional SDC are at 1 GHz. ``fab_clk`` stays at
-  2.5 ns, and shift at 10 ns on both clocks.
-* The netlist and the GDS contain SLVT cells (names ending in ``_SL``), 4,158
-  of the 76,096 cells without fill, decap and taps (5.5%). Load the kit's
-  SLVT views beside LVT and RVT wherever your top level reads the block's
-  netlist, for timing with the SPEF, simulation and LVS.
-* The power and the IR drop are higher (`Power`_), and the timing margins
-  thinner (`Port budgets`_, `Thinnest margins`_).
+   * - Figure
+     - 850 MHz
+     - 1 GHz
+     - 1 GHz low-power
+   * - SLVT cells of the placed cells (fill, decap and taps aside)
+     - none of 77,054
+     - 17,378 of 76,478 (22.7%)
+     - 6,170 of 66,589 (9.3%)
+   * - Clock gates
+     - the RTL's 9
+     - the RTL's 9
+     - the RTL's 9 and 387 inserted leaf gates
+   * - Slowest clock edge at a register pin, TT
+     - 41.7 ps
+     - 43.1 ps
+     - 55.3 ps
 
-The grade's layout also holds 975 spare cells in 39 groups. Its function is
-synthesized from the patched sources, so none of them is used. Its scan
-chain order is in ``build/1ghz/flow/scan_chains.txt``.
+The SLVT shares come from the layouts' own checks in the r17 runs, which
+allow at most 32%, and the clock edges from the sign-off records of the same
+runs, which allow 60 ps. Where your top level reads a 1 GHz grade's
+netlist, for timing with the SPEF, for simulation and for LVS, load the
+kit's SLVT views (cell names ending in ``_SL``) beside LVT and RVT.
 
-The 1 GHz low-power grade
--------------------------
+The low-power grade draws about the 850 MHz grade's power at 1 GHz, within
+its goal of 50.0 mW on the workload at TT (0.64 mW to spare in r17_lp). Its
+synthesis turned register enables into 267 clock gates, and the layout gave
+120 of them a clone that shares the gate's clock, enable and test enable, so
+the netlist holds 387 inserted leaf gates (``clockgate$_N`` and
+``clockgate$_N_leafM``), all LVT ``ICGx*`` cells with ``scan_en`` as test
+enable, and 136 delay buffers in front of gates (``clkdelay_*``). These
+counts are those of r17_lp's final DEF. On traffic whose enables toggle more
+often than the workload's the power rises, since the gates are closed less.
+The grade's global routing holds back 5% on M2 where the other grades hold
+back 10%, because with the hold buffers on the ``rx_data`` trunks (347 of
+the layout's 3,238 hold buffers in r17_lp) nine nets cross the notch's inner
+corner on M2. Its timing ECO upsizes leaf gates whose registers see a clock
+edge slower than 55 ps at TT. In r17_lp's layout it left three gates above
+that aim, already at the largest leaf gate cell, and sign-off's slowest edge
+is the 55.3 ps in the table.
 
-Release 1.4 is the 1 GHz grade with clock gates made from register enables,
-so that it draws the 850 MHz grade's power: 49.6 mW on the workload at TT,
-against 58.3 mW for 1.3 (``runs/power_1ghz_lp.rst``). Build its views with
-``make handoff RELEASE=1.4`` into ``build/1ghz_lp/handoff/`` and check them
-with ``make handoff-check RELEASE=1.4``, both in a checkout of its commit,
-``a49433c``.
+The gated tree is wider than the others. On r17_lp's SPEF the clock report
+puts ``core_clk``'s registers between 222.8 and 263.1 ps at SS and between
+127.2 and 151.9 ps at FF from the port, midway between early and late
+arrival, and 218 of the 396 gates at SS and 344 at FF have their registers
+within 5 ps of the free registers' mean. The five SRAMs' clocks lie within
+6.3 ps of each other at SS and 2.6 ps at FF.
 
-What stays as in 1.3:
+Each grade's scan chain order is in ``scan_chains.txt`` of its layout folder
+and in its chain view (`Scan`_).
 
-* The outline, every pin and its order, and the SRAM places. Sign-off's
-  ``frozen`` check holds them to release 1.1's final DEF, and the abstract
-  check compared all 502 pins of the LEF with release 1.2's.
-* The port budgets, the clocks (``core_clk`` at 1.0 ns, ``fab_clk`` at
-  2.5 ns) and the resets.
-* The function and the registers: the final netlist is proved equal to
-  release 1.2's patched RTL, and the register map is 1.2's.
+What release 1.7 changes for the chip
+-------------------------------------
 
-What changes for the chip:
-
-* The power falls to 49.6 mW on the workload, 0.77 mW of it leakage. The
-  clock tree draws 3.3 mW and the 275 gates 0.4 mW. On traffic whose
-  enables toggle more often than the workload's the figure rises, since
-  the gates are closed less.
-* The timing views are new, with other clock-to-output and setup figures at
-  each port (`Port budgets`_). The worst setup is +34.4 ps (``err_ready``),
-  hold +14.4 ps at SS and +8.5 ps at FF.
-* The netlist holds 266 more clock gates (``clockgate$_*``, cells
-  ``ICGx*``), each with ``scan_en`` as its test enable, and 12.9% of its
-  cells are SLVT. Load the kit's SLVT views with the netlist, as for 1.3.
-* The hand-off SDC takes the register nearest the mean clock arrival at all
-  three corners as the reference of the port budgets, where 1.3 takes the
-  slow corner's (`Hand-off views as checked`_).
-
-The 1.4 layout holds 975 spare cells in 39 groups, all free. Its scan chain
-order is in ``build/1ghz_lp/flow/scan_chains.txt``.
-
-The low-power grade's new tree (release 1.5)
---------------------------------------------
-
-Release 1.5 is the low-power grade with its clock tree rebuilt for its
-gates. Build its views with ``make handoff RELEASE=1.5`` into
-``build/1ghz_lp/handoff/`` and check them with ``make handoff-check
-RELEASE=1.5``; release 1.4's views build from its own commit, ``a49433c``.
-
-What stays as in 1.4:
-
-* The outline, every pin and its order, and the SRAM places (``frozen``;
-  the abstract check compared all 502 pins of the LEF with release 1.2's).
-* The port budgets, the clocks, the resets, the function and registers
-  (the final netlist is proved equal to release 1.2's patched RTL), the
-  gating choice, the spare cells (975 in 39 groups, all free) and the power
-  goal.
-
-What changes for the chip:
-
-* The timing views are new. Setup at SS is +35.6 ps (func) and hold +23.9
-  ps at SS and +9.3 ps at FF (1.4: +34.4, +14.4, +8.5); the views' port
-  figures move by the new tree's insertion, within the same budgets.
-  ``core_clk``'s mean arrival at the registers is 221.3 ps at SS and
-  128.9 ps at FF (1.4: 220.7 and 126.6).
-* The Liberty power and the sign-off power on the workload: 49.675 mW at
-  TT (1.4: 49.593), of which 3.74 mW in the clock tree and 0.35 mW in the
-  gates. The margin to the 50.0 mW goal is 0.325 mW.
-* The netlist holds 403 leaf gates in place of 266: the inserted gates
-  (``clockgate$_*``) and 137 clones (``clockgate$_N_leafM``), all LVT
-  ``ICGx*`` cells with ``scan_en`` as test enable, and 141 delay buffers
-  in front of gates (``clkdelay_*``). 10.2% of the cells are SLVT (1.4:
-  12.9%); load the kit's SLVT views with the netlist, as before.
-* The scan chain order is in ``build/1ghz_lp/flow/scan_chains.txt`` of the
-  build, as the chains are stitched anew by the layout.
-* The hand-off SDC's slacks lie within 0.8 ps of sign-off's, and its check
-  is back to 2 ps, as for the other releases.
+* All views of the three grades are new, built from the patched RTL:
+  netlist, SPEF, GDS, abstract, timing views, SDCs and chain view. Replace
+  all of them in each grade you use. Pins, outline and SRAM places are as
+  before.
+* A reset no longer cuts a register write in half. The register crossing's
+  held address and data, and the registers that give the counter SRAM a
+  write's address and data, no longer take the asynchronously asserted
+  reset in their next-state logic. A fab reset that cuts a core-register
+  write, or a core reset that cuts a counter or status write, now gives the
+  whole write or none (:doc:`interface`, Resets). For the fab reset this
+  needs the master's write data as given under `Clocks and resets`_.
+* The hand-off SDC of each grade takes the reference register of its port
+  budgets at all three corners on the extracted wires, as only the
+  low-power grade's did before. In the first hand-off run on r17_850's
+  layout, with the register chosen at SS alone, the constraints check found
+  the setup slacks at TT and FF 2.9 and 3.8 ps above sign-off's and failed.
+  In h17 the worst slacks of the three SDCs lie within 1.1 ps of
+  sign-off's (`Constraints`_).
 
 Placing the block and the receive buffer
 ----------------------------------------
@@ -200,12 +200,13 @@ The block's bounding box is 198.72 um square. Its northeast quarter, 99.36 um
 square from (99.36, 99.36) to (198.72, 198.72) in block coordinates, is the
 notch. The remaining L covers 29,617 um2.
 
-No shape of the block lies past the notch edges, on any layer. The block's
-metal keeps at least 0.031 um from the edges on M2 and M3, 0.072 um on M4
-and M5 and 0.083 um on M6 and M7, and M1, M8 and M9 keep at least 1 um.
-The ``rx_``, ``core_clk`` and ``core_rst_n`` pins are the exception: they end
-on the edges with their full 0.288 um depth inside the L, and nothing of the
-block lies within 0.072 um of a pin's end. A top-level wire may therefore
+No shape of the block lies past the notch edges, on any layer, in any grade.
+The block's metal keeps at least 0.031 um from the edges on M2 and M3,
+0.072 um on M4 and M5 and 0.083 um on M6 and M7, and M1, M8 and M9 keep at
+least 1 um (h17 abstract checks, `Abstract`_). The ``rx_``, ``core_clk``
+and ``core_rst_n`` pins are the exception: they end on the edges with their
+full 0.288 um depth inside the L, and nothing of the block lies within
+0.072 um of a pin's end. A top-level wire may therefore
 run along either edge at its layer's spacing rules and land on a pin from
 the notch.
 
@@ -289,96 +290,126 @@ the L only, fed to the block's M8 and M9 mesh. Connect your grid to every
 stripe. The abstract shows the M8 and M9 mesh exactly as drawn, so that your
 grid can strap to it.
 
+The figures below come from the sign-off records of r17_850, r17_1ghz and
+r17_lp.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 34 22 22 22
 
    * - Figure
-     - Block, 1.2
-     - Left to the top level, 1.2
-     - Block, 1.3
-     - Left to the top level, 1.3
+     - 850 MHz
+     - 1 GHz
+     - 1 GHz low-power
    * - Static drop on VDD, of the shared 3%
-     - 1.71% (11.9 mV)
-     - 1.29% (9.1 mV)
-     - 2.04%
-     - 0.96%
+     - 1.75% (12.2 mV)
+     - 2.08% (14.6 mV)
+     - 1.97% (13.8 mV)
+   * - Left to the top level on VDD
+     - 1.25%
+     - 0.92%
+     - 1.03%
    * - Static drop on VSS, of the shared 3%
-     - 1.65% (11.5 mV)
-     - 1.35% (9.5 mV)
-     - 1.96%
-     - 1.04%
+     - 1.68% (11.8 mV)
+     - 2.31% (16.2 mV)
+     - 1.85% (12.9 mV)
+   * - Left to the top level on VSS
+     - 1.32%
+     - 0.69%
+     - 1.15%
    * - Power at TT, functional mode, workload run
-     - 49.63 mW
-     -
-     - 58.3 mW
-     -
-   * - of which SRAMs
-     - 25.15 mW
-     -
-     - 29.77 mW
-     -
+     - 49.45 mW
+     - 59.88 mW
+     - 49.36 mW
+   * - of which SRAMs (estimates)
+     - 25.16 mW
+     - 29.79 mW
+     - 29.78 mW
    * - of which clock tree
-     - 4.43 mW
-     -
-     - 5.03 mW
-     -
+     - 4.23 mW
+     - 5.08 mW
+     - 4.08 mW
    * - of which leakage
-     - 0.67 mW
-     -
-     - 0.72 mW
-     -
+     - 0.66 mW
+     - 0.87 mW
+     - 0.74 mW
 
 The drop was computed with ideal supplies at the M9 stripes, so the top
 level's own drop up to those stripes must stay below the share left to it.
-The SRAM power rests on their estimated views, and the activity comes from a
-simulation without cell delays, which leaves glitch power out.
+The SRAM figures are estimates. Sign-off takes the SRAMs' power from their
+views and from the configurations' own estimates, so the totals and the drop
+that rest on them are estimates as well. The activity comes from a
+simulation without cell delays, which leaves glitch power out. In the
+low-power grade the clock tree's 4.08 mW include the 396 clock gates
+(0.35 mW) and the 136 delay buffers in front of them (0.56 mW), by the
+instance list of r17_lp's power report.
 
-The 1 GHz grade's power and drop come from its sign-off run, split by
-``scripts/power_split.py`` (``runs/grade_1ghz_power.txt``): the SRAMs' own
-views give 14.17 mW and the limits' estimates add 15.6 mW, which are
-scaled with the clock, 3.6 mW for each 256x128 SRAM and 1.2 mW for the
-128x64 one, and 0.053 mW of its leakage is in the SLVT cells. The workload
-run paces the link in core cycles, so at 1.0 ns it offers 37.6 Gb/s, more
-than the link's 32 Gb/s. GHASH then sets the pace, and the figure is that of
-the block running as fast as GHASH allows.
+The workload run paces the link in core cycles, so at 1.0 ns it offers
+37.6 Gb/s, more than the link's 32 Gb/s (:doc:`verification`). GHASH then
+sets the pace, and the 1 GHz figures are those of the block running as fast
+as GHASH allows.
 
 Clocks and resets
 -----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 12 29 29
+   :widths: 20 50 30
 
    * - Clock
      - Functional
      - Scan shift
-     - Mean register arrival, SS / TT / FF, sign-off driver
-     - Earliest to latest register from an ideal edge at the pin, SS / TT / FF
    * - ``core_clk``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns in the 850 MHz grade, 1.0 ns in the two 1 GHz grades
      - 10 ns
-     - 213.2 / 154.4 / 122.4 ps
-     - 174 to 210 / 129 to 158 / 104 to 131 ps
    * - ``fab_clk``
-     - 2.5 ns (400 MHz)
+     - 2.5 ns (400 MHz) in all grades
      - 10 ns
-     - 106.1 / 75.0 / 58.1 ps
-     - 64 to 70 / 49 to 54 / 41 to 45 ps
 
 The clocks are asynchronous to each other. Drive each from a tree that ends
 at the block's pin. The block's own tree starts at the pin. Sign-off timed it
-with a ``BUFx4_ASAP7_75t_R`` driving the pin. The right-hand column is what
-the timing views give for the rising edge at zero slew in their
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The port registers
-lie within 16.1 ps of the mean on ``core_clk`` and within 0.9 ps on
-``fab_clk`` in every corner.
+with a ``BUFx4_ASAP7_75t_R`` driving the pin.
 
-In release 1.3 ``core_clk`` is 1.0 ns (1 GHz) in functional mode, and
-``fab_clk`` and shift are as above. Its tree is new, with 347 leaf nets on
-``core_clk``. The mean arrival at the port registers is 221.5 ps at SS in
-the grade's sign-off run. Take the arrivals at TT and FF and the tree arcs
-from the grade's timing views.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 32 40
+
+   * - Grade
+     - Clock
+     - Mean register arrival, SS / TT / FF, sign-off driver
+     - Earliest to latest register from an ideal edge at the pin, SS / TT / FF
+   * - 850 MHz
+     - ``core_clk``
+     - 214.3 / 155.8 / 124.0 ps
+     - 169.0 to 200.9 / 124.9 to 152.1 / 100.6 to 125.9 ps
+   * - 850 MHz
+     - ``fab_clk``
+     - 93.5 / 66.2 / 51.4 ps
+     - 52.4 to 58.1 / 40.9 to 45.2 / 34.2 to 38.0 ps
+   * - 1 GHz
+     - ``core_clk``
+     - 208.0 / 151.2 / 120.3 ps
+     - 159.5 to 197.3 / 118.0 to 146.5 / 95.1 to 122.1 ps
+   * - 1 GHz
+     - ``fab_clk``
+     - 94.9 / 66.8 / 51.4 ps
+     - 54.8 to 60.6 / 42.2 to 46.3 / 34.7 to 38.2 ps
+   * - 1 GHz low-power
+     - ``core_clk``
+     - 241.7 / 175.4 / 139.3 ps
+     - 182.3 to 237.3 / 136.1 to 176.5 / 110.7 to 142.2 ps
+   * - 1 GHz low-power
+     - ``fab_clk``
+     - 98.2 / 69.5 / 53.7 ps
+     - 57.6 to 62.2 / 44.6 to 48.3 / 37.1 to 40.1 ps
+
+The mean arrivals are the sign-off records' figures of r17_850, r17_1ghz and
+r17_lp, counted from the ideal edge at the input of the sign-off driver. The
+right-hand column is what the h17 timing views give for the rising edge at
+zero slew in their ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs. The port registers lie within 9.3 ps (850 MHz), 10.9 ps (1 GHz) and
+10.7 ps (low-power) of the mean on ``core_clk`` and within 0.9 ps on
+``fab_clk`` in every corner, by the sign-off clock checks of the same runs.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain.
@@ -399,6 +430,11 @@ synchronizer in their own domain.
      - ``ahb_hresetn``, never ``fab_rst_n``. The block leaves its own reset
        two ``fab_clk`` edges after ``fab_rst_n`` rises, and a master that
        starts earlier has its first transfer ignored
+   * - Write data at a fab reset
+     - The master keeps ``HWDATA`` through the first ``fab_clk`` edge after
+       ``ahb_hresetn`` falls, as a master does whose write-data register
+       has no reset, so that a core-register write that ``fab_rst_n`` cuts
+       takes effect whole, once, or not at all
    * - After a core reset
      - Firmware must reinstall the keys and preset the counters, which
        ``STATUS.CORE_RESET_SEEN`` reports
@@ -409,86 +445,147 @@ Port budgets
 Each budget is the time that the outside may take, counted from the mean
 clock arrival at the block's port registers. For an input it is the latest
 arrival of the data at the pin after the clock edge, and for an output the
-time the receiver needs before its capturing edge. The block meets its side
-with the slacks given under `Hand-off views as checked`_. The earliest
-arrival of every input is 0 ps after the same mean arrival, so the data must
-not change before the block's port registers see the clock edge.
+time the receiver needs before its capturing edge. The earliest arrival of
+every input is 0 ps after the same mean arrival, so the data must not change
+before the block's port registers see the clock edge. The budgets are the
+same in all grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 14 24 30
+   :widths: 22 22 26 30
 
    * - Ports
      - Outside budget
      - Clock
      - Neighbour
-     - Worst setup slack at SS, 1.3
    * - ``rx_``
      - 420 ps
      - ``core_clk``
      - Link controller, whose flops sit in the notch
-     - +110.4 ps on the inputs, +339.3 ps on ``rx_ready``
    * - ``pt_``
      - 470 ps
      - ``core_clk``
      - Compute fabric, west
-     - +142.5 ps on ``pt_ready``, +227.6 ps on the outputs
    * - ``ae_``, ``err_``
      - 590 ps
      - ``core_clk``
      - Security manager, across the die
-     - +30.9 ps on ``err_ready``, +128.8 ps on the ``ae_`` outputs,
-       +167.2 ps on the ``err_`` outputs
    * - ``ahb_``
      - 1.25 ns
      - ``fab_clk``
      - Firmware bus
-     - +683.4 ps on the inputs, +957.6 ps on the outputs
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 590 ps in functional mode, 3 ns in shift
      - chain 7 on ``fab_clk``, the rest on ``core_clk``
      - Test controller
-     - +163.2 ps on ``scan_in`` and ``scan_en``, +83.6 ps on ``scan_out``
 
 Sign-off drives every input with a ``BUFx4_ASAP7_75t_R`` and loads every
 output with 5 fF, so the block's slacks hold for those conditions. The timing
 views take your real slews and loads through their tables.
 
-Release 1.3 keeps every budget at the same absolute time, so the block's
-own share of a ``core_clk`` port path is 176 ps smaller than at 850 MHz.
-The last column gives the grade's worst sign-off slack of each group
-(:doc:`plan`, Port shares). ``err_ready`` has the least: it fans out
-unregistered into the error queue, and its capture registers are clocked
-33.7 ps ahead of the mean arrival that the budget counts from. An input
-that arrives more than 30.9 ps after its 590 ps budget therefore fails at SS.
+The block meets its side with these worst setup slacks at SS in functional
+mode. They are sign-off's figures of r17_850, r17_1ghz and r17_lp, as step 1
+of the h17 context check reproduced them to 0.0 ps (`Timing views`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - 850 MHz
+     - 1 GHz
+     - 1 GHz low-power
+   * - ``rx_`` inputs
+     - +155.9 ps
+     - +120.9 ps
+     - +165.7 ps
+   * - ``rx_ready``
+     - +466.7 ps
+     - +321.2 ps
+     - +339.2 ps
+   * - ``pt_ready``
+     - +146.5 ps
+     - +150.7 ps
+     - +69.8 ps
+   * - ``pt_`` outputs
+     - +369.8 ps
+     - +231.0 ps
+     - +221.3 ps
+   * - ``err_ready``
+     - +104.9 ps
+     - +84.1 ps
+     - +46.1 ps
+   * - ``ae_`` outputs
+     - +228.2 ps
+     - +168.1 ps
+     - +175.7 ps
+   * - ``err_`` outputs
+     - +348.1 ps
+     - +180.4 ps
+     - +201.7 ps
+   * - ``ahb_`` inputs
+     - +606.2 ps
+     - +618.0 ps
+     - +687.5 ps
+   * - ``ahb_`` outputs
+     - +885.2 ps
+     - +854.9 ps
+     - +885.9 ps
+   * - ``scan_in``
+     - +326.6 ps
+     - +156.2 ps
+     - +147.3 ps
+   * - ``scan_out``
+     - +219.8 ps
+     - +153.6 ps
+     - +118.5 ps
+
+``scan_en`` is held constant in both modes of sign-off, so it has no figure
+here (see `Scan`_). Since the budgets keep their absolute times, the block's
+own share of a ``core_clk`` port path is 176 ps smaller at 1 GHz than at
+850 MHz (:doc:`plan`, Port shares). ``err_ready`` has the least slack
+in each grade, since it fans out unregistered into the error queue. An
+input that arrives later than its budget by more than its group's slack
+in the table fails at SS.
 
 Scan
 ----
 
 Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Shift at 100 MHz on
 both clocks with ``scan_en`` high, and hold ``scan_en`` low in functional
-mode. The scan flop has only an inverted output and every chain has an odd
-length, so each chain's output is its input inverted, one chain length later.
+mode. The scan flop has only an inverted output, so the bit shifted in is
+held inverted and true in turn along a chain, and ``scan_out`` gives it one
+chain length later, true after an even number of flops and inverted after an
+odd one. The chains have the same lengths in all grades (r17 layouts' own
+scan checks and h17 chain views):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 20 30 30
 
    * - Chains
      - Clock
      - Length
-   * - 0 to 6
+     - At ``scan_out``
+   * - 0 to 5
      - ``core_clk``
-     - 1,557 flops each
+     - 1,558 flops each
+     - true
+   * - 6
+     - ``core_clk``
+     - 1,553 flops
+     - inverted
    * - 7
      - ``fab_clk``
      - 95 flops
+     - inverted
 
-Take the chain order for pattern generation from ``emory_ide_chains.txt``.
-It lists every scan flop by its instance name in the hand-off netlist, from
-the one next to ``scan_in`` to the one next to ``scan_out``, with its clock
-and whether it holds the shifted bit inverted (1) or true (0). Every chain
-alternates, starting with 1, and every chain ends inverted at ``scan_out``.
+The order of the flops differs between the grades. Take it for pattern
+generation from the grade's ``emory_ide_chains.txt``. It lists every scan
+flop by its instance name in the hand-off netlist, from the one next to
+``scan_in`` to the one next to ``scan_out``, with its clock and whether it
+holds the shifted bit inverted (1) or true (0). Every chain alternates,
+starting with 1, and the view gives the inversion at each ``scan_out``.
 ``make handoff-check`` traces each chain in the netlist again and compares
 it flop by flop. The 78 spare scan flops are in no chain.
 
@@ -500,127 +597,164 @@ keeps its clock in them.
 ``scan_en`` must settle at every scan flop and clock gate before the edge
 that shifts or captures, and neither sign-off nor the SDCs time it, because
 both hold it constant. Change it at the pin inside this window, counted from
-the ideal clock edge at the input of the sign-off driver (ns, run h16):
+the ideal clock edge at the input of the sign-off driver (ns, run h17):
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
-   * - Release
+   * - Grade
      - ``core_clk``, SS
      - TT
      - FF
      - ``fab_clk``, SS
      - TT
      - FF
-   * - 1.1, 1.2
-     - 0.221 to 8.530
-     - 0.160 to 9.036
-     - 0.130 to 9.306
-     - -0.094 to 9.235
-     - -0.065 to 9.496
-     - -0.042 to 9.636
-   * - 1.3
-     - 0.210 to 8.990
-     - 0.152 to 9.328
-     - 0.124 to 9.506
-     - -0.086 to 9.292
-     - -0.056 to 9.537
-     - -0.034 to 9.670
-   * - 1.5
-     - 0.168 to 8.309
-     - 0.126 to 8.894
-     - 0.104 to 9.216
-     - 0.017 to 9.438
-     - 0.016 to 9.626
-     - 0.017 to 9.725
+   * - 850 MHz
+     - 0.232 to 7.963
+     - 0.169 to 8.682
+     - 0.135 to 9.073
+     - -0.148 to 9.064
+     - -0.097 to 9.392
+     - -0.062 to 9.569
+   * - 1 GHz
+     - 0.150 to 7.997
+     - 0.118 to 8.691
+     - 0.104 to 9.071
+     - -0.046 to 9.252
+     - -0.028 to 9.508
+     - -0.013 to 9.646
+   * - 1 GHz low-power
+     - 0.259 to 8.260
+     - 0.191 to 8.868
+     - 0.157 to 9.197
+     - -0.070 to 9.023
+     - -0.051 to 9.357
+     - -0.037 to 9.538
 
-With both clocks on one edge, that is from 0.221 ns to 8.309 ns after it
-for every release and corner. The shift views carry ``scan_en``'s setup and
-hold against each clock for your own timer. In release 1.5 the latest time
-is set by a clock gate's test enable; it needs 1.69 ns ahead of the next
-edge at SS.
+With both clocks on one edge, that is from 0.259 ns to 7.963 ns after it
+for every grade and corner. The shift views carry ``scan_en``'s setup and
+hold against each clock for your own timer. The window was taken at all
+10,996 scan flops and at the clock gates' test enables, 9 in the 850 MHz
+and 1 GHz grades and 396 in the low-power grade. At SS the latest time is
+set by a flop in the 850 MHz and low-power grades, which needs 2.037 ns
+and 1.740 ns ahead of the next edge, and by the test enable of the GHASH
+datapath gate in the 1 GHz grade, which needs 2.003 ns.
 
 Thinnest margins
 ----------------
 
+The slacks and paths are those of the sign-off records and timing reports of
+r17_850, r17_1ghz and r17_lp. The hold checks are the same in both modes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 9 30 9 36
+   :widths: 16 14 10 60
 
    * - Check
-     - Slack, 1.2
-     - Path, 1.2
-     - Slack, 1.3
-     - Path, 1.3
-   * - Hold, FF, both modes
-     - 9.9 ps
-     - ``u_sched.g_lane[3].u_lane.state[21]`` to
-       ``u_sched.g_lane[3].u_lane.state[12]``, scan input of a flop
-     - 8.0 ps
-     - ``u_ghash.operand[21]`` to the scan input of ``u_ghash.operand[20]``
+     - Grade
+     - Slack
+     - Path
+   * - Hold, FF
+     - 850 MHz
+     - 9.6 ps
+     - ``u_ingress.u_fifo.read_ptr_b[2]`` to the scan input of
+       ``u_ingress.u_fifo.entries[10][141]``
+   * - Hold, FF
+     - 1 GHz
+     - 7.7 ps
+     - ``u_hold.record_rd[0]`` to the scan input of ``u_hold.records[2][9]``
+   * - Hold, FF
+     - 1 GHz low-power
+     - 8.1 ps
+     - ``u_sched.u_ks_fifo.entry[70]`` to the scan input of
+       ``u_sched.u_ks_fifo.entry[192]``
    * - Input hold, FF
-     - 10.7 ps
-     - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hrdata[7]``.
-       ``rx_data[47]`` into the ingress skid buffer follows at 11.5 ps
-     - 18.1 ps
-     - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hrdata[8]``.
-       ``rx_data[46]`` into the ingress skid buffer follows at 19.0 ps;
-       ``err_ready`` has 30.0 ps and ``pt_ready`` 26.6 ps
+     - 850 MHz
+     - 11.2 ps
+     - ``rx_data[47]`` into the ingress skid buffer
+       (``u_ingress.u_skid.skid_data[47]``). ``scan_in[7]`` to the scan
+       input of ``u_ahb_regs.pend_word[2]`` follows at 13.5 ps
+   * - Input hold, FF
+     - 1 GHz
+     - 10.0 ps
+     - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hreadyout``.
+       The thinnest ``rx_`` input, ``rx_data[75]``, has 19.6 ps
+   * - Input hold, FF
+     - 1 GHz low-power
+     - 15.8 ps
+     - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hrdata[0]``.
+       The thinnest ``rx_`` input, ``rx_data[96]``, has 17.8 ps
    * - Output hold, FF
-     - 58.0 ps
-     - ``u_hold.out_beat[0][116]`` to ``pt_data[116]``
-     - 54.9 ps
-     - ``u_gate.queue_head_valid`` to ``err_valid``
+     - 850 MHz
+     - 56.5 ps
+     - ``u_gate.queue[0][70]`` to ``err_record[92]``
+   * - Output hold, FF
+     - 1 GHz
+     - 54.6 ps
+     - ``u_hold.out_beat[0][81]`` to ``pt_data[81]``
+   * - Output hold, FF
+     - 1 GHz low-power
+     - 54.3 ps
+     - ``u_gate.queue[0][62]`` to ``err_record[62]``
    * - Setup, SS, functional mode
-     - 65.4 ps
-     - ``u_sched.g_lane[3].u_lane.state[76]`` to
-       ``u_sched.g_lane[3].u_lane.state[2]``, within one round of a
-       scheduler lane, no port involved
-     - 30.9 ps
-     - ``err_ready`` to ``u_gate.queue[2][72]``, 286.2 ps of logic after
-       the pin. The worst lane path follows at 40.8 ps
+     - 850 MHz
+     - 51.5 ps
+     - ``u_sched.g_lane[0].u_lane.state[35]`` to
+       ``u_sched.g_lane[0].u_lane.state[3]``, inside a scheduler lane, no
+       port involved
+   * - Setup, SS, functional mode
+     - 1 GHz
+     - 84.1 ps
+     - ``err_ready`` to ``u_gate.queue_tail_valid[3]``
+   * - Setup, SS, functional mode
+     - 1 GHz low-power
+     - 32.9 ps
+     - ``u_sched.g_lane[1].u_lane.state[75]`` to
+       ``u_sched.g_lane[1].u_lane.state[4]``, inside a scheduler lane, no
+       port involved
    * - Output setup, SS
-     - 246.2 ps
-     - ``u_ghash.mask_value[40]`` to ``scan_out[4]``
-     - 83.6 ps
-     - A chain's last flop to ``scan_out``
+     - 850 MHz
+     - 219.8 ps
+     - ``u_hold.records[0][16]`` to ``scan_out[2]``
+   * - Output setup, SS
+     - 1 GHz
+     - 153.6 ps
+     - ``u_hold.position[1]`` to ``scan_out[0]``
+   * - Output setup, SS
+     - 1 GHz low-power
+     - 118.5 ps
+     - ``u_hold.verdict_rd[0]`` to ``scan_out[3]``
 
-At FF the eight thinnest holds lie within 0.9 ps of each other, from 9.9 to
-10.7 ps. Seven are scan paths inside the block, and the eighth is the input
-``scan_in[7]``. The thinnest ``rx_`` input, ``rx_data[47]``, follows at
-11.5 ps. The input holds rest on what you deliver at the pins:
+The thinnest holds at FF are scan hops inside the block in all grades. In
+the 850 MHz grade the second comes at 10.7 ps and the input ``rx_data[47]``
+third, at 11.2 ps, and in the two 1 GHz grades the five thinnest are all
+scan hops, up to 8.3 ps (1 GHz) and 9.3 ps (low-power). The input holds rest
+on what you deliver at the pins:
 
 * Clock the neighbours so that no input changes before the block's own mean
-  register arrival (at FF 122.4 ps on ``core_clk`` and 58.1 ps on
-  ``fab_clk``, counted from the edge at the input of the sign-off driver).
+  register arrival at FF (see `Clocks and resets`_), counted from the edge
+  at the input of the sign-off driver.
 * Do not drive ``rx_`` or ``scan_in`` from a stronger or faster source than
-  the sign-off driver. It adds 4.7 ps at ``rx_data[47]`` and 4.8 ps at
-  ``scan_in[7]`` at FF, and a sharper edge also speeds up the input buffer
-  behind the pin.
-* Keep the clock slew at the pins within what the sign-off driver gives
-  (about 39 ps at SS and 18 ps at FF on ``core_clk``, 69 and 31 ps on
-  ``fab_clk``), because the insertion delay grows with it and takes hold
-  margin from the inputs.
-
-In release 1.3 the thinnest holds at FF are scan hops whose launching flop
-the timing repair made SLVT, with no gate between its output and the next
-scan input, and with both flops on one leaf net of the tree. After the GHASH
-hop come lane 0 (8.8 ps), the keystream FIFO (9.1 ps) and lane 3 (9.3 ps).
-None of them involves a port. The thinnest setup path starts at a pin
-instead (see `Port budgets`_).
+  the sign-off driver. A sharper edge also speeds up the input buffer behind
+  the pin. How much hold such a source takes was not measured in 1.7.
+* Keep the clock slew at the pins within what the sign-off driver gives,
+  because the insertion delay grows with it and takes hold margin from the
+  inputs. In the timing reports of r17_850, r17_1ghz and r17_lp that is
+  about 52, 47 and 57 ps at SS and 24, 22 and 26 ps at FF on ``core_clk``,
+  and 66, 64 and 66 ps at SS and 30, 29 and 30 ps at FF on ``fab_clk``.
 
 Traffic rules
 -------------
 
-The block paces the link with ``rx_ready`` at every speed grade, so the link
-controller must hold each offered beat while ``rx_ready`` is low. This holds
-for release 1.3 as for 1.2, since the receive credits pace the link at both
-grades. The block keeps up with the Gen4 x2 link only on runs of long TLPs
-with one key at 1 GHz. Short TLPs and TLPs that alternate keys are slower than the link at
-850 MHz, 950 MHz and 1 GHz alike (a 64-byte posted write with a 4DW header
-takes 28 ns at 1 GHz, against 26.4 ns on the link). :doc:`plan` gives the
-rate of each kind of traffic at each grade.
+The block paces the link with ``rx_ready`` in all grades, so the link
+controller must hold each offered beat while ``rx_ready`` is low. The receive
+credits pace the link at both clocks. The block keeps up with the Gen4 x2
+link only on runs of long TLPs with one key at 1 GHz. Short TLPs and TLPs
+that alternate keys are slower than the link at 850 MHz and at 1 GHz (a
+64-byte posted write with a 4DW header takes 28 ns at 1 GHz, against
+26.4 ns on the link). :doc:`plan` gives the rate of
+each kind of traffic at each clock.
 
 Give the block a MAC with every TLP (aggregation is not supported). A TLP
 that a core reset cuts arrives on ``pt_`` without ``pt_eop``, and the compute
@@ -630,17 +764,17 @@ What the block does not check
 -----------------------------
 
 * The L outline. The abstract is a square, so only a check on the merged
-  top-level layout shows that nothing of yours lies in the L and that the
-  buffer keeps out of the block.
+  top-level layout shows that nothing of yours
+  lies in the L and that the buffer keeps out of the block.
 * Timing of its ports against your real neighbours, loads and clock tree.
   The budgets above are the block's assumption.
 * The SRAMs' timing and power, which rest on typical-only views (timing
   derated by 10%).
 * Glitches on the clocks and resets, which the equivalence check of the
   netlist does not look for, and scan shift beyond the chain simulation of
-  sign-off and the chain trace of the hand-off check.
+  the layouts' own checks and the chain trace of the hand-off check.
 * ``scan_en`` against your own source. The window above is the block's
-  requirement; paths of ``scan_en`` that leave one clock's register and end
+  requirement. Paths of ``scan_en`` that leave one clock's register and end
   at the other clock's are not timed.
 * Your drivers. The views' input capacitances are fitted for the sign-off
   driver (``BUFx4_ASAP7_75t_R`` with a sharp input edge).
@@ -660,152 +794,110 @@ What stays open
        but not in their clock-to-output arcs
      - Derate the cell delays of the emory_ide instance as given under
        `Timing views`_ (the context check ran that way)
-   * - The input capacitances are fitted for the sign-off driver. Eleven
-       ``rx_data`` inputs of 1.5 have 9.6 to 22.1 fF of pin wire, and a
-       stronger driver than the sign-off one sees less of it than the view
-       gives, so their hold from the views reads optimistic
-     - Drive those inputs no harder than the sign-off driver, or time them
-       with the netlist and SPEF
    * - ``core_rst_n`` and ``fab_rst_n`` carry a max delay that ignores the
-       clock latency, which a view cannot state; the views' recovery tables
-       count from the clock pin and read 38.7 to 189.5 ps above the SDC's
-       figure
+       clock latency, which a view cannot state. The views' recovery tables
+       count from the clock pin and read 35.7 to 199.0 ps above the SDC's
+       figure in h17, over the three grades
      - Time the reset pins by the rules under `Clocks and resets`_ rather
        than by the views' recovery tables
-   * - The hand-off SDC of 1.3 counts its budgets from one register at all
-       three corners, 2.6 ps (TT) and 2.8 ps (FF) from the register that
-       sign-off takes there
-     - None needed at the top level; the context check counts from
-       sign-off's register
+
+The long ``rx_data`` pin wires of release 1.5, whose views read hold
+optimistic for a driver stronger than the sign-off one, are not in the 1.7
+layouts. In h17 the fit of the input capacitances moved none of the 196
+fitted data inputs of any grade, at any corner, by more than 0.5 fF from the
+lumped capacitance of its pin and wire, and the largest fitted input is
+``rx_valid`` with 4.3 fF (850 MHz, FF). The views still assume the sign-off
+driver.
 
 Hand-off views as checked
 -------------------------
 
-``make handoff`` wrote the views from the signed-off database of the release
-clone, and ``make handoff-check`` checked them there. The two took 649 s
-together, and every check passed. The figures of this section are those of
-release 1.2, and those of the checks that release 1.6 adds come from run
-h16. With ``RELEASE=1.3`` the same four checks run on the grade's
-views, and the abstract check also compares its pins with 1.2's abstract.
-``RELEASE=1.4`` (at its own commit) and ``RELEASE=1.5`` do the same on the
-low-power grade's views, with its own
-configuration's allow list for the timing views. For 1.4 its constraints
-check allowed 3 ps where the others allow 2: sign-off takes the register
-nearest the mean clock arrival at each corner as the reference of the port
-budgets, while the hand-off SDC names one register for all three, and 1.4's
-gated tree spread the arrivals twice as wide as at 1.3. The 12 slacks of the
-1.4 SDC lay within 2.4 ps of sign-off's and none above them (TT setup 151.4
-against 153.7 ps, FF hold 7.3 against 8.5 ps). Those of the 1.5 SDC lie
-within 0.8 ps (TT setup 146.3 against 147.2 ps, in the check on the record
-run's layout), and its check allows 2 ps.
+In run h17, ``make handoff`` wrote each grade's views from the layout of its
+r17 sign-off run in the working folder, and ``make handoff-check`` checked
+them there, the 850 MHz views first. All checks passed in all three grades.
+The checks took 1,354 s on the 850 MHz views, 1,473 s on the 1 GHz views and
+1,149 s on the low-power views. The timing-view check of each grade reads its
+own configuration's allow list.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 10 56
+   :widths: 22 8 16 54
 
    * - Check (``make`` target)
      - Result
-     - Time
+     - Time, 850 MHz / 1 GHz / low-power
      - What it saw
    * - Abstract (``handoff-check-lef``)
      - PASS
-     - 8 s
+     - 7 / 13 / 7 s
      - ``SIZE`` equals the 198.72 um box, every pin is on its edge and
        layer, ``core_clk`` is 1.2 um from the inner corner, and VDD and VSS
        are on M9 only. The obstructions cover all of the L on M1 to M7 but
        the pin clearances, and none lies in the notch. In the GDS nothing
-       but the die-boundary marker lies in the notch, and no block metal but
-       the notch pins comes within half a minimum spacing of the edges. M8
-       and M9 equal the block's metal exactly
+       lies in the notch, and no block metal but the notch pins comes within
+       half a minimum spacing of the edges. M8
+       and M9 equal the block's metal exactly. In the 1 GHz grades all 502
+       pins equal those of the 850 MHz abstract in name, order, direction,
+       use, layers and shapes
    * - Timing views (``handoff-check-lib``)
      - PASS
-     - 15 s
+     - 12 / 21 / 10 s
      - Every port of the checked groups has its arcs in all three corners.
        The 2,832 port values agree with the netlist timed under the same
-       conditions within 0.7 ps
+       conditions within 0.7, 0.6 and 0.6 ps, inside the check's 5 ps
    * - Constraints (``handoff-check-sdc``)
      - PASS
-     - 353 s
+     - 343 / 343 / 228 s
      - Both SDCs read in a fresh timing session with no sign-off files, and
        every line but the 5 fF loads on VDD and VSS matches an object.
-       Setup agrees with sign-off within 1.2 ps and hold equals it in all
-       six cases, inside the check's 2 ps
+       Setup agrees with sign-off within 0.6, 1.1 and 0.2 ps and hold
+       equals it in all six cases, inside the check's 2 ps
    * - Netlist (``handoff-equiv``)
      - PASS
-     - 38 s
-     - Equal to the patched RTL of commit 3179e8f with ``scan_en`` held at 0. The
-       93,632 fill, decap and tap cells are dropped, and the spare cells
-       stay in
-
-Release 1.6 adds five checks to ``make handoff-check``, each with a broken
-input that it must fail, for every release (run h16, with 1.2's times):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 12 10 56
-
-   * - Check (``make`` target)
-     - Result
-     - Time
-     - What it saw
-   * - Context (``handoff-check-context``)
-     - PASS
-     - 257 s
-     - Step 1: the hand-off netlist in sign-off's context equals
-       sign-off's worst figure of every port group, mode and corner to
-       0.0 ps. Step 2: every port of the views lies within +0.9 and -1.4 ps
-       of step 1, the reset inputs aside (`Timing views`_)
-   * - Context, broken inputs (``handoff-check-context-bad``)
-     - PASS
-     - 147 s
-     - Budgets counted from the midpoint of the reference's arrivals failed
-       step 1 on 22 groups; a view with one ``pt_ready`` table moved by
-       5 ps failed step 2 on that port alone
+     - 45 / 40 / 37 s
+     - Equal to the patched RTL with ``scan_en`` held at 0, the low-power
+       grade's clock gates taken as the enables of their flops. The 93,442,
+       92,568 and 88,218 fill, decap and tap cells are dropped, and the
+       spare cells stay in
    * - ``scan_en`` (``handoff-scan-en``, ``-bad``)
      - PASS
-     - 251 s
-     - Setup and hold at all 10,994 scan flops and 9 gate test enables at
-       SS, TT and FF, the window under `Scan`_; a netlist with one test
-       enable cut from ``scan_en`` failed on that pin
+     - 363 / 404 / 265 s
+     - Setup and hold at all 10,996 scan flops and every clock gate's test
+       enable at SS, TT and FF, the windows under `Scan`_. A netlist with the
+       scan enable of one flop (``u_ahb_regs.ahb_hrdata[0]``) cut from
+       ``scan_en`` failed on that pin
    * - Shift views (``handoff-shift-splice-bad``)
      - PASS
-     - 1 s
+     - 2 / 1 / 1 s
      - The splice of ``scan_en``'s arcs refused a donor view without them
    * - Chains (``handoff-check-chains``, ``-bad``)
      - PASS
-     - 15 s
+     - 20 / 35 / 25 s
      - Eight chains traced in the netlist equal the chain view flop by
-       flop; a view with two flops of chain 3 swapped failed on those two
+       flop, and ``scan_en`` reaches every scan flop and clock gate. A view
+       with two flops of chain 3 swapped failed on those two alone
+   * - Context (``handoff-check-context``)
+     - PASS
+     - 367 / 422 / 380 s
+     - Step 1: the hand-off netlist in sign-off's context equals
+       sign-off's worst figure of every port group, mode and corner to
+       0.0 ps. Step 2: every port of the views lies within +0.5 and -1.3 ps
+       of step 1, the reset inputs aside (`Timing views`_)
+   * - Context, broken inputs (``handoff-check-context-bad``)
+     - PASS
+     - 195 / 194 / 196 s
+     - Budgets counted from the mean clock arrival failed step 1 on 22
+       groups, and a view with one ``pt_ready`` table moved by 5 ps failed
+       step 2 on that port alone
 
-Run on the release 1.0 views, the abstract check fails with 21 faults, among
-them metal up to 0.059 um past the notch edges. ``make handoff-check-lef-bad``
-runs it on the views first, which pass, and then on three broken copies,
-each of which failed, on the 1.1 views and again on 1.2's (after the
-release run, in its clone):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - Copy
-     - What was broken
-     - What the check reported
-   * - ``past_edge``
-     - In the GDS, an M2 wire that ends 0.054 um inside the west notch edge
-       moved 0.074 um east, so that it reaches 0.02 um into the notch
-     - One M2 shape (GDS layer 20/0) in the notch, 0.020 um past the edge
-   * - ``near_edge``
-     - The same wire moved 0.049 um, so that it ends 0.005 um inside the
-       edge
-     - One M2 shape within 0.009 um of the edge, at 0.005 um
-   * - ``notch_obs``
-     - In the LEF, a 1 um square M3 obstruction added at three quarters of
-       ``SIZE``, from (149.04, 149.04)
-     - One M3 obstruction in the notch
-
-For the timing views the broken copies were a setup table of ``err_ready``
-raised by 10 ps and the arcs of ``rx_ready`` removed. They were run when the
-check was written, and the release run did not repeat them.
+``make handoff-check-lef-bad`` runs the abstract check on the views and then
+on broken copies, each of which must fail: in the GDS a wire moved to reach
+0.02 um into the notch and one moved to end 0.005 um inside the edge, in the
+LEF a 1 um square M3 obstruction added in the notch, and for a 1 GHz grade
+``scan_in[0]`` moved 0.864 um east along the south edge.
+``make handoff-check-lib-bad`` does the same for the timing views. Neither
+was run in h17, and their last runs were on the views of earlier releases
+(:doc:`release`).
 
 Abstract
 ~~~~~~~~
@@ -814,60 +906,52 @@ The check computes the cover on the LEF's 1 nm grid, so any gap fails. It
 takes the block's shapes from ``emory_ide.gds`` and fails on any of them in
 the notch, and on any block metal but the notch pins within half a minimum
 spacing of the edges (0.009 um on M1 to M3, 0.012 um on M4 and M5, 0.016 um
-on M6 and M7 and 0.020 um on M8 and M9).
+on M6 and M7 and 0.020 um on M8 and M9). In h17 no obstruction lay in the
+notch in any grade, and the abstracts showed the following, given as
+850 MHz / 1 GHz / low-power where the grades differ:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 20 14 27 27
+   :widths: 12 32 28 28
 
    * - Layer
      - Obstruction rectangles
-     - In the notch
      - Nearest block metal to the west notch edge
      - Nearest block metal to the south notch edge
    * - M1
      - 2
-     - 0
      - over 1 um
      - over 1 um
    * - M2
      - 2
-     - 0
      - 0.036 um
      - 0.036 um
    * - M3
      - 2
-     - 0
-     - 0.054 um
+     - 0.090 / 0.054 / 0.090 um
      - 0.031 um
    * - M4
-     - 246
-     - 0
+     - 247 / 246 / 273
      - 0.072 um
      - 0.072 um
    * - M5
-     - 288
-     - 0
-     - 0.072 um
-     - 0.072 um
+     - 302 / 350 / 329
+     - 0.089 / 0.120 / 0.089 um
+     - 0.088 / 0.088 / 0.089 um
    * - M6
      - 2
-     - 0
-     - 0.083 um
-     - 0.083 um
+     - 0.088 / 0.083 / 0.088 um
+     - 0.088 / 0.083 / 0.088 um
    * - M7
      - 2
-     - 0
-     - 0.083 um
-     - 0.083 um
+     - 0.128 / 0.083 / 0.128 um
+     - 0.128 / 0.083 / 0.128 um
    * - M8
      - 18, the block's mesh
-     - 0
      - over 1 um
      - over 1 um
    * - M9
      - 18, and the 18 supply pin stripes
-     - 0
      - 14.355 um
      - 1.000 um
 
@@ -878,73 +962,92 @@ pins.
 Constraints
 ~~~~~~~~~~~
 
-Worst slack of each mode and corner in the fresh session, against sign-off.
+Worst slack of each mode and corner in the fresh session of h17, against
+sign-off's in r17_850, r17_1ghz and r17_lp. Setup is given as views /
+sign-off. Hold equals sign-off's in all cases, so it is given once.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 13 17 12 17 12 17 12
 
    * - Mode, corner
-     - Setup, views
-     - Setup, sign-off
-     - Hold, views
-     - Hold, sign-off
+     - 850 MHz setup
+     - hold
+     - 1 GHz setup
+     - hold
+     - Low-power setup
+     - hold
    * - func, SS
-     - 65.4 ps
-     - 65.4 ps
-     - 26.4 ps
-     - 26.4 ps
+     - 51.5 / 51.5 ps
+     - 29.3 ps
+     - 84.1 / 84.1 ps
+     - 18.9 ps
+     - 32.9 / 32.9 ps
+     - 24.9 ps
    * - func, TT
-     - 230.6 ps
-     - 229.5 ps
-     - 17.5 ps
-     - 17.5 ps
+     - 243.9 / 243.7 ps
+     - 17.8 ps
+     - 165.1 / 164.2 ps
+     - 12.6 ps
+     - 144.1 / 144.0 ps
+     - 14.4 ps
    * - func, FF
-     - 308.9 ps
-     - 307.7 ps
-     - 9.9 ps
-     - 9.9 ps
+     - 318.2 / 317.6 ps
+     - 9.6 ps
+     - 207.2 / 206.1 ps
+     - 7.7 ps
+     - 189.6 / 189.7 ps
+     - 8.1 ps
    * - shift, SS
-     - 238.2 ps
-     - 238.2 ps
-     - 26.4 ps
-     - 26.4 ps
+     - 244.3 / 244.3 ps
+     - 29.3 ps
+     - 231.6 / 231.6 ps
+     - 18.9 ps
+     - 190.3 / 190.3 ps
+     - 24.9 ps
    * - shift, TT
-     - 490.7 ps
-     - 490.7 ps
-     - 17.5 ps
-     - 17.5 ps
+     - 492.0 / 492.0 ps
+     - 17.8 ps
+     - 487.6 / 487.6 ps
+     - 12.6 ps
+     - 461.8 / 461.8 ps
+     - 14.4 ps
    * - shift, FF
-     - 630.1 ps
-     - 630.1 ps
-     - 9.9 ps
-     - 9.9 ps
+     - 630.5 / 630.5 ps
+     - 9.6 ps
+     - 626.5 / 626.5 ps
+     - 7.7 ps
+     - 609.3 / 609.3 ps
+     - 8.1 ps
 
 The hand-off SPEF is extracted by OpenROAD from ``final.def`` with the kit's
 via resistances and the extraction rules that sign-off uses, so the session
-reproduces sign-off's slacks within 1.2 ps.
+reproduces sign-off's slacks as the table shows. Sign-off takes as the reference
+of the port budgets the register nearest the mean clock arrival at each
+corner, while the hand-off SDC names one register for all three. Port by
+port, budgets counted from the SDC's register lie within 0.6 ps (850 MHz),
+1.1 ps (1 GHz) and 1.8 ps (low-power) of those counted from sign-off's, by
+step 1 of the h17 context check. None of this reaches your top level, since
+the context check counts from sign-off's register.
 
 Time shift mode with clock-gate views whose falling ``CLK`` to ``GCLK`` arc
 has no condition. In the kit's SEQ views that arc carries ``when "(ENA) +
 (!ENA * SE)"``. With ``scan_en`` held at 1 the timer finds the condition
 true and disables the unconditioned arc beside it, which is the only one
-with a rising edge, so the 1,840 registers behind the block's nine clock
-gates get no clock and are not timed. In release 1.1 the check read shift
-hold at SS 3.2 ps above sign-off (29.6 against 26.4 ps) for that reason,
-because its worst path sits behind the GHASH gate. Sign-off times with
-copies of the views without the condition, and the check now makes such
-copies at run time; read the same way, all six hold figures of 1.1 equal
-sign-off's. Functional mode is not affected, since ``scan_en`` is 0 there
-and the condition stays open.
+with a rising edge, so the registers behind the clock gates get no clock and
+are not timed. Those are the 1,840 registers behind the RTL's nine gates in
+every grade, and in the low-power grade also the 7,478 behind its inserted
+gates. Sign-off times with copies of the views without the condition, and
+the check makes such copies at run time. Functional mode is not affected,
+since ``scan_en`` is 0 there and the condition stays open.
 
 Timing views
 ~~~~~~~~~~~~
 
 The views are written by the router's timer with the mode's SDC less its
-driving cells, one corner a session. That timer puts the SDC's derates (late 1.05 and early 0.95,
-1.10 and 0.90 on the SRAMs) into the views' setup and hold checks but leaves
-them out of the clock-to-output arcs. Writing a view with and without the
-derates gave equal clock-to-output tables and different check tables.
+driving cells, one corner a session. That timer puts the SDC's derates (late
+1.05 and early 0.95, 1.10 and 0.90 on the SRAMs) into the views' setup and
+hold checks but leaves them out of the clock-to-output arcs.
 
 The views are kept as written, so that your top level reproduces the block's
 sign-off with one setting. Derate the cell delays of the emory_ide instance
@@ -960,11 +1063,8 @@ hand-off netlist with the router's timer and the views' timer settings,
 with the SDC's derates for the input checks and without them for the
 outputs, and with every port delay set to zero at the clock pin, which is how
 a view states its arcs. It reads each output at 5 fF plus the pin
-capacitance that the view gives the output, as a timer does. The largest gap
-between view and netlist over all 2,832 values is 0.7 ps. An earlier form of
-the check timed the netlist with the sign-off timer, derated the outputs and
-left out the pin capacitance, and each of these three put differences above
-5 ps between view and netlist.
+capacitance that the view gives the output, as a timer does. The largest
+gaps between view and netlist are given under `Hand-off views as checked`_.
 
 The context check (``make handoff-check-context``) times the views as your
 top level would, in sign-off's context, and holds them to the block's own
@@ -976,48 +1076,43 @@ early for ``-min``). Each port's figure is its worst path over all its
 endpoints. Step 2 puts each view as one instance into a top netlist with the
 same drivers and loads, the budgets as plain delays from step 1's reference
 arrivals, and the instance derates above, and compares every port with
-step 1. Run h16, every release, both modes, SS, TT and FF:
+step 1. Run h17, both modes, SS, TT and FF:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 20 32 32
 
-   * - Release
+   * - Grade
      - Step 1 less sign-off, every group
      - Step 2 less step 1, most above
      - Step 2 less step 1, most below
-   * - 1.1, 1.2
+   * - 850 MHz
      - 0.0 ps
-     - +0.9 ps (``ahb_hwdata[29]`` setup, func TT)
-     - -1.4 ps (``ahb_hrdata[15]`` setup, func TT)
-   * - 1.3
+     - +0.5 ps (``rx_dw_en[1]`` setup, func SS)
+     - -1.3 ps (``scan_out[2]`` setup, func SS)
+   * - 1 GHz
      - 0.0 ps
-     - +0.4 ps (``scan_out[7]`` hold, func SS)
-     - -0.8 ps (``ahb_hrdata[3]`` setup, func SS)
-   * - 1.5
+     - +0.4 ps (``ahb_hrdata[17]`` hold, func SS)
+     - -0.8 ps (``ahb_hresp`` setup, func SS)
+   * - 1 GHz low-power
      - 0.0 ps
-     - +0.2 ps (``ae_enable[12]`` hold, func SS)
-     - -0.9 ps (``scan_out[7]`` setup, func SS)
+     - +0.5 ps (``ahb_hrdata[16]`` hold, func SS)
+     - -1.0 ps (``ahb_hrdata[11]`` setup, func SS)
 
-So the views agree with the block's sign-off within 1.4 ps on every port,
-and lie no more than 0.9 ps on the optimistic side. The reset inputs are the
+So the views agree with the block's sign-off within 1.3 ps on every port,
+and lie no more than 0.5 ps on the optimistic side. The reset inputs are the
 exception given under `What stays open`_. The tables by port group, mode and
-corner are in ``runs/handoff_context.rst``.
+corner are in ``check/context/`` of each grade's hand-off folder.
 
-Two corrections made the views agree. The router's timer evaluates cells
-with state-dependent arcs with their inputs switching together, which put
-the views up to 17.6 ps from the sign-off timer on the same netlist (the
-functional views of release 1.5 and before carry that, most at ``rx_``
-inputs' hold and ``rx_dw_en`` and ``ahb_`` setup, where they were
-pessimistic); the views are now written with that evaluation off. And each
-data input's capacitance is now the load that the sign-off driver sees
-through the pin's wire, fitted in the writer's session, rather than the
-whole wire's capacitance. On the eleven long inputs of 1.5 (``rx_data[92]``,
-``[98]``, ``[116]``, ``[117]``, ``[120]``, ``[122]`` to ``[127]``) the lumped
-wire made the view's hold up to 8.0 ps optimistic; fitted, ``rx_data[123]``
-reads 14.0 to 15.2 fF instead of 18.8 fF at SS. Each pin's
-``capacitance_range`` holds the value for hold at its low end and for setup at
-its high end, and a timer that reads ranges takes them so.
+The router's timer can evaluate cells with state-dependent arcs with their
+inputs switching together, which puts it away from the sign-off timer on the
+same netlist, so the views are written with that evaluation off. Each data
+input's capacitance is the load that the sign-off driver sees through the
+pin's wire, fitted in the writer's session, rather than the whole wire's
+capacitance. Each pin's ``capacitance_range`` holds the value for hold
+at its low end and for setup at its high end, and a timer that reads ranges
+takes them so. :doc:`release` tells how these two corrections came about in
+release 1.6.
 
 Your timer should therefore:
 
@@ -1027,12 +1122,6 @@ Your timer should therefore:
 * take the clock at the block's pin as the reference of every arc, with
   your own clock tree's arrival there;
 * read capacitance ranges where it can.
-
-Compared with the release 1.5 check, which read the views at zero slew and
-ideal edges against sign-off's mean arrival and left 56 of 66 group figures
-more than 5 ps from sign-off (input hold 11 to 30 ps more, output hold 18 to
-45 ps less), the views now carry the sign-off driver's effect through their
-tables and the check counts the budgets as sign-off does.
 
 The abstract check reads the GDS view only for the block's shapes, so only
 the top level's merged DRC and LVS will test that view.

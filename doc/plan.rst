@@ -427,7 +427,8 @@ Full scan: the flops are swapped for scan flops after the floorplan and
 stitched by location after global placement into eight chains, seven on
 ``core_clk`` and one on ``fab_clk``. No chain mixes clocks or ends on a
 synchronizer's first stage. The scan flop has only an inverted output, so
-the chains invert. The scan ports are declared in the RTL, where
+a chain with an odd number of flops gives its input inverted at its scan
+output. The scan ports are declared in the RTL, where
 ``scan_out`` is tied low until stitching.
 
 Spare cells
@@ -778,8 +779,8 @@ skid by 140.1 ps at SS, so both are gated.
 Every inserted gate takes ``scan_en`` as its test enable, as the RTL's gates
 do: synthesis ties ``SE`` low, and the scan stage connects it to
 ``scan_en``. In shift every register is clocked, and the 8 chains keep the
-same split by clock (7 of 1,557 flops on ``core_clk``, 1 of 95 on
-``fab_clk``). ``scan_en`` keeps its buffer tree.
+same split by clock (seven of 1,553 to 1,558 flops on ``core_clk``, one of
+95 on ``fab_clk``). ``scan_en`` keeps its buffer tree.
 
 No gated register takes the synchronized reset. The registers that it
 clears (valid flags, pointers, counts and state) either load every cycle or

@@ -73,3 +73,10 @@ h16,2026-12-27,6c8c0f1 (scripts),"make handoff and make handoff-check for 1.1, 1
 ci_dry_run_1_6,2026-12-27,6c8c0f1,".ci/run in a fresh clone, in a bare environment with an empty home, beside the release run: passed in 940 s",,,,,,,
 release_1_6,2026-12-27,6c8c0f1,"make signoff from an empty build folder under --release: SIGNOFF PASS for emory_ide, emory_ide-eco1, emory_ide_1ghz and emory_ide_1ghz-lp, every own check passed, all four layouts byte for byte as in release 1.5",35.6,0.0,9.3,0,0,10178,66468
 release_1_6_handoff,2026-12-27,6c8c0f1,"make handoff handoff-check for 1.1, 1.2, 1.3 and 1.5: all passed (shift views, chain trace, scan_en, context check steps 1 and 2 and their broken inputs); hand-off LEF, GDS, netlist and SPEF digests as in run h16; lib-bad (1.5) and lef-bad (1.3) copies failed as they should",,,,,,,
+r17_layouts,2026-12-28,bd391b2 (working tree: the build changes of 1ceeadd),"850 MHz and 1 GHz grades from the mended patched sources, pins copied from flow/pins.def, to GDS; low-power grade stopped at its first global route (one M2 gcell edge at the notch's inner corner 9 tracks against 8 of reduced capacity)",44.1 (flow),0.0,9.8 (flow),,0,,
+lp_m2,2026-12-28,b240c93 (working tree before it),"low-power grade with 5% held back on M2: no overflow, 0 violations after detailed routing",26.7 (flow),0.0,9.0 (flow),0,0,,
+r17_850,2026-12-28,bd391b2 (working tree: the build changes of 1ceeadd),"sign-off of the 850 MHz grade with --record: SIGNOFF PASS, 29 passed; own checks passed (final netlist proved equal to the patched RTL)",51.5,0.0,9.6,0,0,11041,66226
+r17_1ghz,2026-12-28,dd06136,"sign-off of the 1 GHz grade with --record: SIGNOFF PASS, 29 passed; own checks passed",84.1,0.0,7.7,0,0,11135,65966
+lp_clock_slew,2026-12-28,fa44f30,"sign-off of the low-power grade (lp_m2 layout) with --record: clocks failed, 33 register clock pins over 60 ps at TT (68.1 ps behind clockgate$_132); run stopped",,,,,,,
+lp_eco_slew,2026-12-28,390d6b5 (working tree before it),"timing ECO with leaf gates upsized for a clock edge of at most 55 ps at TT on the lp_m2 route: 19 gates resized in three rounds, slowest edge 70.0 to 57.5 ps, 0 violations",26.2 (flow),0.0,8.3 (flow),0,0,,
+r17_lp,2026-12-28,390d6b5,"sign-off of the low-power grade with --record: SIGNOFF PASS, 29 passed, goals 4 of 4 (power 49.361 mW); own checks passed",32.9,0.0,8.1,0,0,10209,56434
