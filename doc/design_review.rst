@@ -246,11 +246,13 @@ both modes, release 1.6; their runs are in ``runs/handoff_views.rst``.
        fails until it reinstalls them
      - serious
      - Every fab reset sets the bit, as every core reset does (release 1.2,
-       wired into one spare gate on M1 to M3). After a fab reset alone,
-       firmware reads ``KEY_VALID`` and clears the bit
+       wired into one spare gate on M1 to M3; synthesized into every grade
+       since release 1.7). After a fab reset alone, firmware reads
+       ``KEY_VALID`` and clears the bit
      - ``+test=transfer_resets`` (243 of 243 read 1), ``+test=resets``,
-       register unit test; gate-level testbench on the ECO's netlist;
-       patched testbench seen failing on the 1.1 RTL (``make eco-bench-1.1``)
+       register unit test; gate-level testbench on every grade's netlist;
+       patched testbench seen failing on the 1.1 RTL (``make eco-bench-1.1``
+       at ``6c8c0f1``)
    * - G1
      - The 11% period cut was judged from the three worst sign-off paths.
        Every path with less than 176 ps of slack at 1.176 ns fails at

@@ -496,10 +496,9 @@ tree. Finishing lists every spare with its cell, location and unit in
 A change takes the spares of the group nearest to the logic it changes,
 whatever unit the group was placed for. Release 1.2 used one NAND2 of
 ``spare_lane0_1`` for the AHB registers' ``reset_seen``, 12 um away where
-the AHB registers' own group lies 32 um away. Its ECO lifts the spare's
-dont-touch for the edit, rewires the inputs from the tie net and sets the
-dont-touch again, and ``build/eco1/flow/spares_state.csv`` marks each spare
-used or free.
+the AHB registers' own group lies 32 um away. Its ECO lifted the spare's
+dont-touch for the edit, rewired the inputs from the tie net and set the
+dont-touch again. Release 1.7 builds every grade anew, so no spare is used.
 
 Floorplan
 ---------

@@ -2,15 +2,16 @@ Sign-off
 ========
 
 emory_ide is signed off by the sign-off command, run on
-``signoff/emory_ide.toml``, together with four checks of the project
-for what that command does not judge: the scan chains, the share of SLVT
-cells, the utilization of the L-shaped core and unknown control outputs
-after reset on the final netlist. ``make signoff`` builds the
-layout and runs both. Release 1.2, the 1 GHz grade (release 1.3) and its
-low-power build (release 1.4) have configurations of their own, and ``make
-signoff`` signs off all four (`The ECO's configuration`_, `The 1 GHz grade's
-configuration`_, `The low-power grade's configuration`_). The hand-off
-views are built separately, from the same routed database.
+``signoff/emory_ide.toml`` for the 850 MHz grade, together with checks of the
+project for what that command does not judge: the scan chains, the share of
+SLVT cells, the utilization of the L-shaped core, unknown control outputs
+after reset on the final netlist and the final netlist's equivalence with
+the patched RTL. ``make signoff`` builds the layout and runs both. The 1 GHz
+grade and its low-power build have configurations of their own, and ``make
+signoff`` signs off all three (`The 1 GHz grade's configuration`_, `The
+low-power grade's configuration`_). Every grade is built from the patched
+copy of the sources in ``build/patched/``. The hand-off views are built
+separately, from the same routed database.
 
 Running
 -------
@@ -26,50 +27,42 @@ described in ``flow/flow.mk``, and the tool commands behind them are listed in
    * - Target
      - What it does
    * - ``make signoff``
-     - Runs ``signoff-one`` for release 1.1, then ``signoff-eco1``, then
-       ``signoff-grade`` with ``GRADE=1ghz`` and with ``GRADE=1ghz_lp``, and
-       prints the four verdict lines. It fails if any part fails.
+     - Runs ``signoff-one`` for the 850 MHz grade, then ``signoff-grade``
+       with ``GRADE=1ghz`` and with ``GRADE=1ghz_lp``, and prints the three
+       verdict lines. It fails if any part fails.
    * - ``make signoff-one``
-     - Builds the 1.1 layout through ``finish`` (and ``eco`` first, when
+     - Builds the 850 MHz layout through ``finish`` (and ``eco`` first, when
        ``FINISH_FROM`` names its database), runs the sign-off command into
        ``build/signoff/emory_ide`` with its log beside it, prints the verdict
        line and then runs ``own-checks``. It fails if either part fails.
-   * - ``make signoff-eco1``
-     - Builds the ECO on the 1.1 layout (``make eco1``), signs it off with
-       ``signoff/emory_ide_eco1.toml`` into ``build/signoff/emory_ide-eco1``,
-       runs the own checks on its layout and ``make eco-equiv``.
-       ``ECO_SIGNOFF_ARGS`` (by default ``SIGNOFF_ARGS``) goes to its
-       sign-off run.
    * - ``make GRADE=1ghz signoff-grade``
      - Builds the 1 GHz grade's layout in ``build/1ghz/``, signs it off with
        ``signoff/emory_ide_1ghz.toml`` into ``build/signoff/emory_ide_1ghz``
        and runs the grade's own checks. Within ``make signoff``,
        ``GRADE_SIGNOFF_ARGS`` (by default ``SIGNOFF_ARGS``) goes to its
-       sign-off run. ``GRADE=1ghz_lp`` does the same for release 1.4 in
-       ``build/1ghz_lp/`` with ``signoff/emory_ide_1ghz_lp.toml``, and
+       sign-off run. ``GRADE=1ghz_lp`` does the same for the low-power grade
+       in ``build/1ghz_lp/`` with ``signoff/emory_ide_1ghz_lp.toml``, and
        ``LP_SIGNOFF_ARGS`` (by default ``GRADE_SIGNOFF_ARGS``) goes to its run.
    * - ``make own-checks``
-     - Runs the four own checks on the final layout, or with
+     - Runs the five own checks on the final layout, or with
        ``GRADE=1ghz`` the grade's eight. Every check runs even when another
        fails, and the target fails if any of them does.
    * - ``make scan-shift``, ``make check-vt``, ``make check-util``,
-       ``make xcheck-netlist``
+       ``make xcheck-netlist``, ``make final-equiv``
      - Run one own check. Logs go to ``build/own/``.
    * - ``make handoff``
-     - Writes the hand-off views of release 1.2 into ``build/eco1/handoff/``
-       and prints their sizes. With ``RELEASE=1.1`` it writes those of 1.1
-       into ``build/handoff/``, with ``RELEASE=1.3`` those of the 1 GHz
-       grade into ``build/1ghz/handoff/``, and with ``RELEASE=1.5`` those of
-       the low-power grade into ``build/1ghz_lp/handoff/`` (release 1.4's
-       views build from its own commit, with ``RELEASE=1.4`` there).
+     - Writes the hand-off views of the 850 MHz grade into
+       ``build/handoff/`` and prints their sizes. With ``GRADE=1ghz`` or
+       ``GRADE=1ghz_lp`` it writes those of that grade into its folder.
+       Releases 1.1 to 1.6 build theirs from commit ``6c8c0f1`` (1.4 from
+       ``a49433c``); ``RELEASE`` set here stops with that message.
    * - ``make handoff-check``
-     - Checks the hand-off views of the release as the top level reads them
+     - Checks the hand-off views of the grade as the top level reads them
        (:doc:`integration`). Logs go to the views' ``check/`` folder. The
-       timing-view check reads the allow list of the release's own
-       configuration (``HANDOFF_CONFIG``, set for each release in
-       ``eco/eco.mk``); ``make release-handoff-check-lib-bad RELEASE=N``
-       runs it on a copy without one entry, which must fail on the dropped
-       ports.
+       timing-view check reads the allow list of the grade's own
+       configuration (``HANDOFF_CONFIG``, by default the grade's sign-off
+       configuration); ``make handoff-check-lib-bad`` runs it on a copy
+       without one entry, which must fail on the dropped ports.
    * - ``make clock-report``, ``make clock-reports``, ``make
        hold-buffers``, ``make gate-slack``, ``make power-estimate``
      - Reports, not checks: ``core_clk``'s insertion and skew at SS (or FF,
@@ -160,6 +153,10 @@ underneath or a run past its time limit.
        final netlist is unknown or floating after both resets at their
        minimum length, and none is high before the first clock edge. The
        same testbench serves ``make xcheck`` on the RTL.
+   * - Equivalence
+     - ``equiv_recipe`` in ``tools/tools.mk``
+     - The final netlist, with ``scan_en`` at 0 and the scan outputs left
+       out, is proved equal to the patched RTL.
 
 The scan-shift script reads the chain order that the flow writes
 (``build/flow/scan_chains.txt``), looks up every listed flop in the final
@@ -270,73 +267,40 @@ listed in ``build/flow/spares.csv``.
      - Stops if a spare input has no net. It stopped on the layout with the
        open clock pins (78 pins)
 
-The ECO's configuration
------------------------
+The 850 MHz configuration
+-------------------------
 
-Release 1.2 is a metal-only change on the 1.1 database, with its own
-configuration, ``signoff/emory_ide_eco1.toml`` (``emory_ide-eco1``). It
-includes the locked limits unchanged and names the patched design
-(``build/eco1/design.json``, written by ``eco/patched_design.py``), the
-patched netlist of synthesis and the ECO's final layout. Its ``[frozen]``
-table starts from the 1.1 final DEF and keeps the ports, pins, pin order,
-outline, placement, base layers and clock tree, and V3 and M4 to M9 with
-the vias between them. Its own goals allow no cell to be added, removed,
-moved or resized, and at most 4 rerouted nets: the register's data input,
-the two nets that gain the spare's inputs and the tie net that gives them
-up. Every other entry is that of ``signoff/emory_ide.toml``.
+``signoff/emory_ide.toml`` (``emory_ide``) includes the locked limits
+unchanged and names the patched design (``build/patched/design.json``,
+written by ``eco/patched_design.py``), its synthesized netlist and the final
+layout in ``build/flow``. Its ``[frozen]`` table starts from the layout's own
+floorplan, whose pins are copied from ``flow/pins.def``, and keeps the
+ports, the pins, the pin order and the outline, so that no later stage moves
+a pin. The check needs a start with cells, so the pin reference itself
+cannot be the start.
 
-``make signoff`` signs off 1.1 and then the ECO, into
-``build/signoff/emory_ide`` and ``build/signoff/emory_ide-eco1``, runs the
-own checks on each layout (``build/own``, ``build/eco1/own``), proves the
-ECO's final netlist equal to the patched RTL (``make eco-equiv``), then
-signs off the 1 GHz grade (below) and prints the three verdicts. The ECO's
-build (``make eco1``) also runs three scripts of its own on the result:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 44 30
-
-   * - Script
-     - What it does
-     - Seen failing on
-   * - ``eco/cone.py`` (``make eco-cone``)
-     - Compares the register's cone in a layout netlist with the patched
-       netlist's, as functions of the named registers and ports, over
-       every value of them. The 1.1 layout must differ and the ECO's must
-       not
-     - The 1.1 layout, which differs in 16 of 32 rows, as it must
-   * - ``eco/spare_state.py``
-     - Writes ``build/eco1/flow/spares_state.csv`` (each spare used or
-       free, and what a used one serves) and fails unless the spares wired
-       to other nets than their tie nets are exactly those that the ECO
-       lists
-     - A list naming another spare, and the 1.1 DEF (no spare wired)
-   * - ``eco/compare_layouts.py``
-     - Reports the cells, pins and supply wiring that differ from the 1.1
-       DEF, and each net whose pins or wiring differ, with its layers. It
-       judges nothing; sign-off's ``frozen`` check does
-     - Not a check
-
-``make eco-bench-1.1`` runs the patched testbench on the 1.1 RTL and fails
-unless the testbench fails there (:doc:`verification`).
+Release 1.2's metal-only ECO had a configuration of its own
+(``signoff/emory_ide_eco1.toml``, ``emory_ide-eco1``) with goals that
+allowed no cell change and four rerouted nets, and scripts that compared the
+register's cone, listed the spares and compared the layouts. They stay in
+the tree, outside the build, and run at commit ``6c8c0f1``.
 
 The 1 GHz grade's configuration
 -------------------------------
 
-Release 1.3 is release 1.2's function at 1 GHz, synthesized and laid out
-anew from the patched sources into ``build/1ghz``. Its configuration,
+The 1 GHz grade is the same function at 1 GHz, synthesized and laid out
+from the patched sources into ``build/1ghz``. Its configuration,
 ``signoff/emory_ide_1ghz.toml`` (``emory_ide_1ghz``), includes its own
 locked limits, ``signoff/emory_ide_1ghz.limits.toml``, which set the period
 to 1.0 ns, the longest crossing bound to 1.0 ns and the SRAM power estimates
 to 3.6 mW and 1.2 mW, and keep the outline, corners, uncertainties and
 absolute port budgets of the 850 MHz grade. The configuration names the
 grade's design description (``build/1ghz/design.json``), its synthesized
-netlist and its final layout. It has none of the ECO's goals, and two of
-its entries differ from the ECO's:
+netlist and its final layout. Two of its entries differ from the 850 MHz
+configuration's:
 
-- Its ``[frozen]`` table starts from release 1.1's final DEF and keeps only
-  the ports, the pins, the pin order and the outline. Placement, the clock
-  tree and every layer are built anew.
+- Its ``[frozen]`` table starts from the 850 MHz grade's final DEF and keeps
+  the ports, the pins, the pin order and the outline.
 - The ``func`` mode sets ``CORE_PERIOD_PS`` to 1000 in its own variables,
   so the functional SDC takes the grade's period whatever the environment
   of the run. The SDC falls back to 1.176 ns without it.
@@ -377,24 +341,23 @@ sign-off allows twelve runs, all of them used (:doc:`verification`).
        ``core_clk`` at 1.0 ns and ``fab_clk`` at exactly 2.5 ns, on the
        patched copy
 
-On the layout of the grade's sign-off run the Vt check counted 5.5% SLVT
-cells, the utilization is 61.3% of the core L, the
-floorplan and scan check passed 33 checks, and the equivalence check passed.
-For release 1.3 the hand-off abstract check also compares the pins with
-release 1.2's abstract (``make handoff-check RELEASE=1.3``), and
-``make handoff-check-lef-bad-1.3`` shows it failing on a copy with
-``scan_in[0]`` moved 0.864 um along the south edge. The hand-off sessions of
-the grade load the SLVT views as well, since they take the Vt set from
-``CELL_VTS``.
+On the layout of the grade's record run (r17_1ghz) the Vt check counted
+22.7% SLVT cells, the utilization is 61.8% of the core L, the floorplan and
+scan check passed 33 checks, the abstract's 502 pins equal the 850 MHz
+abstract's, and the equivalence check passed. The hand-off abstract check of
+a 1 GHz grade also compares the pins with the 850 MHz abstract (``make
+handoff-check GRADE=1ghz``), and ``make handoff-check-lef-bad GRADE=1ghz``
+adds a copy with one pin moved to the broken copies that it must fail. The
+hand-off sessions of the grade load the SLVT views as well, since they take
+the Vt set from ``CELL_VTS``.
 
 Results
 -------
 
-The figures below come from the own checks in the release 1.2 run
-(``runs/release_1_2.rst``), on the ECO's final layout of a 198.72 um block
-with 76,267 placed cells, 975 of them spares (10,994 flops in the scan
-chains, 78 spare flops outside them). The same checks on the 1.1 layout of
-that run gave the same figures.
+The figures below come from the own checks of the 850 MHz grade's record run
+(r17_850), on its final layout of a 198.72 um block with 77,054 placed cells,
+975 of them spares (10,996 flops in the scan chains, 78 spare flops outside
+them).
 
 .. list-table::
    :header-rows: 1
@@ -403,24 +366,25 @@ that run gave the same figures.
    * - Check
      - Result
    * - Scan shift
-     - Pass. Chains 0 to 6 have 1,557 flops each and chain 7 (``fab_clk``)
-       has 95. All are odd, so all invert. The only scan flops outside the
-       chains are the 78 spare flops.
+     - Pass. Chains 0 to 5 have 1,558 flops each, chain 6 has 1,553 and
+       chain 7 (``fab_clk``) has 95. Chains 6 and 7 are odd and invert. The
+       only scan flops outside the chains are the 78 spare flops.
    * - Vt share
-     - Pass. LVT 13,417 cells (17.6%), RVT 62,850 (82.4%), SLVT none.
+     - Pass. LVT 11,588 cells (15.0%), RVT 65,466 (85.0%), SLVT none.
    * - Utilization
-     - 17,122 um2 of cells, spares, taps and macros: 61.3% of the core L
-       (27,919 um2), 60.9% without the spares' 108.6 um2, 57.8% of the
-       outline L (29,617 um2) and 45.3% of the core's bounding box.
+     - 17,171 um2 of cells, spares, taps and macros: 61.5% of the core L
+       (27,919 um2), 61.1% without the spares' 108.6 um2, 58.0% of the
+       outline L (29,617 um2) and 45.4% of the core's bounding box.
    * - Reset on the netlist
-     - Pass. Every control output known in 294 samples after both resets.
+     - Pass. No control output unknown after both resets.
+   * - Equivalence
+     - Pass. The final netlist equals the patched RTL.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views listed in :doc:`integration` from the
-routed database (``build/eco1/flow/final.odb`` for 1.2,
-``build/flow/final.odb`` with ``RELEASE=1.1``). Each view comes from its own
+routed database (``build/flow/final.odb``, or the grade's with ``GRADE``). Each view comes from its own
 session of the layout tool running ``flow/handoff.tcl``. The GDS is a copy
 of the flow's merged GDS.
 
@@ -453,8 +417,10 @@ of the flow's merged GDS.
        set, so one SPEF serves every corner.
    * - SDC
      - ``write_sdc`` after reading each mode's constraints on the routed
-       database. The port budgets are then given against a register clock
-       pin, and the written file needs no helper script.
+       database with all three corners and the extracted wires loaded. The
+       port budgets are then given against the register clock pin that
+       stays nearest the mean arrival at every corner, and the written file
+       needs no helper script.
 
 Checks that do not apply
 ------------------------
@@ -473,8 +439,8 @@ slew limits by its ``electrical`` check.
 The low-power grade's configuration
 -----------------------------------
 
-Release 1.4 is the 1 GHz grade with clock gates from register enables,
-built into ``build/1ghz_lp``. Its configuration,
+The low-power grade is the 1 GHz grade with clock gates from register
+enables, built into ``build/1ghz_lp``. Its configuration,
 ``signoff/emory_ide_1ghz_lp.toml`` (``emory_ide_1ghz-lp``), includes the
 1 GHz grade's locked limits unchanged and keeps that grade's ``[frozen]``
 table and modes. It adds one goal, ``power_mw`` at most 50.0, the 850 MHz
@@ -482,5 +448,7 @@ grade's power on the workload, so that either grade fits the same power
 budget on the chip. Its design description is written as the 1 GHz
 grade's. Its own checks are the 1 GHz grade's, in ``build/1ghz_lp/own``;
 the equivalence proof takes the gates' enables from synthesis's hints
-(``clock_gates: as_enables``).
+(``clock_gates: as_enables``). Its layout holds back 5% on M2 in global
+routing, and its timing ECO upsizes the leaf gates whose registers see a
+clock edge slower than 55 ps at TT (``grades/1ghz_lp.mk``, :doc:`plan`).
 

@@ -91,9 +91,10 @@ transfer in progress, and ``core_rst_n`` alone at fab offsets 0 to 8 of a
 outcome is whole, that the handshake returns to idle and that the next
 access completes.
 
-Release 1.2 changes the testbench by the ECO's patch
-(``eco/core_reset_seen.patch``), which ``make eco-src`` applies to a copy
-of the sources in ``build/eco1/src``, and ``tb/`` keeps the 1.1 testbench.
+Release 1.2 changed the testbench by the ECO's patch
+(``eco/core_reset_seen.patch``), which ``make patched`` applies to a copy
+of the sources in ``build/patched/src``, and ``tb/`` keeps the 1.1 testbench.
+Every layout is built from that copy.
 The patched testbench checks ``STATUS.CORE_RESET_SEEN`` wherever a reset is
 tested. Every test reads it first after both resets at its start. The
 ``resets`` run reads it after a core reset alone, after a fab reset alone
@@ -103,11 +104,11 @@ it. ``transfer_resets`` reads, clears and reads back the bit in every case,
 and requires it set in 243 of 243 cases of each reset kind. The register
 unit test requires the bit in every poll after a reset, releases the two
 resets in both orders and together, and clears the bit after each step of
-its fab reset sweep. ``make eco-bench`` runs both on the patched RTL; CI
-runs the patched testbench in sign-off's bench check of the ECO's
-configuration instead, with the patched unit test
-(``make signoff-ci-eco1``). ``make eco-bench-1.1`` runs the patched testbench on the 1.1 RTL, where it
-must fail. It does: ``resets`` fails on the fab reset alone, and
+its fab reset sweep. ``make bench`` and ``make unit-patched`` run both on
+the patched RTL; CI runs the patched testbench in sign-off's bench check of
+the 850 MHz configuration instead, with the patched unit test. Run on the
+1.1 RTL, at commit ``6c8c0f1`` with ``make eco-bench-1.1``, the patched
+testbench fails, as it must: ``resets`` fails on the fab reset alone, and
 ``transfer_resets`` reads the bit in 0 of 243 fab-reset cases and in 173 of
 243 cases of both resets.
 
@@ -393,7 +394,7 @@ were the two builds, side by side.
 
 The same matrix in the four-state simulator (``tb/matrix.sh --four-state``)
 also passed 60 of 60, in 204 s. The patched testbench still fails on
-the 1.1 RTL, as ``make eco-bench-1.1`` requires: run the same way in a copy,
+the 1.1 RTL, as ``make eco-bench-1.1`` (at ``6c8c0f1``) requires: run the same way in a copy,
 ``resets`` fails on the fab reset alone, and ``transfer_resets`` reads
 ``CORE_RESET_SEEN`` in 0 of 243 fab-reset cases and in 173 of 243 cases of
 both resets.
