@@ -1,3 +1,97 @@
+Release 1.7
+===========
+
+emory_ide 1.7 is commit ``72f1411``. It mends the register crossing and the
+counter SRAM's write paths against a reset that reaches registers at
+different times, and lays out every grade anew from the mended RTL. The
+metal-only ECO of release 1.2 is no longer built.
+
+Sign-off run
+------------
+
+In a fresh clone of ``72f1411`` beside the locked limits, with an empty
+build folder, ``make signoff SIGNOFF_ARGS="--release -j 12"`` built the three
+grades from their sources, byte for byte as in their record runs, and gave
+SIGNOFF PASS for ``emory_ide`` (30 passed), ``emory_ide_1ghz`` (30) and
+``emory_ide_1ghz-lp`` (30, power 49.361 mW against 50.0), each report marked
+release with ``lock`` and ``record`` passed; every own check passed on all
+three layouts. ``make handoff handoff-check`` passed for each grade in the
+same clone (``runs/release_1_7.rst``). A dry run of CI in another fresh clone
+of ``72f1411``, in a bare environment with an empty home, passed in 1,174 s.
+
+What changes for the chip
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Releases 1.2, 1.3 and 1.5
+     - Release 1.7
+   * - A fab reset at the edge that ends the AHB slave's ``Launch`` state
+     - can make the core write a register with a mix of the cut transfer's
+       and the previous transfer's address and data bits
+     - the cut write takes effect whole or not at all, and no other
+       register changes
+   * - A core reset during a ``CTR_HI`` write or a status flush
+     - can write a mixed address or data into a kept counter or status word
+     - the word holds the whole write or its old value, and no other word
+       changes
+   * - Layouts
+     - 1.2: release 1.1's layout with one spare gate wired in; 1.3 and 1.5
+       laid out from 1.2's sources
+     - all three grades laid out from the patched, mended sources, into
+       release 1.1's outline, pins and SRAM places
+   * - Netlists, SPEF, GDS, timing views
+     - as released
+     - new for every grade; replace them all
+
+The register map, the port budgets, the clocks, the resets' rules and the
+testbench are unchanged. The 850 MHz grade's netlist no longer uses a spare
+cell. The low-power grade's synthesis makes 267 clock gates (1.5: 266).
+The interface notes now give the release time of a passing TLP, GHASH's
+take of a TLP's own blocks, the reset edges at the ports, the wait states
+of every core register and the install time, and state thirteen rules that
+were left to the reader (``runs/interface_timing.rst``).
+
+Building each release
+---------------------
+
+- 1.0 to 1.6: check out ``6c8c0f1`` and build as the 1.6 notes below say;
+  1.4 at ``a49433c``. The ECO of release 1.2 (``eco/eco.mk`` and the scripts
+  beside it, ``signoff/emory_ide_eco1.toml``) is kept in this tree but runs
+  only there.
+- 1.7: this commit. ``make signoff`` builds and signs off the three grades
+  in turn. ``make handoff handoff-check`` builds and checks the 850 MHz
+  views, and ``make handoff handoff-check GRADE=1ghz`` and ``GRADE=1ghz_lp``
+  those of the grades, after the 850 MHz views, whose abstract their checks
+  compare with. ``make handoff-digest`` (with the same ``GRADE``) prints the
+  digests that a rebuild must repeat.
+
+Known weaknesses
+----------------
+
+- The reset skew tests mix only the registers that they list. The key
+  SRAMs' writes and the other units are argued, not tested, and the fab test
+  assumes that ``HWDATA`` holds through the reset's first ``fab_clk`` edge.
+- Hold at FF is each grade's thinnest margin: +9.6 ps at 850 MHz, +7.7 ps
+  at 1 GHz and +8.1 ps in the low-power grade.
+- The low-power grade's clock targets stay missed, and its skew is worse
+  than in 1.5: 40.3 ps at SS against 20 (1.5: 29.6), 218 of 396 gates within
+  5 ps of the free mean, 347 hold buffers on the ``rx_data`` trunks. Its
+  timing ECO left three leaf gates, already at the largest cell, between 55
+  and 57.5 ps of clock edge at TT, inside sign-off's 60 ps. The SRAMs now lie
+  within 6.3 ps, and the power margin is 0.64 mW.
+- The 1 GHz grade's synthesis and repair gave 22.7% SLVT cells (1.3: 5.5%),
+  within the 32% limit; its power on the workload is 59.9 mW (1.3: 58.3).
+- In the 1 GHz grade's sign-off run the ``rtl`` check left one of 33,938
+  compare points (``u_ghash.accum[20]``) to 20,000 random cycles; the
+  layout's own equivalence check proved the whole netlist.
+- The weaknesses of the hand-off views listed for 1.6 stay, but for the 1.3
+  constraints' reference register, which every grade now takes at all three
+  corners.
+
 Release 1.6
 ===========
 

@@ -80,3 +80,7 @@ r17_1ghz,2026-12-28,dd06136,"sign-off of the 1 GHz grade with --record: SIGNOFF 
 lp_clock_slew,2026-12-28,fa44f30,"sign-off of the low-power grade (lp_m2 layout) with --record: clocks failed, 33 register clock pins over 60 ps at TT (68.1 ps behind clockgate$_132); run stopped",,,,,,,
 lp_eco_slew,2026-12-28,390d6b5 (working tree before it),"timing ECO with leaf gates upsized for a clock edge of at most 55 ps at TT on the lp_m2 route: 19 gates resized in three rounds, slowest edge 70.0 to 57.5 ps, 0 violations",26.2 (flow),0.0,8.3 (flow),0,0,,
 r17_lp,2026-12-28,390d6b5,"sign-off of the low-power grade with --record: SIGNOFF PASS, 29 passed, goals 4 of 4 (power 49.361 mW); own checks passed",32.9,0.0,8.1,0,0,10209,56434
+h17,2026-12-28,13003d6 to 390d6b5,"make handoff handoff-check for the three grades in the working folder on the record runs' layouts: every check passed (the 850 MHz constraints check failed once with the reference register chosen at SS alone, +2.9/+3.8 ps at TT/FF, then passed within 0.6 ps); step 1 equal to sign-off to 0.0 ps, step 2 within +0.5/-1.3 ps but the reset inputs; lef-bad (1 GHz) and lib-bad (low power) copies failed as they should",,,,,,,
+ci_dry_run_1_7,2026-12-28,72f1411,".ci/run in a fresh clone, in a bare environment with an empty home, beside a release run: passed in 1174 s",,,,,,,
+release_1_7,2026-12-28,72f1411,"make signoff from an empty build folder beside the lock under --release: SIGNOFF PASS for emory_ide, emory_ide_1ghz and emory_ide_1ghz-lp, every own check passed, all three layouts byte for byte as in their record runs",32.9,0.0,8.1,0,0,10209,56434
+release_1_7_handoff,2026-12-28,72f1411,"make handoff handoff-check for the three grades in the release clone: all passed, figures as in run h17; abstract, netlist and SPEF digests as in h17, GDS differing by its die boundary (the L) alone",,,,,,,
