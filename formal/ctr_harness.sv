@@ -19,6 +19,7 @@ module ingress_harness (
   input  logic [6:0]   stx_addr,
   input  logic [63:0]  stx_wdata,
   input  logic         fwx_req,
+  input  logic         fwx_pre,
   input  logic         fwx_we,
   input  logic [6:0]   fwx_addr,
   input  logic [63:0]  fwx_wdata,
@@ -64,6 +65,7 @@ module ingress_harness (
     .stx_wdata    (stx_wdata),
     .stx_gnt      (),
     .fwx_req      (fwx_req),
+    .fwx_pre      (fwx_pre),
     .fwx_we       (fwx_we),
     .fwx_addr     (fwx_addr),
     .fwx_wdata    (fwx_wdata),
@@ -140,6 +142,7 @@ module firmware_harness (
   input  logic         dc_ready,
   input  logic         ev_ready,
   input  logic         creq,
+  input  logic         cnote,
   input  logic         cwrite,
   input  logic [9:0]   caddr,
   input  logic [31:0]  cwdata,
@@ -180,6 +183,7 @@ module firmware_harness (
   logic [4:0]  stream_valid;
   logic [39:0] stream_id;
   logic        fwx_req;
+  logic        fwx_pre;
   logic        fwx_we;
   logic [6:0]  fwx_addr;
   logic [63:0] fwx_wdata;
@@ -190,6 +194,7 @@ module firmware_harness (
     .clk           (clk),
     .rst           (rst),
     .creq          (creq),
+    .cnote         (cnote),
     .cack          (),
     .cwrite        (cwrite),
     .caddr         (caddr),
@@ -219,6 +224,7 @@ module firmware_harness (
     .kx_result     (kx_result),
     .key_valid     (key_valid),
     .fwx_req       (fwx_req),
+    .fwx_pre       (fwx_pre),
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),
@@ -251,6 +257,7 @@ module firmware_harness (
     .stx_wdata    (stx_wdata),
     .stx_gnt      (),
     .fwx_req      (fwx_req),
+    .fwx_pre      (fwx_pre),
     .fwx_we       (fwx_we),
     .fwx_addr     (fwx_addr),
     .fwx_wdata    (fwx_wdata),
@@ -324,6 +331,7 @@ module unpaced_harness (
   input  logic [6:0]  stx_addr,
   input  logic [63:0] stx_wdata,
   input  logic        fwx_req,
+  input  logic        fwx_pre,
   input  logic        fwx_we,
   input  logic [6:0]  fwx_addr,
   input  logic [63:0] fwx_wdata
@@ -360,6 +368,7 @@ module unpaced_harness (
     .stx_wdata        (stx_wdata),
     .stx_gnt          (),
     .fwx_req          (fwx_req),
+    .fwx_pre          (fwx_pre),
     .fwx_we           (fwx_we),
     .fwx_addr         (fwx_addr),
     .fwx_wdata        (fwx_wdata),

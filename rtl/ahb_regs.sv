@@ -22,6 +22,7 @@ module ahb_regs (
 
   // request to the core side
   output logic        creq,
+  output logic        cnote,
   input  logic        cack,
   output logic        cwrite,
   output logic [9:0]  caddr,
@@ -32,10 +33,11 @@ module ahb_regs (
 
   localparam logic [31:0] IdValue = 32'h1DEC_0100;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     Ready,
     ErrorFirst,
     Launch,
+    Hold,
     Request
   } state_t;
 
@@ -108,6 +110,7 @@ module ahb_regs (
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
       creq          <= 1'b0;
+      cnote         <= 1'b0;
     end else begin
       status_write <= 1'b0;
 
@@ -138,12 +141,33 @@ module ahb_regs (
           state         <= Ready;
         end
 
+        // A read raises the request at the edge that ends Launch. A write
+        // takes HWDATA at that edge and raises the request one edge later at
+        // the earliest, so that a fab reset which reaches the master's write
+        // data before that edge has reached this state register by the next
+        // one. The notice tells the core side one edge ahead that a write
+        // follows; it carries no data and writes nothing.
         Launch: begin
           if (core_in_reset) begin
             ahb_hresp <= 1'b1;
             state     <= ErrorFirst;
+          end else if (pend_write) begin
+            cnote <= !ack;
+            state <= Hold;
           end else if (!ack) begin
             creq  <= 1'b1;
+            state <= Request;
+          end
+        end
+
+        Hold: begin
+          if (core_in_reset) begin
+            cnote     <= 1'b0;
+            ahb_hresp <= 1'b1;
+            state     <= ErrorFirst;
+          end else if (!ack) begin
+            creq  <= 1'b1;
+            cnote <= 1'b1;
             state <= Request;
           end
         end
@@ -151,10 +175,12 @@ module ahb_regs (
         Request: begin
           if (core_in_reset) begin
             creq      <= 1'b0;
+            cnote     <= 1'b0;
             ahb_hresp <= 1'b1;
             state     <= ErrorFirst;
           end else if (ack) begin
-            creq <= 1'b0;
+            creq  <= 1'b0;
+            cnote <= 1'b0;
             if (cerror) begin
               ahb_hresp <= 1'b1;
               state     <= ErrorFirst;
@@ -179,17 +205,33 @@ module ahb_regs (
     end
   end
 
-  // The crossing data is not reset, and its load does not read the reset.
-  // It loads at the edge that ends Launch, where the request may rise, from
-  // registers alone: a fab reset that reaches the registers of the crossing
-  // at different times around that edge leaves all of them on one transfer,
-  // whether or not creq rises. Launch without the acknowledge means that the
-  // core side has let go of the previous request.
+  // A write's data is taken where it is first valid, at the edge that ends
+  // Launch, which never raises a request
+  logic [31:0] pend_wdata;
+
   always_ff @(posedge clk) begin
-    if (state == Launch && !core_in_reset && !ack) begin
+    if (state == Launch && pend_write) begin
+      pend_wdata <= ahb_hwdata;
+    end
+  end
+
+  // The crossing data is not reset, and its load does not read the reset.
+  // It loads from registers alone, and only once the acknowledge of the
+  // previous request has fallen, at the edge where the request or the notice
+  // rises; no register loads from a port at an edge where the request can
+  // rise. A fab reset that reaches the registers of the crossing at
+  // different times around that edge leaves all of them on one transfer,
+  // whether or not the request rises.
+  always_ff @(posedge clk) begin
+    if ((state == Launch || state == Hold) && !core_in_reset && !ack) begin
       cwrite <= pend_write;
       caddr  <= pend_word;
-      cwdata <= ahb_hwdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == Hold && !core_in_reset && !ack) begin
+      cwdata <= pend_wdata;
     end
   end
 

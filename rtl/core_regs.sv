@@ -6,6 +6,7 @@ module core_regs (
 
   // request from the fab side
   input  logic         creq,
+  input  logic         cnote,
   output logic         cack,
   input  logic         cwrite,
   input  logic [9:0]   caddr,
@@ -43,6 +44,7 @@ module core_regs (
 
   // counter SRAM side port
   output logic         fwx_req,
+  output logic         fwx_pre,
   output logic         fwx_we,
   output logic [6:0]   fwx_addr,
   output logic [63:0]  fwx_wdata,
@@ -86,8 +88,19 @@ module core_regs (
     .q   (request)
   );
 
+  // Synchronize the notice of a write, which comes one fab edge ahead of its
+  // request
+  logic notice;
+
+  sync_2ff u_note_sync (
+    .clk (clk),
+    .d   (cnote),
+    .q   (notice)
+  );
+
   // Decode the request. Nothing else reads caddr, cwrite or cwdata, and
-  // this only while the synchronized request is high.
+  // this only while the synchronized request is high, or caddr and cwrite
+  // while the synchronized notice is high (below).
   state_t state;
   logic   start;
 
@@ -355,5 +368,18 @@ module core_regs (
   end
 
   assign fwx_wdata = {ctr_high, ctr_low};
+
+  // Announce a CTR_HI write to the counter port while its request crosses.
+  // The port counts the cycles that firmware waits from here, as it did
+  // when the request came with the notice, but grants only fwx_req; this
+  // writes nothing. It falls when the access starts, with fwx_req rising
+  // at the same edge, or when the notice falls.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fwx_pre <= 1'b0;
+    end else begin
+      fwx_pre <= (state == Idle) && !request && notice && cwrite && caddr == CtrHi;
+    end
+  end
 
 endmodule

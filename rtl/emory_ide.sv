@@ -109,6 +109,7 @@ module emory_ide #(
   logic [63:0]  stx_wdata;
   logic         stx_gnt;
   logic         fwx_req;
+  logic         fwx_pre;
   logic         fwx_we;
   logic [6:0]   fwx_addr;
   logic [63:0]  fwx_wdata;
@@ -225,6 +226,7 @@ module emory_ide #(
     .stx_wdata     (stx_wdata),
     .stx_gnt       (stx_gnt),
     .fwx_req       (fwx_req),
+    .fwx_pre       (fwx_pre),
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),
@@ -434,6 +436,7 @@ module emory_ide #(
 
   // Firmware registers, core side
   logic         creq;
+  logic         cnote;
   logic         cack;
   logic         cwrite;
   logic [9:0]   caddr;
@@ -445,6 +448,7 @@ module emory_ide #(
     .clk           (core_clk),
     .rst           (core_rst),
     .creq          (creq),
+    .cnote         (cnote),
     .cack          (cack),
     .cwrite        (cwrite),
     .caddr         (caddr),
@@ -474,6 +478,7 @@ module emory_ide #(
     .kx_result     (kx_result),
     .key_valid     (key_valid),
     .fwx_req       (fwx_req),
+    .fwx_pre       (fwx_pre),
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),
@@ -498,6 +503,7 @@ module emory_ide #(
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata),
     .creq            (creq),
+    .cnote           (cnote),
     .cack            (cack),
     .cwrite          (cwrite),
     .caddr           (caddr),

@@ -26,6 +26,7 @@ module ingress_ctr (
   input  logic [63:0] stx_wdata,
   output logic        stx_gnt,
   input  logic        fwx_req,
+  input  logic        fwx_pre,
   input  logic        fwx_we,
   input  logic [6:0]  fwx_addr,
   input  logic [63:0] fwx_wdata,
@@ -42,7 +43,8 @@ module ingress_ctr (
   logic [4:0]  wb_slot;
   logic [63:0] wb_count;
 
-  // Count the cycles that firmware has waited. After 8 the registered flag holds beat 0 and
+  // Count the cycles that firmware has waited, from its request or from the announcement of a
+  // CTR_HI write whose request is still crossing. After 8 the registered flag holds beat 0 and
   // the status updates off the port, so firmware gets it once the write-back has drained.
   logic [3:0] fw_waited;
   logic       fw_first;
@@ -51,7 +53,7 @@ module ingress_ctr (
   assign read_hold = fw_first;
 
   always_ff @(posedge clk) begin
-    if (rst || !fwx_req || fwx_gnt) begin
+    if (rst || !(fwx_req || fwx_pre) || fwx_gnt) begin
       fw_waited <= '0;
     end else if (!fw_first) begin
       fw_waited <= fw_waited + 4'd1;

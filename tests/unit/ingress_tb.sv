@@ -126,6 +126,7 @@ module ingress_tb;
   logic [63:0]  stx_wdata = '0;
   logic         stx_gnt;
   logic         fwx_req = 1'b0;
+  logic         fwx_pre = 1'b0;
   logic         fwx_we = 1'b0;
   logic [6:0]   fwx_addr = '0;
   logic [63:0]  fwx_wdata = '0;
@@ -189,6 +190,7 @@ module ingress_tb;
     .stx_wdata     (stx_wdata),
     .stx_gnt       (stx_gnt),
     .fwx_req       (fwx_req),
+    .fwx_pre       (fwx_pre),
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),

@@ -160,6 +160,7 @@ module regs_tb;
 
   // Crossing between the two halves, with junk outside the windows
   logic        creq;
+  logic        cnote;
   logic        cack;
   logic        cwrite;
   logic [9:0]  caddr;
@@ -176,7 +177,10 @@ module regs_tb;
   logic [42:0] core_junk;
   logic [32:0] fab_junk;
 
-  assign core_window = u_core_regs.request;
+  logic        core_note_window;
+
+  assign core_window      = u_core_regs.request;
+  assign core_note_window = u_core_regs.request || u_core_regs.notice;
   assign fab_window  = u_ahb_regs.ack;
 
   always @(posedge core_clk) begin
@@ -191,7 +195,8 @@ module regs_tb;
     fab_junk <= value[32:0];
   end
 
-  assign {core_cwrite, core_caddr, core_cwdata} = core_window ? {cwrite, caddr, cwdata} : core_junk;
+  assign {core_cwrite, core_caddr} = core_note_window ? {cwrite, caddr} : core_junk[42:32];
+  assign core_cwdata               = core_window ? cwdata : core_junk[31:0];
   assign {fab_cerror, fab_crdata}               = fab_window ? {cerror, crdata} : fab_junk;
 
   // Devices under test
@@ -218,6 +223,7 @@ module regs_tb;
   logic [1:0]   kx_result;
   logic [29:0]  key_valid;
   logic         fwx_req;
+  logic         fwx_pre;
   logic         fwx_we;
   logic [6:0]   fwx_addr;
   logic [63:0]  fwx_wdata;
@@ -240,6 +246,7 @@ module regs_tb;
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata),
     .creq            (creq),
+    .cnote           (cnote),
     .cack            (cack),
     .cwrite          (cwrite),
     .caddr           (caddr),
@@ -252,6 +259,7 @@ module regs_tb;
     .clk           (core_clk),
     .rst           (core_rst),
     .creq          (creq),
+    .cnote         (cnote),
     .cack          (cack),
     .cwrite        (core_cwrite),
     .caddr         (core_caddr),
@@ -281,6 +289,7 @@ module regs_tb;
     .kx_result     (kx_result),
     .key_valid     (key_valid),
     .fwx_req       (fwx_req),
+    .fwx_pre       (fwx_pre),
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),

@@ -50,6 +50,7 @@ module reset_skew_core_copy (
   logic         kx_keyset;
   logic [3:0]   kx_ssidx;
   logic         fwx_req;
+  logic         fwx_pre;
   logic         fwx_we;
   logic [6:0]   fwx_addr;
   logic [63:0]  fwx_wdata;
@@ -60,6 +61,7 @@ module reset_skew_core_copy (
     .clk           (clk),
     .rst           (rst),
     .creq          (creq),
+    .cnote         (creq),
     .cack          (cack),
     .cwrite        (cwrite),
     .caddr         (caddr),
@@ -89,6 +91,7 @@ module reset_skew_core_copy (
     .kx_result     (2'd0),
     .key_valid     (30'd0),
     .fwx_req       (fwx_req),
+    .fwx_pre       (fwx_pre),
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),
@@ -147,6 +150,7 @@ module reset_skew_core_copy (
     .stx_wdata        (stx_wdata),
     .stx_gnt          (stx_gnt),
     .fwx_req          (fwx_req),
+    .fwx_pre          (fwx_pre),
     .fwx_we           (fwx_we),
     .fwx_addr         (fwx_addr),
     .fwx_wdata        (fwx_wdata),

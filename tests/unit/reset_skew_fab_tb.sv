@@ -58,6 +58,7 @@ module reset_skew_fab_copy
 
   // Fab side and crossing
   logic        creq;
+  logic        cnote;
   logic        cack;
   logic        cwrite;
   logic [9:0]  caddr;
@@ -81,6 +82,7 @@ module reset_skew_fab_copy
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata),
     .creq            (creq),
+    .cnote           (cnote),
     .cack            (cack),
     .cwrite          (cwrite),
     .caddr           (caddr),
@@ -106,6 +108,7 @@ module reset_skew_fab_copy
   logic         kx_keyset;
   logic [3:0]   kx_ssidx;
   logic         fwx_req;
+  logic         fwx_pre;
   logic         fwx_we;
   logic [6:0]   fwx_addr;
   logic [63:0]  fwx_wdata;
@@ -117,6 +120,7 @@ module reset_skew_fab_copy
     .clk           (core_clk),
     .rst           (~core_rst_n_sync),
     .creq          (creq),
+    .cnote         (cnote),
     .cack          (cack),
     .cwrite        (cwrite),
     .caddr         (caddr),
@@ -146,6 +150,7 @@ module reset_skew_fab_copy
     .kx_result     (2'd0),
     .key_valid     (30'd0),
     .fwx_req       (fwx_req),
+    .fwx_pre       (fwx_pre),
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),
