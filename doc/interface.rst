@@ -501,15 +501,22 @@ payload block, when nothing else waits. At the ports, with the block idle
 and ``pt_ready`` and ``err_ready`` high, this is measured as follows. Let
 ``t_0`` be the cycle in which ``rx_`` took the TLP's beat 0 (the handshake;
 the classifier takes the beat in the next cycle) and ``t_eop`` the cycle that
-took its ``rx_eop`` beat. GHASH takes the TLP's blocks at most one every 4
-cycles, and takes its last AAD or payload block in cycle
+took its ``rx_eop`` beat. GHASH takes each AAD or payload block ``K_in``
+cycles after the cycle that took the beat completing it (the beat that
+carries its last valid DW), but not before 4 cycles after the block before
+it, and the first AAD block not before ``t_0 + K_a``. It takes the last one
+(in cycle ``t_take``) not before ``t_0 + K_j0``. With the beats taken back
+to back this gives
 
 ``t_take = max(t_eop + K_in, t_0 + K_j0, t_0 + K_a + 4 * (A + N - 1))``
 
-where that block comes with the ``rx_eop`` beat. Where the ``rx_eop`` beat
-carries MAC DWs alone (a 3DW header and a ``Length`` that is a multiple of
-4), the block comes a beat earlier and GHASH can take it before
-``t_eop + K_in``. The verdict comes in cycle ``max(t_take + 10, t_eop + 8)``.
+where the last block comes with the ``rx_eop`` beat. Where the ``rx_eop``
+beat carries MAC DWs alone (a 3DW header and a ``Length`` that is a multiple
+of 4), the last block comes a beat earlier and GHASH can take it before
+``t_eop + K_in``. Where the link pauses inside the TLP, the blocks after the
+pause count from the beats that complete them, so ``t_take`` can come later
+than the formula. The verdict comes in cycle ``max(t_take + 10, t_eop + 8)``
+with the real ``t_take``, paced or not.
 Behind other TLPs, their GHASH blocks come on top, so back-to-back short
 TLPs get their verdicts later than this.
 

@@ -47,8 +47,12 @@ What changes for the chip
      - as released
      - new for every grade; replace them all
 
-The register map, the port budgets, the clocks, the resets' rules and the
-testbench are unchanged. The 850 MHz grade's netlist no longer uses a spare
+The register map, the port budgets, the clocks and the testbench are
+unchanged. One reset rule is new, and the integrator must check it: the
+interface's row for ``fab_rst_n`` alone and the integration notes' reset
+table ask the AHB master to keep ``HWDATA`` through the first ``fab_clk``
+edge after ``ahb_hresetn`` falls, as a master does whose write-data register
+has no reset. The 850 MHz grade's netlist no longer uses a spare
 cell. The low-power grade's synthesis makes 267 clock gates (1.5: 266).
 The interface notes now give the release time of a passing TLP, GHASH's
 take of a TLP's own blocks, the reset edges at the ports, the wait states
