@@ -60,20 +60,43 @@ xcheck: $(PATCHED_DESIGN)
 	@tail -2 build/xcheck/xcheck.log
 	@tail -1 build/xcheck/xcheck.log | grep -qx 'BENCH PASS'
 
-# The reset skew tests on the RTL before their mend, where they must fail
+# The reset skew tests on the RTL before their mends, where every run must fail:
+# both benches on the RTL of RESET_SKEW_BEFORE, and the fab bench with the write
+# data cleared by the master's reset on the RTL of RESET_SKEW_WDATA_BEFORE
 RESET_SKEW_BEFORE := 6dbf21c
 RESET_SKEW_BEFORE_DIR := build/reset_skew_before
-.PHONY: reset-skew-before
+RESET_SKEW_WDATA_BEFORE := 72f1411
+RESET_SKEW_WDATA_BEFORE_DIR := build/reset_skew_wdata_before
+.PHONY: reset-skew-before reset-skew-wdata-before
+
+# Run the tests on the RTL of a commit: commit, folder, settings of the run
+# A bench that does not build or a run without a verdict fails the target, as it
+# shows nothing about that RTL.
+define reset_skew_must_fail
+	rm -rf $(2) && mkdir -p $(2)
+	git archive $(1) rtl | tar -x -C $(2)
+	@$(3) RESET_SKEW_RTL=$(CURDIR)/$(2)/rtl RESET_SKEW_BUILD=$(CURDIR)/$(2)/build \
+	  bash tests/unit/run_reset_skew.sh > $(2)/run.log 2>&1; \
+	  runs=$$(grep -cE '^(verilator|four-state) .*seed [0-9]+: (pass|FAIL)' $(2)/run.log); \
+	  failed=$$(grep -cE '^(verilator|four-state) .*seed [0-9]+: FAIL \(exit' $(2)/run.log); \
+	  unrun=$$(grep -cE ': FAIL, no |build of .*: FAIL' $(2)/run.log); \
+	  echo "$@: runs failed: $$failed of $$runs"; \
+	  tail -1 $(2)/run.log; \
+	  if [ $$unrun -ne 0 ]; then \
+	    grep -E ': FAIL, no |build of .*: FAIL' $(2)/run.log | sed 's/^/  /'; \
+	    echo "$@: $$unrun builds or runs gave no verdict on the RTL of $(1)"; exit 1; \
+	  fi; \
+	  if [ $$runs -eq 0 ] || [ $$failed -ne $$runs ]; then \
+	    echo "$@: $$((runs - failed)) runs passed on the RTL of $(1)"; exit 1; \
+	  fi; \
+	  echo "$@: the tests failed on the RTL of $(1), as they must"
+endef
 
 reset-skew-before:
-	rm -rf $(RESET_SKEW_BEFORE_DIR) && mkdir -p $(RESET_SKEW_BEFORE_DIR)
-	git archive $(RESET_SKEW_BEFORE) rtl | tar -x -C $(RESET_SKEW_BEFORE_DIR)
-	@RESET_SKEW_RTL=$(CURDIR)/$(RESET_SKEW_BEFORE_DIR)/rtl RESET_SKEW_BUILD=$(CURDIR)/$(RESET_SKEW_BEFORE_DIR)/build \
-	  bash tests/unit/run_reset_skew.sh > $(RESET_SKEW_BEFORE_DIR)/run.log 2>&1; status=$$?; \
-	  grep -c 'seed [0-9]*: FAIL' $(RESET_SKEW_BEFORE_DIR)/run.log | sed 's/^/reset-skew-before: runs failed: /'; \
-	  tail -1 $(RESET_SKEW_BEFORE_DIR)/run.log; \
-	  if [ $$status -eq 0 ]; then echo "reset-skew-before: the tests passed on the RTL of $(RESET_SKEW_BEFORE)"; exit 1; fi; \
-	  echo "reset-skew-before: the tests failed on the RTL of $(RESET_SKEW_BEFORE), as they must"
+	$(call reset_skew_must_fail,$(RESET_SKEW_BEFORE),$(RESET_SKEW_BEFORE_DIR),)
+
+reset-skew-wdata-before:
+	$(call reset_skew_must_fail,$(RESET_SKEW_WDATA_BEFORE),$(RESET_SKEW_WDATA_BEFORE_DIR),RESET_SKEW_BENCHES=fab RESET_SKEW_WDATA=cleared)
 
 # Sign-off groups that need only the sources
 signoff-ci: $(PATCHED_DESIGN)

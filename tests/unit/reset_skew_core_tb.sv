@@ -50,7 +50,9 @@ module reset_skew_core_copy (
   logic         kx_keyset;
   logic [3:0]   kx_ssidx;
   logic         fwx_req;
+`ifndef RESET_SKEW_WITHOUT_NOTICE
   logic         fwx_pre;
+`endif
   logic         fwx_we;
   logic [6:0]   fwx_addr;
   logic [63:0]  fwx_wdata;
@@ -61,7 +63,9 @@ module reset_skew_core_copy (
     .clk           (clk),
     .rst           (rst),
     .creq          (creq),
+`ifndef RESET_SKEW_WITHOUT_NOTICE
     .cnote         (creq),
+`endif
     .cack          (cack),
     .cwrite        (cwrite),
     .caddr         (caddr),
@@ -91,7 +95,9 @@ module reset_skew_core_copy (
     .kx_result     (2'd0),
     .key_valid     (30'd0),
     .fwx_req       (fwx_req),
+`ifndef RESET_SKEW_WITHOUT_NOTICE
     .fwx_pre       (fwx_pre),
+`endif
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),
@@ -150,7 +156,9 @@ module reset_skew_core_copy (
     .stx_wdata        (stx_wdata),
     .stx_gnt          (stx_gnt),
     .fwx_req          (fwx_req),
+`ifndef RESET_SKEW_WITHOUT_NOTICE
     .fwx_pre          (fwx_pre),
+`endif
     .fwx_we           (fwx_we),
     .fwx_addr         (fwx_addr),
     .fwx_wdata        (fwx_wdata),

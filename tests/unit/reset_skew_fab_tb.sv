@@ -58,7 +58,9 @@ module reset_skew_fab_copy
 
   // Fab side and crossing
   logic        creq;
+`ifndef RESET_SKEW_WITHOUT_NOTICE
   logic        cnote;
+`endif
   logic        cack;
   logic        cwrite;
   logic [9:0]  caddr;
@@ -82,7 +84,9 @@ module reset_skew_fab_copy
     .ahb_hresp       (ahb_hresp),
     .ahb_hrdata      (ahb_hrdata),
     .creq            (creq),
+`ifndef RESET_SKEW_WITHOUT_NOTICE
     .cnote           (cnote),
+`endif
     .cack            (cack),
     .cwrite          (cwrite),
     .caddr           (caddr),
@@ -108,7 +112,9 @@ module reset_skew_fab_copy
   logic         kx_keyset;
   logic [3:0]   kx_ssidx;
   logic         fwx_req;
+`ifndef RESET_SKEW_WITHOUT_NOTICE
   logic         fwx_pre;
+`endif
   logic         fwx_we;
   logic [6:0]   fwx_addr;
   logic [63:0]  fwx_wdata;
@@ -120,7 +126,9 @@ module reset_skew_fab_copy
     .clk           (core_clk),
     .rst           (~core_rst_n_sync),
     .creq          (creq),
+`ifndef RESET_SKEW_WITHOUT_NOTICE
     .cnote         (cnote),
+`endif
     .cack          (cack),
     .cwrite        (cwrite),
     .caddr         (caddr),
@@ -150,7 +158,9 @@ module reset_skew_fab_copy
     .kx_result     (2'd0),
     .key_valid     (30'd0),
     .fwx_req       (fwx_req),
+`ifndef RESET_SKEW_WITHOUT_NOTICE
     .fwx_pre       (fwx_pre),
+`endif
     .fwx_we        (fwx_we),
     .fwx_addr      (fwx_addr),
     .fwx_wdata     (fwx_wdata),
@@ -198,6 +208,15 @@ module reset_skew_fab_tb;
 
   localparam int GroupSize = 50;
 
+  // Crossing of the RTL under test
+`ifdef RESET_SKEW_WITHOUT_NOTICE
+  localparam bit WriteHolds = 1'b0;
+  localparam int StateBits  = 2;
+`else
+  localparam bit WriteHolds = 1'b1;
+  localparam int StateBits  = 3;
+`endif
+
   // Random numbers for the stimulus
   logic [63:0] rng_state = 64'hC2B2_AE3D_27D4_EB4F;
 
@@ -233,14 +252,15 @@ module reset_skew_fab_tb;
   endtask
 
   // Clocks and plusargs
-  real  core_period = 1.176;
-  real  fab_period  = 2.5;
-  real  fab_phase   = 0.31;
-  real  reset_ns    = 10.0;
-  int   seed        = 1;
-  int   trials      = 400;
-  logic core_clk    = 1'b0;
-  logic fab_clk     = 1'b0;
+  real   core_period = 1.176;
+  real   fab_period  = 2.5;
+  real   fab_phase   = 0.31;
+  real   reset_ns    = 10.0;
+  int    seed        = 1;
+  int    trials      = 400;
+  string wdata_mode  = "either";
+  logic  core_clk    = 1'b0;
+  logic  fab_clk     = 1'b0;
 
   initial begin
     if ($value$plusargs("core_period=%f", core_period)) begin end
@@ -248,6 +268,11 @@ module reset_skew_fab_tb;
     if ($value$plusargs("fab_phase=%f", fab_phase)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
     if ($value$plusargs("trials=%d", trials)) begin end
+    if ($value$plusargs("wdata=%s", wdata_mode)) begin end
+    if (wdata_mode != "kept" && wdata_mode != "cleared" && wdata_mode != "either") begin
+      $display("BENCH FAIL: +wdata=%s is none of kept, cleared and either", wdata_mode);
+      $fatal(1, "bad plusarg");
+    end
     rng_state = rng_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
 
     reset_ns = 10.0;
@@ -255,6 +280,8 @@ module reset_skew_fab_tb;
     if (4.5 * fab_period > reset_ns) reset_ns = 4.5 * fab_period;
     $display("reset_skew_fab_tb: core %.3f ns, fab %.3f ns, phase %.3f ns, reset %.2f ns, seed %0d, %0d trials",
              core_period, fab_period, fab_phase, reset_ns, seed, trials);
+    $display("reset_skew_fab_tb: write data %s by the master at a fab reset, RTL %s the Hold state",
+             wdata_mode == "either" ? "kept or cleared" : wdata_mode, WriteHolds ? "with" : "without");
 
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
@@ -412,6 +439,11 @@ module reset_skew_fab_tb;
       end
     end
   end
+
+  // Clear write-data bits as the master's reset reaches them
+  task automatic clear_write_data(logic [31:0] bits);
+    hwdata = hwdata & ~bits;
+  endtask
 
   function automatic int queue_write(logic [9:0] word, logic [31:0] data, int gap);
     transfer_t item;
@@ -613,7 +645,7 @@ module reset_skew_fab_tb;
   // cannot be forced, so each register is forced whole to its per-bit mix and
   // released at once; it keeps the mix until its own process writes it again.
   logic [255:0] mask;
-  logic [255:0] mixed [12];
+  logic [255:0] mixed [14];
   string        mix_trace;
 
   `define RESET_SKEW_MIX(path, width, slot) \
@@ -635,7 +667,7 @@ module reset_skew_fab_tb;
   /* verilator lint_off ENUMVALUE */
   task automatic mix_registers();
     mix_trace = "";
-    `RESET_SKEW_MIX(state, 2, 0)
+    `RESET_SKEW_MIX(state, StateBits, 0)
     `RESET_SKEW_MIX(status_write, 1, 1)
     `RESET_SKEW_MIX(ahb_hreadyout, 1, 2)
     `RESET_SKEW_MIX(ahb_hresp, 1, 3)
@@ -647,6 +679,10 @@ module reset_skew_fab_tb;
     `RESET_SKEW_MIX(cwrite, 1, 9)
     `RESET_SKEW_MIX(caddr, 10, 10)
     `RESET_SKEW_MIX(cwdata, 32, 11)
+`ifndef RESET_SKEW_WITHOUT_NOTICE
+    `RESET_SKEW_MIX(cnote, 1, 12)
+    `RESET_SKEW_MIX(pend_wdata, 32, 13)
+`endif
     #1ps;
     `RESET_SKEW_RELEASE(state)
     `RESET_SKEW_RELEASE(status_write)
@@ -660,13 +696,17 @@ module reset_skew_fab_tb;
     `RESET_SKEW_RELEASE(cwrite)
     `RESET_SKEW_RELEASE(caddr)
     `RESET_SKEW_RELEASE(cwdata)
+`ifndef RESET_SKEW_WITHOUT_NOTICE
+    `RESET_SKEW_RELEASE(cnote)
+    `RESET_SKEW_RELEASE(pend_wdata)
+`endif
   endtask
   /* verilator lint_on ENUMVALUE */
 
   // Check the copies agree before the split
   task automatic check_in_step(int trial);
-    logic [95:0] fab_a;
-    logic [95:0] fab_b;
+    logic [StateBits + 93:0] fab_a;
+    logic [StateBits + 93:0] fab_b;
     fab_a = {copy_a.u_ahb_regs.state, copy_a.u_ahb_regs.status_write, copy_a.u_ahb_regs.ahb_hreadyout,
              copy_a.u_ahb_regs.ahb_hresp, copy_a.u_ahb_regs.ahb_hrdata, copy_a.u_ahb_regs.reset_seen,
              copy_a.u_ahb_regs.creq, copy_a.u_ahb_regs.pend_write, copy_a.u_ahb_regs.pend_word,
@@ -678,17 +718,25 @@ module reset_skew_fab_tb;
              copy_b.u_ahb_regs.cwrite, copy_b.u_ahb_regs.caddr, copy_b.u_ahb_regs.cwdata,
              copy_b.cack, copy_b.cerror, hresetn_b};
     if (fab_a !== fab_b) fail($sformatf("trial %0d: copies out of step before the split edge", trial));
+`ifndef RESET_SKEW_WITHOUT_NOTICE
+    if ({copy_a.u_ahb_regs.cnote, copy_a.u_ahb_regs.pend_wdata}
+        !== {copy_b.u_ahb_regs.cnote, copy_b.u_ahb_regs.pend_wdata}) begin
+      fail($sformatf("trial %0d: notice or held write data out of step before the split edge", trial));
+    end
+`endif
   endtask
 
   // Pairs of writes
   // The first write completes; the fab reset cuts the second.
-  localparam int PairKey      = 0;
-  localparam int PairLock     = 1;
-  localparam int PairEnable   = 2;
-  localparam int PairCounter  = 3;
-  localparam int PairTable    = 4;
-  localparam int PairRandom   = 5;
-  localparam int PairKinds    = 6;
+  localparam int PairKey        = 0;
+  localparam int PairLock       = 1;
+  localparam int PairEnable     = 2;
+  localparam int PairCounter    = 3;
+  localparam int PairTable      = 4;
+  localparam int PairUnlock     = 5;
+  localparam int PairCounterLow = 6;
+  localparam int PairRandom     = 7;
+  localparam int PairKinds      = 8;
 
   logic [9:0] writable [35];
 
@@ -745,6 +793,18 @@ module reset_skew_fab_tb;
         first_data  = rnd();
         second_data = coin() ? ~first_data : rnd();
       end
+      PairUnlock: begin
+        first_word  = coin() ? WordCtrAddr : random_word();
+        second_word = WordLock;
+        first_data  = rnd();
+        second_data = rnd();
+      end
+      PairCounterLow: begin
+        first_word  = coin() ? WordCtrHi : WordCtrLo;
+        second_word = WordCtrLo;
+        first_data  = rnd();
+        second_data = coin() ? ~first_data : rnd();
+      end
       default: begin
         first_word  = random_word();
         second_word = random_word();
@@ -754,12 +814,43 @@ module reset_skew_fab_tb;
     endcase
   endtask
 
+  // Edges of the cut write
+  localparam int EdgeTake    = 0;
+  localparam int EdgeLaunch  = 1;
+  localparam int EdgeHold    = 2;
+  localparam int EdgeRequest = 3;
+  localparam int EdgeKinds   = 4;
+  localparam int RaiseEdge   = WriteHolds ? EdgeHold : EdgeLaunch;
+
+  function automatic string edge_name(int kind);
+    case (kind)
+      EdgeTake:   return "at the take edge";
+      EdgeLaunch: return "at the end of Launch";
+      EdgeHold:   return "at the end of Hold";
+      default:    return "in Request";
+    endcase
+  endfunction
+
+  function automatic string base_state();
+    return base == 0 ? copy_a.u_ahb_regs.state.name() : copy_b.u_ahb_regs.state.name();
+  endfunction
+
+  function automatic logic base_ack();
+    return base == 0 ? copy_a.u_ahb_regs.ack : copy_b.u_ahb_regs.ack;
+  endfunction
+
+  function automatic logic base_creq();
+    return base == 0 ? copy_a.u_ahb_regs.creq : copy_b.u_ahb_regs.creq;
+  endfunction
+
   // Find the split edge
-  // Offset -1 is the edge that takes the address phase, 0 the edge that ends Launch
-  // and 1 the edge after it.
-  task automatic find_edge(int offset, int second_id, output bit found, output realtime edge_time);
+  // The edge that ends Launch takes HWDATA. A write leaves Launch at once where the
+  // RTL has the Hold state, and otherwise only once the previous acknowledge has
+  // fallen; the edge that ends Hold raises creq.
+  task automatic find_edge(int kind, int second_id, output bit found, output realtime edge_time);
     int      cycles;
     bit      hit;
+    bit      in_data;
     realtime last_edge;
     found  = 1'b0;
     cycles = 0;
@@ -768,13 +859,12 @@ module reset_skew_fab_tb;
       last_edge = $realtime;
       #1ps;
       cycles++;
-      case (offset)
-        -1: hit = aphase_valid && aphase.id == second_id && hready === 1'b1;
-        0: hit = dphase_valid && dphase.id == second_id && hready === 1'b0
-                 && (base == 0 ? copy_a.u_ahb_regs.creq : copy_b.u_ahb_regs.creq) === 1'b0
-                 && (base == 0 ? copy_a.u_ahb_regs.ack : copy_b.u_ahb_regs.ack) === 1'b0;
-        default: hit = dphase_valid && dphase.id == second_id
-                       && (base == 0 ? copy_a.u_ahb_regs.creq : copy_b.u_ahb_regs.creq) === 1'b1;
+      in_data = dphase_valid && dphase.id == second_id;
+      case (kind)
+        EdgeTake:   hit = aphase_valid && aphase.id == second_id && hready === 1'b1;
+        EdgeLaunch: hit = in_data && base_state() == "Launch" && (WriteHolds || base_ack() === 1'b0);
+        EdgeHold:   hit = in_data && base_state() == "Hold" && base_ack() === 1'b0;
+        default:    hit = in_data && base_creq() === 1'b1;
       endcase
       if (hit) begin
         found     = 1'b1;
@@ -783,18 +873,22 @@ module reset_skew_fab_tb;
     end
   endtask
 
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
   // Outcome counts
-  int took_effect = 0;
-  int no_effect = 0;
-  int took_effect_at_launch = 0;
-  int no_effect_at_launch = 0;
+  int took_effect [EdgeKinds] = '{default: 0};
+  int no_effect [EdgeKinds] = '{default: 0};
+  int cleared_trials = 0;
+  int replayed_trials = 0;
   int group_took = 0;
   int group_none = 0;
   int group_errors = 0;
 
   task automatic run_trial(int trial);
     int           kind;
-    int           offset;
+    int           edge_kind;
     int           first_id;
     int           second_id;
     int           first_gap;
@@ -813,25 +907,77 @@ module reset_skew_fab_tb;
     logic [79:0]  got[$];
     bit           first_error;
     bit           second_error;
+    bit           cleared;
+    bit           replay;
     bit           found;
     realtime      edge_time;
     realtime      early;
     realtime      late;
+    realtime      early_clear;
+    realtime      late_clear;
+    logic [31:0]  early_bits;
     int           errors_before;
-    string        where;
     string        label;
 
     errors_before = errors;
     base = pick(2);
     kind = pick(PairKinds);
     choose_pair(kind, first_word, first_data, second_word, second_data);
-    case (pick(8))
-      0:       offset = -1;
-      1:       offset = 1;
-      default: offset = 0;
+    case (wdata_mode)
+      "kept":    cleared = 1'b0;
+      "cleared": cleared = 1'b1;
+      default:   cleared = coin();
     endcase
-    first_gap  = pick(3);
-    second_gap = pick(3) == 0 ? pick(5) : 0;
+
+    // Choose the split edge
+    if (cleared) begin
+      case (pick(4))
+        0:       edge_kind = EdgeHold;
+        1:       edge_kind = EdgeRequest;
+        default: edge_kind = EdgeLaunch;
+      endcase
+    end else begin
+      case (pick(8))
+        0:       edge_kind = EdgeTake;
+        1:       edge_kind = EdgeRequest;
+        2, 3, 4: edge_kind = EdgeHold;
+        default: edge_kind = EdgeLaunch;
+      endcase
+    end
+    if (edge_kind == EdgeHold && !WriteHolds) edge_kind = EdgeLaunch;
+
+    // Spread the pair over the phases of the two clocks
+    // Each trial starts on a core edge, and a 1.1 ns fab clock against a 2.3 ns core
+    // clock repeats its phases only every 23 fab cycles. A second write that waits
+    // long enough finds the previous acknowledge fallen, so its request does not
+    // rise in step with the core clock.
+    first_gap  = pick(24);
+    second_gap = pick(3) == 0 ? pick(24) : 0;
+
+    // Time the resets and the master's clearing
+    // Copy A's reset stands for fab_rst_n falling; the master clears the early bits
+    // of HWDATA before the edge and the rest after it.
+    early       = fab_period * (0.02 + 0.38 * real'(pick(1000)) / 1000.0);
+    late        = fab_period * (0.02 + 0.38 * real'(pick(1000)) / 1000.0);
+    early_bits  = pick(8) == 0 ? '1 : rnd();
+    early_clear = early * (0.1 + 0.8 * real'(pick(1000)) / 1000.0);
+    late_clear  = late * (0.1 + 1.4 * real'(pick(1000)) / 1000.0);
+
+    // Replay the release 1.7 case now and then
+    // Every slave register sees the reset 20 ps after the edge, so nothing is mixed.
+    replay = cleared && kind == PairKey && edge_kind == EdgeLaunch && pick(4) == 0;
+    if (replay) begin
+      base        = 1;
+      first_word  = WordKey0 + 10'd2;
+      first_data  = 32'hAAAA_AAAA;
+      second_word = WordKey0 + 10'd3;
+      second_data = 32'h5555_5555;
+      early       = 0.130;
+      late        = 0.020;
+      early_bits  = 32'h0000_FFFF;
+      early_clear = 0.100;
+      late_clear  = 0.050;
+    end
 
     // Point CTR_ADDR at a word
     // This also brings the copies' ctr_addr back in step, which decides whether a
@@ -853,14 +999,13 @@ module reset_skew_fab_tb;
 
     first_id  = queue_write(first_word, first_data, first_gap);
     second_id = queue_write(second_word, second_data, second_gap);
-    if (offset < 0) where = "at the take edge";
-    else if (offset > 0) where = "an edge after Launch";
-    else where = "at the end of Launch";
     label = $sformatf("trial %0d: %s = %08h, then %s = %08h split %s, base %s", trial,
                       word_name(first_word), first_data, word_name(second_word), second_data,
-                      where, base == 0 ? "A" : "B");
+                      edge_name(edge_kind), base == 0 ? "A" : "B");
+    if (cleared) label = {label, $sformatf(", HWDATA bits %08h cleared before the edge", early_bits)};
+    if (replay) label = {label, ", the release 1.7 case"};
 
-    find_edge(offset, second_id, found, edge_time);
+    find_edge(edge_kind, second_id, found, edge_time);
     if (!found) begin
       fail({label, ": edge not found"});
       fab_rst_n_a = 1'b0;
@@ -869,17 +1014,29 @@ module reset_skew_fab_tb;
     end else begin
       check_in_step(trial);
 
-      // Reset copy A before the edge, copy B after it
-      early = fab_period * (0.02 + 0.38 * real'(pick(1000)) / 1000.0);
-      late  = fab_period * (0.02 + 0.38 * real'(pick(1000)) / 1000.0);
-      #(edge_time - early - $realtime);
+      // Reset copy A before the edge
+      wait_until(edge_time - early);
       fab_rst_n_a = 1'b0;
+      if (cleared) begin
+        #(early_clear);
+        clear_write_data(early_bits);
+      end
       @(posedge fab_clk);
       #1ps;
       if ($realtime - edge_time > 0.002 || edge_time - $realtime > 0.002) fail({label, ": edge missed"});
-      mix_registers();
-      #(edge_time + late - $realtime);
-      fab_rst_n_b = 1'b0;
+      if (!replay) mix_registers();
+
+      // Reset copy B and clear the rest of HWDATA after the edge
+      fork
+        begin
+          wait_until(edge_time + late);
+          fab_rst_n_b = 1'b0;
+        end
+        if (cleared) begin
+          wait_until(edge_time + late_clear);
+          clear_write_data(~early_bits);
+        end
+      join
       #(reset_ns);
     end
     fab_rst_n_a = 1'b1;
@@ -889,30 +1046,30 @@ module reset_skew_fab_tb;
     wait_done();
     settle();
 
-    // Accept an aborted first write at offset -1: the edge that takes the second
-    // write also ends the first one's data phase.
+    // Accept an aborted first write at the take edge, which also ends the first
+    // write's data phase
     if (result[first_id] != (first_error ? ResultError : ResultOkay)
-        && !(offset < 0 && result[first_id] == ResultAborted)) begin
+        && !(edge_kind == EdgeTake && result[first_id] == ResultAborted)) begin
       fail($sformatf("%s: first write answered %0d", label, result[first_id]));
     end
 
     final_state = read_state(base);
     got         = base == 0 ? copy_a.events : copy_b.events;
     if (final_state === after_first && same_events(got, expected_first)) begin
-      no_effect++;
+      no_effect[edge_kind]++;
       group_none++;
-      if (offset == 0) no_effect_at_launch++;
     end else if (final_state === after_second && same_events(got, expected_second)) begin
-      took_effect++;
+      took_effect[edge_kind]++;
       group_took++;
-      if (offset == 0) took_effect_at_launch++;
     end else begin
       fail({label, ": core side neither unchanged nor changed by the cut write alone"});
       report_state(final_state, after_first, after_second);
       foreach (got[i]) $display("  seen %s", event_text(got[i]));
       foreach (expected_second[i]) $display("  the two writes alone give %s", event_text(expected_second[i]));
-      $display("  mixed (A|B>mix):%s", mix_trace);
+      $display("  mixed (A|B>mix):%s", replay ? " none" : mix_trace);
     end
+    if (cleared) cleared_trials++;
+    if (replay) replayed_trials++;
     if (errors != errors_before) group_errors++;
   endtask
 
@@ -945,9 +1102,18 @@ module reset_skew_fab_tb;
       end
     end
 
-    $display("FIGURE cut writes: %0d took effect, %0d had none", took_effect, no_effect);
-    if (errors == 0 && (took_effect_at_launch == 0 || no_effect_at_launch == 0)) begin
-      fail("splits at the end of Launch did not give both outcomes");
+    // Report the outcomes by edge
+    // Where the RTL holds a write, creq rises at the end of Hold, otherwise at the
+    // end of Launch; splits there must give both outcomes.
+    $display("FIGURE cut writes: %0d took effect, %0d had none", took_effect.sum(), no_effect.sum());
+    for (int kind = 0; kind < EdgeKinds; kind++) begin
+      $display("FIGURE cut writes %s: %0d took effect, %0d had none", edge_name(kind), took_effect[kind],
+               no_effect[kind]);
+    end
+    $display("FIGURE write data cleared by the master: %0d trials, %0d of them the release 1.7 case",
+             cleared_trials, replayed_trials);
+    if (errors == 0 && (took_effect[RaiseEdge] == 0 || no_effect[RaiseEdge] == 0)) begin
+      fail($sformatf("splits %s did not give both outcomes", edge_name(RaiseEdge)));
     end
     if (errors == 0) begin
       $display("BENCH PASS");
