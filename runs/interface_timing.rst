@@ -75,6 +75,33 @@ last payload block came a beat ahead of the ``rx_eop`` beat that carries
 the MAC alone; 4DW TLPs got it at ``t_eop + 12``. Only ``Length`` = 4N was
 swept, so partial last blocks were not run.
 
+GHASH's take with the link paused
+---------------------------------
+
+A second scratch bench on the patched RTL of ``940c93d`` (Verilator, LANES
+= 4, ``core_clk`` 1.176 ns, block idle before each TLP, ``pt_ready`` and
+``err_ready`` high) paced TLPs inside themselves and read GHASH's take
+handshake (``u_ghash.pop_block``, with ``gh_kind`` and ``gh_last``). A TLP
+with a 4DW header, ``Length`` = 24 (N = 6), H held and one MAC bit flipped,
+with beats 0 and 1 taken at ``t_0`` and ``t_0 + 1`` and beats 2 to 7 at
+``t_0 + 18`` to ``t_0 + 23``, had its AAD blocks taken at ``t_0 + 6`` and
+``t_0 + 10`` and its payload blocks at ``t_0 + 20`` and every 4 cycles to
+``t_0 + 40``; ``err_valid`` rose at ``t_0 + 51``. The back-to-back formula
+gives ``t_take = t_0 + 34`` and ``err_valid`` at ``t_0 + 45``. With a good
+MAC the first ``pt_`` beat came at ``t_0 + 54``, which is ``max(verdict +
+K_pass, t_rel)`` with the real take. With H loaded the AAD takes came a
+cycle later and the offer was the same.
+
+160 random TLPs a seed, for seeds 1 to 3, each with pauses of 1 to 20 cycles
+before about a third of its beats (3DW and 4DW headers, N = 0 to 16, pass
+and fail, 27 with an H load, 19 with a ``rx_eop`` beat of MAC DWs alone),
+and the directed cases above: in all 166 of each seed every block's take
+came as the block-by-block rule in ``doc/interface.rst`` gives it, the
+verdict at ``max(t_take + 10, t_eop + 8)`` and the first ``pt_`` beat of a
+passing TLP at ``max(verdict + K_pass, t_rel)``. Both terms of each maximum
+decided some TLPs. The four-state simulator and other ``LANES`` values were
+not run.
+
 Early verdicts
 --------------
 
