@@ -430,11 +430,6 @@ synchronizer in their own domain.
      - ``ahb_hresetn``, never ``fab_rst_n``. The block leaves its own reset
        two ``fab_clk`` edges after ``fab_rst_n`` rises, and a master that
        starts earlier has its first transfer ignored
-   * - Write data at a fab reset
-     - The master keeps ``HWDATA`` through the first ``fab_clk`` edge after
-       ``ahb_hresetn`` falls, as a master does whose write-data register
-       has no reset, so that a core-register write that ``fab_rst_n`` cuts
-       takes effect whole, once, or not at all
    * - After a core reset
      - Firmware must reinstall the keys and preset the counters, which
        ``STATUS.CORE_RESET_SEEN`` reports

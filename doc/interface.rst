@@ -171,9 +171,7 @@ where the rise falls in the first synchronizer stage's setup window.
      - Nothing in the core is cleared. A core-register write that was in
        progress when ``fab_rst_n`` fell takes effect whole, once, or not at
        all: a ``KEYn`` word, ``LOCK`` or a counter word is never partly
-       written, and no other register changes. This needs the master to keep
-       ``HWDATA`` through the first ``fab_clk`` edge after ``ahb_hresetn``
-       falls, as a master does whose write-data register has no reset.
+       written, and no other register changes.
        A ``CTR_LO`` read in progress may still replace the half kept for
        ``CTR_HI``; other reads have no effect. ``ahb_hresetn`` rises on
        the second ``fab_clk`` rising edge after ``fab_rst_n`` rises, and
@@ -587,20 +585,29 @@ completes, and it ends with OKAY or, where given below, ERROR. While the
 core is in reset, such an access ends at once with ERROR and has no effect.
 An ERROR response takes two cycles, as AHB-Lite requires.
 
+The handshake takes one fab cycle to launch a read's request and two to
+launch a write's, because the slave takes ``HWDATA`` one edge before it
+raises the request. The core side then needs up to three core cycles to
+synchronize the request and raise the acknowledge, and three fab cycles
+bring the acknowledge back. ``ahb_hreadyout`` is therefore low for at most
+4 + floor(3 x T_core / T_fab) fab cycles for a read and 5 + floor(3 x
+T_core / T_fab) for a write, 5 and 6 with ``fab_clk`` at 400 MHz and
+``core_clk`` at 850 MHz or 1 GHz. A transfer that directly follows another
+core-register transfer first waits one or two fab cycles more for the
+previous acknowledge to fall, and a write takes its data in that wait, so
+a read or a write then takes at most 6 + floor(3 x T_core / T_fab) (7).
+
 A ``CTR_LO`` read or ``CTR_HI`` write also waits up to 10 core cycles for
-the counter SRAM. Around that wait the handshake takes one fab cycle to
-launch the request, up to five core cycles to synchronize it, request the
-port, return the data and raise the acknowledge (four for a write, which
-returns no data), and three fab cycles to bring the acknowledge back.
-``ahb_hreadyout`` is therefore low for at most 4 + floor((5 + 10) x
-T_core / T_fab) fab cycles for a ``CTR_LO`` read and 4 + floor((4 + 10) x
-T_core / T_fab) for a ``CTR_HI`` write, 11 and 10 fab cycles at
-T_core = 1.176 ns and T_fab = 2.5 ns. A transfer that directly follows
-another core-register transfer first waits one or two fab cycles more for
-the previous acknowledge to fall, so 13 and 12 fab cycles bound every case.
-Other core registers take the handshake alone, at most 4 + floor(5 x T_core
-/ T_fab) fab cycles (6 at 850 and 400 MHz), two more when the transfer
-follows another core-register transfer.
+the counter SRAM. Around that wait the core side takes up to five core
+cycles to synchronize the request, request the port, return the data and
+raise the acknowledge (four for a write, which returns no data). A
+``CTR_HI`` write's wait counts from its notice, which the slave raises with
+the address one fab edge ahead of the request, so the write's second launch
+cycle overlaps the wait. ``ahb_hreadyout`` is therefore low for at most
+4 + floor((5 + 10) x T_core / T_fab) fab cycles for a ``CTR_LO`` read and
+4 + floor((4 + 10) x T_core / T_fab) for a ``CTR_HI`` write, 11 and 10 fab
+cycles at T_core = 1.176 ns and T_fab = 2.5 ns, and 13 and 12 fab cycles
+when the transfer follows another core-register transfer.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +718,8 @@ Key installation
 Firmware writes ``KEY0`` to ``KEY7`` and then ``KEY_INSTALL``. The block
 expands the key into 15 round keys, computes H = E(K, 0) with the lanes, and
 sets the slot's valid bit; poll ``KEY_STATUS``. On an idle block that takes
-at most 46 core cycles from the ``KEY_INSTALL`` write. Under traffic on the
+at most 46 core cycles at 850 MHz, and 47 at 1 GHz, from the edge that takes
+the ``KEY_INSTALL`` write's address. Under traffic on the
 same key SRAM each of the 16 expansion writes waits for the cycle that a
 group of the lanes leaves free, and can lose it once to an H load, so an
 install takes up to 17 cycles a write, and at most 300 core cycles from the

@@ -195,16 +195,33 @@ waits for the acknowledge to fall before its next request. The core reset
 is also synchronized into ``fab_clk``, so that accesses to core state end
 with ERROR while the core is in reset.
 
-The slave loads ``cwrite``, ``caddr`` and ``cwdata`` on the same ``fab_clk``
-edge that raises ``creq``, and loads them again only when it launches the
-next request, after it has seen the acknowledge fall. On the core side the
-first stage of ``u_req_sync`` takes ``creq`` on one edge, ``request`` rises on
-the next, and ``start`` (``Idle`` and ``request``) is true in the cycle that
-follows. Only registers loaded in that cycle use the three signals: the state
-machine's ``Idle`` branch, the register writes, ``crdata``, ``cerror`` and
-``fwx_we``. The held values are therefore sampled once, on the second core
-edge after the first stage took the request. Because the request leaves on
-the same edge as the values and cannot be taken before it arrives, a value
+A read's address and direction (``caddr``, ``cwrite``) load on the
+``fab_clk`` edge that ends ``Launch`` and raises ``creq``. A write takes
+``HWDATA`` into ``pend_wdata`` on that edge, which raises no request, and
+raises ``creq`` one edge later at the earliest, with ``cwdata`` loaded from
+``pend_wdata``; its address and direction load one edge ahead, with the
+notice ``cnote``. Every crossing register thus loads from registers, and
+never from a port on an edge that can raise the request: a fab reset that
+clears a master's write data before the edge that ends ``Launch`` has
+reached the slave's state register by the next edge, so no request rises on
+data that the reset has cut. None of them loads again before the slave has
+seen the acknowledge fall. The notice carries no data. The core side uses
+it for one thing, to announce a ``CTR_HI`` write to the counter port
+(``fwx_pre``), which counts firmware's waiting cycles from there but grants
+only the request (``fwx_req``), so an isolated ``CTR_HI`` write waits for the
+SRAM no longer than when its request came with the notice. A write right
+behind another core-register transfer waits in ``Hold`` for the previous
+acknowledge to fall anyway, and raises the notice and the request together.
+
+On the core side the first stage of ``u_req_sync`` takes ``creq`` on one
+edge, ``request`` rises on the next, and ``start`` (``Idle`` and
+``request``) is true in the cycle that follows. Only registers loaded in
+that cycle use the three signals: the state machine's ``Idle`` branch, the
+register writes, ``crdata``, ``cerror`` and ``fwx_we``. ``fwx_pre`` reads
+``caddr`` and ``cwrite`` in the same way behind ``u_note_sync``. The held
+values are therefore sampled on the second core edge after the first stage
+took the request or the notice. Because the request and the notice leave
+no earlier than the values and cannot be taken before they arrive, a value
 has two core periods less the 35 ps uncertainty and the first stage's hold
 time (under 70 ps for its cell at SS) to arrive. That is about 1.9 ns at a
 1.0 ns period, so the constraints' 1 ns bound holds for any core period
@@ -394,7 +411,7 @@ Clocks and resets
      - AHB slave and the fab side of the register crossing
 
 The two clocks are asynchronous. The only paths between them are the
-register crossing (request, acknowledge, held address and data) and the
+register crossing (request, notice, acknowledge, held address and data) and the
 synchronized core reset, each bounded by a maximum delay in the
 constraints. Setup uncertainty is 35 ps and hold uncertainty 8 ps on both.
 
@@ -404,7 +421,8 @@ none (datapath registers). Because the reset arrives at no set time, each
 register decides on its own whether it saw it at the edge where it arrives.
 Registers whose values must change together therefore keep the reset out
 of their next-state logic. The crossing's held address, direction and write
-data load from registers alone. On the core side, the registers that give
+data load from registers alone, and a write's data is taken from the port
+one edge before its request can rise. On the core side, the registers that give
 the counter SRAM a write's address and data (``fwx_addr``, ``fwx_we``,
 ``ctr_low``, ``ctr_high`` and the status flush's ``current``) are cleared by a
 copy of the reset registered one edge later, so a write that a control

@@ -481,12 +481,16 @@ Other checks
        copies of the units run in lockstep, one with the reset just before
        the edge and one just after, and after the edge each listed register
        takes a random per-bit mix of the two. A fab reset at the edge that
-       ends ``Launch`` must leave the core registers unchanged or changed by
-       the cut write alone (``ahb_regs`` with ``core_regs``). A core reset
-       at an edge where a ``CTR_HI`` write or a status flush starts, waits
-       or is granted must leave every counter SRAM word old or whole
-       (``core_regs``, ``ingress_ctr``, ``gate_status``). Both fail on the
-       RTL before the mend (``make reset-skew-before``)
+       ends ``Launch`` or ``Hold``, or in ``Request``, must leave the core
+       registers unchanged or changed by the cut write alone (``ahb_regs``
+       with ``core_regs``), also where the master clears a random part of
+       ``HWDATA`` with ``ahb_hresetn`` before the edge and the rest after
+       it. A core reset at an edge where a ``CTR_HI`` write or a status
+       flush starts, waits or is granted must leave every counter SRAM word
+       old or whole (``core_regs``, ``ingress_ctr``, ``gate_status``). Both
+       fail on the RTL of ``6dbf21c`` (``make reset-skew-before``), and the
+       fab test with the write data cleared fails on that of ``72f1411``
+       (``make reset-skew-wdata-before``)
    * - ``make xcheck``
      - The whole block from unknown state through a minimum-length reset:
        no control output may be unknown afterwards (R8)
@@ -621,10 +625,9 @@ a pending row.
   register crossing and the counter SRAM's write paths. Other units are not
   tested for a reset that splits registers. The key SRAMs' writes are not
   tested either: their address and data registers have no reset, and every
-  key slot is invalid after a core reset. The fab test assumes that
-  ``HWDATA`` holds through the edge, and at a core period of 2.3 ns against
-  a fab period of 1.1 ns the core side rarely takes the one-cycle request,
-  so few cut writes there take effect.
+  key slot is invalid after a core reset. At a core period of 2.3 ns
+  against a fab period of 1.1 ns the core side rarely takes the one-cycle
+  request, so few cut writes there take effect.
 - In a fab reset alone, the first access after the reset is a core
   register access in ``transfer_resets``, the unit test's fab sweep and the
   mid-traffic case of ``resets``, because those tests time the handshake on

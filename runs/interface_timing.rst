@@ -153,6 +153,71 @@ repetitions each, counted the fab cycles with ``ahb_hreadyout`` low:
      - 6 or 7
      - 6, 8
 
+Register wait states after the crossing mend
+--------------------------------------------
+
+Commit ``940c93d`` makes a write take ``HWDATA`` one fab edge before it
+raises its request. A scratch bench measured the patched RTL of ``d40b4a6``
+(before) and ``940c93d`` (after) in Verilator and in the four-state
+simulator, with identical figures: 16 fab phases across the core period, 12
+repetitions each, 192 transfers a case, at core/fab periods of 1.176/2.5 and
+1.0/2.5 ns. Fab cycles with ``ahb_hreadyout`` low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Before, 1.176/2.5
+     - After, 1.176/2.5
+     - Before, 1.0/2.5
+     - After, 1.0/2.5
+   * - Writes alone (``STREAM2``, ``LOCK``, ``AE_SET``, ``KEY0``, ``BIND3``,
+       ``CTR_ADDR``, ``CTR_LO``, ``ERR_STATUS``)
+     - 4 or 5
+     - 5 or 6
+     - 4 or 5
+     - 5 or 6
+   * - Writes after a core-register transfer
+     - 6 or 7
+     - 6 or 7
+     - 7
+     - 7
+   * - Reads alone (nine registers)
+     - 4 or 5
+     - 4 or 5
+     - 4 or 5
+     - 4 or 5
+   * - Reads after a core-register transfer
+     - 6 or 7
+     - 6 or 7
+     - 7
+     - 7
+   * - ``CTR_LO`` read alone, idle / worst under traffic
+     - 5 or 6 / 10
+     - 5 or 6 / 10
+     - 5 / 9
+     - 5 / 9
+   * - ``CTR_HI`` write alone, idle / worst under traffic
+     - 5 / 9
+     - 6 / 9
+     - 5 / 8
+     - 6 / 8
+   * - ``CTR_LO`` read, ``CTR_HI`` write after a transfer, worst
+     - 12, 11
+     - 12, 11
+     - 11, 10
+     - 11, 10
+
+A write alone took one fab cycle more than before in 1,152 of 1,536 phase
+samples at 1.176/2.5 ns and two more in 191, and reads did not change. The
+counter port's wait for an isolated ``CTR_HI`` write now counts from the
+notice, 2 or 3 core cycles before the request. The traffic (the seven kinds
+of ``bench_ctr_wait``) never made firmware wait more than 8 core cycles for
+the port, so the 10-cycle worst case was not reached. At a fab period of
+2.506 ns and a core period of 1.0 ns, writes alone took 6 fab cycles, where
+4 + floor(5 x T_core / T_fab) gives 5, which is why the interface now gives
+the read and write bounds apart.
+
 Install time
 ------------
 
@@ -195,3 +260,11 @@ slowest install took 481 core cycles (226 fab cycles) from the first
 ``KEY0`` write. At 1.0 / 2.5 ns the slowest install took 299 core cycles.
 None was refused, and a TLP on the new slot passed after each. Only
 ``LANES`` = 4 ran.
+
+The bench of the section before measured 160 installs a case on the RTL of
+``d40b4a6`` and ``940c93d``, in core cycles from the edge that takes the
+``KEY_INSTALL`` address on an idle block. Back to back: 43 to 46 on both at
+1.176/2.5 ns, and 47 on both at 1.0/2.5 ns. ``KEY_INSTALL`` alone: 41 or 42
+before the mend and 43 or 44 after it at 1.176/2.5 ns, 41 or 42 and 44 at
+1.0/2.5 ns. The interface's 46 cycles held at 850 MHz alone, so it now
+gives 47 for 1 GHz.
