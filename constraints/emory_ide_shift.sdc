@@ -60,16 +60,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # Register crossing, fab to core
-# The address, direction and data leave on the fab_clk edge that raises the request and
-# hold until the acknowledge has fallen. The core side samples them once, on the second
-# core_clk edge after the synchronizer's first stage takes the request, so the bound must
-# stay below two core_clk periods less the uncertainty and that stage's hold time. That
-# is about 1.9 ns at a 1.0 ns period, and 1 ns holds for any period above 0.56 ns.
+# The address and direction leave on the fab_clk edge that raises the request or a write's
+# notice, the data on the edge that raises the request, and all hold until the acknowledge
+# has fallen. The core side samples them on the second core_clk edge after the first stage
+# of the request's or the notice's synchronizer takes it, so the bound must stay below two
+# core_clk periods less the uncertainty and that stage's hold time. That is about 1.9 ns at
+# a 1.0 ns period, and 1 ns holds for any period above 0.56 ns.
 set_max_delay 1000 -ignore_clock_latency \
-  -from [get_cells {u_ahb_regs.creq* u_ahb_regs.cwrite* u_ahb_regs.caddr* u_ahb_regs.cwdata*}] -to [get_clocks core_clk]
+  -from [get_cells {u_ahb_regs.creq* u_ahb_regs.cnote* u_ahb_regs.cwrite* u_ahb_regs.caddr* u_ahb_regs.cwdata*}] -to [get_clocks core_clk]
 # The same held signals have no hold relation to core_clk.
 set_false_path -hold \
-  -from [get_cells {u_ahb_regs.creq* u_ahb_regs.cwrite* u_ahb_regs.caddr* u_ahb_regs.cwdata*}] -to [get_clocks core_clk]
+  -from [get_cells {u_ahb_regs.creq* u_ahb_regs.cnote* u_ahb_regs.cwrite* u_ahb_regs.caddr* u_ahb_regs.cwdata*}] -to [get_clocks core_clk]
 
 # Register crossing, core to fab
 # The acknowledge is synchronized on fab_clk and the read data and error are held until it falls.

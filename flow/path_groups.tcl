@@ -90,7 +90,7 @@ group_path -name scan_ports -from $fab_flops -to [get_ports scan_out*]
 
 # Register crossings
 group_path -name crossing_fab_to_core \
-  -from [get_cells {u_ahb_regs.creq* u_ahb_regs.cwrite* u_ahb_regs.caddr* u_ahb_regs.cwdata*}] -to [get_clocks core_clk]
+  -from [get_cells {u_ahb_regs.creq* u_ahb_regs.cnote* u_ahb_regs.cwrite* u_ahb_regs.caddr* u_ahb_regs.cwdata*}] -to [get_clocks core_clk]
 group_path -name crossing_core_to_fab \
   -from [get_cells {u_core_regs.cack* u_core_regs.crdata* u_core_regs.cerror*}] -to [get_clocks fab_clk]
 

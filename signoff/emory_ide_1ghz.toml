@@ -50,13 +50,13 @@ reason = "asynchronous reset pins, released through two-stage synchronizers"
 # register crossing: request and acknowledge are synchronized, address and data are held
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.creq*", "u_core_regs.cack*", "u_core_rst_sync.rst_n_out*"]
-reason = "four-phase request and acknowledge, and the core reset seen from the fab side"
+from = ["u_ahb_regs.creq*", "u_ahb_regs.cnote*", "u_core_regs.cack*", "u_core_rst_sync.rst_n_out*"]
+reason = "four-phase request and acknowledge, a write's notice raised one fab edge ahead of its request or with it, and the core reset seen from the fab side"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.caddr*", "u_ahb_regs.cwrite*", "u_ahb_regs.cwdata*", "u_core_regs.crdata*", "u_core_regs.cerror*"]
-reason = "each side loads these on the edge that raises its request or acknowledge, or earlier, from registers and without a reset term, and holds them until the other side's handshake signal has fallen; the other side reads them only while it sees that edge through its synchronizer"
+reason = "each side loads these without a reset term, from registers or the counter SRAM's output, on the edge that raises its request or acknowledge or earlier (the address and direction also on the edge that raises a write's notice), and holds them until the other side's handshake signal has fallen; the fab side never loads them from a port; the other side reads them only while it sees the request, notice or acknowledge through its synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0 }
