@@ -278,3 +278,70 @@ proc balance_gates {stage rounds allow_pull parasitics} {
   }
 }
 
+
+# Slowest clock edge at TT that a gate leaves at the pins it drives
+proc gate_tt_slew {inst} {
+  set slowest 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    sta::redirect_string_begin
+    report_slews -scenes tt $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+      error "cannot read the slew of [get_full_name $pin] from '$text'"
+    }
+    set slowest [expr {max($slowest, $rise, $fall)}]
+  }
+  return $slowest
+}
+
+# Next leaf gate cell up, by drive where the cell is not on the list
+proc larger_gate_cell {master cells} {
+  set index [lsearch -exact $cells $master]
+  if {$index >= 0} {
+    return [lindex $cells [expr {$index + 1}]]
+  }
+  regexp {^ICGx([0-9p]+)} $master -> drive
+  foreach cell $cells {
+    regexp {^ICGx([0-9p]+)} $cell -> size
+    if {[string map {p .} $size] > [string map {p .} $drive]} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# Upsize the gates that leave their registers too slow a clock edge at TT
+# Each round moves every such gate one cell up the grade's leaf gate cells
+# (LEAF_GATE_CELLS). Returns the gates resized.
+proc upsize_slow_gates {stage bound} {
+  set block [ord::get_db_block]
+  set cells $::env(LEAF_GATE_CELLS)
+  set resized {}
+  for {set round 1} {$round <= [llength $cells]} {incr round} {
+    set count 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match ICG* $master] || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+      set slowest [gate_tt_slew $inst]
+      set worst [expr {max($worst, $slowest)}]
+      if {$slowest <= $bound} continue
+      set larger [larger_gate_cell $master $cells]
+      if {$larger eq ""} {
+        puts [format "%s: %s (%s) leaves %.1f ps at TT, with no larger leaf gate cell" $stage [$inst getName] $master $slowest]
+        continue
+      }
+      replace_cell [$inst getName] $larger
+      puts [format "%s: %s %s to %s, %.1f ps at TT" $stage [$inst getName] $master $larger $slowest]
+      if {[$inst getName] ni $resized} {
+        lappend resized [$inst getName]
+      }
+      incr count
+    }
+    puts [format "%s: clock edge round %d, slowest %.1f ps at TT, %d gates resized" $stage $round $worst $count]
+    if {$count == 0} break
+  }
+  return $resized
+}

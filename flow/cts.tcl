@@ -7,7 +7,15 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-define_corners ss ff
+# TT joins them where the grade bounds its gates' clock edges
+if {$cts_gate_slew eq ""} {
+  define_corners ss ff
+} else {
+  define_corners ss ff tt
+  foreach lib [typical_libs] {
+    read_liberty -corner tt $lib
+  }
+}
 foreach lib $slow_libs {
   read_liberty -corner ss $lib
 }
@@ -127,6 +135,18 @@ set tree_bounds [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 puts "cts: tree options [expr {$tree_bounds eq "" ? "none" : $tree_bounds}]"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_bounds
 report_cts -out_file $flow_dir/4_cts_tree.rpt
+
+# Upsize the leaf gates that leave their registers too slow a clock edge
+# The tree builder sizes them on its own wire model and left some edges at
+# up to 78 ps at TT. A gate resized after the balancing moves its branch,
+# and one of another clock pin capacitance moves its neighbours on the net
+# in front as well, so this comes first.
+if {$cts_gate_slew ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  estimate_parasitics -placement
+  upsize_slow_gates cts $cts_gate_slew
+}
 
 # Balance each gate's branch against the free registers, where the grade asks
 # (flow/balance.tcl), on wires estimated from the placement

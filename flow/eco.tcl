@@ -80,50 +80,16 @@ foreach inst [$block getInsts] {
 }
 
 # Upsize the leaf gates whose registers see too slow a clock edge at TT
-# The gate stage and the tree size the gates on estimated wires, and a gate
-# whose registers the router reaches by a longer way leaves them a slower
-# edge than sign-off allows. Each round moves every such gate one cell up
-# the grade's list of leaf gate cells.
-proc tt_slew {pin} {
-  sta::redirect_string_begin
-  report_slews -scenes tt $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-    error "eco: cannot read the slew of [get_full_name $pin] from '$text'"
-  }
-  return [expr {max($rise, $fall)}]
-}
-
+# The tree stage holds these edges on estimated wires, and a gate whose
+# registers the router reaches by a longer way can still leave them a slower
+# edge than sign-off allows. Where one is resized, every gate is balanced
+# again on the extracted wires, by cells within its class alone, so that the
+# nets in front keep their loads and their parasitics.
 if {$eco_clock_slew ne ""} {
-  set gate_cells $::env(LEAF_GATE_CELLS)
-  for {set round 1} {$round <= [llength $gate_cells]} {incr round} {
-    set resized 0
-    set worst 0.0
-    foreach inst [$block getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![string match ICG* $master]} continue
-      set net [[$inst findITerm GCLK] getNet]
-      if {$net eq "NULL"} continue
-      set slowest 0.0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set slowest [expr {max($slowest, [tt_slew $pin])}]
-      }
-      set worst [expr {max($worst, $slowest)}]
-      if {$slowest <= $eco_clock_slew} continue
-      set index [lsearch -exact $gate_cells $master]
-      if {$index < 0 || $index == [llength $gate_cells] - 1} {
-        puts [format "eco: %s (%s) leaves %.1f ps at TT, with no larger leaf gate cell" [$inst getName] $master $slowest]
-        continue
-      }
-      set larger [lindex $gate_cells [expr {$index + 1}]]
-      replace_cell [$inst getName] $larger
-      puts [format "eco: %s %s to %s, %.1f ps at TT" [$inst getName] $master $larger $slowest]
-      incr resized
-    }
-    puts [format "eco: clock edge round %d, slowest %.1f ps at TT, %d gates resized" $round $worst $resized]
-    if {$resized == 0} break
+  source flow/balance.tcl
+  set resized [upsize_slow_gates eco $eco_clock_slew]
+  if {[llength $resized] && [info exists ::env(CTS_BALANCE_ROUNDS)] && $::env(CTS_BALANCE_ROUNDS) > 0} {
+    balance_gates eco 1 0 {}
   }
 }
 
@@ -136,6 +102,49 @@ repair_design -case_ports -slew_margin 5
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Take the hold buffers off the port trunks that the extracted wires do not need
+# The tree and route stages repair hold on estimated wires. In the low-power
+# grade that left every rx_data input 16 to 38 ps of hold slack at FF on the
+# extracted wires against the 5 ps margin, with 2.7 hold buffers a bit. A
+# grade that sets ECO_PORT_HOLD_TRIM walks each rx_, pt_ and err_ input's
+# buffers from the port and takes out a hold buffer where the hold slack of
+# every path through it, less its own delay and that of those already taken
+# out before it, keeps the margin and ECO_PORT_HOLD_GUARD_PS more for the
+# wires that the joined nets change. The repair above has run, so none is
+# put back.
+if {[info exists ::env(ECO_PORT_HOLD_TRIM)] && $::env(ECO_PORT_HOLD_TRIM) eq "1"} {
+  set guard $::env(ECO_PORT_HOLD_GUARD_PS)
+  set trimmed {}
+  foreach port [get_ports -filter "direction == input" {rx_* pt_* err_*}] {
+    set stack [list [list [[$block findBTerm [get_full_name $port]] getNet] 0.0]]
+    while {[llength $stack]} {
+      lassign [lindex $stack end] net removed
+      set stack [lrange $stack 0 end-1]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        set here $removed
+        if {[regexp {^hold[0-9]+$} $name]} {
+          set out [get_pins $name/Y]
+          set delay [expr {[get_property $out arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
+          set slack [get_property $out slack_min]
+          if {[string is double -strict $slack] && $slack - $removed - $delay >= $hold_margin + $guard} {
+            lappend trimmed $name
+            set here [expr {$removed + $delay}]
+          }
+        }
+        lappend stack [list [[$inst findITerm Y] getNet] $here]
+      }
+    }
+  }
+  if {[llength $trimmed]} {
+    remove_buffers [get_cells $trimmed]
+  }
+  puts "eco: [llength $trimmed] hold buffers taken off the port trunks"
+}
 
 # Lock what repair left alone, so that legalizing moves only new and resized cells
 set locked {}

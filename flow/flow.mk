@@ -141,7 +141,7 @@ $(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR
 	$(stamp)
 $(FLOW_DIR)/finish.stamp: flow/finish.tcl flow/spares.tcl flow/settings.tcl $(FINISH_FROM) $(GRADE_VARS) FORCE
 	$(stamp)
-$(FLOW_DIR)/eco.stamp: flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/5_route.odb $(GRADE_VARS) FORCE
+$(FLOW_DIR)/eco.stamp: flow/eco.tcl flow/balance.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/5_route.odb $(GRADE_VARS) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp

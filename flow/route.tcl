@@ -84,6 +84,11 @@ set_global_routing_layer_adjustment M6 0.0
 # and the rows' end, and the rx inputs on the notch's south edge cross it
 # toward the ingress logic in the west arm.
 set_global_routing_layer_adjustment M2 $route_adjustment_m2
+
+# Hold back what the grade gives on M4
+# M4 has the notch's pin cut-outs on the same edge, and its horizontal tracks
+# along the inner corner are as few.
+set_global_routing_layer_adjustment M4 $route_adjustment_m4
 set congestion_report $flow_dir/5_congestion.rpt
 route_globally "after placement" $congestion_report -verbose
 

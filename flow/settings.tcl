@@ -303,12 +303,15 @@ set hold_margin 5
 set route_threads 8
 set route_adjustment 0.10
 set route_adjustment_m2 [expr {[info exists ::env(ROUTE_ADJUSTMENT_M2)] ? $::env(ROUTE_ADJUSTMENT_M2) : $route_adjustment}]
+set route_adjustment_m4 [expr {[info exists ::env(ROUTE_ADJUSTMENT_M4)] ? $::env(ROUTE_ADJUSTMENT_M4) : $route_adjustment}]
 
 # Timing ECO
 # A grade with leaf gates gives the slowest clock edge that it lets a gate
 # leave at its registers at TT (ECO_CLOCK_SLEW_PS); the ECO then upsizes the
 # gate through the leaf gate cells.
 set eco_clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : ""}]
+# The tree stage holds the same edge on its estimated wires to CTS_GATE_SLEW_PS
+set cts_gate_slew [expr {[info exists ::env(CTS_GATE_SLEW_PS)] ? $::env(CTS_GATE_SLEW_PS) : ""}]
 # Rows of each Vt take fill cells of their own Vt.
 set decap_cells {}
 set filler_cells {}

@@ -44,6 +44,12 @@ CTS_SRAM_COPY_CELLS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 CTS_SRAM_SPREAD_PS := 10
 CTS_MAX_SKEW_PS := 15
 
+# The slowest clock edge that a leaf gate may leave at its registers at TT on
+# the tree stage's estimated wires, before the balancing. In release 1.7's
+# layout the estimate read up to 6% under the routed slews, so this is 6%
+# under the timing ECO's bound (ECO_CLOCK_SLEW_PS).
+CTS_GATE_SLEW_PS := 52
+
 # Balance each gate's branch against the free registers after the tree
 # (flow/cts.tcl): gate cells within a class of one clock pin capacitance, a
 # delay buffer in front of a gate still more than 6 ps early, a gate still
@@ -62,18 +68,29 @@ CTS_PORT_LEAD_PS ?= 0
 CTS_SRAM_CHOICES := 5
 CTS_SRAM_REACH_UM := 45
 
+# Hold buffers on the port trunks taken out again where the ECO's extracted
+# wires leave room (flow/eco.tcl)
+# The tree and route stages repair hold on estimated wires, which left every
+# rx_data input 16 to 38 ps of hold slack at FF against the 5 ps margin. The
+# ECO keeps the margin and 2 ps more for the wires that each removal changes;
+# in trials the extracted slack came out within 1 ps of that prediction.
+ECO_PORT_HOLD_TRIM := 1
+ECO_PORT_HOLD_GUARD_PS := 2
+
 LEAF_VARS = $(GRADE_DIR)/leaf.vars
 LEAF_SETTINGS := $(strip LEAF_GATE_CELLS=$(LEAF_GATE_CELLS) LEAF_GATE_SLEW_PS=$(LEAF_GATE_SLEW_PS) \
   LEAF_GATE_INPUT_PS=$(LEAF_GATE_INPUT_PS) LEAF_GATE_WIRE_FACTOR=$(LEAF_GATE_WIRE_FACTOR) \
   CTS_LEAF_GATES=$(CTS_LEAF_GATES) CTS_LEAF_GATE_DONT_USE=$(CTS_LEAF_GATE_DONT_USE) CTS_SRAM_FREE_LEAF=$(CTS_SRAM_FREE_LEAF) \
-  CTS_SRAM_COPY_CELLS=$(CTS_SRAM_COPY_CELLS) CTS_SRAM_SPREAD_PS=$(CTS_SRAM_SPREAD_PS) CTS_MAX_SKEW_PS=$(CTS_MAX_SKEW_PS) CTS_PORT_LEAD_PS=$(CTS_PORT_LEAD_PS) \
+  CTS_SRAM_COPY_CELLS=$(CTS_SRAM_COPY_CELLS) CTS_SRAM_SPREAD_PS=$(CTS_SRAM_SPREAD_PS) CTS_MAX_SKEW_PS=$(CTS_MAX_SKEW_PS) CTS_PORT_LEAD_PS=$(CTS_PORT_LEAD_PS) CTS_GATE_SLEW_PS=$(CTS_GATE_SLEW_PS) \
   CTS_BALANCE_ROUNDS=$(CTS_BALANCE_ROUNDS) CTS_BALANCE_TOLERANCE_PS=$(CTS_BALANCE_TOLERANCE_PS) \
   CTS_BALANCE_DELAY_FROM_PS=$(CTS_BALANCE_DELAY_FROM_PS) CTS_BALANCE_SLEW_PS=$(CTS_BALANCE_SLEW_PS) \
   CTS_BALANCE_CLASSES=$(CTS_BALANCE_CLASSES) CTS_BALANCE_DELAY_CELLS=$(CTS_BALANCE_DELAY_CELLS) \
-  CTS_SRAM_CHOICES=$(CTS_SRAM_CHOICES) CTS_SRAM_REACH_UM=$(CTS_SRAM_REACH_UM))
+  CTS_SRAM_CHOICES=$(CTS_SRAM_CHOICES) CTS_SRAM_REACH_UM=$(CTS_SRAM_REACH_UM) \
+  ECO_PORT_HOLD_TRIM=$(ECO_PORT_HOLD_TRIM) ECO_PORT_HOLD_GUARD_PS=$(ECO_PORT_HOLD_GUARD_PS))
 export LEAF_GATE_CELLS LEAF_GATE_SLEW_PS LEAF_GATE_INPUT_PS LEAF_GATE_WIRE_FACTOR CTS_LEAF_GATES CTS_LEAF_GATE_DONT_USE \
-  CTS_SRAM_FREE_LEAF CTS_SRAM_COPY_CELLS CTS_SRAM_SPREAD_PS CTS_PORT_LEAD_PS CTS_BALANCE_ROUNDS CTS_BALANCE_TOLERANCE_PS \
-  CTS_BALANCE_DELAY_FROM_PS CTS_BALANCE_SLEW_PS CTS_BALANCE_CLASSES CTS_BALANCE_DELAY_CELLS CTS_SRAM_CHOICES CTS_SRAM_REACH_UM
+  CTS_SRAM_FREE_LEAF CTS_SRAM_COPY_CELLS CTS_SRAM_SPREAD_PS CTS_PORT_LEAD_PS CTS_GATE_SLEW_PS CTS_BALANCE_ROUNDS CTS_BALANCE_TOLERANCE_PS \
+  CTS_BALANCE_DELAY_FROM_PS CTS_BALANCE_SLEW_PS CTS_BALANCE_CLASSES CTS_BALANCE_DELAY_CELLS CTS_SRAM_CHOICES CTS_SRAM_REACH_UM \
+  ECO_PORT_HOLD_TRIM ECO_PORT_HOLD_GUARD_PS
 
 # Spare groups as many as release 1.1 placed, though the logic is smaller
 SPARE_MIN_GROUPS := 39
@@ -84,18 +101,25 @@ SPARE_MIN_GROUPS := 39
 # (one edge over the reserve, with free tracks). At 5% no edge is over it.
 ROUTE_ADJUSTMENT_M2 := 0.05
 
+# The same on M4
+# With the gates upsized for their clock edges before the balancing, nine
+# nets cross one M4 gcell edge at the notch's inner corner (98.6, 99.2 um)
+# where the 10% reserve leaves eight tracks, with free tracks left.
+ROUTE_ADJUSTMENT_M4 := 0.05
+
 # The slowest clock edge that the timing ECO leaves at a gate's registers at TT
 # Sign-off allows 60 ps. The gates are sized on estimated wires, and one whose
 # registers the router reached the long way left 68.1 ps; the ECO upsizes such
 # a gate until its registers see at most this, 5 ps under the limit.
 ECO_CLOCK_SLEW_PS := 55
 
+
 export SYNTH_CLOCK_GATE_CELL SYNTH_CLOCK_GATE_BITS SYNTH_CLOCK_GATE_EXCEPT CTS_THROUGH_GATES SPARE_MIN_GROUPS \
-  ROUTE_ADJUSTMENT_M2 ECO_CLOCK_SLEW_PS
+  ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M4 ECO_CLOCK_SLEW_PS
 
 GRADE_EXTRA_SETTINGS = SYNTH_CLOCK_GATE_CELL=$(SYNTH_CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) \
   SYNTH_CLOCK_GATE_EXCEPT=$(SYNTH_CLOCK_GATE_EXCEPT) CTS_THROUGH_GATES=$(CTS_THROUGH_GATES) SPARE_MIN_GROUPS=$(SPARE_MIN_GROUPS) \
-  ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
+  ROUTE_ADJUSTMENT_M2=$(ROUTE_ADJUSTMENT_M2) ROUTE_ADJUSTMENT_M4=$(ROUTE_ADJUSTMENT_M4) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS)
 
 include grades/1ghz.mk
 
@@ -120,6 +144,9 @@ $(FLOW_DIR)/3_gates.odb: $(FLOW_DIR)/gates.stamp
 # settings
 $(FLOW_DIR)/cts.stamp: $(LEAF_VARS)
 $(FLOW_DIR)/cts.stamp: tools/cts_hooks.tcl
+
+# The ECO reads the leaf gate cells and the balancing settings
+$(FLOW_DIR)/eco.stamp: $(LEAF_VARS)
 
 # The proof takes the gates' enables from the hints that synthesis writes
 GRADE_HINTS := $(SYN_DIR)/emory_ide_hints
