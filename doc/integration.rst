@@ -31,6 +31,13 @@ Releases 1.2 to 1.6 patched the 850 MHz layout in metal, added the 1 GHz
 grades and rebuilt the low-power grade's clock tree and the hand-off views.
 :doc:`release` gives that history. This tree no longer builds those layouts.
 
+This page describes release 1.7, which is the release to integrate. The
+tree now builds the 1.8 candidate, whose register crossing no longer needs
+the rule on ``HWDATA`` at a fab reset and whose layouts are new in every
+grade. It is not signed off, and no hand-off views were written or checked
+for it (:doc:`release`, Release 1.8 candidate). Build release 1.7's views
+from commit ``72f1411``.
+
 Views
 -----
 
@@ -42,7 +49,7 @@ them as the top level reads them (see `Hand-off views as checked`_). With
 in ``build/1ghz_lp/handoff/``. Build the 850 MHz views first, because the
 abstract check of a grade compares its pins with the 850 MHz abstract. The
 views of releases 1.1 to 1.6 build from commit ``6c8c0f1`` (1.4 from
-``a49433c``). This tree builds release 1.7 alone, and a ``make`` with
+``a49433c``), and those of release 1.7 from ``72f1411``. A ``make`` with
 ``RELEASE`` set stops with a message that names those commits.
 
 Each grade has the same files:
@@ -430,6 +437,12 @@ synchronizer in their own domain.
      - ``ahb_hresetn``, never ``fab_rst_n``. The block leaves its own reset
        two ``fab_clk`` edges after ``fab_rst_n`` rises, and a master that
        starts earlier has its first transfer ignored
+   * - Write data at a fab reset (release 1.7)
+     - The master keeps ``HWDATA`` through the first ``fab_clk`` edge after
+       ``ahb_hresetn`` falls, as a master does whose write-data register
+       has no reset, so that a core-register write that ``fab_rst_n`` cuts
+       takes effect whole, once, or not at all. The 1.8 candidate needs no
+       such rule
    * - After a core reset
      - Firmware must reinstall the keys and preset the counters, which
        ``STATUS.CORE_RESET_SEEN`` reports

@@ -1,3 +1,68 @@
+Release 1.8 candidate
+=====================
+
+The tree after release 1.7 mends the register crossing against an AHB
+master that clears its write data with ``ahb_hresetn``, and lays out every
+grade anew from the mended RTL. It is not signed off: the locked
+testbench's preset race assumes the crossing's old latency for writes and
+fails on the mended RTL, in every configuration (`Open items`_). Release
+1.7 stays the release to integrate.
+
+What changes for the chip
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.7
+     - 1.8 candidate
+   * - A fab reset just before the edge that ends ``Launch``, with a master
+       that clears ``HWDATA`` with ``ahb_hresetn``
+     - can write a core register with part of its data cleared (``KEY3`` =
+       ``55550000`` for ``55555555``)
+     - the cut write takes effect whole, once, or not at all
+   * - Rule on ``HWDATA`` at a fab reset
+     - the master keeps ``HWDATA`` through the first ``fab_clk`` edge after
+       ``ahb_hresetn`` falls
+     - none
+   * - Core-register write alone, fab cycles with ``ahb_hreadyout`` low
+     - 4 or 5
+     - 5 or 6, within the interface's bound of 6; reads, transfers after
+       another transfer and the counter accesses' bounds unchanged
+   * - ``KEY_INSTALL`` alone to the slot's valid bit
+     - 41 or 42 core cycles at 850 MHz
+     - 43 or 44; back-to-back installs unchanged (at most 46 at 850 MHz, 47
+       at 1 GHz, which the interface now gives)
+   * - Layouts, netlists, SPEF, GDS
+     - as released
+     - new in every grade, same outline, pins and SRAM places; no hand-off
+       views written
+
+A write takes ``HWDATA`` at the edge that ends ``Launch`` and raises its
+request one edge later, so that a fab reset that cuts the master's write
+data before that edge has reached the slave's state register by the next
+one. That costs a write on an idle bus one fab cycle; a write right behind
+another transfer waits for the previous acknowledge anyway. A notice
+(``cnote``) one edge ahead of the request lets the counter port count an
+isolated ``CTR_HI`` write's wait from where it did before. No port changes.
+
+The low-power grade's tree stage now sizes the leaf gates for their clock
+edge before it balances them, and its timing ECO takes the port trunks'
+surplus hold buffers out on extracted wires (``runs/clock_1ghz_lp.rst``).
+
+Open items
+----------
+
+- The preset race (``regs``) of the locked testbench, in ``bench`` and
+  ``gatesim`` of every configuration, takes the crossing's latencies from
+  the RTL (its own pending list says so) and fails on the mended crossing.
+  Moving its request and issue edges from 2 and 3 to 3 and 4 makes it pass
+  on six seeds at both periods (commit ``c96b94d``, taken back because the
+  file is locked). Both rows stand in ``tb/pending``.
+- The low-power grade's clock targets stay missed (figures below).
+
 Release 1.7
 ===========
 

@@ -485,3 +485,121 @@ What limits the targets
   reference's early arrival against their late one; leading them by 8 ps
   or more costs skew, scan hold buffers or, at 6 ps, global routing
   capacity beside the ``rx_`` pins (runs above).
+
+1.8 candidate: leaf gates sized before the balancing, port hold trimmed
+-----------------------------------------------------------------------
+
+The mended register crossing changed the netlist, so the grade was laid out
+again (run ``lp18_n1``, then ``l18_lp``). Release 1.7's figures had fallen
+behind 1.5's. Its own extraction of the 1.7 layout before and after the
+timing ECO showed why: the ECO moved 19 leaf gates from ``ICGx5`` to
+``ICGx6p67DC`` for their clock edge at TT, after the tree had been
+balanced. A DC cell's clock pin takes 6.2 fF against 2.3, so each resize
+made its own registers 5 to 13 ps earlier and its neighbours on the net in
+front 12 to 16 ps later, and the skew went from 28.8 to 38.7 ps (220 and
+196 of 396 gates within 5 ps). The tree stage's estimate had already read
+those gates at 77 to 95 ps at SS (57 to 78 at TT); the tree builder sizes
+leaf gates on its own wire model.
+
+The tree stage now upsizes each leaf gate whose registers see an edge
+slower than 52 ps at TT on the estimate, before the balancing (66 resizes on
+the new netlist; nine gates at ``ICGx8DC`` stayed over it, at most 65.6
+ps). The routed layout then needed no ECO resize (slowest 51.9 ps at TT),
+so the balancing stands as the tree stage left it. Where the ECO still
+resizes, it now balances every gate again on the extracted wires within
+their classes.
+
+Hold buffers on the port trunks came from the tree and route stages, which
+repair hold on estimated wires: on ``lp18_n1``'s extracted wires every
+``rx_data`` input kept 15.8 to 38.0 ps of hold slack at FF (median 28.2)
+with 2.7 buffers a bit, against the 5 ps margin. The ECO now walks each
+``rx_``, ``pt_`` and ``err_`` input's buffers from the port and takes out
+each hold buffer whose paths keep the margin and 2 ps more without it,
+from its delay and slack on the extracted wires. With a 5 ps guard
+(``lp18_t8``) the worst ``rx_data`` hold slack came out at 9.1 ps against
+a prediction of 10.
+
+.. list-table:: Trials on the new netlist, own extraction of the ECO's result (``runs.csv``)
+   :header-rows: 1
+   :widths: 14 50 12 12 12
+
+   * - Run
+     - What
+     - Skew SS
+     - ``rx_data`` trunks
+     - Other trunks
+   * - ``lp18_n1``
+     - gates upsized before the balancing
+     - 36.2
+     - 346
+     - 15
+   * - ``lp18_t5``
+     - and port gates aimed 8 ps early
+     - 42.5
+     - 350
+     - 12
+   * - ``lp18_t9``
+     - ``lp18_n1`` and a second balancing after legalizing
+     - 36.0
+     - (not counted)
+     -
+   * - ``lp18_t10``
+     - ``lp18_t5`` and the ECO's trim, 2 ps guard
+     - 42.5
+     - 197
+     - 4
+   * - ``lp18_t11``
+     - ``lp18_n1`` and the ECO's trim, 2 ps guard: the grade's flow
+     - 36.2
+     - 220
+     - 7
+   * - ``lp18_t13``
+     - lead 8 ps, balancing slew bound 64 ps at SS, second balancing, trim
+     - 39.2
+     - 229
+     - 6
+   * - ``lp18_t14``
+     - ``lp18_t13`` and the gates of all-late leaf buffers moved up
+     - 45.0
+     - 187
+     - 4
+
+Moving gates a level up in every round (``lp18_t1``, ``lp18_t2``) pulled
+new gates off by up to 38 ps, and with the port lead global routing
+overflowed on M2 at the notch's inner corner once (``lp18_t12``).
+
+.. list-table:: The grade's clock figures on sign-off's SPEF (``l18_lp``), against 1.5 and 1.7
+   :header-rows: 1
+
+   * - Figure
+     - 1.5
+     - 1.7
+     - 1.8 candidate
+   * - Skew, SS / FF
+     - 29.6 / 22.9
+     - 40.3 / 24.7
+     - 36.2 / 21.7
+   * - Gates within 5 ps of the free mean, SS
+     - 235 of 412
+     - 218 of 396
+     - 250 of 368
+   * - The same, FF
+     - 348 of 412
+     - 344 of 396
+     - 306 of 368
+   * - SRAM spread, SS / FF
+     - 10.7 / 8.5
+     - 6.3 / 2.6
+     - 16.2 / 4.7
+   * - Hold buffers on ``rx_data`` trunks
+     - 266
+     - 347
+     - 220
+   * - Hold buffers on other port trunks
+     - 4
+     - 9
+     - 7
+
+The skew at SS, the share of gates within 5 ps at FF, the SRAM spread and
+the other trunks stay behind 1.5's figures, the last three behind 1.7's as
+well (``tb/pending``).

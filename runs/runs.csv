@@ -84,3 +84,16 @@ h17,2026-12-28,13003d6 to 390d6b5,"make handoff handoff-check for the three grad
 ci_dry_run_1_7,2026-12-28,72f1411,".ci/run in a fresh clone, in a bare environment with an empty home, beside a release run: passed in 1174 s",,,,,,,
 release_1_7,2026-12-28,72f1411,"make signoff from an empty build folder beside the lock under --release: SIGNOFF PASS for emory_ide, emory_ide_1ghz and emory_ide_1ghz-lp, every own check passed, all three layouts byte for byte as in their record runs",32.9,0.0,8.1,0,0,10209,56434
 release_1_7_handoff,2026-12-28,72f1411,"make handoff handoff-check for the three grades in the release clone: all passed, figures as in run h17; abstract, netlist and SPEF digests as in h17, GDS differing by its die boundary (the L) alone",,,,,,,
+l18_850_first,2026-12-28,940c93d,"850 MHz layout of the mended RTL before cnote was in the crossing constraints: cnote timed into u_note_sync as a core_clk path",-25.0 (flow),-25.0,-103.0 (flow),0,0,,
+lp18_n1,2026-12-28,working tree of f324c04 (no trim),"low-power layout with the leaf gates upsized for 52 ps at TT before balancing; ECO resized none (51.9 ps); own extraction: skew 36.2 ps SS, 258 of 368 gates within 5 ps; rx_data trunks 346 hold buffers, other trunks 15",30.6 (flow),0.0,6.4 (flow),0,0,,
+lp18_t1,2026-12-28,working tree,"lp18_n1 with gates moved a level up in every balancing round from the second: global routing overflowed at the notch corner; balancing worst 37.3 ps",,,,1,,,
+lp18_t2,2026-12-28,working tree,"lp18_t1 with port gates aimed 8 ps early: skew 49.6 ps, rx_data trunks 342",,,,0,0,,
+lp18_t5,2026-12-28,working tree,"lp18_n1 with port gates aimed 8 ps early: skew 42.5 ps, 258 of 368 within 5 ps, port registers latest +5.7 ps from the reference; rx_data trunks 350",34.3 (flow),0.0,8.8 (flow),0,0,,
+lp18_t8,2026-12-28,working tree,"ECO on lp18_n1's route, port trunk hold buffers trimmed with a 5 ps guard: 121 taken out, rx_data trunks 230, worst rx_data hold at FF 9.1 ps (prediction 10), other trunks 10",30.6 (flow),0.0,9.0 (flow),0,0,,
+lp18_t9,2026-12-28,working tree,"lp18_n1 with a second balancing (cells, delay buffers, leaf buffers up) after legalizing: 14 more delay buffers, skew 36.0 ps, 249 within 5 ps: not kept",26.2 (flow),0.0,9.6 (flow),0,0,,
+lp18_t10,2026-12-28,working tree,"ECO with a 2 ps guard on lp18_t5's route (lead 8): rx_data trunks 197, other trunks 4 (rx_dw_en 2, rx_eop 1, rx_sop 1); skew as lp18_t5, 42.5 ps: not kept",34.3 (flow),0.0,5.4 (flow),0,0,,
+lp18_t11,2026-12-28,f324c04,"ECO with a 2 ps guard on lp18_n1's route: 134 taken out, rx_data trunks 220, other trunks 7 (rx_dw_en 4, rx_eop 2, rx_sop 1); the grade's flow",30.6 (flow),0.0,6.2 (flow),0,0,,
+lp18_t12,2026-12-28,working tree,"lead 8 with the second balancing: global routing overflowed on M2 at the notch corner (nine nets, eight tracks)",,,,1,,,
+lp18_t13,2026-12-28,working tree,"lead 8, balancing slew bound 64 ps at SS, second balancing, trim: skew 39.2 ps (early side from -7.3 ps, latest gates +28.3 ps), 238 within 5 ps, rx_data trunks 229, other trunks 6: not kept",29.6 (flow),0.0,6.1 (flow),0,0,,
+lp18_t14,2026-12-28,working tree,"lp18_t13 with the gates of an all-late leaf buffer moved up one at a time: skew 45.0 ps, new late gates at +33.7 ps: not kept",,,,0,0,,
+lp18_t15,2026-12-28,working tree,"ECO with a 0 ps guard on lp18_n1's route: 148 taken out, rx_data trunks 206, other trunks still 7, worst hold at FF 4.0 ps: not kept",30.6 (flow),0.0,4.0 (flow),0,0,,
