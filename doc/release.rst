@@ -61,7 +61,8 @@ Open items
   Moving its request and issue edges from 2 and 3 to 3 and 4 makes it pass
   on six seeds at both periods (commit ``c96b94d``, taken back because the
   file is locked). Both rows stand in ``tb/pending``.
-- The low-power grade's clock targets stay missed (figures below).
+- The low-power grade's clock targets stay missed (``runs/clock_1ghz_lp.rst``,
+  ``tb/pending``).
 
 Release 1.7
 ===========
