@@ -97,3 +97,6 @@ lp18_t12,2026-12-28,working tree,"lead 8 with the second balancing: global routi
 lp18_t13,2026-12-28,working tree,"lead 8, balancing slew bound 64 ps at SS, second balancing, trim: skew 39.2 ps (early side from -7.3 ps, latest gates +28.3 ps), 238 within 5 ps, rx_data trunks 229, other trunks 6: not kept",29.6 (flow),0.0,6.1 (flow),0,0,,
 lp18_t14,2026-12-28,working tree,"lp18_t13 with the gates of an all-late leaf buffer moved up one at a time: skew 45.0 ps, new late gates at +33.7 ps: not kept",,,,0,0,,
 lp18_t15,2026-12-28,working tree,"ECO with a 0 ps guard on lp18_n1's route: 148 taken out, rx_data trunks 206, other trunks still 7, worst hold at FF 4.0 ps: not kept",30.6 (flow),0.0,4.0 (flow),0,0,,
+l18_850,2026-12-28,074009e,"sign-off of the 850 MHz grade with --record on the candidate's layout: SIGNOFF OPEN, 25 passed, open bench, gatesim, coverage, mutants (the locked preset race, tb/pending); own checks passed",40.3,0.0,5.3,0,0,,
+l18_1ghz,2026-12-28,074009e,"sign-off of the 1 GHz grade with --record: SIGNOFF OPEN, 25 passed, the same four open; own checks passed",55.0,0.0,7.3,0,0,,
+l18_lp,2026-12-28,074009e,"sign-off of the low-power grade with --record: SIGNOFF OPEN, 25 passed, the same four open, power 49.661 mW against 50.0; own checks passed; clock report skew 36.2 ps SS, 21.7 FF",36.2,0.0,5.3,0,0,,
