@@ -162,7 +162,7 @@ xcheck-netlist-bad:
 # Each names its own sign-off configuration, whose allow list the timing-view
 # check reads. Earlier releases build from their own commits.
 ifdef RELEASE
-$(error this tree builds the 1.8 candidate (make handoff, with GRADE=1ghz or GRADE=1ghz_lp for the grades); release 1.7 builds from commit 72f1411, releases 1.1 to 1.6 from 6c8c0f1, 1.4 from a49433c)
+$(error this tree builds release 1.8 (make handoff, with GRADE=1ghz or GRADE=1ghz_lp for the grades); release 1.7 builds from commit 72f1411, releases 1.1 to 1.6 from 6c8c0f1, 1.4 from a49433c)
 endif
 HANDOFF_CONFIG ?= $(SIGNOFF_CONFIG)
 
