@@ -596,6 +596,9 @@ T_core / T_fab) for a write, 5 and 6 with ``fab_clk`` at 400 MHz and
 core-register transfer first waits one or two fab cycles more for the
 previous acknowledge to fall, and a write takes its data in that wait, so
 a read or a write then takes at most 6 + floor(3 x T_core / T_fab) (7).
+These bounds, and those of the counter registers below, count an access
+that ends with OKAY. One that ends with ERROR can hold ``ahb_hreadyout``
+low one cycle longer, for the response's first cycle.
 
 A ``CTR_LO`` read or ``CTR_HI`` write also waits up to 10 core cycles for
 the counter SRAM. Around that wait the core side takes up to five core
