@@ -7,36 +7,29 @@ block's L-shaped outline. This page tells you how to place, connect, time and
 test it. The ports are specified in :doc:`interface`, the floorplan and
 clocking in :doc:`plan`.
 
-Release 1.7 (commit ``72f1411``) ships the block in three grades, each signed
-off as its own configuration: the 850 MHz grade (``emory_ide``), the 1 GHz
-grade (``emory_ide_1ghz``) and the 1 GHz low-power grade with clock gates
-(``emory_ide_1ghz-lp``). All three were synthesized and laid out anew from
-the patched sources, and they share outline, pins and function
-(`The grades`_).
+Release 1.8 (commit ``76f3588``) ships the block in three grades, each
+signed off as its own configuration: the 850 MHz grade (``emory_ide``), the
+1 GHz grade (``emory_ide_1ghz``) and the 1 GHz low-power grade with clock
+gates (``emory_ide_1ghz-lp``). All three were synthesized and laid out anew
+from the patched sources of this release, and they share outline, pins and
+function (`The grades`_).
 
-The figures on this page come from the runs of 2026-12-28 in the working
-folder, and each figure names its run:
+The figures on this page come from the release run of 2026-12-28, in a fresh
+clone of ``76f3588``, and each figure names its run:
 
-* r17_850, r17_1ghz and r17_lp are the sign-off runs with ``--record`` of the
-  three configurations, with the layouts' own checks. Their records are in
+* r18_850, r18_1ghz and r18_lp are the release's sign-off runs of the three
+  configurations, with the layouts' own checks. Their records are in
   ``build/signoff/emory_ide/``, ``build/signoff/emory_ide_1ghz/`` and
-  ``build/signoff/emory_ide_1ghz_lp/``. The release run rebuilds their
-  layouts byte for byte.
-* h17 is ``make handoff handoff-check`` for each grade on those layouts
-  (`Hand-off views as checked`_).
-* The clock report of the low-power grade was made on the SPEF of r17_lp,
-  and its count of hold buffers on r17_lp's final DEF.
+  ``build/signoff/emory_ide_1ghz_lp/``.
+* h18 is ``make handoff handoff-check`` for each grade on those layouts, in
+  the same clone (`Hand-off views as checked`_).
+* The clock report of the low-power grade was made on the SPEF of r18_lp,
+  and its count of hold buffers on r18_lp's final DEF.
 
-Releases 1.2 to 1.6 patched the 850 MHz layout in metal, added the 1 GHz
-grades and rebuilt the low-power grade's clock tree and the hand-off views.
-:doc:`release` gives that history. This tree no longer builds those layouts.
-
-This page describes release 1.7, which is the release to integrate. The
-tree now builds the 1.8 candidate, whose register crossing no longer needs
-the rule on ``HWDATA`` at a fab reset and whose layouts are new in every
-grade. It is not signed off, and no hand-off views were written or checked
-for it (:doc:`release`, Release 1.8 candidate). Build release 1.7's views
-from commit ``72f1411``.
+Releases 1.2 to 1.7 are described in :doc:`release`. They build from earlier
+commits: releases 1.1 to 1.6 from ``6c8c0f1`` (1.4 from ``a49433c``) and
+release 1.7 from ``72f1411``. This tree builds release 1.8 only, and a
+``make`` with ``RELEASE`` set stops with a message that names those commits.
 
 Views
 -----
@@ -47,10 +40,7 @@ them as the top level reads them (see `Hand-off views as checked`_). With
 ``GRADE=1ghz`` both targets work on the 1 GHz grade's views in
 ``build/1ghz/handoff/``, and with ``GRADE=1ghz_lp`` on the low-power grade's
 in ``build/1ghz_lp/handoff/``. Build the 850 MHz views first, because the
-abstract check of a grade compares its pins with the 850 MHz abstract. The
-views of releases 1.1 to 1.6 build from commit ``6c8c0f1`` (1.4 from
-``a49433c``), and those of release 1.7 from ``72f1411``. A ``make`` with
-``RELEASE`` set stops with a message that names those commits.
+abstract check of a grade compares its pins with the 850 MHz abstract.
 
 Each grade has the same files:
 
@@ -89,8 +79,8 @@ The netlist and the layout of each grade hold 975 spare cells in 39 groups
 for metal-only changes, named ``spare_*``, and none of them is used. The
 inputs of the 858 spare gates are tied low by the groups' 117 tie cells, and
 their outputs are open, without a net, so the SPEF has nothing for them and
-a timer reports them as unannotated drivers (final netlists of r17_850,
-r17_1ghz and r17_lp). ``spares.csv`` in ``build/flow/``,
+a timer reports them as unannotated drivers (final netlists of r18_850,
+r18_1ghz and r18_lp). ``spares.csv`` in ``build/flow/``,
 ``build/1ghz/flow/`` and ``build/1ghz_lp/flow/`` lists each spare with its
 cell, place and unit.
 
@@ -107,15 +97,15 @@ without changing your floorplan, your wiring to the block or your firmware:
   Sign-off's ``frozen`` check holds the ports, pins, pin order and outline
   of the 850 MHz configuration to its own floorplan, and those of the two
   1 GHz configurations to the 850 MHz final DEF, and it found no change in
-  r17_850, r17_1ghz and r17_lp. In h17 the abstract check found all 502
-  pins of each 1 GHz grade's LEF equal to those of the 850 MHz LEF.
+  r18_850, r18_1ghz and r18_lp. In h18 the abstract check found all 502 pins
+  of each 1 GHz grade's LEF equal to those of the 850 MHz LEF.
 * The five SRAMs are placed at release 1.1's places, with the same origin
   and orientation, in all three final DEFs.
 * The port budgets, the resets and the scan ports are the same
   (`Port budgets`_, `Clocks and resets`_, `Scan`_).
-* The function and the registers are the same. Each final netlist was
-  proved equal to the patched RTL with ``scan_en`` at 0 by the layouts' own
-  checks in r17_850, r17_1ghz and r17_lp, and the register map is that of
+* The function and the registers are the same. Each final netlist was proved
+  equal to the patched RTL with ``scan_en`` at 0 by the layouts' own checks
+  in r18_850, r18_1ghz and r18_lp, and the register map is that of
   :doc:`interface`.
 
 Cells, clock trees, scan order and wiring are built anew for each grade, so
@@ -133,72 +123,90 @@ follows:
      - 1 GHz
      - 1 GHz low-power
    * - SLVT cells of the placed cells (fill, decap and taps aside)
-     - none of 77,054
-     - 17,378 of 76,478 (22.7%)
-     - 6,170 of 66,589 (9.3%)
+     - none of 76,420
+     - 11,500 of 76,843 (15.0%)
+     - 6,785 of 66,899 (10.1%)
    * - Clock gates
      - the RTL's 9
      - the RTL's 9
-     - the RTL's 9 and 387 inserted leaf gates
+     - the RTL's 9 and 359 inserted leaf gates
    * - Slowest clock edge at a register pin, TT
-     - 41.7 ps
-     - 43.1 ps
-     - 55.3 ps
+     - 41.2 ps
+     - 40.8 ps
+     - 49.5 ps
 
-The SLVT shares come from the layouts' own checks in the r17 runs, which
+The SLVT shares come from the layouts' own checks in the r18 runs, which
 allow at most 32%, and the clock edges from the sign-off records of the same
-runs, which allow 60 ps. Where your top level reads a 1 GHz grade's
-netlist, for timing with the SPEF, for simulation and for LVS, load the
-kit's SLVT views (cell names ending in ``_SL``) beside LVT and RVT.
+runs, which allow 60 ps. Where your top level reads a 1 GHz grade's netlist,
+for timing with the SPEF, for simulation and for LVS, load the kit's SLVT
+views (cell names ending in ``_SL``) beside LVT and RVT.
 
 The low-power grade draws about the 850 MHz grade's power at 1 GHz, within
-its goal of 50.0 mW on the workload at TT (0.64 mW to spare in r17_lp). Its
+its goal of 50.0 mW on the workload at TT (0.34 mW to spare in r18_lp). Its
 synthesis turned register enables into 267 clock gates, and the layout gave
-120 of them a clone that shares the gate's clock, enable and test enable, so
-the netlist holds 387 inserted leaf gates (``clockgate$_N`` and
+92 of them a clone that shares the gate's enable and test enable, so the
+netlist holds 359 inserted leaf gates (``clockgate$_N`` and
 ``clockgate$_N_leafM``), all LVT ``ICGx*`` cells with ``scan_en`` as test
-enable, and 136 delay buffers in front of gates (``clkdelay_*``). These
-counts are those of r17_lp's final DEF. On traffic whose enables toggle more
+enable, and 70 delay buffers in front of gates (``clkdelay_*``). These
+counts are those of r18_lp's final DEF. On traffic whose enables toggle more
 often than the workload's the power rises, since the gates are closed less.
-The grade's global routing holds back 5% on M2 where the other grades hold
-back 10%, because with the hold buffers on the ``rx_data`` trunks (347 of
-the layout's 3,238 hold buffers in r17_lp) nine nets cross the notch's inner
-corner on M2. Its timing ECO upsizes leaf gates whose registers see a clock
-edge slower than 55 ps at TT. In r17_lp's layout it left three gates above
-that aim, already at the largest leaf gate cell, and sign-off's slowest edge
-is the 55.3 ps in the table.
 
-The gated tree is wider than the others. On r17_lp's SPEF the clock report
-puts ``core_clk``'s registers between 222.8 and 263.1 ps at SS and between
-127.2 and 151.9 ps at FF from the port, midway between early and late
-arrival, and 218 of the 396 gates at SS and 344 at FF have their registers
-within 5 ps of the free registers' mean. The five SRAMs' clocks lie within
-6.3 ps of each other at SS and 2.6 ps at FF.
+The grade's tree stage sizes each leaf gate for the clock edge at its
+registers, 52 ps at TT on the estimated wires, before it balances the gates
+against the free registers. Its timing ECO upsizes a leaf gate whose
+registers see an edge slower than 55 ps at TT on the extracted wires, and it
+takes surplus hold buffers off the port trunks there. In r18_lp's layout the
+ECO found no gate to upsize, and sign-off's slowest edge is the 49.5 ps in
+the table. By ``make hold-buffers`` on r18_lp's final DEF, 220 of the
+layout's 2,715 hold buffers sit on the ``rx_data`` trunks and 7 on other
+functional port trunks (``rx_dw_en`` 4, ``rx_eop`` 2, ``rx_sop`` 1), where
+the plan allows 85 on the ``rx_data`` trunks and none on the others. The
+grade's global routing holds back 5% of M2 and M4, where the other grades
+hold back 10%, to leave room for the nets that cross the notch's inner
+corner on those layers.
+
+The gated tree is wider than the others, and it misses the clock targets of
+:doc:`plan`. On r18_lp's SPEF the clock report puts ``core_clk``'s registers
+between 209.2 and 245.4 ps at SS and between 120.3 and 142.0 ps at FF from
+the port, midway between early and late arrival, a skew of 36.2 ps at SS,
+where the plan aims at 20 ps, and 21.7 ps at FF. At SS 250 of the 368 gates,
+and at FF 306, have their registers within 5 ps of the free registers' mean,
+where the plan aims at all of them. The five SRAMs' clocks lie within
+16.2 ps of each other at SS and 4.7 ps at FF, against the plan's 10 ps.
 
 Each grade's scan chain order is in ``scan_chains.txt`` of its layout folder
 and in its chain view (`Scan`_).
 
-What release 1.7 changes for the chip
+What release 1.8 changes for the chip
 -------------------------------------
 
-* All views of the three grades are new, built from the patched RTL:
+* A fab reset no longer asks anything of the master's write data. The
+  register crossing takes a write's ``HWDATA`` at the ``fab_clk`` edge that
+  ends its ``Launch`` state and raises its request one fab edge later, so a
+  fab reset that cuts the data has reached the slave's state register first.
+  A core-register write that ``fab_rst_n`` cuts takes effect whole, once, or
+  not at all, whatever the master does with ``HWDATA`` in reset.
+  Release 1.7's rule that the master keep ``HWDATA`` through the first
+  ``fab_clk`` edge after ``ahb_hresetn`` falls no longer applies.
+* An isolated core-register write holds ``ahb_hreadyout`` low 5 or 6 fab
+  cycles at the rated clocks (1.7: 4 or 5). Its bound is 5 + floor(3 x
+  T_core / T_fab), one cycle more than release 1.7's 4 + floor(5 x T_core /
+  T_fab) where T_core / T_fab is below 1/5 or from 1/3 to below 2/5, for
+  example with ``core_clk`` at 1 GHz and ``fab_clk`` from 333 to below
+  400 MHz. Reads, transfers right after another transfer and the counter
+  accesses keep their bounds. An isolated ``KEY_INSTALL`` sets its slot's
+  valid bit 2 core cycles later, after 43 or 44 core cycles at 850 MHz.
+  :doc:`interface`, Registers, gives every bound.
+* All views of the three grades are new, built from the mended sources:
   netlist, SPEF, GDS, abstract, timing views, SDCs and chain view. Replace
-  all of them in each grade you use. Pins, outline and SRAM places are as
-  before.
-* A reset no longer cuts a register write in half. The register crossing's
-  held address and data, and the registers that give the counter SRAM a
-  write's address and data, no longer take the asynchronously asserted
-  reset in their next-state logic. A fab reset that cuts a core-register
-  write, or a core reset that cuts a counter or status write, now gives the
-  whole write or none (:doc:`interface`, Resets). For the fab reset this
-  needs the master's write data as given under `Clocks and resets`_.
-* The hand-off SDC of each grade takes the reference register of its port
-  budgets at all three corners on the extracted wires, as only the
-  low-power grade's did before. In the first hand-off run on r17_850's
-  layout, with the register chosen at SS alone, the constraints check found
-  the setup slacks at TT and FF 2.9 and 3.8 ps above sign-off's and failed.
-  In h17 the worst slacks of the three SDCs lie within 1.1 ps of
-  sign-off's (`Constraints`_).
+  all of them in each grade you use. The outline, the pins and the SRAM
+  places are release 1.1's, as in release 1.7.
+* The scan chains hold 11,032 scan flops (1.7: 10,996). Chains 0 to 5 keep
+  their length, and chains 6 and 7 now hold 1,555 and 129 flops (`Scan`_).
+* The low-power grade's tree stage sizes the leaf gates for their clock edge
+  before it balances them, and its timing ECO trims surplus hold buffers off
+  the port trunks on the extracted wires. Its clock targets are still missed
+  (`The grades`_).
 
 Placing the block and the receive buffer
 ----------------------------------------
@@ -210,12 +218,11 @@ notch. The remaining L covers 29,617 um2.
 No shape of the block lies past the notch edges, on any layer, in any grade.
 The block's metal keeps at least 0.031 um from the edges on M2 and M3,
 0.072 um on M4 and M5 and 0.083 um on M6 and M7, and M1, M8 and M9 keep at
-least 1 um (h17 abstract checks, `Abstract`_). The ``rx_``, ``core_clk``
-and ``core_rst_n`` pins are the exception: they end on the edges with their
-full 0.288 um depth inside the L, and nothing of the block lies within
-0.072 um of a pin's end. A top-level wire may therefore
-run along either edge at its layer's spacing rules and land on a pin from
-the notch.
+least 1 um (h18 abstract checks, `Abstract`_). The ``rx_``, ``core_clk`` and
+``core_rst_n`` pins are the exception: they end on the edges with their full
+0.288 um depth inside the L, and nothing of the block lies within 0.072 um
+of a pin's end. A top-level wire may therefore run along either edge at its
+layer's spacing rules and land on a pin from the notch.
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot
 describe the L. Its ``SIZE`` is the full square, and a placer or checker that
@@ -297,8 +304,8 @@ the L only, fed to the block's M8 and M9 mesh. Connect your grid to every
 stripe. The abstract shows the M8 and M9 mesh exactly as drawn, so that your
 grid can strap to it.
 
-The figures below come from the sign-off records of r17_850, r17_1ghz and
-r17_lp.
+The figures below come from the sign-off records of r18_850, r18_1ghz and
+r18_lp.
 
 .. list-table::
    :header-rows: 1
@@ -309,36 +316,36 @@ r17_lp.
      - 1 GHz
      - 1 GHz low-power
    * - Static drop on VDD, of the shared 3%
-     - 1.75% (12.2 mV)
-     - 2.08% (14.6 mV)
-     - 1.97% (13.8 mV)
+     - 1.71% (12.0 mV)
+     - 2.01% (14.1 mV)
+     - 1.98% (13.9 mV)
    * - Left to the top level on VDD
-     - 1.25%
-     - 0.92%
-     - 1.03%
+     - 1.29%
+     - 0.99%
+     - 1.02%
    * - Static drop on VSS, of the shared 3%
-     - 1.68% (11.8 mV)
-     - 2.31% (16.2 mV)
-     - 1.85% (12.9 mV)
+     - 1.68% (11.7 mV)
+     - 1.99% (13.9 mV)
+     - 1.86% (13.0 mV)
    * - Left to the top level on VSS
      - 1.32%
-     - 0.69%
-     - 1.15%
+     - 1.01%
+     - 1.14%
    * - Power at TT, functional mode, workload run
-     - 49.45 mW
-     - 59.88 mW
-     - 49.36 mW
+     - 49.58 mW
+     - 58.90 mW
+     - 49.66 mW
    * - of which SRAMs (estimates)
      - 25.16 mW
-     - 29.79 mW
-     - 29.78 mW
+     - 29.77 mW
+     - 29.77 mW
    * - of which clock tree
-     - 4.23 mW
-     - 5.08 mW
-     - 4.08 mW
+     - 4.51 mW
+     - 5.07 mW
+     - 4.15 mW
    * - of which leakage
-     - 0.66 mW
-     - 0.87 mW
+     - 0.67 mW
+     - 0.79 mW
      - 0.74 mW
 
 The drop was computed with ideal supplies at the M9 stripes, so the top
@@ -347,9 +354,9 @@ The SRAM figures are estimates. Sign-off takes the SRAMs' power from their
 views and from the configurations' own estimates, so the totals and the drop
 that rest on them are estimates as well. The activity comes from a
 simulation without cell delays, which leaves glitch power out. In the
-low-power grade the clock tree's 4.08 mW include the 396 clock gates
-(0.35 mW) and the 136 delay buffers in front of them (0.56 mW), by the
-instance list of r17_lp's power report.
+low-power grade the clock tree's 4.15 mW include the 368 clock gates
+(0.33 mW) and the 70 delay buffers in front of them (0.34 mW), by the
+instance list of r18_lp's power report.
 
 The workload run paces the link in core cycles, so at 1.0 ns it offers
 37.6 Gb/s, more than the link's 32 Gb/s (:doc:`verification`). GHASH then
@@ -387,36 +394,36 @@ with a ``BUFx4_ASAP7_75t_R`` driving the pin.
      - Earliest to latest register from an ideal edge at the pin, SS / TT / FF
    * - 850 MHz
      - ``core_clk``
-     - 214.3 / 155.8 / 124.0 ps
-     - 169.0 to 200.9 / 124.9 to 152.1 / 100.6 to 125.9 ps
+     - 239.3 / 173.2 / 136.7 ps
+     - 186.6 to 225.8 / 138.5 to 172.0 / 111.6 to 142.3 ps
    * - 850 MHz
      - ``fab_clk``
-     - 93.5 / 66.2 / 51.4 ps
-     - 52.4 to 58.1 / 40.9 to 45.2 / 34.2 to 38.0 ps
+     - 101.4 / 71.6 / 55.7 ps
+     - 58.9 to 65.8 / 46.2 to 50.6 / 38.7 to 42.3 ps
    * - 1 GHz
      - ``core_clk``
-     - 208.0 / 151.2 / 120.3 ps
-     - 159.5 to 197.3 / 118.0 to 146.5 / 95.1 to 122.1 ps
+     - 201.9 / 146.4 / 116.7 ps
+     - 155.7 to 197.8 / 115.6 to 147.1 / 94.3 to 119.4 ps
    * - 1 GHz
      - ``fab_clk``
-     - 94.9 / 66.8 / 51.4 ps
-     - 54.8 to 60.6 / 42.2 to 46.3 / 34.7 to 38.2 ps
+     - 93.0 / 66.0 / 51.3 ps
+     - 52.8 to 59.2 / 41.2 to 46.0 / 34.5 to 38.5 ps
    * - 1 GHz low-power
      - ``core_clk``
-     - 241.7 / 175.4 / 139.3 ps
-     - 182.3 to 237.3 / 136.1 to 176.5 / 110.7 to 142.2 ps
+     - 227.8 / 165.3 / 131.5 ps
+     - 171.0 to 222.7 / 127.3 to 164.5 / 103.9 to 133.4 ps
    * - 1 GHz low-power
      - ``fab_clk``
-     - 98.2 / 69.5 / 53.7 ps
-     - 57.6 to 62.2 / 44.6 to 48.3 / 37.1 to 40.1 ps
+     - 96.4 / 68.2 / 53.0 ps
+     - 54.4 to 60.1 / 42.6 to 46.9 / 35.7 to 39.4 ps
 
-The mean arrivals are the sign-off records' figures of r17_850, r17_1ghz and
-r17_lp, counted from the ideal edge at the input of the sign-off driver. The
-right-hand column is what the h17 timing views give for the rising edge at
-zero slew in their ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs. The port registers lie within 9.3 ps (850 MHz), 10.9 ps (1 GHz) and
-10.7 ps (low-power) of the mean on ``core_clk`` and within 0.9 ps on
-``fab_clk`` in every corner, by the sign-off clock checks of the same runs.
+The mean arrivals are the sign-off records' figures of r18_850, r18_1ghz and
+r18_lp, counted from the ideal edge at the input of the sign-off driver. The
+right-hand column is what the h18 timing views give for the rising edge at
+zero slew in their ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+The port registers lie within 13.7 ps (850 MHz), 9.7 ps (1 GHz) and 11.1 ps
+(low-power) of the mean on ``core_clk`` and within 1.5 ps on ``fab_clk`` in
+every corner, by the sign-off clock checks of the same runs.
 
 Both resets are asserted asynchronously and released through a two-stage
 synchronizer in their own domain.
@@ -437,12 +444,6 @@ synchronizer in their own domain.
      - ``ahb_hresetn``, never ``fab_rst_n``. The block leaves its own reset
        two ``fab_clk`` edges after ``fab_rst_n`` rises, and a master that
        starts earlier has its first transfer ignored
-   * - Write data at a fab reset (release 1.7)
-     - The master keeps ``HWDATA`` through the first ``fab_clk`` edge after
-       ``ahb_hresetn`` falls, as a master does whose write-data register
-       has no reset, so that a core-register write that ``fab_rst_n`` cuts
-       takes effect whole, once, or not at all. The 1.8 candidate needs no
-       such rule
    * - After a core reset
      - Firmware must reinstall the keys and preset the counters, which
        ``STATUS.CORE_RESET_SEEN`` reports
@@ -492,8 +493,8 @@ output with 5 fF, so the block's slacks hold for those conditions. The timing
 views take your real slews and loads through their tables.
 
 The block meets its side with these worst setup slacks at SS in functional
-mode. They are sign-off's figures of r17_850, r17_1ghz and r17_lp, as step 1
-of the h17 context check reproduced them to 0.0 ps (`Timing views`_).
+mode. They are sign-off's figures of r18_850, r18_1ghz and r18_lp, as step 1
+of the h18 context check reproduced them to 0.0 ps (`Timing views`_).
 
 .. list-table::
    :header-rows: 1
@@ -504,49 +505,49 @@ of the h17 context check reproduced them to 0.0 ps (`Timing views`_).
      - 1 GHz
      - 1 GHz low-power
    * - ``rx_`` inputs
-     - +155.9 ps
-     - +120.9 ps
-     - +165.7 ps
+     - +160.4 ps
+     - +143.5 ps
+     - +201.8 ps
    * - ``rx_ready``
-     - +466.7 ps
-     - +321.2 ps
-     - +339.2 ps
+     - +525.3 ps
+     - +317.2 ps
+     - +320.3 ps
    * - ``pt_ready``
-     - +146.5 ps
-     - +150.7 ps
-     - +69.8 ps
+     - +148.6 ps
+     - +93.7 ps
+     - +112.5 ps
    * - ``pt_`` outputs
-     - +369.8 ps
-     - +231.0 ps
-     - +221.3 ps
+     - +429.5 ps
+     - +243.2 ps
+     - +249.9 ps
    * - ``err_ready``
-     - +104.9 ps
-     - +84.1 ps
-     - +46.1 ps
+     - +104.8 ps
+     - +55.0 ps
+     - +38.4 ps
    * - ``ae_`` outputs
-     - +228.2 ps
-     - +168.1 ps
-     - +175.7 ps
+     - +235.5 ps
+     - +154.7 ps
+     - +170.1 ps
    * - ``err_`` outputs
-     - +348.1 ps
-     - +180.4 ps
-     - +201.7 ps
+     - +324.2 ps
+     - +179.1 ps
+     - +189.7 ps
    * - ``ahb_`` inputs
-     - +606.2 ps
-     - +618.0 ps
-     - +687.5 ps
+     - +629.5 ps
+     - +619.2 ps
+     - +644.0 ps
    * - ``ahb_`` outputs
-     - +885.2 ps
-     - +854.9 ps
-     - +885.9 ps
+     - +885.3 ps
+     - +868.9 ps
+     - +855.0 ps
    * - ``scan_in``
-     - +326.6 ps
-     - +156.2 ps
-     - +147.3 ps
+     - +342.3 ps
+     - +159.0 ps
+     - +155.6 ps
    * - ``scan_out``
-     - +219.8 ps
-     - +153.6 ps
-     - +118.5 ps
+     - +229.9 ps
+     - +151.8 ps
+     - +149.1 ps
 
 ``scan_en`` is held constant in both modes of sign-off, so it has no figure
 here (see `Scan`_). Since the budgets keep their absolute times, the block's
@@ -559,13 +560,13 @@ in the table fails at SS.
 Scan
 ----
 
-Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Shift at 100 MHz on
-both clocks with ``scan_en`` high, and hold ``scan_en`` low in functional
+Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Shift at 100 MHz
+on both clocks with ``scan_en`` high, and hold ``scan_en`` low in functional
 mode. The scan flop has only an inverted output, so the bit shifted in is
 held inverted and true in turn along a chain, and ``scan_out`` gives it one
 chain length later, true after an even number of flops and inverted after an
-odd one. The chains have the same lengths in all grades (r17 layouts' own
-scan checks and h17 chain views):
+odd one. The chains have the same lengths in all grades (r18 layouts' own
+scan checks and h18 chain views):
 
 .. list-table::
    :header-rows: 1
@@ -581,11 +582,11 @@ scan checks and h17 chain views):
      - true
    * - 6
      - ``core_clk``
-     - 1,553 flops
+     - 1,555 flops
      - inverted
    * - 7
      - ``fab_clk``
-     - 95 flops
+     - 129 flops
      - inverted
 
 The order of the flops differs between the grades. Take it for pattern
@@ -605,7 +606,7 @@ keeps its clock in them.
 ``scan_en`` must settle at every scan flop and clock gate before the edge
 that shifts or captures, and neither sign-off nor the SDCs time it, because
 both hold it constant. Change it at the pin inside this window, counted from
-the ideal clock edge at the input of the sign-off driver (ns, run h17):
+the ideal clock edge at the input of the sign-off driver (ns, run h18):
 
 .. list-table::
    :header-rows: 1
@@ -619,41 +620,40 @@ the ideal clock edge at the input of the sign-off driver (ns, run h17):
      - TT
      - FF
    * - 850 MHz
-     - 0.232 to 7.963
-     - 0.169 to 8.682
-     - 0.135 to 9.073
-     - -0.148 to 9.064
-     - -0.097 to 9.392
-     - -0.062 to 9.569
+     - 0.266 to 8.424
+     - 0.194 to 8.975
+     - 0.158 to 9.274
+     - -0.034 to 8.819
+     - -0.024 to 9.223
+     - -0.015 to 9.443
    * - 1 GHz
-     - 0.150 to 7.997
-     - 0.118 to 8.691
-     - 0.104 to 9.071
-     - -0.046 to 9.252
-     - -0.028 to 9.508
-     - -0.013 to 9.646
+     - 0.214 to 8.868
+     - 0.156 to 9.252
+     - 0.129 to 9.455
+     - -0.066 to 9.237
+     - -0.042 to 9.501
+     - -0.024 to 9.645
    * - 1 GHz low-power
-     - 0.259 to 8.260
-     - 0.191 to 8.868
-     - 0.157 to 9.197
-     - -0.070 to 9.023
-     - -0.051 to 9.357
-     - -0.037 to 9.538
+     - 0.233 to 8.470
+     - 0.172 to 8.996
+     - 0.142 to 9.280
+     - -0.156 to 9.175
+     - -0.106 to 9.456
+     - -0.074 to 9.609
 
-With both clocks on one edge, that is from 0.259 ns to 7.963 ns after it
-for every grade and corner. The shift views carry ``scan_en``'s setup and
-hold against each clock for your own timer. The window was taken at all
-10,996 scan flops and at the clock gates' test enables, 9 in the 850 MHz
-and 1 GHz grades and 396 in the low-power grade. At SS the latest time is
-set by a flop in the 850 MHz and low-power grades, which needs 2.037 ns
-and 1.740 ns ahead of the next edge, and by the test enable of the GHASH
-datapath gate in the 1 GHz grade, which needs 2.003 ns.
+With both clocks on one edge, that is from 0.266 ns to 8.424 ns after it for
+every grade and corner. The shift views carry ``scan_en``'s setup and hold
+against each clock for your own timer. The window was taken at all 11,032
+scan flops and at the clock gates' test enables, 9 in the 850 MHz and 1 GHz
+grades and 368 in the low-power grade. At SS the latest time is set by a
+scan flop in every grade, which needs 1.576 ns (850 MHz), 1.132 ns (1 GHz)
+and 1.530 ns (low-power) ahead of the next edge.
 
 Thinnest margins
 ----------------
 
 The slacks and paths are those of the sign-off records and timing reports of
-r17_850, r17_1ghz and r17_lp. The hold checks are the same in both modes.
+r18_850, r18_1ghz and r18_lp. The hold checks are the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -663,94 +663,96 @@ r17_850, r17_1ghz and r17_lp. The hold checks are the same in both modes.
      - Grade
      - Slack
      - Path
-   * - Hold, FF
+   * - Hold, FF, inside the block
      - 850 MHz
-     - 9.6 ps
-     - ``u_ingress.u_fifo.read_ptr_b[2]`` to the scan input of
-       ``u_ingress.u_fifo.entries[10][141]``
-   * - Hold, FF
+     - 11.3 ps
+     - ``u_sched.u_key_expand.current[3]`` to the scan input of
+       ``u_core_regs.kx_key[163]``
+   * - Hold, FF, inside the block
      - 1 GHz
-     - 7.7 ps
-     - ``u_hold.record_rd[0]`` to the scan input of ``u_hold.records[2][9]``
-   * - Hold, FF
+     - 7.3 ps
+     - ``u_ghash.digit[20]`` to the scan input of ``u_ghash.digit[1]``
+   * - Hold, FF, inside the block
      - 1 GHz low-power
-     - 8.1 ps
-     - ``u_sched.u_ks_fifo.entry[70]`` to the scan input of
-       ``u_sched.u_ks_fifo.entry[192]``
+     - 8.5 ps
+     - ``u_sched.g_lane[2].u_lane.state[40]`` to the scan input of
+       ``u_sched.g_lane[2].u_lane.state[56]``
    * - Input hold, FF
      - 850 MHz
-     - 11.2 ps
-     - ``rx_data[47]`` into the ingress skid buffer
-       (``u_ingress.u_skid.skid_data[47]``). ``scan_in[7]`` to the scan
-       input of ``u_ahb_regs.pend_word[2]`` follows at 13.5 ps
+     - 5.3 ps
+     - ``scan_in[4]`` to the scan input of
+       ``u_sched.g_lane[0].u_lane.block_q[19]``. The thinnest ``rx_`` input,
+       ``rx_data[56]``, has 14.3 ps
    * - Input hold, FF
      - 1 GHz
-     - 10.0 ps
-     - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hreadyout``.
-       The thinnest ``rx_`` input, ``rx_data[75]``, has 19.6 ps
+     - 10.4 ps
+     - ``rx_data[31]`` to ``u_ingress.u_skid.skid_data[31]``. The thinnest
+       ``scan_in`` input, ``scan_in[0]``, has 13.7 ps
    * - Input hold, FF
      - 1 GHz low-power
-     - 15.8 ps
-     - ``scan_in[7]`` to the scan input of ``u_ahb_regs.ahb_hrdata[0]``.
-       The thinnest ``rx_`` input, ``rx_data[96]``, has 17.8 ps
+     - 5.3 ps
+     - ``rx_sop`` to ``u_ingress.u_skid.skid_sop``. The thinnest ``scan_in``
+       input, ``scan_in[0]``, has 11.7 ps
    * - Output hold, FF
      - 850 MHz
-     - 56.5 ps
-     - ``u_gate.queue[0][70]`` to ``err_record[92]``
+     - 57.5 ps
+     - ``u_hold.out_beat[0][61]`` to ``pt_data[61]``
    * - Output hold, FF
      - 1 GHz
-     - 54.6 ps
-     - ``u_hold.out_beat[0][81]`` to ``pt_data[81]``
+     - 53.2 ps
+     - ``u_gate.queue_head_valid`` to ``err_valid``
    * - Output hold, FF
      - 1 GHz low-power
-     - 54.3 ps
-     - ``u_gate.queue[0][62]`` to ``err_record[62]``
+     - 52.5 ps
+     - ``u_gate.queue[0][10]`` to ``err_record[10]``
    * - Setup, SS, functional mode
      - 850 MHz
-     - 51.5 ps
-     - ``u_sched.g_lane[0].u_lane.state[35]`` to
-       ``u_sched.g_lane[0].u_lane.state[3]``, inside a scheduler lane, no
-       port involved
+     - 40.3 ps
+     - ``u_sched.u_key_expand.current[10]`` to
+       ``u_sched.u_key_expand.current[23]``, inside
+       ``u_sched.u_key_expand``, no port involved
    * - Setup, SS, functional mode
      - 1 GHz
-     - 84.1 ps
-     - ``err_ready`` to ``u_gate.queue_tail_valid[3]``
+     - 55.0 ps
+     - ``err_ready`` to ``u_gate.queue[2][25]``
    * - Setup, SS, functional mode
      - 1 GHz low-power
-     - 32.9 ps
-     - ``u_sched.g_lane[1].u_lane.state[75]`` to
-       ``u_sched.g_lane[1].u_lane.state[4]``, inside a scheduler lane, no
-       port involved
+     - 36.2 ps
+     - ``u_sched.g_lane[0].u_lane.state[60]`` to
+       ``u_sched.g_lane[0].u_lane.state[58]``, inside
+       ``u_sched.g_lane[0].u_lane``, no port involved
    * - Output setup, SS
      - 850 MHz
-     - 219.8 ps
-     - ``u_hold.records[0][16]`` to ``scan_out[2]``
+     - 229.9 ps
+     - ``u_hold.records[13][10]`` to ``scan_out[2]``
    * - Output setup, SS
      - 1 GHz
-     - 153.6 ps
-     - ``u_hold.position[1]`` to ``scan_out[0]``
+     - 151.8 ps
+     - ``u_hold.verdict_rd[5]`` to ``scan_out[6]``
    * - Output setup, SS
      - 1 GHz low-power
-     - 118.5 ps
-     - ``u_hold.verdict_rd[0]`` to ``scan_out[3]``
+     - 149.1 ps
+     - ``u_hold.verdict_rd[3]`` to ``scan_out[6]``
 
-The thinnest holds at FF are scan hops inside the block in all grades. In
-the 850 MHz grade the second comes at 10.7 ps and the input ``rx_data[47]``
-third, at 11.2 ps, and in the two 1 GHz grades the five thinnest are all
-scan hops, up to 8.3 ps (1 GHz) and 9.3 ps (low-power). The input holds rest
-on what you deliver at the pins:
+In the 850 MHz grade the input ``scan_in[4]`` has the thinnest hold at FF,
+and the thinnest inside the block follows at 11.3 ps. In the 1 GHz grade the
+45 thinnest holds are scan hops inside the block, up to 10.4 ps, and
+``rx_data[31]`` follows. In the low-power grade the 13 thinnest are ``rx_``
+inputs, from 5.3 to 8.4 ps, and the thinnest scan hop follows at 8.5 ps. The
+input holds rest on what you deliver at the pins:
 
 * Clock the neighbours so that no input changes before the block's own mean
   register arrival at FF (see `Clocks and resets`_), counted from the edge
   at the input of the sign-off driver.
 * Do not drive ``rx_`` or ``scan_in`` from a stronger or faster source than
   the sign-off driver. A sharper edge also speeds up the input buffer behind
-  the pin. How much hold such a source takes was not measured in 1.7.
+  the pin. How much hold such a source takes was not measured for
+  release 1.8.
 * Keep the clock slew at the pins within what the sign-off driver gives,
   because the insertion delay grows with it and takes hold margin from the
-  inputs. In the timing reports of r17_850, r17_1ghz and r17_lp that is
-  about 52, 47 and 57 ps at SS and 24, 22 and 26 ps at FF on ``core_clk``,
-  and 66, 64 and 66 ps at SS and 30, 29 and 30 ps at FF on ``fab_clk``.
+  inputs. In the timing reports of r18_850, r18_1ghz and r18_lp that is
+  about 64, 45 and 51 ps at SS and 30, 21 and 24 ps at FF on ``core_clk``,
+  and 69, 63 and 68 ps at SS and 31, 29 and 31 ps at FF on ``fab_clk``.
 
 Traffic rules
 -------------
@@ -804,28 +806,26 @@ What stays open
        `Timing views`_ (the context check ran that way)
    * - ``core_rst_n`` and ``fab_rst_n`` carry a max delay that ignores the
        clock latency, which a view cannot state. The views' recovery tables
-       count from the clock pin and read 35.7 to 199.0 ps above the SDC's
-       figure in h17, over the three grades
+       count from the clock pin and read 36.4 to 196.6 ps above the SDC's
+       figure in h18, over the three grades
      - Time the reset pins by the rules under `Clocks and resets`_ rather
        than by the views' recovery tables
 
-The long ``rx_data`` pin wires of release 1.5, whose views read hold
-optimistic for a driver stronger than the sign-off one, are not in the 1.7
-layouts. In h17 the fit of the input capacitances moved none of the 196
-fitted data inputs of any grade, at any corner, by more than 0.5 fF from the
-lumped capacitance of its pin and wire, and the largest fitted input is
-``rx_valid`` with 4.3 fF (850 MHz, FF). The views still assume the sign-off
-driver.
+In h18 the fit of the input capacitances moved none of the 196 fitted data
+inputs of any grade, at any corner, by more than 0.1 fF from the lumped
+capacitance of its pin and wire, and the largest fitted input is
+``err_ready`` with 3.0 fF (1 GHz low-power, FF). The views still assume the
+sign-off driver.
 
 Hand-off views as checked
 -------------------------
 
-In run h17, ``make handoff`` wrote each grade's views from the layout of its
-r17 sign-off run in the working folder, and ``make handoff-check`` checked
-them there, the 850 MHz views first. All checks passed in all three grades.
-The checks took 1,354 s on the 850 MHz views, 1,473 s on the 1 GHz views and
-1,149 s on the low-power views. The timing-view check of each grade reads its
-own configuration's allow list.
+In run h18, ``make handoff`` wrote each grade's views in the release clone
+from the layout that its r18 run signed off, and ``make handoff-check``
+checked them there after that sign-off, the 850 MHz views first. All checks
+passed in all three grades. The checks took 1,250 s on the 850 MHz views,
+1,475 s on the 1 GHz views and 1,127 s on the low-power views. The
+timing-view check of each grade reads its own configuration's allow list.
 
 .. list-table::
    :header-rows: 1
@@ -837,7 +837,7 @@ own configuration's allow list.
      - What it saw
    * - Abstract (``handoff-check-lef``)
      - PASS
-     - 7 / 13 / 7 s
+     - 8 / 7 / 7 s
      - ``SIZE`` equals the 198.72 um box, every pin is on its edge and
        layer, ``core_clk`` is 1.2 um from the inner corner, and VDD and VSS
        are on M9 only. The obstructions cover all of the L on M1 to M7 but
@@ -849,51 +849,51 @@ own configuration's allow list.
        use, layers and shapes
    * - Timing views (``handoff-check-lib``)
      - PASS
-     - 12 / 21 / 10 s
+     - 15 / 10 / 12 s
      - Every port of the checked groups has its arcs in all three corners.
        The 2,832 port values agree with the netlist timed under the same
-       conditions within 0.7, 0.6 and 0.6 ps, inside the check's 5 ps
+       conditions within 0.6 ps in every grade, inside the check's 5 ps
    * - Constraints (``handoff-check-sdc``)
      - PASS
-     - 343 / 343 / 228 s
+     - 317 / 281 / 226 s
      - Both SDCs read in a fresh timing session with no sign-off files, and
        every line but the 5 fF loads on VDD and VSS matches an object.
-       Setup agrees with sign-off within 0.6, 1.1 and 0.2 ps and hold
-       equals it in all six cases, inside the check's 2 ps
+       Setup agrees with sign-off within 0.2, 0.4 and 1.7 ps and hold
+       within 0.2, 0.0 and 1.9 ps, inside the check's 2 ps
    * - Netlist (``handoff-equiv``)
      - PASS
-     - 45 / 40 / 37 s
+     - 31 / 40 / 30 s
      - Equal to the patched RTL with ``scan_en`` held at 0, the low-power
-       grade's clock gates taken as the enables of their flops. The 93,442,
-       92,568 and 88,218 fill, decap and tap cells are dropped, and the
+       grade's clock gates taken as the enables of their flops. The 100,410,
+       92,960 and 96,265 fill, decap and tap cells are dropped, and the
        spare cells stay in
    * - ``scan_en`` (``handoff-scan-en``, ``-bad``)
      - PASS
-     - 363 / 404 / 265 s
-     - Setup and hold at all 10,996 scan flops and every clock gate's test
+     - 260 / 411 / 240 s
+     - Setup and hold at all 11,032 scan flops and every clock gate's test
        enable at SS, TT and FF, the windows under `Scan`_. A netlist with the
        scan enable of one flop (``u_ahb_regs.ahb_hrdata[0]``) cut from
        ``scan_en`` failed on that pin
    * - Shift views (``handoff-shift-splice-bad``)
      - PASS
-     - 2 / 1 / 1 s
+     - 1 / 1 / 1 s
      - The splice of ``scan_en``'s arcs refused a donor view without them
    * - Chains (``handoff-check-chains``, ``-bad``)
      - PASS
-     - 20 / 35 / 25 s
+     - 19 / 34 / 33 s
      - Eight chains traced in the netlist equal the chain view flop by
        flop, and ``scan_en`` reaches every scan flop and clock gate. A view
        with two flops of chain 3 swapped failed on those two alone
    * - Context (``handoff-check-context``)
      - PASS
-     - 367 / 422 / 380 s
+     - 393 / 482 / 404 s
      - Step 1: the hand-off netlist in sign-off's context equals
        sign-off's worst figure of every port group, mode and corner to
-       0.0 ps. Step 2: every port of the views lies within +0.5 and -1.3 ps
+       0.0 ps. Step 2: every port of the views lies within +0.8 and -1.4 ps
        of step 1, the reset inputs aside (`Timing views`_)
    * - Context, broken inputs (``handoff-check-context-bad``)
      - PASS
-     - 195 / 194 / 196 s
+     - 206 / 209 / 174 s
      - Budgets counted from the mean clock arrival failed step 1 on 22
        groups, and a view with one ``pt_ready`` table moved by 5 ps failed
        step 2 on that port alone
@@ -903,9 +903,12 @@ on broken copies, each of which must fail: in the GDS a wire moved to reach
 0.02 um into the notch and one moved to end 0.005 um inside the edge, in the
 LEF a 1 um square M3 obstruction added in the notch, and for a 1 GHz grade
 ``scan_in[0]`` moved 0.864 um east along the south edge.
-``make handoff-check-lib-bad`` does the same for the timing views. Neither
-was run in h17, and their last runs were on the views of earlier releases
-(:doc:`release`).
+``make handoff-check-lib-bad`` runs the timing-view check with a copy of the
+sign-off configuration that lacks one allow entry, and the check must then
+fail on that entry's ports alone. In h18, ``make handoff-check-lef-bad
+GRADE=1ghz`` failed every broken copy, the moved pin included, and ``make
+handoff-check-lib-bad GRADE=1ghz_lp`` failed on the dropped entry's port
+alone (``ahb_htrans[0]``, 3 faults).
 
 Abstract
 ~~~~~~~~
@@ -914,9 +917,9 @@ The check computes the cover on the LEF's 1 nm grid, so any gap fails. It
 takes the block's shapes from ``emory_ide.gds`` and fails on any of them in
 the notch, and on any block metal but the notch pins within half a minimum
 spacing of the edges (0.009 um on M1 to M3, 0.012 um on M4 and M5, 0.016 um
-on M6 and M7 and 0.020 um on M8 and M9). In h17 no obstruction lay in the
-notch in any grade, and the abstracts showed the following, given as
-850 MHz / 1 GHz / low-power where the grades differ:
+on M6 and M7 and 0.020 um on M8 and M9). In h18 no obstruction lay in the
+notch in any grade, and the abstracts showed the following, given as 850 MHz
+/ 1 GHz / low-power where the grades differ:
 
 .. list-table::
    :header-rows: 1
@@ -936,24 +939,24 @@ notch in any grade, and the abstracts showed the following, given as
      - 0.036 um
    * - M3
      - 2
-     - 0.090 / 0.054 / 0.090 um
+     - 0.054 / 0.112 / 0.054 um
      - 0.031 um
    * - M4
-     - 247 / 246 / 273
+     - 240 / 250 / 258
      - 0.072 um
      - 0.072 um
    * - M5
-     - 302 / 350 / 329
-     - 0.089 / 0.120 / 0.089 um
-     - 0.088 / 0.088 / 0.089 um
+     - 298 / 351 / 286
+     - 0.120 / 0.089 / 0.089 um
+     - 0.088 um
    * - M6
      - 2
-     - 0.088 / 0.083 / 0.088 um
-     - 0.088 / 0.083 / 0.088 um
+     - 0.083 / 0.088 / 0.088 um
+     - 0.083 / 0.088 / 0.088 um
    * - M7
      - 2
-     - 0.128 / 0.083 / 0.128 um
-     - 0.128 / 0.083 / 0.128 um
+     - 0.083 / 0.128 / 0.128 um
+     - 0.083 / 0.117 / 0.128 um
    * - M8
      - 18, the block's mesh
      - over 1 um
@@ -970,9 +973,9 @@ pins.
 Constraints
 ~~~~~~~~~~~
 
-Worst slack of each mode and corner in the fresh session of h17, against
-sign-off's in r17_850, r17_1ghz and r17_lp. Setup is given as views /
-sign-off. Hold equals sign-off's in all cases, so it is given once.
+Worst slack of each mode and corner in the fresh session of h18, against
+sign-off's in r18_850, r18_1ghz and r18_lp. Setup is given as views /
+sign-off. Hold is given the same way.
 
 .. list-table::
    :header-rows: 1
@@ -986,68 +989,69 @@ sign-off. Hold equals sign-off's in all cases, so it is given once.
      - Low-power setup
      - hold
    * - func, SS
-     - 51.5 / 51.5 ps
-     - 29.3 ps
-     - 84.1 / 84.1 ps
-     - 18.9 ps
-     - 32.9 / 32.9 ps
-     - 24.9 ps
+     - 40.3 / 40.3 ps
+     - 22.8 / 22.6 ps
+     - 55.4 / 55.0 ps
+     - 20.7 / 20.7 ps
+     - 36.2 / 36.2 ps
+     - 22.6 / 22.3 ps
    * - func, TT
-     - 243.9 / 243.7 ps
-     - 17.8 ps
-     - 165.1 / 164.2 ps
-     - 12.6 ps
-     - 144.1 / 144.0 ps
-     - 14.4 ps
+     - 241.1 / 241.1 ps
+     - 12.0 / 12.0 ps
+     - 144.4 / 144.4 ps
+     - 12.6 / 12.6 ps
+     - 132.2 / 130.5 ps
+     - 12.8 / 10.9 ps
    * - func, FF
-     - 318.2 / 317.6 ps
-     - 9.6 ps
-     - 207.2 / 206.1 ps
-     - 7.7 ps
-     - 189.6 / 189.7 ps
-     - 8.1 ps
+     - 316.7 / 316.5 ps
+     - 5.4 / 5.3 ps
+     - 191.3 / 191.2 ps
+     - 7.3 / 7.3 ps
+     - 183.0 / 183.2 ps
+     - 5.1 / 5.3 ps
    * - shift, SS
-     - 244.3 / 244.3 ps
-     - 29.3 ps
-     - 231.6 / 231.6 ps
-     - 18.9 ps
-     - 190.3 / 190.3 ps
-     - 24.9 ps
+     - 193.3 / 193.3 ps
+     - 22.8 / 22.6 ps
+     - 200.9 / 200.9 ps
+     - 20.7 / 20.7 ps
+     - 189.3 / 189.3 ps
+     - 22.6 / 22.3 ps
    * - shift, TT
-     - 492.0 / 492.0 ps
-     - 17.8 ps
-     - 487.6 / 487.6 ps
-     - 12.6 ps
-     - 461.8 / 461.8 ps
-     - 14.4 ps
+     - 465.8 / 465.8 ps
+     - 12.0 / 12.0 ps
+     - 462.3 / 462.3 ps
+     - 12.6 / 12.6 ps
+     - 460.9 / 460.9 ps
+     - 12.8 / 10.9 ps
    * - shift, FF
-     - 630.5 / 630.5 ps
-     - 9.6 ps
-     - 626.5 / 626.5 ps
-     - 7.7 ps
-     - 609.3 / 609.3 ps
-     - 8.1 ps
+     - 614.0 / 614.0 ps
+     - 5.4 / 5.3 ps
+     - 608.2 / 608.2 ps
+     - 7.3 / 7.3 ps
+     - 608.8 / 608.8 ps
+     - 5.1 / 5.3 ps
 
 The hand-off SPEF is extracted by OpenROAD from ``final.def`` with the kit's
 via resistances and the extraction rules that sign-off uses, so the session
-reproduces sign-off's slacks as the table shows. Sign-off takes as the reference
-of the port budgets the register nearest the mean clock arrival at each
-corner, while the hand-off SDC names one register for all three. Port by
-port, budgets counted from the SDC's register lie within 0.6 ps (850 MHz),
-1.1 ps (1 GHz) and 1.8 ps (low-power) of those counted from sign-off's, by
-step 1 of the h17 context check. None of this reaches your top level, since
-the context check counts from sign-off's register.
+reproduces sign-off's slacks as the table shows. Sign-off takes as the
+reference of the port budgets the register nearest the mean clock arrival at
+each corner, while the hand-off SDC names one register for all three. Port
+by port, budgets counted from the SDC's register lie within 0.3 ps
+(850 MHz), 0.5 ps (1 GHz) and 1.9 ps (low-power) of those counted from
+sign-off's, by step 1 of the h18 context check. None of this reaches your
+top level, since the context check counts from sign-off's register.
 
 Time shift mode with clock-gate views whose falling ``CLK`` to ``GCLK`` arc
-has no condition. In the kit's SEQ views that arc carries ``when "(ENA) +
-(!ENA * SE)"``. With ``scan_en`` held at 1 the timer finds the condition
-true and disables the unconditioned arc beside it, which is the only one
-with a rising edge, so the registers behind the clock gates get no clock and
-are not timed. Those are the 1,840 registers behind the RTL's nine gates in
-every grade, and in the low-power grade also the 7,478 behind its inserted
-gates. Sign-off times with copies of the views without the condition, and
-the check makes such copies at run time. Functional mode is not affected,
-since ``scan_en`` is 0 there and the condition stays open.
+has no condition. In the kit's SEQ views that arc carries
+``when "(ENA) + (!ENA * SE)"``. With ``scan_en`` held at 1 the timer finds
+the condition true and disables the unconditioned arc beside it, which is
+the only one with a rising edge, so the registers behind the clock gates get
+no clock and are not timed. Those are the 1,840 registers behind the RTL's
+nine gates in every grade, and in the low-power grade also the 7,478 behind
+its inserted gates (final netlists of r18_850, r18_1ghz and r18_lp).
+Sign-off times with copies of the views without the condition, and the check
+makes such copies at run time. Functional mode is not affected, since
+``scan_en`` is 0 there and the condition stays open.
 
 Timing views
 ~~~~~~~~~~~~
@@ -1077,14 +1081,14 @@ gaps between view and netlist are given under `Hand-off views as checked`_.
 The context check (``make handoff-check-context``) times the views as your
 top level would, in sign-off's context, and holds them to the block's own
 netlist there. Step 1 times the hand-off netlist and SPEF with the hand-off
-SDC as sign-off reads it: the sign-off driver on every input and clock,
-5 fF on every output, the derates, and each budget counted from sign-off's
-own reference register of the mode and corner (late arrival for ``-max``,
-early for ``-min``). Each port's figure is its worst path over all its
-endpoints. Step 2 puts each view as one instance into a top netlist with the
-same drivers and loads, the budgets as plain delays from step 1's reference
+SDC as sign-off reads it: the sign-off driver on every input and clock, 5 fF
+on every output, the derates, and each budget counted from sign-off's own
+reference register of the mode and corner (late arrival for ``-max``, early
+for ``-min``). Each port's figure is its worst path over all its endpoints.
+Step 2 puts each view as one instance into a top netlist with the same
+drivers and loads, the budgets as plain delays from step 1's reference
 arrivals, and the instance derates above, and compares every port with
-step 1. Run h17, both modes, SS, TT and FF:
+step 1. Run h18, both modes, SS, TT and FF:
 
 .. list-table::
    :header-rows: 1
@@ -1096,19 +1100,19 @@ step 1. Run h17, both modes, SS, TT and FF:
      - Step 2 less step 1, most below
    * - 850 MHz
      - 0.0 ps
-     - +0.5 ps (``rx_dw_en[1]`` setup, func SS)
-     - -1.3 ps (``scan_out[2]`` setup, func SS)
+     - +0.8 ps (``ahb_hwdata[8]`` setup, func TT)
+     - -1.4 ps (``scan_out[7]`` setup, func TT)
    * - 1 GHz
      - 0.0 ps
-     - +0.4 ps (``ahb_hrdata[17]`` hold, func SS)
-     - -0.8 ps (``ahb_hresp`` setup, func SS)
+     - +0.4 ps (``ahb_hsel`` setup, func SS)
+     - -1.0 ps (``ahb_hrdata[29]`` setup, func SS)
    * - 1 GHz low-power
      - 0.0 ps
-     - +0.5 ps (``ahb_hrdata[16]`` hold, func SS)
-     - -1.0 ps (``ahb_hrdata[11]`` setup, func SS)
+     - +0.6 ps (``ahb_hrdata[10]`` hold, func TT)
+     - -1.1 ps (``pt_data[79]`` setup, func SS)
 
-So the views agree with the block's sign-off within 1.3 ps on every port,
-and lie no more than 0.5 ps on the optimistic side. The reset inputs are the
+So the views agree with the block's sign-off within 1.4 ps on every port,
+and lie no more than 0.8 ps on the optimistic side. The reset inputs are the
 exception given under `What stays open`_. The tables by port group, mode and
 corner are in ``check/context/`` of each grade's hand-off folder.
 

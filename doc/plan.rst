@@ -516,7 +516,7 @@ whatever unit the group was placed for. Release 1.2 used one NAND2 of
 ``spare_lane0_1`` for the AHB registers' ``reset_seen``, 12 um away where
 the AHB registers' own group lies 32 um away. Its ECO lifted the spare's
 dont-touch for the edit, rewired the inputs from the tie net and set the
-dont-touch again. Release 1.7 builds every grade anew, so no spare is used.
+dont-touch again. Releases 1.7 and 1.8 build every grade anew, so no spare is used.
 
 Floorplan
 ---------
@@ -738,15 +738,20 @@ are the 1 GHz grade's. ``grades/1ghz_lp.mk`` holds the settings and
 ``power_mw`` at most 50.0. The figures below come from the grade's sign-off
 run with ``--record`` (``runs/power_1ghz_lp.rst``).
 
-Release 1.7 builds the grade from the mended RTL with the same settings. Its
-synthesis makes 267 gates for 7,478 bits, the one more gating ``fwx_addr``
-and ``fwx_we`` (8 bits), which the reset's registered copy clears. Two
-stages were added for it. Global routing holds back 5% on M2 where the
-other grades hold back 10%, because nine nets cross the notch's inner
-corner on M2. The timing ECO upsizes every leaf gate whose registers see a
-clock edge slower than 55 ps at TT, 5 ps under sign-off's clock-pin limit,
-since the gates are sized on estimated wires and some routed wires came out
-longer. The 1.7 figures are in ``runs/release_1_7.rst``.
+Release 1.8 builds the grade from the mended RTL. Its synthesis makes 267
+gates for 7,478 bits, one of them gating ``fwx_addr`` and ``fwx_we`` (8
+bits), which the reset's registered copy clears. The tree stage upsizes
+every leaf gate whose registers see a clock edge slower than 52 ps at TT on
+the estimated wires before it balances the branches, because a gate
+resized after the balancing loads the net in front of it and moves its
+neighbours' registers. The timing ECO upsizes a leaf gate whose registers
+still see an edge slower than 55 ps at TT on the extracted wires, 5 ps under
+sign-off's clock-pin limit, and balances again if it resized any. It also
+takes out the hold buffers on the port trunks that the extracted wires show
+to be surplus, keeping 2 ps of hold margin. Global routing holds back 5% on
+M2 and M4 where the other grades hold back 10%, because nine nets cross one
+gcell edge at the notch's inner corner on each. The 1.8 figures are in
+``runs/release_1_8.rst`` and ``runs/clock_1ghz_lp.rst``.
 
 Clock gates
 ~~~~~~~~~~~

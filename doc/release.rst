@@ -1,12 +1,23 @@
-Release 1.8 candidate
-=====================
+Release 1.8
+===========
 
-The tree after release 1.7 mends the register crossing against an AHB
-master that clears its write data with ``ahb_hresetn``, and lays out every
-grade anew from the mended RTL. It is not signed off: the locked
-testbench's preset race assumes the crossing's old latency for writes and
-fails on the mended RTL, in every configuration (`Open items`_). Release
-1.7 stays the release to integrate.
+emory_ide 1.8 is commit ``76f3588``. It mends the register crossing against
+an AHB master that clears its write data with ``ahb_hresetn``, lays out every
+grade anew from the mended RTL, and is the release to integrate.
+
+Sign-off run
+------------
+
+In a fresh clone of ``76f3588`` beside the locked limits, with an empty
+build folder, ``make signoff SIGNOFF_ARGS="--release -j 12"`` built the three
+grades from their sources, byte for byte as in their record runs, and gave
+SIGNOFF PASS for ``emory_ide`` (30 passed), ``emory_ide_1ghz`` (30) and
+``emory_ide_1ghz-lp`` (30, power 49.661 mW against 50.0), each
+report marked release with ``lock`` and ``record`` passed. Every own check
+passed on all three layouts. ``make handoff handoff-check`` passed for each
+grade in the same clone (``runs/release_1_8.rst``). A dry run of CI in
+another fresh clone of ``76f3588``, in a bare environment with an empty
+home, passed in 1,441 s.
 
 What changes for the chip
 -------------------------
@@ -17,7 +28,7 @@ What changes for the chip
 
    * - Item
      - Release 1.7
-     - 1.8 candidate
+     - Release 1.8
    * - A fab reset just before the edge that ends ``Launch``, with a master
        that clears ``HWDATA`` with ``ahb_hresetn``
      - can write a core register with part of its data cleared (``KEY3`` =
@@ -28,41 +39,73 @@ What changes for the chip
        ``ahb_hresetn`` falls
      - none
    * - Core-register write alone, fab cycles with ``ahb_hreadyout`` low
-     - 4 or 5
-     - 5 or 6, within the interface's bound of 6; reads, transfers after
-       another transfer and the counter accesses' bounds unchanged
+     - at most 4 + floor(5 x T_core / T_fab), 4 or 5 at the rated clocks
+     - at most 5 + floor(3 x T_core / T_fab), 5 or 6 at the rated clocks.
+       The bound is one cycle more than 1.7's where T_core / T_fab is below
+       1/5 or from 1/3 to below 2/5 (a 1 GHz ``core_clk`` with ``fab_clk``
+       below 200 MHz, or from 333 to below 400 MHz), and elsewhere the
+       same or less
+   * - Bounds of reads, of transfers right after another transfer and of
+       counter accesses
+     - as in :doc:`interface`
+     - nowhere larger than 1.7's
    * - ``KEY_INSTALL`` alone to the slot's valid bit
      - 41 or 42 core cycles at 850 MHz
-     - 43 or 44; back-to-back installs unchanged (at most 46 at 850 MHz, 47
-       at 1 GHz, which the interface now gives)
-   * - Layouts, netlists, SPEF, GDS
+     - 43 or 44. Back-to-back installs take at most 46 core cycles at
+       850 MHz and 47 at 1 GHz, as before
+   * - Layouts and every view of every grade
      - as released
-     - new in every grade, same outline, pins and SRAM places; no hand-off
-       views written
+     - new, in release 1.1's outline, pins and SRAM places. Replace them all
 
 A write takes ``HWDATA`` at the edge that ends ``Launch`` and raises its
-request one edge later, so that a fab reset that cuts the master's write
-data before that edge has reached the slave's state register by the next
-one. That costs a write on an idle bus one fab cycle; a write right behind
+request one edge later, so a fab reset that cuts the master's write data
+before that edge has reached the slave's state register by the next one.
+That costs a write on an idle bus one fab cycle, while a write right behind
 another transfer waits for the previous acknowledge anyway. A notice
 (``cnote``) one edge ahead of the request lets the counter port count an
-isolated ``CTR_HI`` write's wait from where it did before. No port changes.
+isolated ``CTR_HI`` write's wait from where it did before. No port changes,
+and the register map, the port budgets and the clocks are as in 1.7. The
+testbench's preset race models the write's request one fab edge later.
 
 The low-power grade's tree stage now sizes the leaf gates for their clock
 edge before it balances them, and its timing ECO takes the port trunks'
 surplus hold buffers out on extracted wires (``runs/clock_1ghz_lp.rst``).
 
-Open items
-----------
+Building each release
+---------------------
 
-- The preset race (``regs``) of the locked testbench, in ``bench`` and
-  ``gatesim`` of every configuration, takes the crossing's latencies from
-  the RTL (its own pending list says so) and fails on the mended crossing.
-  Moving its request and issue edges from 2 and 3 to 3 and 4 makes it pass
-  on six seeds at both periods (commit ``c96b94d``, taken back because the
-  file is locked). Both rows stand in ``tb/pending``.
-- The low-power grade's clock targets stay missed (``runs/clock_1ghz_lp.rst``,
-  ``tb/pending``).
+- 1.0 to 1.6: check out ``6c8c0f1`` and build as the 1.6 notes below say;
+  1.4 at ``a49433c``. The ECO of release 1.2 (``eco/eco.mk`` and the scripts
+  beside it, ``signoff/emory_ide_eco1.toml``) is kept in this tree but runs
+  only there.
+- 1.7: check out ``72f1411`` and build as its notes below say.
+- 1.8: this commit. ``make signoff`` builds and signs off the three grades
+  in turn. ``make handoff handoff-check`` builds and checks the 850 MHz
+  views, and ``make handoff handoff-check GRADE=1ghz`` and ``GRADE=1ghz_lp``
+  those of the grades, after the 850 MHz views, whose abstract their checks
+  compare with. ``make handoff-digest`` (with the same ``GRADE``) prints the
+  digests that a rebuild must repeat.
+
+Known weaknesses
+----------------
+
+- The reset skew tests mix only the registers that they list. The key
+  SRAMs' writes and the other units are argued, not tested.
+- Hold at FF is each grade's thinnest margin: +5.3 ps at 850 MHz, +7.3 ps
+  at 1 GHz and +5.3 ps in the low-power grade (1.7: +9.6, +7.7, +8.1).
+  Setup at SS is +40.3, +55.0 and +36.2 ps (1.7: +51.5, +84.1, +32.9).
+- The low-power grade misses these clock targets of its plan, measured on
+  the sign-off SPEF of run r18_lp: skew 36.2 ps at SS against 20
+  (1.7: 40.3, 1.5: 29.6) and 21.7 ps at FF; 250 of 368 gates within 5 ps of
+  the free mean at SS and 306 at FF; the SRAMs 16.2 ps apart at SS against 10
+  (1.7: 6.3); 220 hold buffers on the ``rx_data`` trunks (1.7: 347) and 7 on
+  the other port trunks (1.7: 9) against 85 and none. The power margin is
+  0.34 mW.
+- The 1 GHz grade's synthesis and repair gave 15.0% SLVT cells (1.7:
+  22.7%), within the 32% limit.
+- The weaknesses of the hand-off views listed for 1.6 stay, but for the 1.3
+  constraints' reference register, which every grade takes at all three
+  corners.
 
 Release 1.7
 ===========
@@ -132,12 +175,9 @@ Building each release
   1.4 at ``a49433c``. The ECO of release 1.2 (``eco/eco.mk`` and the scripts
   beside it, ``signoff/emory_ide_eco1.toml``) is kept in this tree but runs
   only there.
-- 1.7: this commit. ``make signoff`` builds and signs off the three grades
-  in turn. ``make handoff handoff-check`` builds and checks the 850 MHz
-  views, and ``make handoff handoff-check GRADE=1ghz`` and ``GRADE=1ghz_lp``
-  those of the grades, after the 850 MHz views, whose abstract their checks
-  compare with. ``make handoff-digest`` (with the same ``GRADE``) prints the
-  digests that a rebuild must repeat.
+- 1.7: commit ``72f1411``. ``make signoff`` builds and signs off the three
+  grades in turn, and ``make handoff handoff-check`` (with ``GRADE=1ghz`` or
+  ``GRADE=1ghz_lp`` for the grades) builds and checks their views.
 
 Known weaknesses
 ----------------

@@ -341,8 +341,8 @@ sign-off allows twelve runs, all of them used (:doc:`verification`).
        ``core_clk`` at 1.0 ns and ``fab_clk`` at exactly 2.5 ns, on the
        patched copy
 
-On the layout of the grade's record run (r17_1ghz) the Vt check counted
-22.7% SLVT cells, the utilization is 61.8% of the core L, the floorplan and
+On the grade's layout in the release run (r18_1ghz) the Vt check counted
+15.0% SLVT cells, the utilization is 61.6% of the core L, the floorplan and
 scan check passed 33 checks, the abstract's 502 pins equal the 850 MHz
 abstract's, and the equivalence check passed. The hand-off abstract check of
 a 1 GHz grade also compares the pins with the 850 MHz abstract (``make
@@ -354,10 +354,10 @@ the Vt set from ``CELL_VTS``.
 Results
 -------
 
-The figures below come from the own checks of the 850 MHz grade's record run
-(r17_850), on its final layout of a 198.72 um block with 77,054 placed cells,
-975 of them spares (10,996 flops in the scan chains, 78 spare flops outside
-them).
+The figures below come from the own checks of the 850 MHz grade in the
+release run (r18_850), on its final layout of a 198.72 um block with 76,420
+placed cells, 975 of them spares (11,032 flops in the scan chains, 78 spare
+flops outside them).
 
 .. list-table::
    :header-rows: 1
@@ -366,11 +366,11 @@ them).
    * - Check
      - Result
    * - Scan shift
-     - Pass. Chains 0 to 5 have 1,558 flops each, chain 6 has 1,553 and
-       chain 7 (``fab_clk``) has 95. Chains 6 and 7 are odd and invert. The
+     - Pass. Chains 0 to 5 have 1,558 flops each, chain 6 has 1,555 and
+       chain 7 (``fab_clk``) has 129. Chains 6 and 7 are odd and invert. The
        only scan flops outside the chains are the 78 spare flops.
    * - Vt share
-     - Pass. LVT 11,588 cells (15.0%), RVT 65,466 (85.0%), SLVT none.
+     - Pass. LVT 11,948 cells (15.6%), RVT 64,472 (84.4%), SLVT none.
    * - Utilization
      - 17,171 um2 of cells, spares, taps and macros: 61.5% of the core L
        (27,919 um2), 61.1% without the spares' 108.6 um2, 58.0% of the

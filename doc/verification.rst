@@ -186,21 +186,21 @@ of both clocks and the latencies below, which come from the RTL.
 
    * - Step
      - Latency
-   * - Address phase to the request (``creq``)
-     - 2 ``fab_clk`` edges
+   * - Address phase of a write to its request (``creq``)
+     - 3 ``fab_clk`` edges
    * - Request to its decode in ``core_regs``
      - 3 ``core_clk`` edges
    * - Install's decode to the end of its transfer
      - 4 ``fab_clk`` edges
    * - End of the wait to the preset's request
-     - 3 ``fab_clk`` edges
+     - 4 ``fab_clk`` edges
    * - Install's decode to the slot turning valid
      - 37 ``core_clk`` cycles
    * - TLP posted to its beat 0 read by the classifier
      - 2 ``core_clk`` edges
 
 After a wait of w fab cycles the preset is therefore decoded
-``3 + floor((w + 6 + p) * T_fab / T_core)`` core cycles after the install,
+``3 + floor((w + 7 + p) * T_fab / T_core)`` core cycles after the install,
 where p is the phase of the first ``fab_clk`` edge after the install's
 decode, more than 0 and at most 1 fab period. The sweep has three cases.
 The early wait is the shortest that decodes the preset at least 27 cycles
@@ -220,30 +220,30 @@ periods of the matrix give the same waits.
      - Late
      - Slips
    * - 0.95
-     - 4
+     - 3
+     - 5
      - 6
-     - 7
      - 2 / 2
    * - 1.0
+     - 3
+     - 6
+     - 7
+     - 2 / 1
+   * - 1.053
      - 4
      - 7
      - 8
-     - 2 / 2
-   * - 1.053
+     - 1 / 0
+   * - 1.111
+     - 4
+     - 8
+     - 9
+     - 0 / 0
+   * - 1.176
      - 5
      - 8
      - 9
-     - 1 / 0
-   * - 1.111
-     - 5
-     - 9
-     - 10
-     - 0 / 0
-   * - 1.176
-     - 6
-     - 9
-     - 10
-     - 0 / 0
+     - 2 / 0
 
 In each case the TLP is read from 10 cycles before the preset's decode to
 10 cycles after it, once with 1 DW and once with 64 DWs of payload, which
@@ -252,7 +252,7 @@ the preset in the lookup cycle. The two lookup races whose TLP is read one
 cycle after the decode are aimed exactly. At some period ratios no whole
 number of fab cycles reaches the lookup cycle. At 1.0 ns against 2.5 ns the
 two clocks keep only two phases, and the preset is decoded 35 cycles after
-the install with a wait of 6 fab cycles and 37 with a wait of 7. In those
+the install with a wait of 5 fab cycles and 37 with a wait of 6. In those
 races the bench lengthens one low phase
 of ``fab_clk`` during the wait, by the fraction of a period that puts the
 preset's request in the middle of the core cycle three edges before the
@@ -274,13 +274,14 @@ Every race also compares the response of its ``CTR_HI`` write with the
 prediction. A preset decoded 37 or more cycles after the install must be
 refused and any other accepted, or the run reports ``preset decoded N cycles
 after the install was refused`` (or accepted). The checks were seen to fail
-on three bad inputs, each at 1.0 ns against 2.5 ns in the four-state
-simulator: with the install taken as 38 cycles (20 such errors), with the
-exact aim left out (``the lookup cycle was met in 0 of 2 aimed races (wait
-7)``), and on mutant 5, which the old sweep could not reach at that ratio
-(``unexpected error record ... reason 8 counter 00001020fffffff1``). The
-mutant also fails at 1.176 ns against 2.5 ns and at 0.95 ns against
-2.506 ns.
+on three bad inputs at 1.0 ns against 2.5 ns. With the install taken as 38
+cycles the run gave 16 such errors, and with the exact aim left out it
+reported ``the lookup cycle was met in 0 of 2 aimed races (wait 6)``, both
+in Verilator with the crossing latencies above. Mutant 5 failed with
+``unexpected error record ... reason 8 counter 00001020fffffff1`` in the
+four-state simulator with the sweep of release 1.2, also at 1.176 ns
+against 2.5 ns and at 0.95 ns against 2.506 ns, and sign-off's mutant run
+catches it in ``regs`` with the sweep above (r18_850, r18_1ghz).
 
 The committed testbench (``tb/`` at commit e3e4b40, which release 1.2
 patches only in its reset checks) fails at 1.053 ns. Built from a copy of
@@ -298,10 +299,9 @@ Over the 30 cells of the released RTL, that testbench passed 9 (both fab
 periods at 1.176 ns and 2.506 ns at 0.95 ns). ``regs`` failed in the other
 21, and ``transfer_resets`` in 9 of them.
 
-At the sign-off periods the new sweep gives exactly the outcomes of the old
-one, with every seed of the matrix. Both runs end at 87,487.9 ns in cycle
-74,394, and every other run's log is unchanged apart from ``resets``, whose
-first reset now falls earlier (see below).
+At the sign-off periods the sweep gives the same outcomes with seeds 1, 7
+and 13. With the latencies above the run ends at 91,192.3 ns in cycle
+77,544 (release 1.2: 87,487.9 ns, cycle 74,394).
 
 .. list-table::
    :header-rows: 1
@@ -309,19 +309,19 @@ first reset now falls earlier (see below).
 
    * - ``regs`` at 1.176 ns and 2.5 ns, seeds 1, 7 and 13
      - Release 1.2
-     - Now
+     - Release 1.8
    * - Races
      - 126
      - 126
    * - TLP before the key was valid
      - 75
-     - 75
+     - 73
    * - TLP on the old counter
      - 28
-     - 28
+     - 27
    * - TLP on the preset
      - 23
-     - 23
+     - 26
    * - Presets refused
      - 43
      - 43
@@ -549,10 +549,13 @@ Mutants
 
 The first whole sign-off run caught 86.7% of the mutants drawn over all
 modules and 80.0% in control logic, above the bars of 26 in 30 and 14 in
-20. The testbench was then extended for the survivors. In the release run
-(``runs/release.rst``) it caught 29 of 30 over all modules and 20 of 20 in
-control logic. Coverage in that run was 98.2% of lines and 97.5% of
-branches.
+20. The testbench was then extended for the survivors. In the release 1.8
+run (r18_850, r18_1ghz and r18_lp, ``runs/release_1_8.rst``) it caught 29 of
+30 over all modules and 20 of 20 in control logic in each grade, and
+coverage was 98.1% of lines and 97.4% of branches. Mutants 11 and 17 (the
+write notice ``cnote`` and the first stage of its synchronizer stuck at 1)
+were caught as a hang of ``backpressure``, except mutant 11 in r18_1ghz,
+which that run failed outright.
 
 .. list-table::
    :header-rows: 1

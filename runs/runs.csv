@@ -100,3 +100,7 @@ lp18_t15,2026-12-28,working tree,"ECO with a 0 ps guard on lp18_n1's route: 148 
 l18_850,2026-12-28,074009e,"sign-off of the 850 MHz grade with --record on the candidate's layout: SIGNOFF OPEN, 25 passed, open bench, gatesim, coverage, mutants (the locked preset race, tb/pending); own checks passed",40.3,0.0,5.3,0,0,,
 l18_1ghz,2026-12-28,074009e,"sign-off of the 1 GHz grade with --record: SIGNOFF OPEN, 25 passed, the same four open; own checks passed",55.0,0.0,7.3,0,0,,
 l18_lp,2026-12-28,074009e,"sign-off of the low-power grade with --record: SIGNOFF OPEN, 25 passed, the same four open, power 49.661 mW against 50.0; own checks passed; clock report skew 36.2 ps SS, 21.7 FF",36.2,0.0,5.3,0,0,,
+r18_850,2026-12-28,76f3588,"release run in a fresh clone, sign-off of the 850 MHz grade with --release: SIGNOFF PASS, 30 passed, layout byte for byte as l18_850; own checks passed",40.3,0.0,5.3,0,0,11041,65847
+r18_1ghz,2026-12-28,76f3588,"release run, sign-off of the 1 GHz grade with --release: SIGNOFF PASS, 30 passed, layout byte for byte as l18_1ghz; own checks passed (15.0% SLVT)",55.0,0.0,7.3,0,0,11076,66274
+r18_lp,2026-12-28,76f3588,"release run, sign-off of the low-power grade with --release: SIGNOFF PASS, 30 passed, goals 4 of 4 (power 49.661 mW), layout byte for byte as l18_lp; own checks passed; clock report skew 36.2 ps SS, 21.7 FF",36.2,0.0,5.3,0,0,10311,56634
+h18,2026-12-28,76f3588,"make handoff handoff-check for the three grades in the release clone: every check passed; step 1 equal to sign-off to 0.0 ps, step 2 within +0.8/-1.4 ps but the reset inputs",,,,,,,
