@@ -486,8 +486,8 @@ What limits the targets
   or more costs skew, scan hold buffers or, at 6 ps, global routing
   capacity beside the ``rx_`` pins (runs above).
 
-1.8 candidate: leaf gates sized before the balancing, port hold trimmed
------------------------------------------------------------------------
+Release 1.8: leaf gates sized before the balancing, port hold trimmed
+---------------------------------------------------------------------
 
 The mended register crossing changed the netlist, so the grade was laid out
 again (run ``lp18_n1``, then ``l18_lp``). Release 1.7's figures had fallen
@@ -568,13 +568,13 @@ Moving gates a level up in every round (``lp18_t1``, ``lp18_t2``) pulled
 new gates off by up to 38 ps, and with the port lead global routing
 overflowed on M2 at the notch's inner corner once (``lp18_t12``).
 
-.. list-table:: The grade's clock figures on sign-off's SPEF (``l18_lp``), against 1.5 and 1.7
+.. list-table:: The grade's clock figures on sign-off's SPEF (``l18_lp``, equal in the release run ``r18_lp``), against 1.5 and 1.7
    :header-rows: 1
 
    * - Figure
      - 1.5
      - 1.7
-     - 1.8 candidate
+     - 1.8
    * - Skew, SS / FF
      - 29.6 / 22.9
      - 40.3 / 24.7
