@@ -34,8 +34,12 @@ endef
 # Without -max_skew the tree spends skew on timing. Sign-off allows 60 ps of
 # clock slew at the typical corner, so the tree aims at that at the slow one.
 # A grade may bound the skew tighter (CTS_MAX_SKEW_PS).
+# The bounds are set here and never taken from the environment: a make run
+# that starts another for a grade (make signoff) exports its own, and the
+# grade must use its own skew bound all the same.
 CTS_MAX_SKEW_PS ?= 30
-export CTS_ARGS ?= -max_skew $(CTS_MAX_SKEW_PS) -max_slew 60
+CTS_ARGS = -max_skew $(CTS_MAX_SKEW_PS) -max_slew 60
+export CTS_ARGS
 
 # The tree builder's own settings that a grade may ask for
 export CTS_HOOKS ?= tools/cts_hooks.tcl
