@@ -203,7 +203,7 @@ proc balance_gates {stage rounds allow_pull parasitics} {
         dict set before $gate [expr {[pins_mean [dict get $groups $gate]] - $free_mean - [dict get $aims $gate]}]
         set inst [$block findInst $gate]
         lassign [$inst getLocation] x y
-        set name "clkdelay_[string map {$ _ . _} $gate]"
+        set name "clkdelay_[added_name $gate]"
         set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins "$gate/CLK"] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name "${name}_net"]
         if {[catch {set buffer_name [get_full_name $buffer]}]} {

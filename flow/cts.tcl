@@ -294,7 +294,7 @@ foreach inst $sram_clocks {
       puts "cts: [$inst getName] nearest leaf is behind [$gate getName], clocked from its free side"
     }
   }
-  set name "clkbuf_sram_[string map {. _} [$inst getName]]"
+  set name "clkbuf_sram_[added_name [$inst getName]]"
   set copy [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK

@@ -135,7 +135,32 @@ route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/final.gds
 eco: $(FLOW_DIR)/6_eco.odb
 
-$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/balance.tcl flow/settings.tcl $(FUNC_SDC) $(CTS_FROM) $(GRADE_VARS) FORCE
+# The tree builder's bounds (CTS_ARGS) count as content of the tree stage
+CTS_BOUNDS_VARS := $(FLOW_DIR)/cts_bounds.vars
+$(CTS_BOUNDS_VARS): FORCE
+	@mkdir -p $(@D)
+	@echo '$(CTS_ARGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Print the tree builder's bounds and the grade's skew bound, for the test
+# that a grade's settings do not depend on how make was started
+.PHONY: tree-bounds
+tree-bounds:
+	@echo 'skew $(CTS_MAX_SKEW_PS) bounds $(CTS_ARGS)'
+
+# Every variable that the make files, the environment or the command line
+# set, with its value, for the same test
+.PHONY: make-vars
+make-vars:
+	@:$(foreach name,$(sort $(.VARIABLES)),$(if $(filter file environment override command,$(firstword $(origin $(name)))),$(info $(name)=$($(name)))))
+
+# A make run that this one starts for NESTED_GRADE, with NESTED_ARGS, as make
+# signoff starts each grade's
+.PHONY: grade-nested
+grade-nested:
+	@$(MAKE) --no-print-directory GRADE=$(NESTED_GRADE) $(NESTED_ARGS)
+
+$(FLOW_DIR)/cts.stamp: flow/cts.tcl flow/balance.tcl flow/settings.tcl $(FUNC_SDC) $(CTS_FROM) $(GRADE_VARS) $(CTS_BOUNDS_VARS) FORCE
 	$(stamp)
 $(FLOW_DIR)/route.stamp: flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_DIR)/4_cts.odb $(GRADE_VARS) FORCE
 	$(stamp)

@@ -212,6 +212,13 @@ set macro_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
+# A name for a cell or net that the flow adds, made from a hierarchical name
+# Escapes are dropped and every character other than a letter, a digit or '_'
+# becomes '_', so that the name needs no escape in any view or parasitics file.
+proc added_name {name} {
+  regsub -all {[^A-Za-z0-9_]} [string map {\\ ""} $name] _
+}
+
 # Scan
 set scan_chains 8
 set scan_fab_chain 7

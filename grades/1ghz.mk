@@ -79,6 +79,8 @@ signoff-grade: $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-one
 
 grade-abstract: $(FLOW_DIR)/final.gds
+	@test -f $(HANDOFF_REFERENCE_LEF) || { echo "grade-abstract: no 850 MHz abstract $(HANDOFF_REFERENCE_LEF) to hold the pins to;" \
+	  "make signoff writes it, as does make $(HANDOFF_REFERENCE_LEF) without GRADE"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(HANDOFF_DIR)/emory_ide.lef $(HANDOFF_DIR)/emory_ide.gds
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check-lef
 

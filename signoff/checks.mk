@@ -32,7 +32,8 @@ OWN_CHECKS ?= scan-shift check-vt check-util xcheck-netlist final-equiv
 
 # Full sign-off: the 850 MHz grade, the 1 GHz grade, then its low-power build
 # The sign-off command exits 0 on OPEN too, so each verdict line is printed:
-# only SIGNOFF PASS is signed off.
+# only SIGNOFF PASS is signed off. The 850 MHz grade's abstract is written
+# before the 1 GHz grades, whose abstract checks hold their pins to it.
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_OUT := build/signoff/emory_ide_1ghz
 LP_SIGNOFF_ARGS ?= $(GRADE_SIGNOFF_ARGS)
@@ -41,6 +42,7 @@ LP_SIGNOFF_OUT := build/signoff/emory_ide_1ghz_lp
 signoff:
 	@status=0; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) signoff-one || status=1; \
+	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) $(HANDOFF_DIR)/emory_ide.lef || status=1; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" signoff-grade || status=1; \
 	  $(MAKE) --no-print-directory -f $(THIS_MAKEFILE) GRADE=1ghz_lp SIGNOFF_ARGS="$(LP_SIGNOFF_ARGS)" signoff-grade || status=1; \
 	  for log in $(SIGNOFF_OUT).log $(GRADE_SIGNOFF_OUT).log $(LP_SIGNOFF_OUT).log; do \
