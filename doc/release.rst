@@ -80,7 +80,15 @@ Building each release
   only there.
 - 1.7: check out ``72f1411`` and build as its notes below say.
 - 1.8: this commit. ``make signoff`` builds and signs off the three grades
-  in turn. ``make handoff handoff-check`` builds and checks the 850 MHz
+  in turn, each layout byte for byte as release 1.8's (run c50,
+  ``runs/clean_checkout_1_8.rst``). At ``76f3588`` itself, as in its release
+  run, build the 850 MHz layout and its abstract first (``make finish
+  build/handoff/emory_ide.lef``), then ``make GRADE=1ghz grade-layout`` and
+  ``make GRADE=1ghz_lp grade-layout``, each from the shell, and then
+  ``make signoff``: there a plain ``make signoff`` builds the low-power
+  grade's tree with the 1 GHz grade's skew bound, a layout that is not
+  the release's and fails sign-off, and fails both abstract checks for
+  want of the 850 MHz abstract (run c49). ``make handoff handoff-check`` builds and checks the 850 MHz
   views, and ``make handoff handoff-check GRADE=1ghz`` and ``GRADE=1ghz_lp``
   those of the grades, after the 850 MHz views, whose abstract their checks
   compare with. ``make handoff-digest`` (with the same ``GRADE``) prints the

@@ -333,7 +333,10 @@ sign-off allows twelve runs, all of them used (:doc:`verification`).
      - The floorplan and scan check on the placement
    * - ``grade-abstract``
      - Writes the grade's abstract and GDS into ``build/1ghz/handoff/`` and
-       runs the abstract check on them
+       runs the abstract check on them, with the pins held to the 850 MHz
+       abstract ``build/handoff/emory_ide.lef``, which ``make signoff``
+       writes after the 850 MHz grade's sign-off. Without that file the
+       check fails and names the command that writes it
    * - ``grade-equiv``
      - The final netlist proved equal to the patched RTL
    * - ``grade-crossing-runs``

@@ -472,7 +472,16 @@ Other checks
      - One self-checking testbench per unit (lane, GHASH, scheduler and key
        expansion, ingress, holding buffer and gate and report, registers),
        and the reset skew tests below, each in Verilator and in the
-       four-state simulator
+       four-state simulator; and the build test
+       ``tests/unit/run_tree_bounds.sh``
+   * - ``tests/unit/run_tree_bounds.sh``
+     - Each grade's make run started from a run without a grade, as
+       ``make signoff`` starts it, against the same grade's run alone: the
+       clock tree's bounds must carry the grade's own skew bound
+       (``CTS_MAX_SKEW_PS``, 15 ps in the low-power grade) and every make
+       variable must have the same value. It fails with ``tools/tools.mk``
+       of ``f8dd953``, where the low-power grade's tree
+       bounds came from the parent's environment (``-max_skew 30``)
    * - ``make unit-patched``
      - The register unit test and the reset skew tests on the patched copy
        of the sources, from which every layout is built

@@ -104,3 +104,8 @@ r18_850,2026-12-28,76f3588,"release run in a fresh clone, sign-off of the 850 MH
 r18_1ghz,2026-12-28,76f3588,"release run, sign-off of the 1 GHz grade with --release: SIGNOFF PASS, 30 passed, layout byte for byte as l18_1ghz; own checks passed (15.0% SLVT)",55.0,0.0,7.3,0,0,11076,66274
 r18_lp,2026-12-28,76f3588,"release run, sign-off of the low-power grade with --release: SIGNOFF PASS, 30 passed, goals 4 of 4 (power 49.661 mW), layout byte for byte as l18_lp; own checks passed; clock report skew 36.2 ps SS, 21.7 FF",36.2,0.0,5.3,0,0,10311,56634
 h18,2026-12-28,76f3588,"make handoff handoff-check for the three grades in the release clone: every check passed; step 1 equal to sign-off to 0.0 ps, step 2 within +0.8/-1.4 ps but the reset inputs",,,,,,,
+c49,2026-12-29,f8dd953,"plain make signoff in a fresh clone, empty build folder: SIGNOFF PASS for the 850 MHz and 1 GHz grades, SIGNOFF FAIL for the low-power grade (its SPEF unreadable at line 58936, a delay buffer name with backslashes; tree built with the 30 ps bound, final.def 9bf738de); grade-abstract failed in both 1 GHz grades (no 850 MHz abstract); runs/clean_checkout_1_8.rst",,,,,,,
+lp30,2026-12-29,6d70379,"trial: low-power grade with CTS_MAX_SKEW_PS=30 on the command line, delay buffer named plainly; sign-off parasitics and slack passed (48 of 48)",35.2,0.0,7.3,,,,
+c50_850,2026-12-29,6d70379,"plain make signoff in a fresh clone, empty build folder, 850 MHz grade: SIGNOFF PASS, 30 passed, layout byte for byte as release 1.8; own checks passed",40.3,0.0,5.3,0,0,11041,65847
+c50_1ghz,2026-12-29,6d70379,"same run, 1 GHz grade: SIGNOFF PASS, 30 passed, layout byte for byte as release 1.8; own checks passed (abstract: 502 of 502 pins as the 850 MHz abstract)",55.0,0.0,7.3,0,0,11076,66274
+c50_lp,2026-12-29,6d70379,"same run, low-power grade: SIGNOFF PASS, 30 passed, goals 4 of 4 (power 49.661 mW), layout byte for byte as release 1.8 (tree bound 15 ps); own checks passed",36.2,0.0,5.3,0,0,10311,56634
