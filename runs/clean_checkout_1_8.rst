@@ -84,3 +84,10 @@ The figures are release 1.8's: setup +40.3, +55.0 and +36.2 ps, hold
 lock, goals and record passed in each report. The 1 GHz grades' abstract
 checks found 502 of 502 pins as the 850 MHz abstract's. The run was not
 made with ``--release``, so its reports are not release reports.
+
+CI
+--
+
+A dry run of ``.ci/run`` in a fresh clone of ``a50e5eb``, in a bare
+environment with an empty home, passed in 683 s, the build test
+``tests/unit/run_tree_bounds.sh`` among the unit tests.
